@@ -196,9 +196,9 @@ A capture is also abandoned when the core sees the rx domain enter reset while i
 Ending a burst
 ~~~~~~~~~~~~~~
 
-When ``cap_req`` falls before the burst is complete, the DSP must end the burst within 16 ``clk_rx`` cycles (19.3 ns) of the fall at its pin. To make sure that no word of an old burst is taken as part of a new window, ``cap_req`` stays low for at least 64 ``clk_core`` cycles (56.9 ns) every time it falls, and for 64 cycles after the core reset ends.
+When ``cap_req`` falls before the burst is complete, the DSP must end the burst within 16 ``clk_rx`` cycles (19.3 ns) of the fall at the block's ``cap_req`` pin. To make sure that no word of an old burst is taken as part of a new window, ``cap_req`` stays low for at least 64 ``clk_core`` cycles (56.9 ns) every time it falls, and for 64 cycles after the core reset ends.
 
-Words that arrive while the rx domain is not armed, or after row 127 is written, are ignored.
+Words that arrive while the rx domain is not armed, or after row 127 is written, are ignored. After its own reset the rx domain arms only on a rise of the core's arm level, so an arm level that stayed high through an rx reset cannot resume an abandoned capture.
 
 Tap assignment port
 -------------------
@@ -254,7 +254,9 @@ No packet ever returns a value fetched for an earlier packet. To avoid busy erro
 Registers
 ---------
 
-All registers are 32 bits wide and live in the core domain. Bits not listed read 0 and ignore writes. A write to a read-only register is acknowledged and has no effect.
+All registers are 32 bits wide and live in the core domain. Bits not listed read 0 and ignore writes. A write to a read-only register is acknowledged and has no effect. An event in the same cycle as a write of 1 to its ``EVENTS`` bit leaves the bit set.
+
+The result registers (``FLOOR_SUM_LO``, ``FLOOR_SUM_HI``, ``PEAK_COUNT`` and the peak list) change together at the end of detection, and the group state changes at the end of allocation. Two reads can therefore see two evaluations if one ends between them. Software that needs one evaluation reads while ``STATUS`` shows phase 0 or 1, or checks that ``RUN_COUNT`` did not change across its reads.
 
 The configuration registers (``LANE_ENABLE``, ``WINDOWS``, ``FLOOR_MULTIPLE`` and ``HYSTERESIS``) may be written at any time. The sequencer copies them when a run starts, so a write during a run takes effect from the next run.
 
@@ -407,10 +409,10 @@ Detection
 Let a[k] be the magnitude of the bank total of lag k.
 
 - The floor sum is S = a[64] + a[65] + ... + a[2047].
-- Lag k is a local maximum when a[k] > a[k-1] and a[k] >= a[k+1]. Lag 0 is compared with lag 1 alone, and lag 2047 with lag 2046 alone.
+- Lag k is a local maximum when a[k] > a[k-1] and a[k] >= a[k+1]. Lag 0 is a local maximum when a[0] >= a[1], and lag 2047 when a[2047] > a[2046].
 - A local maximum is kept when 31744 * a[k] > M * S, where M is the raw 8-bit ``FLOOR_MULTIPLE``. This is 1984 * a[k] > (M/16) * S.
 - The peak list holds the 16 largest kept maxima, by magnitude, ties to the lower lag. Fewer may be found.
-- The strength of a placed group is the largest a[k] over its eight lags in this evaluation.
+- The strength of a placed group is the largest a[k] over its eight lags in this evaluation, taken before any group moves.
 
 Allocation
 ~~~~~~~~~~
@@ -433,7 +435,7 @@ After the last peak, every untouched group's pending count is cleared. Enabled g
 Sequencing
 ~~~~~~~~~~
 
-While ``run_enable`` is set and ``LANE_ENABLE`` is not zero, runs go round the enabled lanes in increasing order, wrapping from lane 7 to lane 0. A run captures, correlates and accumulates W windows, then detects, allocates and offers the assignment. The window time, from ``cap_req`` falling to its next rise within a run, is at most 34,000 ``clk_core`` cycles at 8 lag columns.
+While ``run_enable`` is set and ``LANE_ENABLE`` is not zero, runs go round the enabled lanes in increasing order, wrapping from lane 7 to lane 0. A run captures, correlates and accumulates W windows, then detects, allocates and offers the assignment. The window time, from ``cap_req`` falling to its next rise within a run, is at most 34,000 ``clk_core`` cycles at 8 lag columns, and at most 272,000 / C cycles at 6 or 7.
 
 Bank access
 ~~~~~~~~~~~
@@ -463,7 +465,9 @@ Each domain has its own reset. The pin may be asserted at any time and is used a
    * - ``rst_ring_n``
      - the delay line, the node number, the bridge's ring side
      - ``ring_out_frame`` and ``ring_out_data`` low. Input bytes are dropped.
-     - the core finishes a write it has taken and returns its acknowledge level to idle
+     - the core finishes a write it has taken and returns its acknowledge level to idle. The ring side's address and write data registers are not reset, so the core never takes cleared data.
+
+A bridge access in flight when the core domain enters reset is dropped. The ring answers it with the error bit if it was not yet answered, and after its reset the core takes no access until it has seen the request low.
 
 After the ring reset ends, ``ring_out_frame`` stays low until ``ring_in_frame`` has been seen low, so the end of a packet that was passing at the reset is not forwarded.
 
