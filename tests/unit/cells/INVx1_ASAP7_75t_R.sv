@@ -1,0 +1,9 @@
+// Behavioural stand-in for the kit inverter, for unit testbenches only.
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
