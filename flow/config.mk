@@ -1,0 +1,73 @@
+export DESIGN_NAME     = medora_prp
+export DESIGN_NICKNAME = medora_prp
+export PLATFORM        = asap7
+
+# SOURCES
+export VERILOG_FILES      ?= $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = flow/medora_prp_flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# SYNTHESIS
+# Mapped at the slow corner. The first threshold voltage named gives the flops and clock buffers.
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+export ADDER_MAP_FILE  =
+export SYNTH_MEMORY_MAX_BITS = 4096
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_keep.tcl
+
+# TIMING CORNERS
+# Repair sees the slow and the fast corner. The macro views exist at one corner only and join both.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Core outline on the site (0.054 um) and row (0.27 um) grid. It is set again from the first full pass.
+export CORE_WIDTH_UM   ?= 248.04
+export CORE_HEIGHT_UM  ?= 124.20
+export DIE_MARGIN_UM   ?= 1.08
+export CORE_AREA = $(DIE_MARGIN_UM) $(DIE_MARGIN_UM) \
+                   $(shell awk 'BEGIN { print $(DIE_MARGIN_UM) + $(CORE_WIDTH_UM), $(DIE_MARGIN_UM) + $(CORE_HEIGHT_UM) }')
+export DIE_AREA  = 0 0 \
+                   $(shell awk 'BEGIN { print 2 * $(DIE_MARGIN_UM) + $(CORE_WIDTH_UM), 2 * $(DIE_MARGIN_UM) + $(CORE_HEIGHT_UM) }')
+
+export FOOTPRINT_TCL     = flow/scripts/floorplan.tcl
+export PIN_ORDER_FILE    = flow/pin_order.cfg
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+
+# Keep-out around every macro, for the placer (halo) and for the rows (tapcell)
+export MACRO_HALO_UM      = 1.5
+export MACRO_ROWS_HALO_X  = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y  = $(MACRO_HALO_UM)
+export MACRO_CHANNEL_UM   = 12.0
+export CAPTURE_BAND_Y_UM  = 12.0
+export BANK_WEST_X_UM     = 70.0
+
+# Cells, taps and macros over the core after detailed placement. Repair, the clock tree and hold buffers add
+# about five points on the way to the planned 46%.
+export UTILIZATION_RANGE_PCT = 36 48
+
+# POWER GRID
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.55
+export POST_GLOBAL_PLACE_TCL  = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = flow/scripts/supply_connect.tcl
+
+# SCAN CHAINS
+# Chains by domain, numbered in the order listed: core 0 to 15, rx 16, ring 17. No chain ends on a flop that
+# takes one of the asynchronous inputs or a signal of another domain.
+export SCAN_CHAINS            = core 16 rx 1 ring 1
+export ASYNC_INPUTS           = rst_core_n rst_rx_n rst_ring_n
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
