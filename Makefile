@@ -74,3 +74,43 @@ check-floorplan: place
 
 clean-flow:
 	rm -rf $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports $(WORK_HOME)/results $(STAMPS)
+
+# TESTS
+# The test command of the README is 'make ci'. Each step fails the target on its own failure.
+SIGNOFF_CONFIG := signoff/medora_prp.toml
+PLACED_ODB     := $(RESULTS)/3_place.odb
+
+.PHONY: test-model test-unit bench early ci
+
+test-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+test-unit:
+	$(MAKE) -C tests/unit all THREADS=4
+	tests/unit_control/run.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+CI_STEPS := test-model test-unit bench flow-place early
+
+# Every step runs, so that one failure does not hide the next
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "FAILED: make $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# PICTURES
+PICTURE_DIR := build/picture
+
+.PHONY: picture
+picture: place
+	mkdir -p $(PICTURE_DIR)
+	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/3_place.odb $(PICTURE_DIR)/placed.png
