@@ -114,3 +114,11 @@ PICTURE_DIR := build/picture
 picture: place
 	mkdir -p $(PICTURE_DIR)
 	openroad -python -exit -no_splash scripts/layout_picture.py $(RESULTS)/3_place.odb $(PICTURE_DIR)/placed.png
+
+# STAGE REPORT
+# Cell counts, SLVT share and slack of a placed database (REPORT_ODB, default the placed one)
+REPORT_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: report-stage
+report-stage:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_stage REPORT_ODB=$(abspath $(REPORT_ODB))

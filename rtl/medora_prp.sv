@@ -1,6 +1,6 @@
 // Pulse-response profiler top level with clock roots, regional gates, resets and crossings.
 module medora_prp #(
-  parameter int LAG_COLUMNS = 8
+  parameter int LAG_COLUMNS = 6
 ) (
   // Clocks and resets
   input  logic         clk_core,

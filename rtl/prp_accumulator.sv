@@ -105,11 +105,13 @@ module prp_accumulator #(
     assign detector_hit = detector_take & (detector_lag[2:0] == 3'(b));
     assign bridge_hit = bridge_take & (bridge_lag[2:0] == 3'(b));
 
-    // Below 8 columns the column of each bank is registered with pass_done, so the total select waits for no base arithmetic
+    // Below 8 columns the column of each bank is registered with pass_done, and the selected total is registered
+    // while the bank word is captured, so the add starts from a flop beside the bank and not from a shared select
     if (LAG_COLUMNS == 8) begin : g_total_direct
       assign total = totals[22*b +: 22];
     end else begin : g_total_select
-      logic [2:0] column_q;
+      logic [2:0]  column_q;
+      logic [21:0] total_q;
 
       always_ff @(posedge core_clock) begin
         if (pass_done) begin
@@ -117,7 +119,13 @@ module prp_accumulator #(
         end
       end
 
-      assign total = totals[22*column_q +: 22];
+      always_ff @(posedge bank_clock[b/2]) begin
+        if (update_capture_q) begin
+          total_q <= totals[22*column_q +: 22];
+        end
+      end
+
+      assign total = total_q;
     end
 
     always_ff @(posedge bank_clock[b/2]) begin
