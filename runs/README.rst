@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC are empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Columns
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `r00 <r00_scan_enable/record.rst>`_
+     - before 616a81e
+     - 8
+     - detailed placement
+     - -497.4
+     - -3,129.6
+     - -12.5
+     - not run
+     - not run
+     - not kept
+     - 15,101 with macros
+   * - `r01 <r01_place_c8/record.rst>`_
+     - 616a81e
+     - 8
+     - detailed placement
+     - +18.7
+     - 0
+     - -12.6
+     - not run
+     - not run
+     - 67,595
+     - 9,775
+   * - `r02 <r02_column_trials/record.rst>`_ (6)
+     - 616a81e, 6 columns
+     - 6
+     - detailed placement
+     - -42.1
+     - -358.8
+     - -12.2
+     - not run
+     - not run
+     - 63,937
+     - 9,007
+   * - `r02 <r02_column_trials/record.rst>`_ (7)
+     - 616a81e, 7 columns
+     - 7
+     - detailed placement
+     - -38.0
+     - -345.7
+     - -12.1
+     - not run
+     - not run
+     - 68,089
+     - 9,609
+   * - `r03 <r03_place_c6/record.rst>`_
+     - 9b17dae
+     - 6
+     - detailed placement
+     - +28.7
+     - 0
+     - -12.1
+     - not run
+     - not run
+     - 63,662
+     - 9,032
+
+Hold is before any hold repair, which the flow runs after the clock tree.
