@@ -145,6 +145,30 @@ The goal is a window time times C of at most 272,000, which is the 34,000-cycle 
 
 C is the sizing parameter (``LAG_COLUMNS``). It is set at the first synthesis, within 6 to 8, to come nearest 50,000 placed cells, and ``CAPABILITY`` reports it.
 
+The first full-size placements gave the counts below (runs r01 to r03), so we set C = 6. Seven columns is no smaller than eight, because its aligner needs the full 64-position shift and its banks a column select. At 6 columns the bench measures a window of 45,164 cycles, which is 270,984 against the goal of 272,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Synthesized cells
+     - Placed standard cells
+     - Flops
+   * - 6
+     - 65,990
+     - 63,662
+     - 7,941
+   * - 7
+     - 70,078
+     - 68,089
+     - 8,045
+   * - 8
+     - 69,909
+     - 67,595
+     - 8,267
+
+The design is therefore about 27% over the planned 50,000 cells at the smallest accepted column count. Most of the excess is control logic that the plan sized at about 1,000 flops: the detector and the allocator place about 8,900 and 10,600 cells.
+
 Pipeline
 --------
 
