@@ -122,3 +122,7 @@ REPORT_ODB ?= $(RESULTS)/3_place.odb
 .PHONY: report-stage
 report-stage:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_stage REPORT_ODB=$(abspath $(REPORT_ODB))
+
+# LATER STAGES AND OWN CHECKS
+-include flow/stages.mk
+-include scripts/checks.mk
