@@ -25,6 +25,7 @@ module prp_capture (
   logic         done_q;
   logic         fail_q;
   logic         rx_ready_q;
+  logic         arm_low_seen_q;           // arm was low since the rx reset
   logic [6:0]   row_q;
   logic         valid_q;
   logic [511:0] word_q;
@@ -51,6 +52,8 @@ module prp_capture (
   end
 
   // CAPTURE STATE
+  // After an rx reset the capture arms only on a new rise of arm, so an arm level that stayed high through the reset
+  // cannot resume an abandoned capture.
   always_ff @(posedge rx_clock) begin
     if (rx_reset) begin
       armed_q <= 1'b0;
@@ -59,9 +62,11 @@ module prp_capture (
       fail_q <= 1'b0;
       row_q <= 7'd0;
       rx_ready_q <= 1'b0;
+      arm_low_seen_q <= 1'b0;
     end else begin
       rx_ready_q <= 1'b1;
       if (!arm) begin
+        arm_low_seen_q <= 1'b1;
         armed_q <= 1'b0;
         filling_q <= 1'b0;
         done_q <= 1'b0;
@@ -86,7 +91,7 @@ module prp_capture (
         end else begin
           row_q <= row_q + 7'd1;
         end
-      end else if (~done_q & ~fail_q) begin
+      end else if (~done_q & ~fail_q & arm_low_seen_q) begin
         armed_q <= 1'b1;
       end
     end

@@ -255,8 +255,13 @@ module capture_tb;
           rx_tick();
         end
         rx_reset <= #DRIVE 1'b0;
+        repeat (4) begin
+          rx_tick();
+        end
+        expect_levels(0, 0, 0, "arm held high through rx reset");
       end
     join
+    expect_levels(0, 0, 0, "rest of the old burst after rx reset");
     arm <= #DRIVE 1'b0;
     rx_tick();
     expect_levels(0, 0, 0, "rx reset");
