@@ -73,4 +73,18 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 63,662
      - 9,032
 
+   * - r04
+     - 331e4b1
+     - 6
+     - detailed placement
+     - +44.3
+     - 0
+     - -12.4
+     - not run
+     - not run
+     - 63,585
+     - 9,018
+
+r04 repeats r03 after the capture fix of 331e4b1 (arm only on a new rise after an rx reset), with no other change. It has no record of its own.
+
 Hold is before any hold repair, which the flow runs after the clock tree.

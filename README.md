@@ -8,22 +8,22 @@ The design is **not signed off**. The flow reaches detailed placement; the clock
 
 ## Targets
 
-Figures come from run r03 (commit 9b17dae) unless the row says otherwise. Runs are described in [runs/README.rst](runs/README.rst).
+Figures come from run r04 (commit 331e4b1) unless the row says otherwise. Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | met | functional mode +28.7 ps after placement (ideal clocks); shift mode not yet timed with slack | r03 |
-| Hold, both modes, SS and FF | met | FF -12.1 ps before hold repair | r03 |
+| Setup, both modes, SS with 5% OCV | met | functional mode +44.3 ps after placement (ideal clocks); shift mode not yet timed with slack | r04 |
+| Hold, both modes, SS and FF | met | FF -12.4 ps before hold repair | r04 |
 | Clock insertion, clk_core and clk_rx | at most 350 ps | no clock tree yet | |
 | Clock skew, clk_core and clk_rx | at most 80 ps | no clock tree yet | |
 | Regional gate output spread | at most 25 ps | no clock tree yet | |
 | Idle standard-cell power over full load, TT | at most 18% | not measured | |
-| SLVT share of cells | at most 32% | 5.0% after placement | r03 |
-| Outline and utilization | about 2:1, 46% | core 248.0 x 124.2 um, 46.4% after placement | r03 |
+| SLVT share of cells | at most 32% | 6.1% after placement | r04 |
+| Outline and utilization | about 2:1, 46% | core 248.0 x 124.2 um, 46.3% after placement | r04 |
 | Signal layers | M1 to M7 | MAX_ROUTING_LAYER = M7; not routed yet | |
 | Static IR drop at SS | at most 3% per rail | not run | |
 | Window time x lag columns | at most 272,000 | 45,164 x 6 = 270,984 | bench `workload`, commit 9b17dae |
-| Size | about 50,000 placed cells | 63,662 standard cells at 6 lag columns | r02, r03 |
+| Size | about 50,000 placed cells | 63,585 standard cells at 6 lag columns | r02, r04 |
 
 The lag column count was set to 6 at the first synthesis, because 6 comes nearest the planned 50,000 placed cells (63,937 at 6, 68,089 at 7, 67,595 at 8; run r02).
 
@@ -33,7 +33,7 @@ Closed:
 - Specification, interface specification, integration notes and review table (`doc/`).
 - Reference model and generated cases (`model/`, `tests/cases/`).
 - Full-size RTL with unit tests, and the top-level testbench. `signoff run --only lock,design,bench` passes, and so do coverage and mutants.
-- Constraints for both modes and the flow through detailed placement, with its floorplan, power grid and scan scripts. `signoff run --early` on the placed database gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing (r03).
+- Constraints for both modes and the flow through detailed placement, with its floorplan, power grid and scan scripts. `signoff run --early` on the placed database gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing (r04, and CI on a clean checkout).
 
 Open:
 - Clock trunk and trees, routing, GDS, hand-off views, and the full sign-off run in both modes.
