@@ -1,0 +1,53 @@
+Project checks seen to fail
+===========================
+
+Every check that the project writes was run once on a bad input and failed. The bad inputs were temporary copies under ``build/`` and are not kept, except where a row says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``flow/scripts/ci_checks.tcl``
+     - tap output delays removed from the functional constraints
+     - 52 output ports missing set_output_delay
+   * - ``flow/scripts/ci_checks.tcl``
+     - ``get_ports rst_core`` in place of ``rst_core_n``
+     - 'get_ports rst_core' matches nothing, and the unconstrained endpoint it leaves
+   * - ``flow/scripts/ci_checks.tcl``
+     - capture macro E0 moved onto E1
+     - overlaps u_capture_e1.u_macro, overlaps row
+   * - ``flow/scripts/ci_checks.tcl``
+     - capture macro D1 shifted by 12 nm
+     - 210 pins off their tracks
+   * - ``flow/scripts/ci_checks.tcl``
+     - VDD pin of bank 3 disconnected
+     - supply pin .../VDD is on no net
+   * - ``scripts/check_floorplan.py``
+     - pin order file with ``tap_ready`` on the north edge
+     - tap_ready is on the east edge, where the pin order file puts it north
+   * - ``scripts/check_floorplan.py``
+     - the 8-column placement at 48.8% utilization (run r01)
+     - utilization outside its band
+   * - ``scripts/layout_picture.py``
+     - missing file, random bytes, a DEF, a synthesized database without a die
+     - exit code 2 with the reason
+   * - top-level testbench
+     - expected ``ID`` changed to 0x50520002
+     - register 0 reads 0x50520001, expected 0x50520002
+   * - top-level testbench
+     - RTL copies with: forwarding latency 11, ``tap_ready`` registered, R1 valid bits removed, capture gate on the registered valid only, a drain of 10 cycles, the node number kept through a ring reset, the frame-low rule removed, the bridge busy rule removed, rx reset not abandoning the capture, failures not counted, the arm drop removed, the pending count broken
+     - each was caught by at least one run (registers, r4, r1, workload, r3, ring_reset, rx_reset)
+   * - datapath unit tests
+     - R1 valid forced high, the 7-column shift forced to multiples of 8, lags above 2047 written, a correction slot dropped, the first-word load ignored, the gate from one valid source only, extra words accepted, a gap ignored, clamp and overflow faults, a reset removed, the align gate window one edge short
+     - each failed its unit bench
+   * - capture unit test
+     - the capture rule before commit 331e4b1 (re-arming at once after an rx reset)
+     - ERROR: arm held high through rx reset: armed 1
+   * - control unit tests
+     - allocator tie order reversed, a delay line of 10 stages, a late answer accepted, a corrupted allocator vector
+     - each failed its unit bench
+   * - model tests
+     - ten faults in copies of the model (wrap on, conflict at 16, beats with >=, local maximum with >, floor from lag 63, tie order reversed, count not cleared, count not increased, no disable, clamp to 2047), one digit changed in a generated case, an extra case file
+     - each failed a test
