@@ -55,6 +55,7 @@
       "+test=registers",
       "+test=r3",
       "+test=r4",
+      "+test=allocation",
       "+test=ring_reset +seed=2",
       "+test=core_reset +seed=3",
       "+test=rx_reset +seed=4",

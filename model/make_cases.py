@@ -72,6 +72,35 @@ def extreme_window():
     return model.Window([3] * model.SYMBOLS, [-32] * model.SYMBOLS)
 
 
+# SHAPED WINDOWS
+
+# Decision levels of the four sparse errors that give a magnitude of 64 x v
+SPARSE_LEVELS = {0: (1, -1, 1, -1), 1: (1, 1, 1, -1), 2: (1, 1, 1, 1), 3: (3, 1, 1, 1), 4: (3, 3, 1, 1), 5: (3, 3, 3, 1), 6: (3, 3, 3, 3)}
+
+
+def sparse_window(steps):
+    """Errors of -32 at symbols 8191, 6143, 4095 and 2047 only, so that h[k] is -32 times the sum of four
+    decision levels that no other lag uses. Lag k gets magnitude 64 x steps[k], and every other lag 0."""
+    codes = [0] * model.SYMBOLS
+    errors = [0] * model.SYMBOLS
+    sources = [model.SYMBOLS - 1 - model.LAGS * index for index in range(4)]
+    for source in sources:
+        errors[source] = model.ERROR_MIN
+    for lag in range(model.LAGS):
+        for source, level in zip(sources, SPARSE_LEVELS[steps.get(lag, 0)]):
+            codes[source - lag] = (level + 3) // 2
+    return model.Window(codes, errors)
+
+
+def ridge_window(top, dips):
+    """Every error -32, decisions +3 up to symbol 8191 - top and -3 above it, so that |h[k]| rises to lag top
+    and then falls by 96 a lag. A -3 decision at symbol 8192 - q makes lag q a local maximum."""
+    last_positive = model.SYMBOLS - 1 - top
+    dip_symbols = {model.SYMBOLS - lag for lag in dips}
+    codes = [0 if n > last_positive or n in dip_symbols else 3 for n in range(model.SYMBOLS)]
+    return model.Window(codes, [model.ERROR_MIN] * model.SYMBOLS)
+
+
 # WHOLE-BLOCK CASES
 
 def tap(enables, starts):
@@ -210,6 +239,60 @@ def make_extreme(root):
     return results
 
 
+def make_conflicts(root):
+    margin = 0x18
+    runs = [
+        {200: 6},
+        {200: 2, 210: 6},
+        {600: 4, 623: 4, 1400: 4},
+        {600: 2, 623: 2, 611: 6},
+        {1700: 6, 1000: 5, 210: 2, 611: 1, 1400: 1},
+    ]
+    results = run_case(os.path.join(root, "conflicts"), 1, [[sparse_window(steps)] for steps in runs], 0x40, 0x100 | margin)
+    for result, steps in zip(results, runs):
+        assert sorted(lag for lag, _ in result.detection.peaks) == sorted(steps)
+
+    # Group 0 moves on a conflict while groups 1 to 3 are still disabled
+    assert results[0].tap_assignment() == tap(0x1, [197, 0, 0, 0])
+    assert results[1].trace[0] == (210, "moved 0")
+    assert results[1].tap_assignment() == tap(0x1, [207, 0, 0, 0])
+
+    # Groups 1 and 2 of equal strength both conflict, group 1 moves and group 2 is disabled
+    assert results[2].tap_assignment() == tap(0xF, [207, 597, 620, 1397])
+    assert results[3].strengths[1] == results[3].strengths[2]
+    assert results[3].trace[0] == (611, "moved 1")
+    assert results[3].tap_assignment() == tap(0xB, [207, 608, 620, 1397])
+
+    # Group 2 is placed again, then groups 1 and 3 of equal strength are the weakest untouched, and group 1 moves
+    assert results[4].strengths[1] == results[4].strengths[3] < results[4].strengths[0]
+    assert results[4].trace[:2] == [(1700, "placed 2"), (1000, "moved 1")]
+    assert results[4].tap_assignment() == tap(0xF, [207, 997, 1697, 1397])
+    return results
+
+
+def make_margins(root):
+    """The testbench delivers the window of run 1 six times over, which scales every magnitude and strength by 6 and
+    leaves every decision as it is. Then G x s of each group passes 2**30, and each group's candidate loses to it
+    by less than that, so a product that drops its carries above bit 29 lets the candidate win."""
+    margin = 0xFF
+    copies = 6
+    peaks = [450, 458, 550, 558, 650, 658, 750, 758]
+    window = ridge_window(peaks[0], peaks[1:])
+    results = run_case(os.path.join(root, "margins"), 4, [[window], [window]], 0x10, 0x100 | margin)
+    for result in results:
+        assert [lag for lag, _ in result.detection.peaks] == peaks
+    assert results[0].tap_assignment() == tap(0xF, [447, 547, 647, 747])
+    assert results[1].tap_assignment() == results[0].tap_assignment()
+    assert results[1].state.group_state_register() == 0xF
+    for group in range(model.GROUPS):
+        strength = copies * results[1].strengths[group]
+        candidate = copies * results[1].detection.peaks[2 * group + 1][1]
+        product = margin * strength
+        assert product >= 1 << 30
+        assert product - (1 << 30) < 16 * candidate <= product
+    return results
+
+
 # UNIT CASES FOR THE ALIGNER AND CORRELATOR
 
 def selected_passes(columns):
@@ -296,6 +379,8 @@ def make_all(root):
         "hysteresis": make_hysteresis(root),
         "accumulate": make_accumulate(root),
         "extreme": make_extreme(root),
+        "conflicts": make_conflicts(root),
+        "margins": make_margins(root),
     }
     window = random_window(random.Random(8))
     for columns in (6, 7, 8):

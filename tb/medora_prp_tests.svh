@@ -1,3 +1,31 @@
+// Polls STATUS from the last capture of a run until the run ends. Every read
+// in detection, allocation or the wait for tap_ready must show all windows of
+// the run completed, and at least one such read must be seen.
+task automatic check_windows_completed(input int window_count, input int lane, input string what);
+  logic [31:0] status;
+  realtime limit;
+  int seen;
+  limit = $realtime + 100000.0;
+  seen  = 0;
+  read(REG_STATUS, status);
+  while (status[0] && status[7:5] inside {3'd1, 3'd2} && $realtime < limit) begin
+    #(400.0);
+    read(REG_STATUS, status);
+  end
+  while (status[0] && $realtime < limit) begin
+    if (status[7:5] inside {3'd3, 3'd4, 3'd5}) begin
+      seen++;
+      check_value($sformatf("%s: windows completed in STATUS at phase %0d", what, status[7:5]), status[16:8], window_count);
+      check_value($sformatf("%s: lane in STATUS at phase %0d", what, status[7:5]), status[4:2], lane);
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h after the last window", what, status));
+    end
+    #(150.0);
+    read(REG_STATUS, status);
+  end
+  check(seen > 0, $sformatf("%s: no STATUS read fell in detection or allocation", what));
+endtask
+
 // WORKLOAD
 // Two windows of the workload case in one run, so that the window time is seen
 // from cap_req falling to its next rise.
@@ -28,6 +56,8 @@ task automatic test_workload();
   read(REG_STATUS, status);
   check_value("STATUS while capturing window 1", status & 32'h0003_FFFF, 32'h0002_0121 | (lane << 2));
   window_cycles = core.rise_edges[1] - core.fall_edges[0];
+  wait_falls(2, 20000.0, "workload window 1");
+  check_windows_completed(2, lane, "workload");
 
   wait_transfers(1, 80000.0, "workload");
   wait_stopped(10000.0, "workload");
@@ -166,6 +196,7 @@ localparam int          RO_INDEX [13] = '{REG_ID, REG_CAPABILITY, REG_STATUS, RE
                                           REG_GROUP_LAGS_LO, REG_GROUP_LAGS_HI, REG_GROUP_STATE};
 localparam int          UNMAPPED [5] = '{24, 25, 31, 32 + REG_SCRATCH, 32 + REG_ID};
 localparam logic [7:0]  OTHER_COMMANDS [5] = '{8'h00, 8'h04, 8'h82, 8'h83, 8'hFF};
+localparam int          LONG_FRAMES [8] = '{9, 10, 15, 16, 17, 23, 24, 31};
 
 function automatic logic [31:0] reset_value(input int index);
   case (index)
@@ -318,6 +349,31 @@ task automatic test_registers();
   end
   expect_register(REG_SCRATCH, 32'h1357_9BDF, "SCRATCH after packets that the node must ignore");
   expect_register(REG_ID, ID_VALUE, "ID after frames of the wrong length");
+
+  // LONG FRAMES
+  // Each eight bytes of the frame repeat a packet to this node and one more
+  // byte, so that a byte position that runs on past 7 finds a whole packet
+  // again. The frame passes unchanged, and the next packet works.
+  foreach (LONG_FRAMES[i])
+    for (int command = 1; command <= 3; command++) begin
+      bytes.delete();
+      for (int position = 0; position < LONG_FRAMES[i]; position++)
+        case (position % 8)
+          0: bytes.push_back(8'(command));
+          1: bytes.push_back(command == 1 ? 8'd77 : ring.node);
+          2: bytes.push_back(8'(REG_SCRATCH));
+          7: bytes.push_back(8'(command));
+          default: bytes.push_back(8'(8'h11 * (position % 8) + position));
+        endcase
+      expect_unchanged_frame(bytes, $sformatf("command %0d", command));
+      expect_register(REG_SCRATCH, 32'h1357_9BDF, $sformatf("SCRATCH after a frame of %0d bytes with command %0d",
+                                                            LONG_FRAMES[i], command));
+      expect_unanswered(CMD_READ, 8'd77, REG_ID, $sformatf("node 77 after a frame of %0d bytes", LONG_FRAMES[i]));
+    end
+  scratch = $urandom;
+  write(REG_SCRATCH, scratch);
+  expect_register(REG_SCRATCH, scratch, "SCRATCH written after long frames");
+  write(REG_SCRATCH, 32'h1357_9BDF);
 
   // WRITE FOLLOWED AT ONCE BY A READ
   for (int spacing = 1; spacing <= 9; spacing++) begin
@@ -523,6 +579,7 @@ task automatic test_r4();
     read(REG_STATUS, status);
   end
   check(status[1] && status[0], $sformatf("STATUS 0x%08h does not show the pending assignment", status));
+  check_value("STATUS while run 2 waits for tap_ready", status & 32'h0001_FFFF, 32'h0000_01A3 | (lane << 2));
   core_cycles(3000);
   check_value("offers while the assignment waits", tap.offers, 2);
   check_value("transfers while tap_ready is low", tap.transfers.size(), 1);
@@ -557,6 +614,65 @@ task automatic test_r4();
   check_groups(lane, {5'd0, 11'(group_start[lane][1]), 5'd0, 11'(group_start[lane][0])},
                {5'd0, 11'(group_start[lane][3]), 5'd0, 11'(group_start[lane][2])}, group_state_value(lane), "r4 last run");
   check_banks(bank_run[RUNS_R4 - 1], 1, "r4 last run");
+endtask
+
+// ALLOCATION
+// Runs one window of the loaded case `copies` times over and checks the
+// results of the case's run against the registers.
+task automatic allocation_run(input int run, input int lane, input int copies, input string what);
+  int rises;
+  int falls;
+  int transfers;
+  rises     = core.rises;
+  falls     = core.falls;
+  transfers = tap.transfers.size();
+  dsp.window = run;
+  program_run(8'(1 << lane), copies, 8'(case_header(HEAD_MULTIPLE)), 12'(case_header(HEAD_HYSTERESIS)));
+  write(REG_CONTROL, 1);
+  wait_requests(rises + 1, 20000.0, what);
+  write(REG_CONTROL, 0);
+  if (copies > 1) begin
+    wait_falls(falls + copies, 80000.0 * copies, what);
+    check_windows_completed(copies, lane, what);
+  end
+  wait_transfers(transfers + 1, 80000.0 * copies, what);
+  wait_stopped(10000.0, what);
+  check_result(run, lane, copies, transfers, what);
+endtask
+
+// The conflicts case on lane 1: a conflict while groups 1 to 3 are disabled,
+// two conflicting groups of equal strength, and the weakest untouched group
+// chosen between two of equal strength. Then the margins case on lane 4, whose
+// second run takes its window six times over, so that the margin product of
+// every group passes 2**30 and the candidate next to it loses by less than that.
+task automatic test_allocation();
+  logic [31:0] lags_lo;
+  logic [31:0] lags_hi;
+  logic [31:0] state;
+  int lane;
+
+  power_up();
+  ring.enumerate(8'd12);
+  read_capability();
+  tap.mode = READY_RANDOM;
+
+  load_case("conflicts");
+  check_value("runs of the conflicts case", case_header(HEAD_RUNS), 5);
+  lane = int'(case_header(HEAD_LANE));
+  for (int run = 0; run < 5; run++)
+    allocation_run(run, lane, 1, $sformatf("conflicts run %0d", run));
+  lags_lo = case_result(4, RESULT_LAGS_LO);
+  lags_hi = case_result(4, RESULT_LAGS_HI);
+  state   = case_result(4, RESULT_GROUP_STATE);
+
+  load_case("margins");
+  check_value("runs of the margins case", case_header(HEAD_RUNS), 2);
+  allocation_run(0, int'(case_header(HEAD_LANE)), 1, "margins run 0");
+  allocation_run(1, int'(case_header(HEAD_LANE)), 6, "margins run 1 six times over");
+
+  check_groups(lane, lags_lo, lags_hi, state, "conflicts lane after the margins case");
+  expect_register(REG_RUN_COUNT, 7, "RUN_COUNT");
+  expect_register(REG_CAPTURE_FAILS, 0, "CAPTURE_FAILS");
 endtask
 
 // RING RESET
@@ -1066,6 +1182,7 @@ function automatic real watchdog_limit(input string name);
     "r1":          return 300000.0;
     "extreme":     return 300000.0;
     "r4":          return 600000.0;
+    "allocation":  return 900000.0;
     default:       return 200000.0;
   endcase
 endfunction
@@ -1079,6 +1196,7 @@ task automatic run_test(input string name);
     "registers":   test_registers();
     "r3":          test_r3();
     "r4":          test_r4();
+    "allocation":  test_allocation();
     "ring_reset":  test_ring_reset();
     "core_reset":  test_core_reset();
     "rx_reset":    test_rx_reset();

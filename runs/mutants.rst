@@ -1,0 +1,52 @@
+Mutants
+=======
+
+``signoff run --only mutants`` at 6 lag columns, commit 331e4b1 with the bench of the following commit: 28 of 30 caught over all modules (bar 26) and 17 of 20 in control logic (bar 14). Before the bench's ``allocation`` run and the STATUS and long-frame checks were added, the same draw gave 27 of 30 and 15 of 20.
+
+Caught by the added checks
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 3
+     - ``prp_sequencer.sv``: ``state_q[0]`` stuck at 0 in the settle condition, so STATUS counts W+1 windows
+     - ``workload`` and ``allocation``: STATUS bits 16:8 read during detection, allocation and the wait for ``tap_ready``
+   * - 96
+     - ``prp_allocator.sv``: ``target_set[1]`` inverted in the weakest-group selection
+     - ``allocation``: the ``conflicts`` case, with tied and conflicting groups
+   * - 104
+     - ``prp_allocator.sv``: carry of segment 2 of group 1's margin product stuck
+     - ``allocation``: the ``margins`` case, with margin products above 2^30
+
+Survivors
+---------
+
+Each survivor below was read against the RTL and the interface specification, and no port-visible behaviour was found that it changes, so no test can catch it. The tool's proof did not finish on this design, so they stand as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - 26
+     - ``g_alloc_enable_q`` stuck at 1
+     - The gate closes only after the allocator is idle. In idle the only flop that moves is a step counter, which is loaded before use. The tap port registers are on the free clock.
+   * - 98
+     - ``g_accum3_enable_q`` forced open
+     - On the extra edges the bank enable and write flops take 0, because every strobe that sets them occurs only while the gate is open. The data registers are reloaded before any write.
+   * - 23
+     - ``prp_detector.sv``: the list is cleared on ``start`` in any state
+     - ``start`` is one pulse a run and arrives only while the detector is idle, because the sequencer waits for the detector to finish.
+   * - 97
+     - ``prp_ring_node.sv``: the output byte position is not held at 7
+     - The output position matters only for a complete seven-byte packet, whose positions never pass 6. Frames of 9 to 31 bytes pass unchanged with the mutant in place (bench run ``registers``).
+   * - 111
+     - ``prp_accumulator.sv``: ``update_read_q`` dropped from ``accumulator_idle``
+     - The sequencer reads ``accumulator_idle`` at least five cycles after the last ``pass_done``, when ``update_read_q`` is always 0.
+
+Not targeted yet: the carries out of segments 0 and 1 of the margin products, which were not drawn. The 22-bit saturation of the lag accumulators cannot be reached from legal input (a pass is at most 786,432 in magnitude), so a mutant there can only be shown equivalent. The unit test of the correlator column drives it with passes longer than 256 words.
