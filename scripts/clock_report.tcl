@@ -1,0 +1,267 @@
+# LIMITS (ps)
+set max_insertion 350.0
+set max_skew 80.0
+set max_spread 25.0
+set max_unbuffered_sinks 64
+
+proc fail {message} {
+  puts "CLOCK FAIL: $message"
+  exit 2
+}
+
+# DATABASE AND CONSTRAINTS
+if {![info exists ::env(CLOCK_ODB)]} { fail "CLOCK_ODB names no database" }
+set odb_file $::env(CLOCK_ODB)
+if {![file isfile $odb_file]} { fail "no database $odb_file" }
+set stream [open $odb_file rb]
+set magic [read $stream 8]
+close $stream
+if {$magic ne "EHTABDAN"} { fail "$odb_file is not an OpenDB database" }
+
+set stem [file rootname $odb_file]
+set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$stem.sdc"}]
+if {![file isfile $sdc_file]} { fail "no constraints $sdc_file" }
+set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$stem.spef"}]
+
+# SLOW CORNER
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
+                  SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$name
+  }
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_db $odb_file
+read_sdc $sdc_file
+
+# Late and early derate of 5% on every cell and wire, whatever the constraints set
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Those written beside the database, else extracted from its wires, else estimated from placement
+proc has_routed_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
+if {[file isfile $spef_file]} {
+  read_spef $spef_file
+  puts "parasitics from $spef_file"
+} elseif {[has_routed_wires]} {
+  set work [expr {[info exists ::env(CLOCK_WORK)] ? $::env(CLOCK_WORK) : "build/checks/clock_report"}]
+  file mkdir $work
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $work/[file tail $stem].spef
+  read_spef $work/[file tail $stem].spef
+  puts "parasitics extracted from the routed wires into $work/[file tail $stem].spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement (no $spef_file, no routed wires)"
+}
+
+# CLOCK TREE WALK
+# Each tree node is a driver pin. A sink is a clock pin of a flop or a macro. Clock gates, the root mux and
+# buffers are walked through, and an inverter flips the edge that reaches the sinks.
+proc driver_of_net {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} { return $pin }
+  }
+  return ""
+}
+
+proc walk {node net inverted} {
+  global parent node_inverted is_sink sinks_of_clock gate_outputs clock_name unbuffered cell_types
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $loads] > $::max_unbuffered_sinks} {
+    lappend unbuffered "[get_full_name $net] ([llength $loads] loads)"
+  }
+  foreach load $loads {
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    set gate [string match ICG* $master]
+    set sequential [regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} $master]
+    if {[get_property $load is_clock] && $sequential && !$gate} {
+      set parent($load) $node
+      set node_inverted($load) $inverted
+      lappend sinks_of_clock($clock_name) $load
+      set is_sink($load) 1
+      continue
+    }
+
+    # A clock that reaches a data or enable pin is not followed
+    if {![get_property $load is_clock] && $sequential} continue
+    dict incr cell_types [regsub {_ASAP7_75t_\w+$} $master ""]
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      set parent($output) $node
+      set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      set node_inverted($output) $flip
+      if {$gate && [regexp {^g_\w+\.u_icg$} [get_full_name $cell]]} {
+        lappend gate_outputs($clock_name) $output
+      }
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne "" && $next ne "NULL"} { walk $output $next $flip }
+    }
+  }
+}
+
+# Arrival of the edge that reaches the sinks as a rising one. The clock port is the ideal source.
+proc arrival {pin corner} {
+  if {[info exists ::clock_root($pin)]} { return 0.0 }
+  set edge [expr {$::node_inverted($pin) ? "fall" : "rise"}]
+  set value [get_property $pin arrival_${corner}_$edge]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e9} {
+    fail "no $corner arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+set block [ord::get_db_block]
+set failures 0
+set unbuffered {}
+set cell_types {}
+foreach clock_name {clk_core clk_rx} {
+  set bterm [$block findBTerm $clock_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "no clock port $clock_name" }
+  set root [get_ports $clock_name]
+  set sinks_of_clock($clock_name) {}
+  set gate_outputs($clock_name) {}
+  set node_inverted($root) 0
+  set clock_root($root) $clock_name
+  walk $root [get_nets [[$bterm getNet] getName]] 0
+}
+puts "cells on the clock paths: [join [lmap {name count} $cell_types {string cat "$name $count"}] {, }]"
+
+# A net that still feeds many clock pins directly shows that no tree has been built, and then the figures
+# would judge wires that the tree will replace.
+if {[llength $unbuffered] > 0} {
+  puts "nets without a clock tree: [join [lrange $unbuffered 0 4] {, }][expr {[llength $unbuffered] > 5 ? " ..." : ""}]"
+  fail "no clock tree in $odb_file ([llength $unbuffered] clock nets drive more than $max_unbuffered_sinks pins),\
+    so insertion, skew and spread cannot be judged"
+}
+
+# FIGURES PER CLOCK
+# Skew of two sinks is the late arrival of one less the early arrival of the other, less the credit of their
+# last common pin (its late less its early arrival). The largest over all pairs is found in one pass up the tree:
+# each node keeps the latest late and earliest early arrival below it, and two different branches of a node
+# form the worst pair that meets there.
+proc subtree {node} {
+  global children below_late below_early best_pair
+  if {[info exists ::is_sink($node)]} {
+    set below_late($node) [arrival $node max]
+    set below_early($node) [arrival $node min]
+    return
+  }
+  if {![info exists children($node)]} return
+  set lates {}
+  set earlies {}
+  foreach child $children($node) {
+    subtree $child
+    if {![info exists below_late($child)]} continue
+    lappend lates [list $child $below_late($child)]
+    lappend earlies [list $child $below_early($child)]
+  }
+  if {[llength $lates] == 0} return
+  set lates [lsort -real -decreasing -index 1 $lates]
+  set earlies [lsort -real -increasing -index 1 $earlies]
+  set below_late($node) [lindex $lates 0 1]
+  set below_early($node) [lindex $earlies 0 1]
+  if {[llength $lates] < 2} return
+  if {[lindex $lates 0 0] ne [lindex $earlies 0 0]} {
+    set spread [expr {[lindex $lates 0 1] - [lindex $earlies 0 1]}]
+  } else {
+    set spread [expr {max([lindex $lates 0 1] - [lindex $earlies 1 1], [lindex $lates 1 1] - [lindex $earlies 0 1])}]
+  }
+  set best_pair($node) [expr {$spread - ([arrival $node max] - [arrival $node min])}]
+}
+
+foreach clock_name {clk_core clk_rx} {
+  set sinks $sinks_of_clock($clock_name)
+  if {[llength $sinks] == 0} { fail "$clock_name reaches no flop or macro clock pin" }
+  set late_max -1e30
+  set early_min 1e30
+  set latest ""
+  set macro_pins 0
+  foreach sink $sinks {
+    set late [arrival $sink max]
+    set early [arrival $sink min]
+    if {$late > $late_max} { set late_max $late; set latest $sink }
+    if {$early < $early_min} { set early_min $early }
+    if {[string match fake* [get_property [get_cells -of_objects $sink] ref_name]]} { incr macro_pins }
+  }
+  array unset children
+  array unset below_late
+  array unset below_early
+  array unset best_pair
+  foreach {node up} [array get parent] {
+    if {$up ne ""} { lappend children($up) $node }
+  }
+  foreach root [array names clock_root] {
+    if {$clock_root($root) eq $clock_name} { subtree $root }
+  }
+  set skew 0.0
+  set skew_node ""
+  foreach node [array names best_pair] {
+    if {$best_pair($node) > $skew} { set skew $best_pair($node); set skew_node $node }
+  }
+
+  puts [format "%s: %d sinks (%d macro clock pins), insertion late %.1f ps at %s, early minimum %.1f ps" \
+          $clock_name [llength $sinks] $macro_pins $late_max [get_full_name $latest] $early_min]
+  puts [format "%s: skew %.1f ps (late against early, common-path credit only), worst pair meets at %s" \
+          $clock_name $skew [expr {$skew_node eq "" ? "none" : [get_full_name $skew_node]}]]
+  if {$late_max > $max_insertion} {
+    puts [format "CLOCK FAIL: %s insertion %.1f ps is over %.0f ps" $clock_name $late_max $max_insertion]
+    incr failures
+  }
+  if {$skew > $max_skew} {
+    puts [format "CLOCK FAIL: %s skew %.1f ps is over %.0f ps" $clock_name $skew $max_skew]
+    incr failures
+  }
+
+  # Regional gate outputs, at the late derate
+  set gates $gate_outputs($clock_name)
+  if {[llength $gates] > 0} {
+    set arrivals [lsort -real -index 1 [lmap pin $gates {
+      list [get_full_name $pin] [arrival $pin max] [expr {[info exists below_late($pin)] ? $below_late($pin) : 0.0}]
+    }]]
+    set spread [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+    foreach entry $arrivals { puts [format "  %-24s output %7.1f ps, its sinks up to %7.1f ps" {*}$entry] }
+
+    # Sinks on the free branch, with no regional gate above them
+    array unset is_gate
+    foreach pin $gates { set is_gate($pin) 1 }
+    set free 0
+    set free_late 0.0
+    foreach sink $sinks {
+      set node $parent($sink)
+      while {$node ne "" && ![info exists is_gate($node)]} {
+        set node [expr {[info exists parent($node)] ? $parent($node) : ""}]
+      }
+      if {$node eq ""} {
+        incr free
+        set free_late [expr {max($free_late, [arrival $sink max])}]
+      }
+    }
+    puts [format "  %-24s %d sinks up to %7.1f ps" "free branch" $free $free_late]
+    puts [format "%s: %d regional gates, output spread %.1f ps (%s to %s)" $clock_name [llength $gates] $spread \
+            [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+    if {$spread > $max_spread} {
+      puts [format "CLOCK FAIL: %s gate output spread %.1f ps is over %.0f ps" $clock_name $spread $max_spread]
+      incr failures
+    }
+  }
+}
+
+if {$failures > 0} {
+  puts "CLOCK FAIL: $failures figures over their limits"
+  exit 1
+}
+puts "CLOCK PASS"
+exit 0
