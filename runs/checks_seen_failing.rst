@@ -51,3 +51,33 @@ Every check that the project writes was run once on a bad input and failed. The 
    * - model tests
      - ten faults in copies of the model (wrap on, conflict at 16, beats with >=, local maximum with >, floor from lag 63, tie order reversed, count not cleared, count not increased, no disable, clamp to 2047), one digit changed in a generated case, an extra case file
      - each failed a test
+
+Own sign-off checks
+-------------------
+
+``make own-checks-faults`` builds each bad input from the placed database and requires the check to fail. It passed twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/scan_shift_sim.py``
+     - ``scan_in[0]`` and ``scan_in[1]`` swapped in a netlist copy
+     - scan_out[0] shows scan_in[1] inverted after 443 cycles
+   * - ``scripts/four_state_sim.py``
+     - ``rst_core_n`` tied high in a netlist copy
+     - 20 outputs unknown
+   * - ``scripts/slvt_share.py``
+     - 40% of cells swapped to SLVT (``tests/checks/bad_database.py``)
+     - 40.00% over 32%
+   * - ``scripts/utilization.py``
+     - core made 40% wider (same script)
+     - 32.63%, outside 40 to 52%
+   * - ``scripts/clock_report.tcl``
+     - placed database with no tree; a stock tree (``tests/checks/clock_tree_trial.tcl``)
+     - cannot judge (exit 2); insertion 874.6 ps, skew 211.9 ps, spread 206.5 ps
+   * - ``scripts/idle_ratio.py``
+     - idle and workload activity exchanged
+     - 1396.67%
