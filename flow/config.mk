@@ -71,3 +71,26 @@ export ASYNC_INPUTS           = rst_core_n rst_rx_n rst_ring_n
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# CLOCK TREE
+# Root muxes are fixed at their clock pins and gates at their sinks' centroid with the enable flop beside them.
+# The macro clock pins leave the tree builder's macro tree for the leaf nets of their own gate. Repair runs in
+# the finish hook, after the flow SDC is read again with the tree built, so that port budgets follow the tree.
+export PRE_CTS_TCL            = flow/scripts/clock_prepare.tcl
+export POST_CTS_TCL           = flow/scripts/clock_finish.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# cap_valid gates g_capture ahead of the reference pin of its own input delay, and a report from such an input
+# can run without end, so the stage metrics are skipped.
+export SKIP_REPORT_METRICS    = 1
+
+# TIMING REPAIR
+# Hold is repaired 10 ps beyond zero, because a block's hold can read 4 to 6 ps worse in the chip's flat timing.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# FINISH
+# The fakeregfile views have no layout.
+export GDS_ALLOW_EMPTY        = fake.*

@@ -1,0 +1,80 @@
+# STAGES AFTER PLACEMENT
+# Keyed like the stages before: each key hashes its own scripts with the key of the stage before it.
+CTS_KEY    := $(call key,$(PLACE_KEY),flow/scripts/clock_prepare.tcl flow/scripts/clock_finish.tcl $(SDC_FILE) \
+                sdc/medora_prp_func.sdc)
+GROUTE_KEY := $(call key,$(CTS_KEY),/dev/null)
+ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
+FINAL_KEY  := $(call key,$(ROUTE_KEY),/dev/null)
+GDS_KEY    := $(call key,$(FINAL_KEY),/dev/null)
+VIEWS_KEY  := $(call key,$(FINAL_KEY),flow/scripts/write_views.tcl $(SDC_FILES))
+
+LATER_STAMPS = $(STAMPS)/cts.* $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/gds.* \
+               $(STAMPS)/views.*
+
+.PHONY: cts global-route route final gds views signoff
+
+cts: $(STAMPS)/cts.$(CTS_KEY)
+global-route: $(STAMPS)/global-route.$(GROUTE_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+final: $(STAMPS)/final.$(FINAL_KEY)
+gds: $(STAMPS)/gds.$(GDS_KEY)
+views: $(STAMPS)/views.$(VIEWS_KEY)
+
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(LATER_STAMPS)
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/global-route.$(GROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/global-route.$(GROUTE_KEY)
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+$(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/final.$(FINAL_KEY)
+	rm -f $(STAMPS)/gds.*
+	$(ORFS) do-gds
+	touch $@
+
+# HAND-OFF VIEWS
+# One openroad session for each corner, so that no view takes another corner's delays, and one for each mode's
+# SDC. The abstract, netlist and SPEF are written in the slow session.
+VIEWS_DIR := build/views
+
+$(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds.$(GDS_KEY)
+	rm -f $(STAMPS)/views.*
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for corner in WC TC BC; do \
+	  $(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=WC VIEW_MODE=$$mode \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	done
+	for view in medora_prp.lef medora_prp_SS.lib medora_prp_TT.lib medora_prp_FF.lib medora_prp.v medora_prp.spef \
+	            medora_prp_func.sdc medora_prp_shift.sdc; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "View $$view was not written"; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/medora_prp.gds
+	touch $@
+
+# SIGN-OFF
+# From a clean checkout this builds every stage to GDS and the views, then runs every check of the command and
+# the project's own checks. Both run, so that a failure of one does not hide the other.
+SIGNOFF_OUT := build/signoff/full
+
+signoff: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(WORK_HOME) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
