@@ -467,6 +467,8 @@ Outline
 
 The core is 248.04 x 124.2 um on the site and row grid, and the die adds 1.08 um on every side for the pins. The correlator is wire-bound, hence the low utilization. Utilization is sign-off's figure, cells, taps and macros over the core, on the routed database without fill and decap. The outline is re-derived from the first routed pass at RTL freeze and then fixed.
 
+The first routed pass (run r05) holds 9,987 um2 of placed cells, taps included, and 5,056 um2 of macros, 15,043 um2 in all, which is 49.5% of the present core. At 46% the core needs 32,702 um2. A 2:1 rectangle of that area is 255.7 x 127.9 um, which on the site and row grid becomes 255.80 x 127.98 um (4,737 sites by 474 rows). With the 1.08 um pin margin the die is 257.96 x 130.14 um, 33,571 um2, long edge south. We propose this outline for RTL freeze. The figure still moves with the clock trunk and the repairs after routing, which add cells.
+
 Bands
 ~~~~~
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC are empty until a run reaches global and detailed routing.
+Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 is timed by sign-off on extracted parasitics with a built clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +84,18 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - not run
      - 63,585
      - 9,018
+
+   * - `r05 <r05_route/record.rst>`_
+     - 4ed2e5b (RTL of 331e4b1)
+     - 6
+     - final, GDS, full sign-off
+     - -48.7
+     - -1,342
+     - -22.2
+     - 0
+     - 0
+     - 74,158 placed
+     - 9,987
 
 r04 repeats r03 after the capture fix of 331e4b1 (arm only on a new rise after an rx reset), with no other change. It has no record of its own.
 

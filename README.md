@@ -2,43 +2,45 @@
 
 medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation engine. It captures a window of 8,192 symbols (decision and slicer error) from the SerDes DSP, correlates error against delayed decision over 2,048 lags, averages up to 256 windows in eight accumulator banks, finds the noise floor and the 16 largest peaks, and places four groups of eight equalizer taps for each of eight lanes. It is hardened in ASAP7 as one flat level, `medora_prp`, with the core clock at 1.125 GHz, 16 SRAM macros, and a clock trunk with regional gates.
 
-![Placed layout, run r03](runs/r03_place_c6/placed.png)
+![Routed layout, run r05](runs/r05_route/routed.png)
 
-The design is **not signed off**. The flow reaches detailed placement; the clock tree, routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. The first routed pass (run r05) reaches GDS and a full `signoff run`, which reads SIGNOFF OPEN: every failing check is listed in `signoff/pending`.
 
 ## Targets
 
-Figures come from run r04 (commit 331e4b1) unless the row says otherwise. Runs are described in [runs/README.rst](runs/README.rst).
+Figures come from run r05 (RTL of commit 331e4b1, flow of commit 4ed2e5b), the routed database timed by sign-off, unless the row says otherwise. Runs are described in [runs/README.rst](runs/README.rst).
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | met | functional mode +44.3 ps after placement (ideal clocks); shift mode not yet timed with slack | r04 |
-| Hold, both modes, SS and FF | met | FF -12.4 ps before hold repair | r04 |
-| Clock insertion, clk_core and clk_rx | at most 350 ps | no clock tree yet | |
-| Clock skew, clk_core and clk_rx | at most 80 ps | no clock tree yet | |
-| Regional gate output spread | at most 25 ps | no clock tree yet | |
-| Idle standard-cell power over full load, TT | at most 18% | not measured | |
-| SLVT share of cells | at most 32% | 6.1% after placement | r04 |
-| Outline and utilization | about 2:1, 46% | core 248.0 x 124.2 um, 46.3% after placement | r04 |
-| Signal layers | M1 to M7 | MAX_ROUTING_LAYER = M7; not routed yet | |
-| Static IR drop at SS | at most 3% per rail | not run | |
-| Window time x lag columns | at most 272,000 | 45,164 x 6 = 270,984 | bench `workload`, commit 9b17dae |
-| Size | about 50,000 placed cells | 63,585 standard cells at 6 lag columns | r02, r04 |
+| Setup, both modes, SS with 5% OCV | met | func -48.7 ps (81 endpoints); shift +6.05 ns | open |
+| Hold, both modes, SS and FF | met | func -22.2 ps at FF, -3.6 ps at TT; shift -261 ps at SS | open |
+| Clock insertion, clk_core and clk_rx | at most 350 ps | 606 ps and 351 ps (own measurement, SS, derated) | open |
+| Clock skew, clk_core and clk_rx | at most 80 ps | 192 ps and 106 ps (own measurement) | open |
+| Regional gate output spread | at most 25 ps | 124 ps | open |
+| Idle standard-cell power over full load, TT | at most 18% | 12.30% | met |
+| SLVT share of cells | at most 32% | 5.60% | met |
+| Outline and utilization | about 2:1, 46% | core 248.0 x 124.2 um at 49.5%; 255.8 x 128.0 um proposed for 46% | open |
+| Signal layers | M1 to M7 | no signal above M7 (sign-off routing) | met |
+| Static IR drop at SS | at most 3% per rail | VDD 7.84%, VSS 7.13% at the feed points | open |
+| Window time x lag columns | at most 272,000 | 45,164 x 6 = 270,984 | met |
+| Size | about 50,000 placed cells | 63,585 standard cells after placement, 74,158 placed after the clock tree and repair | over |
 
 The lag column count was set to 6 at the first synthesis, because 6 comes nearest the planned 50,000 placed cells (63,937 at 6, 68,089 at 7, 67,595 at 8; run r02).
 
 ## Status
 
 Closed:
-- Specification, interface specification, integration notes and review table (`doc/`).
+- Specification, interface specification, integration notes, review table and trunk plan (`doc/`).
 - Reference model and generated cases (`model/`, `tests/cases/`).
-- Full-size RTL with unit tests, and the top-level testbench. `signoff run --only lock,design,bench` passes, and so do coverage and mutants.
-- Constraints for both modes and the flow through detailed placement, with its floorplan, power grid and scan scripts. `signoff run --early` on the placed database gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing (r04, and CI on a clean checkout).
+- Full-size RTL with unit tests, and the top-level testbench. Sign-off's design, bench, coverage (99.8% of lines, 99.5% of branches), mutants (28 of 30, 17 of 20), gatesim, equiv, rtl, structure and crossings pass.
+- Constraints for both modes, the flow from synthesis to GDS and the hand-off views, with the floorplan, power grid, scan, clock and view scripts. Sign-off's placement, macros, grid, routing, drc, lvs, sdc, constrained and exceptions pass on the routed database.
+- The project's own checks: scan shift simulation, four-state simulation, SLVT share, utilization and idle ratio pass on the routed database.
 
-Open:
-- Clock trunk and trees, routing, GDS, hand-off views, and the full sign-off run in both modes.
-- The project's own sign-off scripts (scan shift simulation, four-state simulation, clock script, idle ratio, SLVT share, utilization).
-- The outline is re-derived from the first routed pass.
+Open (rows of `signoff/pending`):
+- Setup and hold after routing, and hold in shift mode; data slew; buffers on the test inputs.
+- The clock trunk of the specification. The tree built so far misses insertion, skew, spread and clock slew, and the project's clock script stops with a segmentation fault in OpenSTA on the routed database, so those figures come from a separate measurement.
+- IR drop, and the outline at RTL freeze.
+- `runs/signoff.csv`, which is recorded once the block passes.
 
 ## Tools
 
@@ -52,7 +54,9 @@ The test command is:
 
 It runs the model's tests, the unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its CI and floorplan checks, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it.
 
-Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`.
+Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`). It takes about an hour and a half on 8 threads and runs outside CI.
 
 ## Layout of the repository
 
