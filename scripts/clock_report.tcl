@@ -67,6 +67,10 @@ if {[file isfile $spef_file]} {
   puts "parasitics estimated from placement (no $spef_file, no routed wires)"
 }
 
+# Timing is brought up to date before any arrival is read. A property query on a graph that is not yet built
+# after read_spef crashes OpenSTA.
+report_worst_slack -max > /dev/null
+
 # CLOCK TREE WALK
 # Each tree node is a driver pin. A sink is a clock pin of a flop or a macro. Clock gates, the root mux and
 # buffers are walked through, and an inverter flips the edge that reaches the sinks.

@@ -91,7 +91,7 @@ The first full run ended SIGNOFF FAIL, with every failure in ir, slack, clocks, 
      - no figures
      - ``runs/signoff.csv`` is written once the block passes
 
-Own checks on ``6_final.odb``: scan shift simulation, four-state simulation, SLVT share (5.60%), utilization (48.83%) and the idle ratio (12.30%) pass. The clock script stopped with a segmentation fault in OpenSTA's pin arrival query; the clock figures measured separately at SS with the 5% derate are clk_core insertion 606 ps, skew 192 ps, gate output spread 124 ps, and clk_rx insertion 351 ps, skew 106 ps.
+Own checks on ``6_final.odb``: scan shift simulation, four-state simulation, SLVT share (5.60%), utilization (48.83%) and the idle ratio (12.30%) pass. The clock script first stopped with a segmentation fault in OpenSTA's pin arrival query, because it read arrivals before timing had been updated after read_spef. With timing updated first it reads, at SS with the 5% derate: clk_core insertion 606.4 ps, skew 179.8 ps, gate output spread 123.6 ps; clk_rx insertion 351.3 ps, skew 86.3 ps. It fails, as it should, on all five.
 
 Next
 ----

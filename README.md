@@ -14,9 +14,9 @@ Figures come from run r05 (RTL of commit 331e4b1, flow of commit 4ed2e5b), the r
 |---|---|---|---|
 | Setup, both modes, SS with 5% OCV | met | func -48.7 ps (81 endpoints); shift +6.05 ns | open |
 | Hold, both modes, SS and FF | met | func -22.2 ps at FF, -3.6 ps at TT; shift -261 ps at SS | open |
-| Clock insertion, clk_core and clk_rx | at most 350 ps | 606 ps and 351 ps (own measurement, SS, derated) | open |
-| Clock skew, clk_core and clk_rx | at most 80 ps | 192 ps and 106 ps (own measurement) | open |
-| Regional gate output spread | at most 25 ps | 124 ps | open |
+| Clock insertion, clk_core and clk_rx | at most 350 ps | 606.4 ps and 351.3 ps (clock script, SS, derated) | open |
+| Clock skew, clk_core and clk_rx | at most 80 ps | 179.8 ps and 86.3 ps (clock script) | open |
+| Regional gate output spread | at most 25 ps | 123.6 ps (clock script) | open |
 | Idle standard-cell power over full load, TT | at most 18% | 12.30% | met |
 | SLVT share of cells | at most 32% | 5.60% | met |
 | Outline and utilization | about 2:1, 46% | core 248.0 x 124.2 um at 49.5%; 255.8 x 128.0 um proposed for 46% | open |
@@ -38,7 +38,7 @@ Closed:
 
 Open (rows of `signoff/pending`):
 - Setup and hold after routing, and hold in shift mode; data slew; buffers on the test inputs.
-- The clock trunk of the specification. The tree built so far misses insertion, skew, spread and clock slew, and the project's clock script stops with a segmentation fault in OpenSTA on the routed database, so those figures come from a separate measurement.
+- The clock trunk of the specification. The tree built so far misses insertion, skew, spread and clock slew.
 - IR drop, and the outline at RTL freeze.
 - `runs/signoff.csv`, which is recorded once the block passes.
 
