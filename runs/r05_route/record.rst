@@ -55,7 +55,7 @@ A first route with a double-width trunk was stopped after 11 iterations stuck at
 Sign-off
 --------
 
-The first full run ended SIGNOFF FAIL, with every failure in ir, slack, clocks, electrical and record. With those misses in ``signoff/pending`` it reads SIGNOFF OPEN. Passed: lock, design, bench, coverage (99.8% of lines, 99.5% of branches), mutants, gatesim, size, equiv, rtl, structure, crossings (82), placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals (270,984).
+The first full run ended SIGNOFF FAIL, with every failure in ir, slack, clocks, electrical and record (no recorded figures yet). With those misses in ``signoff/pending``, and the main figures recorded in ``runs/signoff.csv`` by a second full run with ``--record`` on the same database, it reads SIGNOFF OPEN. Passed: lock, design, bench, coverage (99.8% of lines, 99.5% of branches), mutants, gatesim, size, equiv, rtl, structure, crossings (82), placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals (270,984).
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +87,6 @@ The first full run ended SIGNOFF FAIL, with every failure in ir, slack, clocks, 
    * - IR drop
      - VDD 7.84% (49.4 mV), VSS 7.13%
      - 104.7 mW at SS, of which 76.7 mW in the macros, fed at the 15 points of the integration notes
-   * - record
-     - no figures
-     - ``runs/signoff.csv`` is written once the block passes
 
 Own checks on ``6_final.odb``: scan shift simulation, four-state simulation, SLVT share (5.60%), utilization (48.83%) and the idle ratio (12.30%) pass. The clock script first stopped with a segmentation fault in OpenSTA's pin arrival query, because it read arrivals before timing had been updated after read_spef. With timing updated first it reads, at SS with the 5% derate: clk_core insertion 606.4 ps, skew 179.8 ps, gate output spread 123.6 ps; clk_rx insertion 351.3 ps, skew 86.3 ps. It fails, as it should, on all five.
 
