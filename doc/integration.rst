@@ -172,6 +172,7 @@ Scan
 - There are 18 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` for 16 chains on clk_core, index 16 for the clk_rx chain and index 17 for the clk_ring chain. Each chain lies inside one clock domain.
 - The macros take no write while ``scan_en`` is high. They are in no chain, and the block has no memory self-test. They are tested through captures and ``BANK_DATA`` reads.
 - In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are held low.
+- Every scan pin, ``clk_scan`` included, has a BUFx4 (RVT) at the pin, so the tester sees one buffer input or output at each.
 
 Supply
 ------
