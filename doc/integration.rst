@@ -176,10 +176,13 @@ Scan
 Supply
 ------
 
-The block has one supply, VDD and VSS, at 0.63 V at SS (0.70 V at TT, 0.77 V at FF). Its supply pins are its vertical M7 straps. The chip feeds it from its own grid above M7, and the block's IR analysis assumes these feed points for each net:
+The block has one supply, VDD and VSS, at 0.63 V at SS (0.70 V at TT, 0.77 V at FF). Its grid runs up to M9, and its supply pins are its vertical M9 straps, 1.6 um wide, with VDD and VSS in turn every 2.778 um. M8 and M9 carry only the block's supply, so the chip routes nothing over the block on those layers. The chip's bumps land on the M9 straps, and no chip grid lies between a bump and the block.
 
-- Take a grid of nominal points at a 50 um pitch in both directions, centred on the block, with as many points in each direction as lie at least 10 um inside the outline.
-- Each nominal point (x, y) feeds the net at height y on the M7 strap of that net whose centre line is nearest to x.
-- For the present die (250.2 x 126.36 um) the nominal points are x = 25.1, 75.1, 125.1, 175.1 and 225.1 and y = 13.2, 63.2 and 113.2, 15 points for VDD and 15 for VSS. The M7 straps stand at a 12.8 um pitch, so every point lies within 6.4 um of its nominal x.
+The block's IR analysis assumes these bumps:
 
-The chip must connect its grid to the block at least at these points. The block's static drop budget, 3% of 0.63 V (18.9 mV) per rail, counts from these points, and the drop in the chip grid adds to it. The macros alone draw 40.6 mA at 0.63 V, and the cell current comes from the workload power at SS.
+- Bump rows stand 50 um apart, centred on the block, with as many rows as lie at least 10 um inside the outline.
+- Along a row the sites stand 25 um apart, centred on the block and at least 10 um inside the outline, VDD and VSS in turn from the west. Each rail therefore has its bumps on a 50 um square grid, and the VSS grid lies 25 um east of the VDD grid.
+- Each bump connects to every M9 strap of its net whose centre line lies within 5 um of the site, over 10 um of that strap (a 10 um square landing). Every site lies midway between two straps of its net, 2.78 um away on either side.
+- For the present die (250.2 x 126.36 um) the rows are at y = 13.2, 63.2 and 113.2, the VDD sites at x = 12.6, 62.6, 112.6, 162.6 and 212.6, and the VSS sites at x = 37.6, 87.6, 137.6, 187.6 and 237.6. That makes 15 bumps for each rail.
+
+The chip must place every instance with these sites on its bump array and connect each bump as stated. An instance mirrored about the y axis has its VDD and VSS sites exchanged, so the chip's bump assignment must follow. The block's static drop budget, 3% of 0.63 V (18.9 mV) per rail, counts from the bumps and covers the whole drop on the die for this block. The drop in the bumps and the package is the chip's. At SS on the workload the block draws 104.7 mW, about 166 mA per rail or 11 mA per bump. The macros alone take 76.7 mW of that (the kit's macro power and the specification's macro powers together).

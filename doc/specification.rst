@@ -500,6 +500,8 @@ Coordinates are in microns from the south-west corner of the core.
 Power grid
 ----------
 
+The chip's bumps land on the block's own M9 straps, at the sites given in the integration notes (section Supply): each rail has its bumps on a 50 um square grid, the VSS grid 25 um east of the VDD grid, with 15 bumps for each rail on the present die. Signals stay on M1 to M7, and M8 and M9 carry only the supply.
+
 .. list-table::
    :header-rows: 1
 
@@ -517,18 +519,26 @@ Power grid
      - row
    * - M5
      - vertical
-     - straps, and over the macros a finer set that reaches their M4 supply bars
+     - 0.12 um straps, and over the macros a finer set that reaches their M4 supply bars
      - 5.4 um, 2.16 um over macros
    * - M6
      - horizontal
-     - straps
+     - 0.288 um straps
      - 5.4 um
    * - M7
      - vertical
-     - straps, the block's supply pins
+     - 0.544 um straps
      - 12.8 um
+   * - M8
+     - horizontal
+     - 1.6 um straps, 32% of the layer
+     - 10 um
+   * - M9
+     - vertical
+     - 1.6 um straps, the block's supply pins, 58% of the layer
+     - 5.556 um (50 um over nine)
 
-The chip feeds the block from its own grid above M7. The integration notes (section Supply) state the assumed feed points, and sign-off's IR analysis uses those points, not every strap. The static IR budget is 3% per rail at SS, 18.9 mV of 0.63 V. It is the block's own share, counted from the feed points, and the drop in the chip grid adds to it. The macros draw fixed powers, so their current at 0.63 V is 11% higher than at 0.7 V.
+The static IR budget is 3% per rail at SS, 18.9 mV of 0.63 V, counted from the bumps. No chip grid lies between a bump and the block, so the budget is the whole drop on the die for this block, and only the bumps and the package add to it. The macros draw fixed powers, so their current at 0.63 V is 11% higher than at 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +559,30 @@ The chip feeds the block from its own grid above M7. The integration notes (sect
      - from the workload run at SS
      - from the first routed pass
 
-The grid is sized for 18.9 mV at the first routed pass and checked again on every routed database.
+Sign-off adds these macro powers to the kit's own macro power, so on the workload of the first routed pass the block draws 104.7 mW, of which 76.7 mW is macro power. That is 166 mA per rail, or about 11 mA per bump.
+
+The first routed pass had straps up to M7 only, fed at 15 points per rail, each a 0.544 um square on one M7 strap, and read 7.84% on VDD. Fed along every M7 strap, the same database reads 1.19%, so about 42 mV of the 49.4 mV was lost spreading the current from the points through M5 to M7, which together give each net a sheet of about 7 ohm per square. That loss scales with the sheet resistance, so even M5 to M7 straps of twice the width would leave about 21 mV from the points alone, and they would take signal tracks from a wire-bound design. M8 and M9 are free, because no signal uses them, and a bump lands on several microns of strap rather than on a point. The M9 straps cover 58% of the layer (about 1.4 ohm per square for each net, in y), so that each bump reaches two straps of its net, and the M8 straps (about 2.5 ohm per square, in x) join every M7 strap that they cross. The straps up to M7 keep their r05 widths and pitches, and the V7 arrays lie inside the M7 straps, so the mesh takes no track from the signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst VDD cell, r05 database at SS
+     - Straps up to M7, 15 points
+     - Mesh up to M9, 15 bumps
+   * - drop from the feed to M7
+     - 42.5 mV
+     - 7.1 mV
+   * - M7 to M5
+     - 1.6 mV
+     - 1.6 mV
+   * - M5 to the cell, vias and rails
+     - 5.3 mV
+     - 5.3 mV
+   * - total
+     - 49.4 mV (7.84%)
+     - 14.0 mV (2.22%)
+
+The worst cell in both cases is a clock-tree cell at the end of a row in the capture channel between D0 and E2 (98.2, 30.0). That channel holds a single M5 strap of each net, 4.8 um from the cell, which accounts for the 5.3 mV below M5. VSS reads 13.1 mV (2.08%) with the mesh. The grid is checked again on every routed database.
 
 Scan
 ----
@@ -645,8 +678,8 @@ Sign-off is the ``signoff`` command with the locked limits. CI runs the lock, de
      - 271,536 at C = 8
      - bench figures
    * - static IR drop at most 3% per rail at SS
-     - M5 to M7 mesh sized for 18.9 mV
-     - sign-off, with the feed points of the integration notes
+     - mesh up to M9 with bumps on M9, about 2.2% per rail
+     - sign-off, with the bump sites of the integration notes
    * - signals on M1 to M7
      - top routing layer M7
      - sign-off

@@ -55,6 +55,7 @@ export BANK_WEST_X_UM     = 70.0
 export UTILIZATION_RANGE_PCT = 36 48
 
 # POWER GRID
+# The grid reaches M9, where the chip's bumps land. Signals stay on M2 to M7.
 export PDN_TCL = flow/scripts/pdn.tcl
 
 # PLACEMENT
@@ -94,3 +95,6 @@ export SETUP_SLACK_MARGIN     = 0
 # FINISH
 # The fakeregfile views have no layout.
 export GDS_ALLOW_EMPTY        = fake.*
+
+# Resistance of the M8 and M9 straps for the final report's drop analysis
+export PRE_FINAL_REPORT_TCL   = flow/scripts/power_layer_rc.tcl
