@@ -566,9 +566,9 @@ The first routed pass had straps up to M7 only, fed at 15 points per rail, each 
 .. list-table::
    :header-rows: 1
 
-   * - Worst VDD cell, r05 database at SS
+   * - Worst VDD cell, r05 routed database at SS
      - Straps up to M7, 15 points
-     - Mesh up to M9, 15 bumps
+     - M8 and M9 mesh added, 15 bumps
    * - drop from the feed to M7
      - 42.5 mV
      - 7.1 mV
@@ -582,7 +582,7 @@ The first routed pass had straps up to M7 only, fed at 15 points per rail, each 
      - 49.4 mV (7.84%)
      - 14.0 mV (2.22%)
 
-The worst cell in both cases is a clock-tree cell at the end of a row in the capture channel between D0 and E2 (98.2, 30.0). That channel holds a single M5 strap of each net, 4.8 um from the cell, which accounts for the 5.3 mV below M5. VSS reads 13.1 mV (2.08%) with the mesh. The grid is checked again on every routed database.
+The worst cell in both cases is a clock-tree cell at the end of a row in the capture channel between D0 and E2 (98.2, 30.0). That channel holds a single M5 strap of each net, 4.8 um from the cell, which accounts for the 5.3 mV below M5. With the mesh, VSS reads 13.1 mV (2.08%) in the same channel (98.0, 27.0). The totals are sign-off's ir check on the r05 database with the mesh of the grid script added. The parts come from the same analysis fed along every M7 or every M5 strap. The grid is checked again on every routed database.
 
 Scan
 ----
