@@ -96,4 +96,4 @@ The plan was reviewed before design work by reading it against the requirements 
      - Fed at 15 points a rail, each a 0.544 um square on one M7 strap, the routed r05 database reads 7.84% on VDD (49.4 mV at 98.2, 30.0) and 7.13% on VSS against 3%. About 42 mV of it is lost spreading the current from the points through M5 to M7, and the chip grid above M7 would add its own drop.
      - high
      - The grid goes on to M9: 1.6 um M8 straps every 10 um and 1.6 um M9 straps every 5.556 um, joined to every M7 strap. The chip's bumps land on the M9 straps, each rail on a 50 um grid with VSS 25 um east of VDD and a 10 um landing, as the integration notes state. Signals stay on M1 to M7, and the straps up to M7 are unchanged.
-     - sign-off's power and ir checks on the r05 routed database with the mesh of the grid script added: VDD 2.22% (14.0 mV), VSS 2.08% (13.1 mV). A routed pass with the mesh built at the floorplan is not run yet.
+     - sign-off's power and ir checks on the r05 routed database with the mesh of the grid script added: VDD 2.22% (14.0 mV), VSS 2.08% (13.1 mV). Its grid, macros and drc checks pass on that database. A routed pass with the mesh built at the floorplan is not run yet.

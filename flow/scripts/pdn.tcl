@@ -35,7 +35,7 @@ set m9_offset [format %.3f [expr {fmod($first_site - $core_west, $m9_pitch)}]]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.178 -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
 
-# V7 needs the same 78 nm pitch as V6. At the default V8 pitch the streamed GDS loses vias of the database.
+# V7 takes the 78 nm pitch of V6. At the default V8 pitch the streamed GDS loses vias of the database.
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
