@@ -94,6 +94,7 @@ sources.VSS = [
   ["M9", 240.396, 109.180], ["M9", 240.396, 110.780], ["M9", 240.396, 112.380], ["M9", 240.396, 113.980], ["M9", 240.396, 115.580], ["M9", 240.396, 117.180],
 ]
 
+# Supply straps reach M9, where the bumps land. Signals stay on M1 to M7 (the locked top_layer).
 [routing]
 top_supply_layer = "M9"
 
