@@ -97,6 +97,18 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 74,158 placed
      - 9,987
 
+   * - `r06 <r06_release/record.rst>`_
+     - a70b2ca (RTL of 331e4b1)
+     - 6
+     - ``make signoff`` from a clean checkout
+     - -48.7
+     - -1,342
+     - -22.2
+     - 0
+     - 0
+     - 74,158 placed
+     - 9,987
+
 r04 repeats r03 after the capture fix of 331e4b1 (arm only on a new rise after an rx reset), with no other change. It has no record of its own.
 
 Hold is before any hold repair, which the flow runs after the clock tree.
