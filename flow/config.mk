@@ -73,14 +73,30 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
 # CLOCK TREE
-# Root muxes are fixed at their clock pins and gates at their sinks' centroid with the enable flop beside them.
-# The macro clock pins leave the tree builder's macro tree for the leaf nets of their own gate. Repair runs in
-# the finish hook, after the flow SDC is read again with the tree built, so that port budgets follow the tree.
-export PRE_CTS_TCL            = flow/scripts/clock_prepare.tcl
-export POST_CTS_TCL           = flow/scripts/clock_finish.tcl
-export CLOCK_TREE_SDC         = $(SDC_FILE)
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
+# The root muxes are fixed at their clock pins and the gates at their sinks' centroid with the enable flop beside
+# them. clk_core runs from its mux through trunk repeaters to a distribution buffer at the core centre, which
+# feeds four H taps and the free-branch root. The tree builder works only below the gates and the free-branch
+# roots. Repair runs in the finish hook, after the flow SDC is read again with the tree built, so that port
+# budgets follow the tree.
+export PRE_CTS_TCL               = flow/scripts/clock_prepare.tcl
+export POST_CTS_TCL              = flow/scripts/clock_finish.tcl
+export CLOCK_TREE_SDC            = $(SDC_FILE)
+export CLOCK_SHIFT_SDC           = sdc/medora_prp_shift.sdc
+export CTS_BUF_LIST              = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE          = 30
+export CTS_CLUSTER_DIAMETER      = 50
+export CTS_BUF_DISTANCE          = 50
+export CLOCK_DISTRIBUTION_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_BUFFER        = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_SPAN_UM       = 65
+export CLOCK_TAP_BUFFER          = BUFx16f_ASAP7_75t_SL
+export CLOCK_MUX_CELL            = AO22x2_ASAP7_75t_SL
+export CLOCK_GATE_CELL           = ICGx3_ASAP7_75t_SL
+export CLOCK_TRUNK_LAYERS        = M6-M7
+export CLOCK_DELAY_BUFFER        = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_STEP_PS     = 25
+export CLOCK_BALANCE_ROUNDS      = 8
+export SKIP_CTS_REPAIR_TIMING    = 1
 
 # cap_valid gates g_capture ahead of the reference pin of its own input delay, and a report from such an input
 # can run without end, so the stage metrics are skipped.

@@ -2,6 +2,7 @@
 set max_insertion 350.0
 set max_skew 80.0
 set max_spread 25.0
+set max_slew 60.0
 set max_unbuffered_sinks 64
 
 proc fail {message} {
@@ -42,7 +43,8 @@ set_timing_derate -late 1.05
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Those written beside the database, else extracted from its wires, else estimated from placement
+# Those written beside the database, else extracted from its detailed routes, else taken from its global
+# routes, else estimated from placement as the flow does while it builds the tree (clock wires on M5).
 proc has_routed_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { return 1 }
@@ -50,6 +52,7 @@ proc has_routed_wires {} {
   return 0
 }
 
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[file isfile $spef_file]} {
   read_spef $spef_file
   puts "parasitics from $spef_file"
@@ -61,10 +64,13 @@ if {[file isfile $spef_file]} {
   write_spef $work/[file tail $stem].spef
   read_spef $work/[file tail $stem].spef
   puts "parasitics extracted from the routed wires into $work/[file tail $stem].spef"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  puts "parasitics estimated from the global routes"
 } else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  puts "parasitics estimated from placement (no $spef_file, no routed wires)"
+  puts "parasitics estimated from placement, clock wires on M5 (no $spef_file, no routes)"
 }
 
 # Timing is brought up to date before any arrival is read. A property query on a graph that is not yet built
@@ -82,8 +88,9 @@ proc driver_of_net {net} {
 }
 
 proc walk {node net inverted} {
-  global parent node_inverted is_sink sinks_of_clock gate_outputs clock_name unbuffered cell_types
+  global parent node_inverted is_sink sinks_of_clock gate_outputs clock_name unbuffered cell_types tree_pins
   set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  lappend tree_pins($clock_name) {*}$loads
   if {[llength $loads] > $::max_unbuffered_sinks} {
     lappend unbuffered "[get_full_name $net] ([llength $loads] loads)"
   }
@@ -137,6 +144,7 @@ foreach clock_name {clk_core clk_rx} {
   set root [get_ports $clock_name]
   set sinks_of_clock($clock_name) {}
   set gate_outputs($clock_name) {}
+  set tree_pins($clock_name) {}
   set node_inverted($root) 0
   set clock_root($root) $clock_name
   walk $root [get_nets [[$bterm getNet] getName]] 0
@@ -222,6 +230,32 @@ foreach clock_name {clk_core clk_rx} {
           $clock_name $skew [expr {$skew_node eq "" ? "none" : [get_full_name $skew_node]}]]
   if {$late_max > $max_insertion} {
     puts [format "CLOCK FAIL: %s insertion %.1f ps is over %.0f ps" $clock_name $late_max $max_insertion]
+    incr failures
+  }
+  # Slew at every input pin of the tree, clock pins of flops, macros, gates and buffers alike
+  set slew_max 0.0
+  set slew_pin ""
+  foreach pin $tree_pins($clock_name) {
+    set value [get_property $pin slew_max]
+    if {$value eq "" || ![string is double $value]} { fail "no slew at [get_full_name $pin]" }
+    if {$value > $slew_max} { set slew_max $value; set slew_pin $pin }
+  }
+  puts [format "%s: clock slew up to %.1f ps at %s (%d pins)" $clock_name $slew_max [get_full_name $slew_pin] \
+          [llength $tree_pins($clock_name)]]
+  if {$slew_max > $max_slew} {
+    set over {}
+    foreach pin $tree_pins($clock_name) {
+      set value [get_property $pin slew_max]
+      if {$value > $max_slew} {
+        set driver [driver_of_net [get_nets -of_objects $pin]]
+        lappend over [list [get_full_name $pin] $value [get_property [get_cells -of_objects $driver] ref_name]]
+      }
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+      puts [format "  %-50s %6.1f ps, driven by %s" {*}$entry]
+    }
+    puts [format "CLOCK FAIL: %s clock slew %.1f ps is over %.0f ps at %d pins" $clock_name $slew_max $max_slew \
+            [llength $over]]
     incr failures
   }
   if {$skew > $max_skew} {

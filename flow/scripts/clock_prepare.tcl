@@ -1,8 +1,39 @@
 set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at 51 ohm/um. The tree is built on M5 and above, at 19 ohm/um.
 set_wire_rc -clock -layer M5
+
+# Buffer driving the given loads of a net, placed at (x, y) in microns. Its output net is a clock net of
+# the given name.
+proc clock_buffer {master_name name x y net loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc is_gate {iterm} {
+  string match ICG* [[[$iterm getInst] getMaster] getName]
+}
 
 # ROOT MUXES AT THE CLOCK PINS
 # Each root mux, and any buffer that repair put between the pin and the mux, moves to the clock pin, so that
@@ -34,6 +65,18 @@ foreach {port mux} {clk_core u_core_clock_mux clk_rx u_rx_clock_mux clk_ring u_r
   }
 }
 
+# CLOCK CELLS
+# The root muxes and the regional gates are swapped to stronger cells of the fastest threshold voltage, with
+# the same function, because each one drives a trunk or a tree root.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match u_*_clock_mux.u_select [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+  } elseif {[string match ICG* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  }
+}
+
 # GATE SITES
 # Each regional gate goes to the centroid of its sinks, and its enable flop beside it, so that the local tree
 # is short and the last hop of the enable is a few microns.
@@ -61,25 +104,15 @@ foreach gate [$block getInsts] {
     }
   }
   lappend sites [format "%-12s %4d sinks  site (%.1f, %.1f)" $name $count \
-    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 puts "Regional gate sites:"
 puts [join [lsort $sites] \n]
-detailed_placement
-
-# The tree builder would also move the gates, away from their enable flops. Roots and gates are fixed once
-# they are legal.
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]]} { lappend fixed $gate }
-}
-foreach inst $fixed {
-  $inst setPlacementStatus FIRM
-}
 
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before the flops of the same gate.
-# Their clock pins are taken off here and joined to the nearest leaf net of their own gate's tree after it is
-# built.
+# Their clock pins are taken off here, and after the tree is built each gets a buffer of its own beside the
+# pin, driven from the level above the leaf buffers of its own gate's tree.
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -91,3 +124,120 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Macro clock pins taken off the tree: [llength $::macro_clock_pins]"
+
+# CLOCK TRUNK
+# The trunk and its H are placed here, and the tree builder works only below their taps: the output of every
+# regional gate and of every free-branch root. Distances are in microns.
+set core_x0 [expr {[$core xMin] / double($::dbu)}]
+set core_y0 [expr {[$core yMin] / double($::dbu)}]
+set core_x1 [expr {[$core xMax] / double($::dbu)}]
+set core_y1 [expr {[$core yMax] / double($::dbu)}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+set trunk_master $::env(CLOCK_TRUNK_BUFFER)
+set tap_master $::env(CLOCK_TAP_BUFFER)
+set ::trunk_nets {}
+set ::tap_nets {}
+
+# Free branch of each clock: the flops on the root mux's net get a root buffer of their own, at the same
+# level as the regional gates, and the tree builder builds their tree below it.
+proc free_root {mux_net name x y} {
+  set loads {}
+  foreach load [clock_loads $mux_net] {
+    if {![is_gate $load]} { lappend loads $load }
+  }
+  set inst [clock_buffer $::env(CLOCK_TAP_BUFFER) $name $x $y $mux_net $loads]
+  lappend ::tap_nets [[$inst findITerm Y] getNet]
+  return $inst
+}
+
+# clk_core, from the root mux at the north-west pin to the distribution point at the core centre
+set core_net [[$block findInst u_core_clock_mux.u_select] findITerm Y]
+set core_net [$core_net getNet]
+set free_core [free_root $core_net clk_core_free [expr {$centre_x + 2}] $centre_y]
+lappend fixed $free_core
+
+# H taps at the centres of the four quadrants, at equal wire from the distribution buffer. Each feeds the
+# regional gates of its quadrant. The free-branch root sits beside the distribution buffer.
+foreach {quadrant dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
+  set tap_x [expr {$centre_x + $dx * ($core_x1 - $core_x0) / 4}]
+  set tap_y [expr {$centre_y + $dy * ($core_y1 - $core_y0) / 4}]
+  set loads {}
+  foreach load [clock_loads $core_net] {
+    if {![is_gate $load]} continue
+    set box [[$load getInst] getBBox]
+    set gate_x [expr {[$box xMin] / double($::dbu)}]
+    set gate_y [expr {[$box yMin] / double($::dbu)}]
+    if {($gate_x - $centre_x) * $dx >= 0 && ($gate_y - $centre_y) * $dy >= 0} { lappend loads $load }
+  }
+  if {[llength $loads] == 0} continue
+  set tap [clock_buffer $tap_master clk_core_h_$quadrant $tap_x $tap_y $core_net $loads]
+  lappend ::trunk_nets [[$tap findITerm Y] getNet]
+  lappend fixed $tap
+  puts [format "H tap %s at (%.1f, %.1f) feeds %d gates" $quadrant $tap_x $tap_y [llength $loads]]
+}
+set distribution [clock_buffer $::env(CLOCK_DISTRIBUTION_BUFFER) clk_core_distribution $centre_x $centre_y \
+  $core_net [clock_loads $core_net]]
+lappend ::trunk_nets [[$distribution findITerm Y] getNet]
+lappend fixed $distribution
+
+# Repeaters on the trunk, south from the pin and then east to the distribution point. The first stands beside
+# the mux, so that the mux drives no long wire, and the others at equal spacing.
+set mux_box [[$block findInst u_core_clock_mux.u_select] getBBox]
+set start_x [expr {[$mux_box xMin] / double($::dbu)}]
+set start_y [expr {[$mux_box yMin] / double($::dbu)}]
+set south [expr {$start_y - $centre_y}]
+set east [expr {$centre_x - $start_x}]
+set repeaters [expr {int(ceil(($south + $east) / $::env(CLOCK_TRUNK_SPAN_UM)))}]
+set step [expr {($south + $east) / $repeaters}]
+for {set index [expr {$repeaters - 1}]} {$index >= 0} {incr index -1} {
+  set along [expr {$step * $index}]
+  if {$along <= $south} {
+    set x $start_x
+    set y [expr {$start_y - $along}]
+  } else {
+    set x [expr {$start_x + $along - $south}]
+    set y $centre_y
+  }
+  set repeater [clock_buffer $trunk_master clk_core_trunk_[expr {$index + 1}] $x $y $core_net \
+    [clock_loads $core_net]]
+  lappend ::trunk_nets [[$repeater findITerm Y] getNet]
+  lappend fixed $repeater
+  puts [format "Trunk repeater %d at (%.1f, %.1f)" [expr {$index + 1}] $x $y]
+}
+lappend ::trunk_nets $core_net
+
+# clk_rx and clk_ring: the gate stays on the mux net and the free branch gets its root buffer beside the mux
+foreach {mux name} {u_rx_clock_mux clk_rx_free u_ring_clock_mux clk_ring_free} {
+  set mux_inst [$block findInst $mux.u_select]
+  set box [$mux_inst getBBox]
+  set root [free_root [[$mux_inst findITerm Y] getNet] $name [expr {[$box xMax] / double($::dbu) + 1}] \
+    [expr {[$box yMin] / double($::dbu)}]]
+  lappend fixed $root
+}
+
+# Gate outputs are the other taps
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend ::tap_nets [[$gate findITerm GCLK] getNet]
+    lappend fixed $gate
+  }
+}
+
+detailed_placement
+
+# Roots, trunk and gates are fixed once they are legal, because the tree builder would move them.
+foreach inst $fixed {
+  $inst setPlacementStatus FIRM
+}
+
+# TREE BUILDER BELOW THE TAPS
+# Only the listed nets get a tree. A gated net left out of the list would keep all its flops on the gate.
+set ::env(CTS_ARGS) [list -clk_nets [lmap net $::tap_nets {$net getName}] -sink_clustering_enable \
+  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+puts "Tree builder taps: [llength $::tap_nets]"
+
+# TRUNK LAYERS
+# The router keeps clock nets above the leaf level on M6 and M7, and the leaf nets on the signal layers.
+set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
