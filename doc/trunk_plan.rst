@@ -1,24 +1,27 @@
 medora-prp clock trunk plan
 ===========================
 
-The clock structure of the first routed database is described here, together with the arrivals measured on it and what the specification's trunk still needs. The tree is built by ``flow/scripts/clock_prepare.tcl`` and ``flow/scripts/clock_finish.tcl`` around the flow's tree builder.
+The clock structure is placed by ``flow/scripts/clock_prepare.tcl`` before the flow's tree builder runs and is finished by ``flow/scripts/clock_finish.tcl`` after it. The tree builder only builds the trees below the taps that these scripts list. The settings are in the CLOCK TREE section of ``flow/config.mk``. Every figure below names the run and the database it was measured on.
 
-What is built
--------------
+Structure
+---------
 
-- The three root muxes sit at their clock pins and are fixed there: ``u_core_clock_mux`` at the north-west pin (2.8, 125.0), ``u_rx_clock_mux`` at the south centre (126.0, 1.1) and ``u_ring_clock_mux`` above the ring node (39.8, 125.0). Left free, the tree builder moves each root driver into the middle of its sinks, and in a trial on the placed database the wire from the pin then cost about 90 ps before the mux output.
-- From the core mux the trunk runs through two repeaters, at (38.3, 107.5) and (86.2, 83.4), to the distribution buffer ``clkbuf_0_core_clock`` at (117.6, 58.1), about 7 um from the planned distribution point (124, 62). The tree builder's upper levels feed the gate sites from there.
-- The free branch (sequencer, synchronizers, register file, port registers and enable flops) leaves the trunk after the second repeater, through a chain of seven delay buffers that match it to the gated trees.
-- Every regional gate is placed at the centroid of its sinks (flops and macro clock pins) and fixed, with its enable flop beside it. The sites are listed below.
-- The local tree below each gate is the tree builder's, balanced to the other gates' trees with delay buffers.
-- The macro clock pins are taken off the tree before it is built and joined afterwards to the nearest leaf net of their own gate (``g_align`` for the read clocks, ``g_capture`` for the write clocks, ``g_accum`` for the banks). The tree builder would otherwise give them a macro tree of their own, clocked well before the flops of the same gate.
-- The trunk nets, from each root mux through the upper buffers to every gate's clock pin, carry a double-spacing rule on M4 to M7. The kit's width tables allow no double width (0.024 or 0.12 um on M4 and M5, 0.032 or 0.16 um on M6 and M7), and a first route with 0.048 um on M5 left 48 rectangle-only markers on the trunk, so only the spacing is doubled.
-- The tree is estimated with M5 wire resistance (``set_wire_rc -clock -layer M5``) while it is built and repaired.
+- The three root muxes are fixed at their clock pins: ``u_core_clock_mux`` at the north-west pin (2.7, 125.0), ``u_rx_clock_mux`` at the south centre and ``u_ring_clock_mux`` at the ring pins. The mux cells are swapped to ``AO22x2`` in SLVT and the regional gates to ``ICGx3`` in SLVT, with the same function. The trunk and tree buffers are SLVT, and the delay buffers LVT.
+- The clk_core trunk runs south from the mux and then east to the distribution point at the core centre (125.1, 63.2). Three ``BUFx24`` repeaters are placed on it by script, the first beside the mux and the others 61 um apart, at (2.7, 63.6) and (63.7, 63.2).
+- A ``BUFx24`` distribution buffer at the centre drives four ``BUFx16f`` H taps at the quadrant centres, (63.1, 32.1), (187.1, 32.1), (63.1, 94.2) and (187.1, 94.2), each 93 um of wire away. Each tap drives the regional gates of its quadrant (7, 6, 2 and 4 gates), so every gate is five buffers from the pin.
+- The free branch (762 flops, the enable flops among them) leaves at the distribution point through a root buffer of its own beside the distribution buffer.
+- The tree builder runs with ``-clk_nets`` on the 24 taps: the output of every regional gate and of the free-branch roots of clk_core, clk_rx and clk_ring. Leaf clusters hold at most 24 sinks within 35 um, with buffers at most 40 um apart on the tree's own wires. The estimate uses M5 wires.
+- The local trees are not of equal depth (two to four levels, by region size). After the tree is built, a leaf buffer whose clock pins see more than 40 ps at SS is upsized to ``BUFx24``, and each tap whose sinks are early, by the middle of their arrival range, gets ``BUFx4`` delay buffers between its root and its tree until it is within 12.5 ps of the latest tap of its clock.
+- Each macro clock pin is taken off before the tree is built and gets a ``BUFx12`` of its own beside the pin. Its input hangs on the net above the leaf buffers of its own gate's tree whose driver is nearest to the pin. No macro tree is built.
+- clk_rx and clk_ring have no trunk. Each gate sits at its sinks' centroid and each free branch has its own root beside the mux.
+- clk_scan gets one branch for each root mux, from a ``BUFx12`` at the west pin, with a repeater halfway on the ring and rx branches. In shift mode the ring and rx trees are shorter than the core tree, so ``BUFx4`` chains beside the ring and rx muxes hold their clk_scan back until the mean sink arrival of each domain matches the core's. The chains are sized after the tree is built, with clk_scan timed through the muxes under a probe clock. The functional paths do not pass them.
+- Shift-mode hold is repaired in the same step, before functional repair, under the probe clock. The port delays count from the mean early arrival at the registers, as the shift SDC counts them from the mean arrival.
+- The trunk nets (mux to distribution buffer, H and tap-to-gate nets) carry a double-spacing rule. The kit's width tables allow no double width on M4 to M7. Every clock net above the leaf level, the trunk among them, gets the layer range M6 to M7 for the global router (``set_routing_layers -clock``). On the global-route database the trunk and H guides lie on M6 and M7, apart from the via stacks down to the buffer pins.
 
 Gate sites
 ----------
 
-Sites are in microns from the south-west corner of the die. Arrivals are at the gate output, at SS with the 5% derate, late and early.
+Each gate is placed at the centroid of its sinks on the placed database, as the specification defines the site, with its enable flop beside it. The planned sites in the specification's floorplan were its first estimate. The correlator slices lie lower than planned (y 23 to 51 against 58) and out of symbol order. Arrivals are the gate output's late arrival at SS on run r06's tree database.
 
 .. list-table::
    :header-rows: 1
@@ -27,97 +30,133 @@ Sites are in microns from the south-west corner of the die. Arrivals are at the 
      - Sinks
      - Planned site
      - Built site
-     - Late (ps)
-     - Early (ps)
+     - Output (ps)
    * - g_align0 to g_align3
      - 340, 231, 254, 340
      - (31 + 62N, 48)
-     - (35.5, 30.0), (89.7, 18.1), (151.7, 18.4), (195.5, 28.1)
-     - 329, 380, 355, 345
-     - 287, 332, 311, 302
+     - (37.5, 30.2), (88.2, 18.2), (146.5, 18.6), (195.6, 28.1)
+     - 257, 261, 260, 250
    * - g_corr0 to g_corr7
      - 126 each
      - (15 + 31N, 58)
-     - (40.8, 50.8), (48.1, 42.1), (48.3, 23.5), (89.7, 37.3), (139.1, 37.0), (181.8, 26.7), (197.0, 39.1), (172.7, 48.6)
-     - 404, 393, 398, 408, 407, 417, 389, 395
-     - 353, 343, 348, 356, 355, 364, 340, 345
+     - (40.8, 50.7), (41.8, 42.1), (48.3, 23.3), (86.3, 37.4), (140.0, 37.3), (181.8, 26.9), (197.0, 39.2), (172.7, 48.8)
+     - 259, 258, 257, 260, 262, 253, 250, 254
    * - g_corr_root
      - 664
      - (124, 74)
-     - (82.5, 61.0)
-     - 339
-     - 296
+     - (82.4, 61.1)
+     - 261
    * - g_accum0 to g_accum3
      - 130 each
      - (84 + 41.5N, 80)
-     - (81.1, 96.7), (101.4, 96.7), (164.1, 95.8), (193.0, 96.7)
-     - 415, 377, 394, 396
-     - 362, 330, 344, 346
+     - (75.5, 96.7), (100.9, 96.3), (161.9, 96.2), (197.9, 97.0)
+     - 245, 246, 252, 246
    * - g_detect
      - 1,415
      - (147, 100)
-     - (130.4, 93.2)
-     - 293
-     - 255
+     - (135.9, 93.4)
+     - 263
    * - g_alloc
      - 1,570
      - (236, 100)
-     - (185.3, 66.7)
-     - 294
-     - 256
+     - (185.3, 66.6)
+     - 249
    * - g_capture
      - 521
      - (124, 8)
      - (124.9, 4.6)
-     - 133
-     - 112
+     - 62
    * - g_ring
      - 299
      - (35, 110)
-     - (33.9, 88.6)
-     - 142
-     - 121
-
-The correlator slice centroids lie lower than planned (y 23 to 51 against 58) and out of symbol order, among the capture channels.
+     - (33.9, 88.9)
+     - not judged
 
 Measured arrivals
 -----------------
 
-Measured with OpenSTA at SS with the functional SDC (5% derate on cells and wires), from the clock pin to every flop and macro clock pin. Skew is the latest late arrival against the earliest early arrival, with credit only for the common path up to the root mux output, so it is an upper bound.
+Run r06 is the placed database of run r05 taken through the tree stage and global route with this structure. The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the regional gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Insertion, late (ps)
-     - Skew (ps)
-     - Spread of mean arrivals (ps)
-     - Limit
-   * - clk_core
-     - 606
-     - 192
-     - 131
-     - 350 insertion, 80 skew
-   * - clk_rx
-     - 351
-     - 106
-     - 67
-     - 350 insertion, 80 skew
-   * - clk_ring
-     - 250
-     - 35
-     - 8
-     -
+   * - Run, database
+     - clk_core insertion, skew (ps)
+     - Gate output spread (ps)
+     - clk_rx insertion, skew (ps)
+     - Clock pin slew (ps)
+   * - r05, ``4_cts.odb``
+     - 613, 142
+     - 136
+     - 372, 101
+     - 156, 197
+   * - r05, ``5_1_grt.odb``
+     - 681, 194
+     - 125
+     - 382, 105
+     - 294, 170
+   * - r05, ``6_final.odb`` with its SPEF
+     - 606, 180
+     - 124
+     - 351, 86
+     - 223 at TT (sign-off)
+   * - r06, ``4_cts.odb``
+     - 429, 78
+     - 18
+     - 237, 101
+     - 57, 72
+   * - r06, ``5_1_grt.odb``
+     - 446, 108
+     - 26
+     - 251, 89
+     - 90 (35 pins over 60), 113 (1 pin)
+   * - limit
+     - 350, 80
+     - 25
+     - 350, 80
+     - 60 at TT
 
-The core gate outputs spread over 124 ps against the limit of 25 ps. The latest core sink is a bank clock pin, which hangs on a leaf net about 20 to 35 um from its driver.
+On r06's global-route database the clock pin slew at TT is 89 ps on the core and 107 ps on rx, so the slew there is set by the leaf wires and not by the cells.
 
-These figures are from the routed database (``6_final.odb``) with its extracted parasitics. Every figure that passes through a macro rests on the kit's typical-only macro views and is an estimate.
+The clk_core path to a g_detect sink on r06's tree database runs: mux output 26 ps, trunk to the distribution buffer 135 ps, distribution buffer output 167 ps, H tap 193 to 226 ps, gate 236 to 263 ps, then four tree levels and the leaf net to between 385 and 421 ps. The gates of the two largest regions (g_detect and g_alloc, about 1,500 sinks spread over about 200 um each) have the deepest trees, about 155 ps from the gate output, against about 75 ps for a correlator slice. Every other tap is delayed to match them, so their trees set the insertion.
 
-What is still planned
----------------------
+Timing
+------
 
-- The trunk is not held to M6 and M7. The router takes the trunk nets on M4 to M7 like every other clock net.
-- The gate outputs are not balanced. The tree builder balances sink arrivals, so the gates of the two large regions (g_detect and g_alloc, about 1,500 sinks each) see the clock about 110 ps before the correlator gates, because their local trees are deeper. A balanced H from the distribution point to the gate sites, with local trees of equal depth, is the plan's remedy.
-- The free branch leaves the trunk before the distribution point and is padded with delay buffers, rather than leaving at the distribution point with a tree of matching delay.
-- Each macro clock pin (25 fF) needs a buffer of its own beside the pin. Hung on shared leaf nets up to 35 um from their buffers, they slow the flops of those nets to 223 ps of clock slew at TT (58 pins over the kit's 60 ps).
-- Insertion is 606 ps against 350 ps. On the clock-tree database, the root mux and the trunk to the distribution buffer took about 175 ps, the tree's upper levels about 125 ps, the balancing delay buffers about 115 ps and the gate with its local tree about 150 ps. Shallower local trees for the two large regions would remove most of the balancing delay.
+Slack of r06 in each mode, each corner timed in a session of its own with the committed SDC of the mode, at SS for setup and FF for hold. Total negative slack is 0 in every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Mode
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - ``4_cts.odb``
+     - func
+     - +9.7
+     - +10.0
+   * - ``4_cts.odb``
+     - shift
+     - +6227
+     - +10.1
+   * - ``5_1_grt.odb``
+     - func
+     - 0.0
+     - +8.5
+   * - ``5_1_grt.odb``
+     - shift
+     - +6222
+     - +10.0
+
+On r05 sign-off failed shift-mode hold by 261 ps (ring to core bridge paths) and the scan_out[16] and scan_out[17] output hold by 86 ps. On r06 the shift-mode repair inserted 7,727 hold buffers, most of them on scan paths that functional repair would otherwise have taken, and functional repair 8 more. Run r05 had 7,574 hold buffers in all.
+
+What is still open
+------------------
+
+- clk_core insertion is 446 ps at global route against 350 ps. The trunk and H bring the gate outputs to about 250 ps, and the deepest local trees (g_detect, g_alloc, g_align0) add about 190 ps. Shallower trees for the wide regions, or gates closer to the trunk for them, are needed to reach the limit.
+- clk_core skew grows from 78 ps at the tree stage to 108 ps at global route, and the gate output spread from 18 to 26 ps. The wide trees slow down more on their routed leaf nets than the small ones, while the taps are balanced on the placement estimate. The g_accum gates of the north-west tap, which carries only two gates, are the earliest.
+- At global route 35 core clock pins (flops in the bank channels and on the free branch) and the rx ``u_capture.write_enable`` flop are over 60 ps, at SS and at TT alike. Smaller leaf clusters in the bank channels are the next step. The macro clock pins, which failed on r05, are all within the limit.
+- clk_rx skew is 89 ps at global route. The capture macros' write clock buffers hang on nets whose drivers lie 30 to 88 um away.
+- Two trials did not help and are not in the flow. Estimating the tree on M3 wires gave 126 to 175 ps of core skew at global route, and quadrant drivers at the distribution point in place of the H taps gave 57 ps of gate output spread.
+- No figure after detailed routing exists for r06.

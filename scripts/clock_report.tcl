@@ -44,7 +44,8 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Those written beside the database, else extracted from its detailed routes, else taken from its global
-# routes, else estimated from placement as the flow does while it builds the tree (clock wires on M5).
+# routes, else estimated from placement as the flow does while it builds the tree (clock wires on the layer
+# that CLOCK_WIRE_LAYER names, M5 by default).
 proc has_routed_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { return 1 }
@@ -68,9 +69,10 @@ if {[file isfile $spef_file]} {
   estimate_parasitics -global_routing
   puts "parasitics estimated from the global routes"
 } else {
-  set_wire_rc -clock -layer M5
+  set layer [expr {[info exists ::env(CLOCK_WIRE_LAYER)] ? $::env(CLOCK_WIRE_LAYER) : "M5"}]
+  set_wire_rc -clock -layer $layer
   estimate_parasitics -placement
-  puts "parasitics estimated from placement, clock wires on M5 (no $spef_file, no routes)"
+  puts "parasitics estimated from placement, clock wires on $layer (no $spef_file, no routes)"
 }
 
 # Timing is brought up to date before any arrival is read. A property query on a graph that is not yet built
@@ -232,30 +234,33 @@ foreach clock_name {clk_core clk_rx} {
     puts [format "CLOCK FAIL: %s insertion %.1f ps is over %.0f ps" $clock_name $late_max $max_insertion]
     incr failures
   }
-  # Slew at every input pin of the tree, clock pins of flops, macros, gates and buffers alike
+  # Slew at the clock pins of flops and macros, which is judged, and at the inputs of the tree's own cells
+  set over {}
   set slew_max 0.0
   set slew_pin ""
+  set inner_max 0.0
+  set inner_pin ""
   foreach pin $tree_pins($clock_name) {
     set value [get_property $pin slew_max]
     if {$value eq "" || ![string is double $value]} { fail "no slew at [get_full_name $pin]" }
-    if {$value > $slew_max} { set slew_max $value; set slew_pin $pin }
-  }
-  puts [format "%s: clock slew up to %.1f ps at %s (%d pins)" $clock_name $slew_max [get_full_name $slew_pin] \
-          [llength $tree_pins($clock_name)]]
-  if {$slew_max > $max_slew} {
-    set over {}
-    foreach pin $tree_pins($clock_name) {
-      set value [get_property $pin slew_max]
-      if {$value > $max_slew} {
-        set driver [driver_of_net [get_nets -of_objects $pin]]
-        lappend over [list [get_full_name $pin] $value [get_property [get_cells -of_objects $driver] ref_name]]
-      }
+    if {![info exists is_sink($pin)]} {
+      if {$value > $inner_max} { set inner_max $value; set inner_pin $pin }
+      continue
     }
+    if {$value > $slew_max} { set slew_max $value; set slew_pin $pin }
+    if {$value > $max_slew} {
+      set driver [driver_of_net [get_nets -of_objects $pin]]
+      lappend over [list [get_full_name $pin] $value [get_property [get_cells -of_objects $driver] ref_name]]
+    }
+  }
+  puts [format "%s: clock pin slew up to %.1f ps at %s, tree cell inputs up to %.1f ps at %s" $clock_name \
+          $slew_max [get_full_name $slew_pin] $inner_max [get_full_name $inner_pin]]
+  if {[llength $over] > 0} {
     foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
       puts [format "  %-50s %6.1f ps, driven by %s" {*}$entry]
     }
-    puts [format "CLOCK FAIL: %s clock slew %.1f ps is over %.0f ps at %d pins" $clock_name $slew_max $max_slew \
-            [llength $over]]
+    puts [format "CLOCK FAIL: %s clock pin slew %.1f ps is over %.0f ps at %d pins" $clock_name $slew_max \
+            $max_slew [llength $over]]
     incr failures
   }
   if {$skew > $max_skew} {

@@ -69,8 +69,8 @@ proc delay_behind {net master_name name} {
 
 # MACRO CLOCK PINS ON THEIR GATE'S TREE
 # Each macro clock pin (about 25 fF) gets a buffer of its own beside the pin. The buffer is a sibling of the
-# nearest leaf buffer, driven from the net above it, so that it adds no level to the macro's path.
-set macro_buffers {}
+# leaf buffers, driven from the net above them whose driver is nearest to the pin, so that it adds no level to
+# the macro's path and hangs on no long wire.
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root_name
   set box [$iterm getBBox]
@@ -79,29 +79,43 @@ foreach entry $::macro_clock_pins {
   set best ""
   set best_distance -1
   foreach sink [clock_sinks [$block findNet $root_name]] {
-    set leaf [[$sink getNet] getFirstOutput]
-    set distance [expr {abs([lindex [[$leaf getInst] getLocation] 0] - $pin_x) + \
-                        abs([lindex [[$leaf getInst] getLocation] 1] - $pin_y)}]
+    set leaf_driver [[[$sink getNet] getFirstOutput] getInst]
+    if {[string match clk_macro_* [$leaf_driver getName]]} continue
+    set net [expr {[is_tree_cell $leaf_driver] ? [[$leaf_driver findITerm A] getNet] : [$sink getNet]}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
-  set leaf_driver [$best getInst]
-  if {[is_tree_cell $leaf_driver]} {
-    set net [[$leaf_driver findITerm A] getNet]
-    set master [[$leaf_driver getMaster] getName]
-  } else {
-    set net [$best getNet]
-    set master $::env(CLOCK_TAP_BUFFER)
-  }
   set name "clk_macro_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
-  set buffer [clock_buffer $master $name $pin_x $pin_y $net {}]
+  set buffer [clock_buffer $::env(CLOCK_MACRO_BUFFER) $name $pin_x $pin_y $best {}]
   $iterm connect [[$buffer findITerm Y] getNet]
-  lappend macro_buffers $buffer
-  puts [format "Macro clock pin %s/%s on its own %s, from %s" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $master [$net getName]]
+  puts [format "Macro clock pin %s/%s on its own buffer, from %s at %.1f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($::dbu)}]]
 }
+
+detailed_placement
+estimate_parasitics -placement
+
+# LEAF SLEW
+# A leaf buffer whose clock pins see more than the slew target at SS is upsized once, because the routed leaf
+# nets come out slower than the estimate.
+set_propagated_clock [all_clocks]
+set upsized 0
+foreach net $::tap_nets {
+  foreach sink [clock_sinks $net] {
+    set driver [[[$sink getNet] getFirstOutput] getInst]
+    if {![is_tree_cell $driver] || [[$driver getMaster] getName] eq $::env(CLOCK_LEAF_UPSIZE)} continue
+    set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    if {[get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW_PS)} {
+      $driver swapMaster [[ord::get_db] findMaster $::env(CLOCK_LEAF_UPSIZE)]
+      incr upsized
+    }
+  }
+}
+puts "Leaf buffers upsized for slew: $upsized"
 detailed_placement
 estimate_parasitics -placement
 
@@ -148,51 +162,72 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
 }
 puts "Balancing delay buffers: $delay_count"
 
+# SHIFT CLOCK BRANCHES
+# clk_scan enters at the west pin and runs to all three root muxes. Each mux gets a branch of its own from a
+# buffer at the pin, with a repeater halfway on a branch longer than one trunk span, so that the long wires do
+# not slow the edge. The functional paths do not pass these buffers.
+set scan_net [[$block findBTerm clk_scan] getNet]
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm clk_scan] getBPins] 0] getBBox]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+set span [expr {round($::env(CLOCK_TRUNK_SPAN_UM) * $::dbu)}]
+foreach {mux name} {u_core_clock_mux core u_ring_clock_mux ring u_rx_clock_mux rx} {
+  set input [[$block findInst $mux.u_select] findITerm A2]
+  lassign [[$input getInst] getLocation] mux_x mux_y
+  set root [clock_buffer $::env(CLOCK_SCAN_BUFFER) clk_scan_${name}_root $pin_x $pin_y $scan_net [list $input]]
+  set east [expr {$mux_x - $pin_x}]
+  set north [expr {$mux_y - $pin_y}]
+  if {abs($east) + abs($north) > $span} {
+    set half [expr {(abs($east) + abs($north)) / 2}]
+    if {$half <= abs($north)} {
+      set x $pin_x
+      set y [expr {$pin_y + ($north >= 0 ? $half : -$half)}]
+    } else {
+      set x [expr {$pin_x + ($east >= 0 ? 1 : -1) * ($half - abs($north))}]
+      set y $mux_y
+    }
+    clock_buffer $::env(CLOCK_SCAN_BUFFER) clk_scan_${name}_repeater $x $y [[$root findITerm Y] getNet] [list $input]
+  }
+}
+
 # SHIFT CLOCK BALANCE
-# In shift mode clk_scan clocks all three domains through their root muxes. The ring and rx trees are shorter
-# than the core tree, so their clk_scan input is delayed until their mean sink arrival matches the core's.
-# The functional paths do not pass these buffers. clk_scan is timed here under its own probe clock. A chain
-# buffer adds more than the step, so each round inserts only two thirds of what the gap asks for.
+# In shift mode clk_scan clocks all three domains. The ring and rx trees are shorter than the core tree, so a
+# chain of delay buffers beside their muxes holds their clk_scan back until their mean sink arrival matches the
+# core's. clk_scan is timed here under a probe clock of its own. A chain buffer can add more than the step,
+# so each round inserts only two thirds of what the gap asks for.
 set_case_analysis 1 [get_ports scan_mode]
 unset_case_analysis [get_ports clk_scan]
 create_clock -name clk_scan_probe -period 10000 [get_ports clk_scan]
 set_propagated_clock [get_clocks clk_scan_probe]
-proc mean_arrival {mux} {
+estimate_parasitics -placement
+proc mean_arrival {muxes property} {
   set sum 0.0
   set count 0
-  foreach sink [clock_sinks [[[[ord::get_db_block] findInst $mux.u_select] findITerm Y] getNet]] {
-    set value [late_arrival $sink]
-    if {$value eq ""} continue
-    set sum [expr {$sum + $value}]
-    incr count
+  foreach mux $muxes {
+    foreach sink [clock_sinks [[[[ord::get_db_block] findInst $mux.u_select] findITerm Y] getNet]] {
+      set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      set value [get_property $pin $property]
+      if {$value eq "" || ![string is double $value] || abs($value) > 1e9} continue
+      set sum [expr {$sum + $value}]
+      incr count
+    }
   }
   return [expr {$sum / $count}]
 }
-set scan_net [[$block findBTerm clk_scan] getNet]
 set scan_count 0
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  set core_mean [mean_arrival u_core_clock_mux]
+  set core_mean [mean_arrival u_core_clock_mux arrival_max_rise]
   set inserted 0
   foreach mux {u_rx_clock_mux u_ring_clock_mux} {
-    set mean [mean_arrival $mux]
+    set mean [mean_arrival $mux arrival_max_rise]
     puts [format "Shift round %d: %s mean %.1f ps, core mean %.1f ps" $round $mux $mean $core_mean]
     if {$core_mean - $mean < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
     set needed [expr {max(1, int(($core_mean - $mean) / (1.5 * $::env(CLOCK_BALANCE_STEP_PS))))}]
-    set select [$block findInst $mux.u_select]
-    set input [$select findITerm A2]
-    if {[$input getNet] eq $scan_net} {
-      set load $input
-    } else {
-      set load [[[[$input getNet] getFirstOutput] getInst] findITerm A]
-      while {[$load getNet] ne $scan_net} {
-        set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
-      }
-    }
-    lassign [$select getLocation] x y
+    set input [[$block findInst $mux.u_select] findITerm A2]
+    lassign [[$input getInst] getLocation] x y
     for {set index 0} {$index < $needed} {incr index} {
-      set buffer [clock_buffer $::env(CLOCK_DELAY_BUFFER) clk_scan_delay_[incr scan_count] $x $y $scan_net \
-        [list $load]]
-      set load [$buffer findITerm A]
+      clock_buffer $::env(CLOCK_DELAY_BUFFER) clk_scan_delay_[incr scan_count] $x $y [$input getNet] [list $input]
     }
     incr inserted
   }
@@ -200,9 +235,36 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
 }
 puts "Shift clock delay buffers: $scan_count"
+detailed_placement
+estimate_parasitics -placement
+
+# SHIFT MODE HOLD
+# The flow repairs hold in functional mode only. Shift paths between domains and at the ports are repaired here
+# under the probe clock, which is kept apart from the functional clocks. The shift SDC counts every port delay
+# from the mean clock arrival at the registers, and the probe session gives it as a number, the mean early
+# arrival, with the shift SDC's minimum of 0 ps.
+set all_muxes {u_core_clock_mux u_rx_clock_mux u_ring_clock_mux}
+set early_mean [mean_arrival $all_muxes arrival_min_rise]
+puts [format "Shift mode mean early arrival %.1f ps" $early_mean]
+set_clock_groups -name shift_probe -asynchronous -group [get_clocks clk_scan_probe] \
+  -group [get_clocks {clk_core clk_rx clk_ring}]
+set_clock_uncertainty -hold $::env(CLOCK_SHIFT_HOLD_UNCERTAINTY_PS) [get_clocks clk_scan_probe]
+set shift_inputs [get_ports -quiet {scan_in[*] cap_data[*] cap_valid tap_ready ring_in_data[*] ring_in_frame}]
+set shift_outputs [get_ports -quiet {scan_out[*] cap_req cap_lane[*] tap_assign[*] tap_lane[*] tap_valid \
+  ring_out_data[*] ring_out_frame}]
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay -add_delay -clock clk_scan_probe -min $early_mean $shift_inputs
+set_output_delay -add_delay -clock clk_scan_probe -min [expr {-$early_mean}] $shift_outputs
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_worst_slack -min -digits 1
+unset_input_delay -clock clk_scan_probe $shift_inputs
+unset_output_delay -clock clk_scan_probe $shift_outputs
+unset_clock_groups -asynchronous -name shift_probe
 delete_clock [get_clocks clk_scan_probe]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports clk_scan]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
@@ -215,21 +277,6 @@ estimate_parasitics -placement
 # REPAIR AT BOTH CORNERS
 repair_timing_helper
 detailed_placement
-check_placement -verbose
-
-# SHIFT MODE HOLD
-# Functional repair does not see the shift paths that start at the scan inputs or cross between domains on
-# clk_scan. They are repaired here under the shift SDC, which is then replaced by the flow SDC again.
-source $::env(CLOCK_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-delete_clock [get_clocks clk_scan]
-unset_case_analysis [get_ports {scan_mode scan_en clk_core clk_rx clk_ring}]
-source $::env(CLOCK_TREE_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 check_placement -verbose
 
 # TRUNK RULE

@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRE ESTIMATE
-# The platform estimates clock wires at 51 ohm/um. The tree is built on M5 and above, at 19 ohm/um.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The tree is estimated on M5 (19 ohm/um), between its upper
+# levels on M6 and M7 and its leaf nets on the lower layers.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # Buffer driving the given loads of a net, placed at (x, y) in microns. Its output net is a clock net of
 # the given name.
@@ -239,5 +240,6 @@ set ::env(CTS_ARGS) [list -clk_nets [lmap net $::tap_nets {$net getName}] -sink_
 puts "Tree builder taps: [llength $::tap_nets]"
 
 # TRUNK LAYERS
-# The router keeps clock nets above the leaf level on M6 and M7, and the leaf nets on the signal layers.
+# The global router keeps clock nets above the leaf level, the trunk and H among them, on M6 and M7, where the
+# resistance per micron is about 60% of M5's. Leaf nets stay on the signal layers.
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
