@@ -1,31 +1,76 @@
 set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
 
-# MACRO CLOCK PINS ON THEIR GATE'S TREE
-# Below each gate, the tree's buffers lead to leaf nets. Each macro clock pin joins the leaf net whose driver
-# is nearest to the pin.
-proc leaf_nets {net} {
-  set leaves {}
-  set branches {}
-  foreach sink [$net getITerms] {
-    if {[$sink isOutputSignal]} continue
-    set inst [$sink getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend branches [$output getNet]
-        }
-      }
-    }
+proc clock_buffer {master_name name x y net loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
   }
-  if {[llength $branches] < [llength [$net getITerms]] - 1} {
-    lappend leaves $net
-  }
-  foreach branch $branches {
-    lappend leaves {*}[leaf_nets $branch]
-  }
-  return $leaves
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
+proc is_tree_cell {inst} {
+  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# Clock pins of flops and macros below a net, through the tree's buffers and inverters
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet]] }
+    } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e9} { return "" }
+  return $value
+}
+
+proc arrival_range {net} {
+  set low 1e30
+  set high -1e30
+  foreach sink [clock_sinks $net] {
+    set value [late_arrival $sink]
+    if {$value eq ""} continue
+    set low [expr {min($low, $value)}]
+    set high [expr {max($high, $value)}]
+  }
+  return [list $low $high]
+}
+
+# Buffer between a driver and every load of its net, placed beside the driver
+proc delay_behind {net master_name name} {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  clock_buffer $master_name $name [expr {$x + [[$driver getMaster] getWidth]}] $y $net $loads
+}
+
+# MACRO CLOCK PINS ON THEIR GATE'S TREE
+# Each macro clock pin (about 25 fF) gets a buffer of its own beside the pin. The buffer is a sibling of the
+# leaf buffers, driven from the net above them whose driver is nearest to the pin, so that it adds no level to
+# the macro's path and hangs on no long wire.
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root_name
   set box [$iterm getBBox]
@@ -33,20 +78,194 @@ foreach entry $::macro_clock_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance -1
-  foreach leaf [leaf_nets [$block findNet $root_name]] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_box [$driver getBBox]
-    set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
+  foreach sink [clock_sinks [$block findNet $root_name]] {
+    set leaf_driver [[[$sink getNet] getFirstOutput] getInst]
+    if {[string match clk_macro_* [$leaf_driver getName]]} continue
+    set net [expr {[is_tree_cell $leaf_driver] ? [[$leaf_driver findITerm A] getNet] : [$sink getNet]}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Macro clock pin %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set name "clk_macro_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+  set buffer [clock_buffer $::env(CLOCK_MACRO_BUFFER) $name $pin_x $pin_y $best {}]
+  $iterm connect [[$buffer findITerm Y] getNet]
+  puts [format "Macro clock pin %s/%s on its own buffer, from %s at %.1f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($::dbu)}]]
 }
+
+detailed_placement
+estimate_parasitics -placement
+
+# LEAF SLEW
+# A leaf buffer whose clock pins see more than the slew target at SS is upsized once, because the routed leaf
+# nets come out slower than the estimate.
+set_propagated_clock [all_clocks]
+set upsized 0
+foreach net $::tap_nets {
+  foreach sink [clock_sinks $net] {
+    set driver [[[$sink getNet] getFirstOutput] getInst]
+    if {![is_tree_cell $driver] || [[$driver getMaster] getName] eq $::env(CLOCK_LEAF_UPSIZE)} continue
+    set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    if {[get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW_PS)} {
+      $driver swapMaster [[ord::get_db] findMaster $::env(CLOCK_LEAF_UPSIZE)]
+      incr upsized
+    }
+  }
+}
+puts "Leaf buffers upsized for slew: $upsized"
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE BELOW THE TAPS
+# Every tap of one clock should see its sinks at the same time. A tap whose sinks are early, by the middle
+# of their range, gets delay buffers between its root and its tree until it is within half a buffer.
+set_propagated_clock [all_clocks]
+proc clock_of_tap {net} {
+  set driver [[$net getFirstOutput] getInst]
+  while {![string match u_*_clock_mux.u_select [$driver getName]]} {
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set driver [[[[$driver findITerm $input] getNet] getFirstOutput] getInst]
+  }
+  return [lindex [split [$driver getName] .] 0]
+}
+set by_clock {}
+foreach net $::tap_nets {
+  dict lappend by_clock [clock_of_tap $net] $net
+}
+set delay_count 0
+set targets {}
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set inserted 0
+  dict for {clock nets} $by_clock {
+    set middles {}
+    foreach net $nets {
+      lassign [arrival_range $net] low high
+      dict set middles [$net getName] [expr {($low + $high) / 2}]
+      if {$round == 1} {
+        puts [format "Tap %-26s sinks %7.1f to %7.1f ps" [$net getName] $low $high]
+      }
+    }
+    if {$round == 1} { dict set targets $clock [tcl::mathfunc::max {*}[dict values $middles]] }
+    set target [dict get $targets $clock]
+    dict for {name middle} $middles {
+      if {$target - $middle < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
+      puts [format "Round %d, %s: tap %s is %.1f ps early" $round $clock $name [expr {$target - $middle}]]
+      delay_behind [$block findNet $name] $::env(CLOCK_DELAY_BUFFER) clk_balance_[incr delay_count]
+      incr inserted
+    }
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+puts "Balancing delay buffers: $delay_count"
+
+# SHIFT CLOCK BRANCHES
+# clk_scan enters at the west pin and runs to all three root muxes. Each mux gets a branch of its own from a
+# buffer at the pin, with a repeater halfway on a branch longer than one trunk span, so that the long wires do
+# not slow the edge. The functional paths do not pass these buffers.
+set scan_net [[$block findBTerm clk_scan] getNet]
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm clk_scan] getBPins] 0] getBBox]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+set span [expr {round($::env(CLOCK_TRUNK_SPAN_UM) * $::dbu)}]
+foreach {mux name} {u_core_clock_mux core u_ring_clock_mux ring u_rx_clock_mux rx} {
+  set input [[$block findInst $mux.u_select] findITerm A2]
+  lassign [[$input getInst] getLocation] mux_x mux_y
+  set root [clock_buffer $::env(CLOCK_SCAN_BUFFER) clk_scan_${name}_root $pin_x $pin_y $scan_net [list $input]]
+  set east [expr {$mux_x - $pin_x}]
+  set north [expr {$mux_y - $pin_y}]
+  if {abs($east) + abs($north) > $span} {
+    set half [expr {(abs($east) + abs($north)) / 2}]
+    if {$half <= abs($north)} {
+      set x $pin_x
+      set y [expr {$pin_y + ($north >= 0 ? $half : -$half)}]
+    } else {
+      set x [expr {$pin_x + ($east >= 0 ? 1 : -1) * ($half - abs($north))}]
+      set y $mux_y
+    }
+    clock_buffer $::env(CLOCK_SCAN_BUFFER) clk_scan_${name}_repeater $x $y [[$root findITerm Y] getNet] [list $input]
+  }
+}
+
+# SHIFT CLOCK BALANCE
+# In shift mode clk_scan clocks all three domains. The ring and rx trees are shorter than the core tree, so a
+# chain of delay buffers beside their muxes holds their clk_scan back until their mean sink arrival matches the
+# core's. clk_scan is timed here under a probe clock of its own. A chain buffer can add more than the step,
+# so each round inserts only two thirds of what the gap asks for.
+set_case_analysis 1 [get_ports scan_mode]
+unset_case_analysis [get_ports clk_scan]
+create_clock -name clk_scan_probe -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks clk_scan_probe]
+estimate_parasitics -placement
+proc mean_arrival {muxes property} {
+  set sum 0.0
+  set count 0
+  foreach mux $muxes {
+    foreach sink [clock_sinks [[[[ord::get_db_block] findInst $mux.u_select] findITerm Y] getNet]] {
+      set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      set value [get_property $pin $property]
+      if {$value eq "" || ![string is double $value] || abs($value) > 1e9} continue
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+set scan_count 0
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set core_mean [mean_arrival u_core_clock_mux arrival_max_rise]
+  set inserted 0
+  foreach mux {u_rx_clock_mux u_ring_clock_mux} {
+    set mean [mean_arrival $mux arrival_max_rise]
+    puts [format "Shift round %d: %s mean %.1f ps, core mean %.1f ps" $round $mux $mean $core_mean]
+    if {$core_mean - $mean < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
+    set needed [expr {max(1, int(($core_mean - $mean) / (1.5 * $::env(CLOCK_BALANCE_STEP_PS))))}]
+    set input [[$block findInst $mux.u_select] findITerm A2]
+    lassign [[$input getInst] getLocation] x y
+    for {set index 0} {$index < $needed} {incr index} {
+      clock_buffer $::env(CLOCK_DELAY_BUFFER) clk_scan_delay_[incr scan_count] $x $y [$input getNet] [list $input]
+    }
+    incr inserted
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+puts "Shift clock delay buffers: $scan_count"
+detailed_placement
+estimate_parasitics -placement
+
+# SHIFT MODE HOLD
+# The flow repairs hold in functional mode only. Shift paths between domains and at the ports are repaired here
+# under the probe clock, which is kept apart from the functional clocks. The shift SDC counts every port delay
+# from the mean clock arrival at the registers, and the probe session gives it as a number, the mean early
+# arrival, with the shift SDC's minimum of 0 ps.
+set all_muxes {u_core_clock_mux u_rx_clock_mux u_ring_clock_mux}
+set early_mean [mean_arrival $all_muxes arrival_min_rise]
+puts [format "Shift mode mean early arrival %.1f ps" $early_mean]
+set_clock_groups -name shift_probe -asynchronous -group [get_clocks clk_scan_probe] \
+  -group [get_clocks {clk_core clk_rx clk_ring}]
+set_clock_uncertainty -hold $::env(CLOCK_SHIFT_HOLD_UNCERTAINTY_PS) [get_clocks clk_scan_probe]
+set shift_inputs [get_ports -quiet {scan_in[*] cap_data[*] cap_valid tap_ready ring_in_data[*] ring_in_frame}]
+set shift_outputs [get_ports -quiet {scan_out[*] cap_req cap_lane[*] tap_assign[*] tap_lane[*] tap_valid \
+  ring_out_data[*] ring_out_frame}]
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay -add_delay -clock clk_scan_probe -min $early_mean $shift_inputs
+set_output_delay -add_delay -clock clk_scan_probe -min [expr {-$early_mean}] $shift_outputs
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_worst_slack -min -digits 1
+unset_input_delay -clock clk_scan_probe $shift_inputs
+unset_output_delay -clock clk_scan_probe $shift_outputs
+unset_clock_groups -asynchronous -name shift_probe
+delete_clock [get_clocks clk_scan_probe]
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports clk_scan]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+detailed_placement
 
 # CONSTRAINTS WITH THE TREE
 # The flow SDC is read again with the tree built, so that the port delays count from the mean clock arrival.
@@ -61,22 +280,13 @@ detailed_placement
 check_placement -verbose
 
 # TRUNK RULE
-# The nets from the root muxes through the tree's upper buffers to every regional gate get double spacing. The
-# kit's width tables allow no double width (0.024 or 0.12 um on M4 and M5, 0.032 or 0.16 um on M6 and M7), and
-# a 0.048 um trunk on M5 left rectangle-only markers that the router could not clear.
+# The trunk nets, from the root mux through the repeaters, the distribution buffer and the H taps to every
+# regional gate, get double spacing. The kit's width tables allow no double width (0.024 or 0.12 um on M4 and
+# M5, 0.032 or 0.16 um on M6 and M7), and a 0.048 um trunk on M5 left rectangle-only markers that the router
+# could not clear.
 create_ndr -name trunk_2s -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-set trunk {}
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set net [[$gate findITerm CLK] getNet]
-  while {$net ne "NULL" && [lsearch -exact $trunk $net] < 0} {
-    lappend trunk $net
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-  }
-}
-foreach net $trunk {
+foreach net $::trunk_nets {
   assign_ndr -ndr trunk_2s -net [$net getName]
 }
-puts "Trunk nets under double spacing: [llength $trunk]"
+puts "Trunk nets under double spacing: [llength $::trunk_nets]"
+global_connect
