@@ -4,18 +4,20 @@ CTS_KEY    := $(call key,$(PLACE_KEY),flow/scripts/clock_prepare.tcl flow/script
                 sdc/medora_prp_func.sdc)
 GROUTE_KEY := $(call key,$(CTS_KEY),/dev/null)
 ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
-FINAL_KEY  := $(call key,$(ROUTE_KEY),/dev/null)
+REPAIR_KEY := $(call key,$(ROUTE_KEY),$(wildcard flow/scripts/route_*.tcl))
+FINAL_KEY  := $(call key,$(REPAIR_KEY),/dev/null)
 GDS_KEY    := $(call key,$(FINAL_KEY),/dev/null)
 VIEWS_KEY  := $(call key,$(FINAL_KEY),flow/scripts/write_views.tcl $(SDC_FILES))
 
-LATER_STAMPS = $(STAMPS)/cts.* $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/gds.* \
-               $(STAMPS)/views.*
+LATER_STAMPS = $(STAMPS)/cts.* $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* \
+               $(STAMPS)/gds.* $(STAMPS)/views.*
 
-.PHONY: cts global-route route final gds views signoff
+.PHONY: cts global-route route route-repair final gds views signoff
 
 cts: $(STAMPS)/cts.$(CTS_KEY)
 global-route: $(STAMPS)/global-route.$(GROUTE_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
+route-repair: $(STAMPS)/route-repair.$(REPAIR_KEY)
 final: $(STAMPS)/final.$(FINAL_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 views: $(STAMPS)/views.$(VIEWS_KEY)
@@ -26,16 +28,28 @@ $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	touch $@
 
 $(STAMPS)/global-route.$(GROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
-	rm -f $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* \
+	  $(STAMPS)/views.*
 	$(ORFS) do-5_1_grt
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/global-route.$(GROUTE_KEY)
-	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+# TIMING REPAIR ON THE ROUTED DATABASE
+# The routed database is kept as 5_route_unrepaired.odb, and the repair writes 5_route.odb in its place for the
+# final stage. The copy is taken again only when routing has run since, so that a repeated repair starts from
+# the unrepaired database.
+$(STAMPS)/route-repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	test $(RESULTS)/5_route_unrepaired.odb -nt $(STAMPS)/route.$(ROUTE_KEY) || \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unrepaired.odb
+	$(ORFS) run RUN_SCRIPT=flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	touch $@
+
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route-repair.$(REPAIR_KEY)
 	rm -f $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
