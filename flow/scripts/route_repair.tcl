@@ -138,8 +138,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# Every net on a new, removed, resized, moved or reconnected instance loses its wires, before and after the
-# change, so that no old wire ends on a pin that has gone.
+# Every net on a new, removed, resized, moved or reconnected instance is marked, before and after the change,
+# and the incremental global route gives it new guides.
 set after [instance_signatures $block]
 set changed [dict create]
 dict for {name signature} $after {
@@ -153,13 +153,6 @@ dict for {name signature} $before {
   if {[dict exists $after $name]} continue
   foreach {pin net_name} [lindex $signature 3] { dict set changed $net_name 1 }
 }
-set destroyed 0
-foreach net_name [dict keys $changed] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
 set added 0
 set modified 0
 dict for {name signature} $after {
@@ -171,10 +164,21 @@ dict for {name signature} $after {
 }
 set removed [expr {[dict size $before] - [dict size $after] + $added}]
 puts "Instances added: $added, changed or moved: $modified, removed: $removed"
-puts "Nets routed again: [dict size $changed], wires destroyed: $destroyed"
+puts "Nets with changed pins: [dict size $changed]"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+# Every signal net is routed again on its guide. With the old wires kept on the unchanged nets, the router's
+# first iteration grew by about 1 GB for each percent of the die (30 GB at 22%), and with the guides of those
+# nets taken away it grew alike. The clock nets keep their non-default rules.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "Wires taken off: $destroyed nets"
 
 # DETAILED ROUTING
 set drc_report $::env(REPORTS_DIR)/5_route_repair_drc.rpt
@@ -193,17 +197,7 @@ proc route_violations {report} {
   return $count
 }
 
-# An ECO route on a routed block can stop with DRT-1231 (a pin without an access point) on nets that the
-# repair did not touch. Every signal wire is then taken off, and the nets are routed again on their guides.
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "Incremental detailed route failed: $message"
-  puts "Routing every signal net again on its guide"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 
 # The platform names no diode cell, so antennas are only reported here, as after the flow's own routing.
 check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log
