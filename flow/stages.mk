@@ -1,11 +1,10 @@
 # STAGES AFTER PLACEMENT
 # Keyed like the stages before: each key hashes its own scripts with the key of the stage before it.
-CTS_KEY    := $(call key,$(PLACE_KEY),flow/scripts/clock_prepare.tcl flow/scripts/clock_finish.tcl $(SDC_FILE) \
-                sdc/medora_prp_func.sdc)
+CTS_KEY    := $(call key,$(PLACE_KEY),$(wildcard flow/scripts/clock_*.tcl) $(SDC_FILE) $(SDC_FILES))
 GROUTE_KEY := $(call key,$(CTS_KEY),/dev/null)
 ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
 REPAIR_KEY := $(call key,$(ROUTE_KEY),$(wildcard flow/scripts/route_*.tcl))
-FINAL_KEY  := $(call key,$(REPAIR_KEY),/dev/null)
+FINAL_KEY  := $(call key,$(REPAIR_KEY),flow/scripts/power_layer_rc.tcl)
 GDS_KEY    := $(call key,$(FINAL_KEY),/dev/null)
 VIEWS_KEY  := $(call key,$(FINAL_KEY),flow/scripts/write_views.tcl $(SDC_FILES))
 
@@ -36,16 +35,14 @@ $(STAMPS)/global-route.$(GROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/global-route.$(GROUTE_KEY)
 	rm -f $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unrepaired.odb
 	touch $@
 
 # TIMING REPAIR ON THE ROUTED DATABASE
-# The routed database is kept as 5_route_unrepaired.odb, and the repair writes 5_route.odb in its place for the
-# final stage. The copy is taken again only when routing has run since, so that a repeated repair starts from
-# the unrepaired database.
+# The route stage keeps its database as 5_route_unrepaired.odb. The repair reads that copy and writes 5_route.odb
+# for the final stage, so that a repeated repair always starts from the routed database.
 $(STAMPS)/route-repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
-	test $(RESULTS)/5_route_unrepaired.odb -nt $(STAMPS)/route.$(ROUTE_KEY) || \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unrepaired.odb
 	$(ORFS) run RUN_SCRIPT=flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	touch $@
 
