@@ -30,7 +30,7 @@ SYNTH_KEY     := $(call key,$(SYNTH_SETTINGS),$(RTL_FILES) $(SDC_FILE) sdc/medor
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/config.mk flow/pin_order.cfg flow/scripts/floorplan.tcl \
                    flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl)
 GLOBAL_KEY    := $(call key,$(FLOORPLAN_KEY),flow/scripts/scan_stitch.tcl)
-PLACE_KEY     := $(call key,$(GLOBAL_KEY),flow/scripts/supply_connect.tcl)
+PLACE_KEY     := $(call key,$(GLOBAL_KEY),flow/scripts/test_port_buffers.tcl flow/scripts/supply_connect.tcl)
 
 .PHONY: synth floorplan global-place place flow-place ci-checks check-floorplan clean-flow
 

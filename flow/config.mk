@@ -61,6 +61,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = flow/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/scripts/test_port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = flow/scripts/supply_connect.tcl
 
 # SCAN CHAINS
