@@ -119,6 +119,43 @@ puts "Leaf buffers upsized for slew: $upsized"
 detailed_placement
 estimate_parasitics -placement
 
+# H TAP SIZES
+# The H taps carry 2 to 7 gates, so the gates of a lightly loaded tap see the clock early. Each tap takes the
+# size, from the list, that brings the mean arrival at its gates' outputs closest to the latest tap's.
+set_propagated_clock [all_clocks]
+proc gate_mean {tap} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/GCLK] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clk_core_h_* [$inst getName]]} { lappend taps $inst }
+}
+set tap_target [tcl::mathfunc::max {*}[lmap tap $taps {gate_mean $tap}]]
+foreach tap $taps {
+  set best [[$tap getMaster] getName]
+  set best_error [expr {$tap_target - [gate_mean $tap]}]
+  if {$best_error < $::env(CLOCK_BALANCE_STEP_PS) / 5.0} continue
+  foreach size $::env(CLOCK_TAP_SIZES) {
+    $tap swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set error [expr {abs($tap_target - [gate_mean $tap])}]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  $tap swapMaster [[ord::get_db] findMaster $best]
+  puts [format "H tap %s is %s, its gates %.1f ps from the latest tap's" [$tap getName] $best $best_error]
+}
+estimate_parasitics -placement
+
 # BALANCE BELOW THE TAPS
 # Every tap of one clock should see its sinks at the same time. A tap whose sinks are early, by the middle
 # of their range, gets delay buffers between its root and its tree until it is within half a buffer.
