@@ -1,7 +1,7 @@
 medora-prp design review
 ========================
 
-The plan was reviewed before design work by reading it against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards in normal operation, at limits, on errors and across resets. Only faults shown by a failing case are listed. Each was fixed in the plan, and the fixes stand in the specification. The findings R1 to R10 come from the review of the plan. S1 to S6 come from a second review of the fixed plan together with the interface specification, and were settled in both.
+The plan was reviewed before design work by reading it against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards in normal operation, at limits, on errors and across resets. Only faults shown by a failing case are listed. Each was fixed in the plan, and the fixes stand in the specification. The findings R1 to R10 come from the review of the plan, and R11 from the review of the supply plan after the first routed pass. S1 to S6 come from a second review of the fixed plan together with the interface specification, and were settled in both.
 
 .. list-table::
    :header-rows: 1
