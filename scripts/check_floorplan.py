@@ -309,6 +309,22 @@ def scan_loads(net):
     return found
 
 
+def port_loads(net):
+    """Ports reached from a net through buffers."""
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        found.extend(current.getBTerms())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and is_buffer(inst) and iterm.getMTerm().getName() == "A":
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append(output)
+    return found
+
+
 asynchronous = set(setting("ASYNC_INPUTS").split())
 domains = {}
 words = setting("SCAN_CHAINS").split()
@@ -340,7 +356,7 @@ for domain, count in plan:
             if not loads[0].getMaster().getName().startswith("SDFH"):
                 gate = loads[0]
                 output = gate.findITerm("Y").getNet()
-                if output is None or scan_out not in list(output.getBTerms()):
+                if output is None or scan_out not in port_loads(output):
                     fail(f"chain {index} does not end at scan_out[{index}]")
                 break
             flop = loads[0]
