@@ -8,7 +8,7 @@ Structure
 
 - The three root muxes are fixed at their clock pins: ``u_core_clock_mux`` at the north-west pin (2.7, 125.0), ``u_rx_clock_mux`` at the south centre and ``u_ring_clock_mux`` at the ring pins. The mux cells are swapped to ``AO22x2`` in SLVT and the regional gates to ``ICGx3`` in SLVT, with the same function. The trunk and tree buffers are SLVT, and the delay buffers LVT.
 - The clk_core trunk runs south from the mux and then east to the distribution point at the core centre (125.1, 63.2). Three ``BUFx24`` repeaters are placed on it by script, the first beside the mux and the others 61 um apart, at (2.7, 63.6) and (63.7, 63.2).
-- A ``BUFx24`` distribution buffer at the centre drives four H taps at the quadrant centres, (63.1, 32.1), (187.1, 32.1), (63.1, 94.2) and (187.1, 94.2), each 93 um of wire away. Each tap drives the regional gates of its quadrant (7, 6, 2 and 4 gates), so every gate is five buffers from the pin. The taps start as ``BUFx16f``, and after the tree is built each takes the size (``BUFx16f`` to ``BUFx6f``) that brings its gates' mean output arrival closest to the latest tap's. On r06 they are ``BUFx10`` (south-west), ``BUFx16f`` (south-east), ``BUFx8`` (north-west) and ``BUFx12`` (north-east).
+- A ``BUFx24`` distribution buffer at the centre drives four H taps at the quadrant centres, (63.1, 32.1), (187.1, 32.1), (63.1, 94.2) and (187.1, 94.2), each 93 um of wire away. Each tap drives the regional gates of its quadrant (7, 6, 2 and 4 gates), so every gate is five buffers from the pin. The taps start as ``BUFx16f``, and after the tree is built each takes the size (``BUFx16f`` to ``BUFx6f``) that brings its gates' mean output arrival closest to the latest tap's. On c0 they are ``BUFx10`` (south-west), ``BUFx16f`` (south-east), ``BUFx8`` (north-west) and ``BUFx12`` (north-east).
 - The free branch (762 flops, the enable flops among them) leaves at the distribution point through a root buffer of its own beside the distribution buffer.
 - The tree builder runs with ``-clk_nets`` on the 24 taps: the output of every regional gate and of the free-branch roots of clk_core, clk_rx and clk_ring. Leaf clusters hold at most 24 sinks within 35 um, with buffers at most 40 um apart on the tree's own wires. The estimate uses M5 wires.
 - The local trees are not of equal depth (two to four levels, by region size). After the tree is built, a leaf buffer whose clock pins see more than 40 ps at SS is upsized to ``BUFx24``, and each tap whose sinks are early, by the middle of their arrival range, gets ``BUFx4`` delay buffers between its root and its tree until it is within 12.5 ps of the latest tap of its clock.
@@ -21,7 +21,7 @@ Structure
 Gate sites
 ----------
 
-Each gate is placed at the centroid of its sinks on the placed database, as the specification defines the site, with its enable flop beside it. The planned sites in the specification's floorplan were its first estimate. The correlator slices lie lower than planned (y 23 to 51 against 58) and out of symbol order. Arrivals are the gate output's late arrival at SS on run r06's tree database.
+Each gate is placed at the centroid of its sinks on the placed database, as the specification defines the site, with its enable flop beside it. The planned sites in the specification's floorplan were its first estimate. The correlator slices lie lower than planned (y 23 to 51 against 58) and out of symbol order. Arrivals are the gate output's late arrival at SS on trial c0's tree database.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ Each gate is placed at the centroid of its sinks on the placed database, as the 
 Measured arrivals
 -----------------
 
-Run r06 is the placed database of run r05 taken through the tree stage and global route with this structure. The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the regional gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes.
+Trial c0 is the placed database of run r05 taken through the tree stage and global route with this structure. The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the regional gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes.
 
 .. list-table::
    :header-rows: 1
@@ -100,12 +100,12 @@ Run r06 is the placed database of run r05 taken through the tree stage and globa
      - 124
      - 351, 86
      - 223 at TT (sign-off)
-   * - r06, ``4_cts.odb``
+   * - c0, ``4_cts.odb``
      - 428, 72
      - 18
      - 237, 101
      - 57, 72
-   * - r06, ``5_1_grt.odb``
+   * - c0, ``5_1_grt.odb``
      - 442, 99
      - 24
      - 251, 89
@@ -116,14 +116,14 @@ Run r06 is the placed database of run r05 taken through the tree stage and globa
      - 350, 80
      - 60 at TT
 
-On r06's global-route database the clock pin slew at TT is 116 ps on the core and 126 ps on rx, about the same as at SS, so the slew there is set by the leaf wires and not by the cells. Every macro clock pin is at 26 to 32 ps.
+On c0's global-route database the clock pin slew at TT is 116 ps on the core and 126 ps on rx, about the same as at SS, so the slew there is set by the leaf wires and not by the cells. Every macro clock pin is at 26 to 32 ps.
 
-The clk_core path to a g_detect sink on r06's tree database runs: mux output 26 ps, trunk to the distribution buffer 135 ps, distribution buffer output 167 ps, H tap 189 to 230 ps, gate 241 to 268 ps, then four tree levels and the leaf net to between 392 and 426 ps. The gates of the two largest regions (g_detect and g_alloc, about 1,500 sinks spread over about 200 um each) have the deepest trees, about 155 ps from the gate output, against about 75 ps for a correlator slice. Every other tap is delayed to match them, so their trees set the insertion.
+The clk_core path to a g_detect sink on c0's tree database runs: mux output 26 ps, trunk to the distribution buffer 135 ps, distribution buffer output 167 ps, H tap 189 to 230 ps, gate 241 to 268 ps, then four tree levels and the leaf net to between 392 and 426 ps. The gates of the two largest regions (g_detect and g_alloc, about 1,500 sinks spread over about 200 um each) have the deepest trees, about 155 ps from the gate output, against about 75 ps for a correlator slice. Every other tap is delayed to match them, so their trees set the insertion.
 
 Timing
 ------
 
-Slack of r06 in each mode, each corner timed in a session of its own with the committed SDC of the mode, at SS for setup and FF for hold. Total negative slack is 0 in every row but functional setup at global route (-0.9 ps), which the global-route step's own repair left.
+Slack of c0 in each mode, each corner timed in a session of its own with the committed SDC of the mode, at SS for setup and FF for hold. Total negative slack is 0 in every row but functional setup at global route (-0.9 ps), which the global-route step's own repair left.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Slack of r06 in each mode, each corner timed in a session of its own with the co
      - +6224
      - +9.9
 
-On r05 sign-off failed shift-mode hold by 261 ps (ring to core bridge paths) and the scan_out[16] and scan_out[17] output hold by 86 ps. On r06 the shift-mode repair inserted 7,729 hold buffers, most of them on scan paths that functional repair would otherwise have taken, and functional repair 8 more. Run r05 had 7,574 hold buffers in all.
+On r05 sign-off failed shift-mode hold by 261 ps (ring to core bridge paths) and the scan_out[16] and scan_out[17] output hold by 86 ps. On c0 the shift-mode repair inserted 7,729 hold buffers, most of them on scan paths that functional repair would otherwise have taken, and functional repair 8 more. Run r05 had 7,574 hold buffers in all.
 
 What is still open
 ------------------
@@ -159,4 +159,4 @@ What is still open
 - At global route 56 core clock pins (mostly flops in the bank channels) and the rx ``u_capture.write_enable`` flop are over 60 ps, at SS and at TT alike. A run with the same settings but fixed tap sizes had 35 such pins, so the count moves with the router. Smaller leaf clusters in the bank channels are the next step. The macro clock pins, which failed on r05, are all within the limit.
 - clk_rx skew is 89 ps at global route. The capture macros' write clock buffers hang on nets whose drivers lie 30 to 88 um away.
 - Two trials did not help and are not in the flow. Estimating the tree on M3 wires gave 126 to 175 ps of core skew at global route, and quadrant drivers at the distribution point in place of the H taps gave 57 ps of gate output spread.
-- No figure after detailed routing exists for r06.
+- No figure after detailed routing exists for c0.

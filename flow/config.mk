@@ -74,25 +74,28 @@ export MAX_ROUTING_LAYER      = M7
 
 # CLOCK TREE
 # The root muxes are fixed at their clock pins and the gates at their sinks' centroid with the enable flop beside
-# them. clk_core runs from its mux through trunk repeaters to a distribution buffer at the core centre, which
-# feeds four H taps and the free-branch root. The tree builder works only below the gates and the free-branch
-# roots. Repair runs in the finish hook, after the flow SDC is read again with the tree built, so that port
-# budgets follow the tree.
+# them. A gate whose sinks exceed the count or the span below is split into copies with the same enables, one per
+# cluster of sinks. clk_core runs from its mux through trunk repeaters to a distribution buffer at the core centre,
+# which feeds four H taps, and each tap feeds the gates and the free-branch root of its quadrant. The tree builder
+# works only below the gates and the free-branch roots. Repair runs in the finish hook, after the flow SDC is
+# read again with the tree built, so that port budgets follow the tree.
 export PRE_CTS_TCL               = flow/scripts/clock_prepare.tcl
 export POST_CTS_TCL              = flow/scripts/clock_finish.tcl
 export CLOCK_TREE_SDC            = $(SDC_FILE)
 export CLOCK_WIRE_LAYER          = M5
 export CTS_BUF_LIST              = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE          = 24
-export CTS_CLUSTER_DIAMETER      = 35
+export CTS_CLUSTER_SIZE          = 20
+export CTS_CLUSTER_DIAMETER      = 22
 export CTS_BUF_DISTANCE          = 40
 export CLOCK_DISTRIBUTION_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER        = BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_SPAN_UM       = 65
+export CLOCK_TRUNK_SPAN_UM       = 95
 export CLOCK_TAP_BUFFER          = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_SIZES           = BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export CLOCK_MUX_CELL            = AO22x2_ASAP7_75t_SL
 export CLOCK_GATE_CELL           = ICGx3_ASAP7_75t_SL
+export CLOCK_GATE_MAX_SINKS      = 400
+export CLOCK_GATE_MAX_SPAN_UM    = 100
 export CLOCK_SCAN_BUFFER         = BUFx12_ASAP7_75t_SL
 export CLOCK_SHIFT_HOLD_UNCERTAINTY_PS = 8
 export CLOCK_TRUNK_LAYERS        = M6-M7

@@ -116,7 +116,7 @@ proc walk {node net inverted} {
       set parent($output) $node
       set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
       set node_inverted($output) $flip
-      if {$gate && [regexp {^g_\w+\.u_icg$} [get_full_name $cell]]} {
+      if {$gate && [regexp {^g_\w+\.u_icg(_\d+)?$} [get_full_name $cell]]} {
         lappend gate_outputs($clock_name) $output
       }
       set next [get_nets -quiet -of_objects $output]

@@ -127,7 +127,7 @@ proc gate_mean {tap} {
   set sum 0.0
   set count 0
   foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/GCLK] arrival_max_rise]}]
     incr count
   }

@@ -78,6 +78,106 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATE COPIES
+# A region with more sinks, or a wider spread, than one local tree can reach in three levels (g_detect and
+# g_alloc, about 1,500 sinks over 200 um, and the 220 um capture band) is split into clusters of nearby sinks.
+# Each cluster gets a copy of the region's gate, with the same clock, enable and test enable, and its own
+# output net. The function is unchanged, and every copy is placed at its cluster's centroid.
+proc sink_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc nearest_centre {point centres} {
+  lassign $point x y
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach centre $centres {
+    lassign $centre centre_x centre_y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Number of clusters for a set of sink positions, by the sink count and the wider extent
+proc cluster_count {points} {
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
+  expr {max(int(ceil([llength $points] / double($::env(CLOCK_GATE_MAX_SINKS)))), \
+    int(ceil($span / $::env(CLOCK_GATE_MAX_SPAN_UM))), 1)}
+}
+
+# Cluster centres by k-means on the sink positions, seeded along the wider axis
+proc cluster_centres {points count} {
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set wide_x [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
+  set order [lsort -real -index [expr {$wide_x ? 0 : 1}] $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lindex $order [expr {int(($index + 0.5) * [llength $order] / $count)}]]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set sums [lrepeat $count {0.0 0.0 0}]
+    foreach point $points {
+      set index [nearest_centre $point $centres]
+      lassign [lindex $sums $index] sum_x sum_y members
+      lset sums $index [list [expr {$sum_x + [lindex $point 0]}] [expr {$sum_y + [lindex $point 1]}] \
+        [incr members]]
+    }
+    set centres [lmap sum $sums {
+      lassign $sum sum_x sum_y members
+      expr {$members ? [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]] : [list 0.0 0.0]}
+    }]
+  }
+  return $centres
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [clock_loads $output]
+  set points [lmap sink $sinks {sink_point $sink}]
+  set copies [cluster_count $points]
+  if {$copies < 2} continue
+  set centres [cluster_centres $points $copies]
+
+  # The first cluster stays on the original gate, the others move to its copies
+  set name [$gate getName]
+  for {set index 1} {$index < $copies} {incr index} {
+    set copy [odb::dbInst_create $block $gate_master ${name}_$index]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }
+    }
+    set copy_net [odb::dbNet_create $block [$output getName]_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    lassign [lindex $centres $index] x y
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    set copy_nets($index) $copy_net
+  }
+  set moved 0
+  foreach sink $sinks point $points {
+    set index [nearest_centre $point $centres]
+    if {$index == 0} continue
+    $sink disconnect
+    $sink connect $copy_nets($index)
+    incr moved
+  }
+  array unset copy_nets
+  puts [format "Gate %s split into %d copies, %d of %d sinks moved" $name $copies $moved [llength $sinks]]
+}
+
 # GATE SITES
 # Each regional gate goes to the centroid of its sinks, and its enable flop beside it, so that the local tree
 # is short and the last hop of the enable is a few microns.
@@ -99,12 +199,14 @@ foreach gate [$block getInsts] {
   set y [expr {round($sum_y / $count)}]
   $gate setLocation $x $y
   set name [lindex [split [$gate getName] .] 0]
-  foreach flop [$block getInsts] {
-    if {[string match "${name}_enable_q*" [$flop getName]]} {
-      $flop setLocation [expr {$x - [[$flop getMaster] getWidth]}] $y
+  if {[string match *.u_icg [$gate getName]]} {
+    foreach flop [$block getInsts] {
+      if {[string match "${name}_enable_q*" [$flop getName]]} {
+        $flop setLocation [expr {$x - [[$flop getMaster] getWidth]}] $y
+      }
     }
   }
-  lappend sites [format "%-12s %4d sinks  site (%.1f, %.1f)" $name $count \
+  lappend sites [format "%-16s %4d sinks  site (%.1f, %.1f)" [regsub {\.u_icg} [$gate getName] ""] $count \
     [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 puts "Regional gate sites:"
@@ -155,17 +257,44 @@ proc free_root {mux_net name x y} {
 # clk_core, from the root mux at the north-west pin to the distribution point at the core centre
 set core_net [[$block findInst u_core_clock_mux.u_select] findITerm Y]
 set core_net [$core_net getNet]
-set free_core [free_root $core_net clk_core_free [expr {$centre_x + 2}] $centre_y]
-lappend fixed $free_core
+
+# The clk_core free branch (762 flops, the enable flops among them) spreads over the whole core. It gets one
+# root for each quadrant, at the centroid of its flops there, driven from the quadrant's H tap like a gate.
+set free_loads {}
+foreach load [clock_loads $core_net] {
+  if {![is_gate $load]} { lappend free_loads $load }
+}
+foreach {quadrant dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $free_loads {
+    lassign [sink_point $load] x y
+    set x [expr {$x / $::dbu}]
+    set y [expr {$y / $::dbu}]
+    if {($x < $centre_x ? -1 : 1) != $dx || ($y < $centre_y ? -1 : 1) != $dy} continue
+    lappend loads $load
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[llength $loads] == 0} continue
+  set count [llength $loads]
+  set root [clock_buffer $tap_master clk_core_free_$quadrant [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+    $core_net $loads]
+  lappend ::tap_nets [[$root findITerm Y] getNet]
+  lappend fixed $root
+  puts [format "Free-branch root %s at (%.1f, %.1f) for %d flops" $quadrant [expr {$sum_x / $count}] \
+    [expr {$sum_y / $count}] $count]
+}
 
 # H taps at the centres of the four quadrants, at equal wire from the distribution buffer. Each feeds the
-# regional gates of its quadrant. The free-branch root sits beside the distribution buffer.
+# regional gates and the free-branch root of its quadrant.
 foreach {quadrant dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
   set tap_x [expr {$centre_x + $dx * ($core_x1 - $core_x0) / 4}]
   set tap_y [expr {$centre_y + $dy * ($core_y1 - $core_y0) / 4}]
   set loads {}
   foreach load [clock_loads $core_net] {
-    if {![is_gate $load]} continue
+    if {![is_gate $load] && ![string match clk_core_free_* [[$load getInst] getName]]} continue
     set box [[$load getInst] getBBox]
     set gate_x [expr {[$box xMin] / double($::dbu)}]
     set gate_y [expr {[$box yMin] / double($::dbu)}]
@@ -208,13 +337,25 @@ for {set index [expr {$repeaters - 1}]} {$index >= 0} {incr index -1} {
 }
 lappend ::trunk_nets $core_net
 
-# clk_rx and clk_ring: the gate stays on the mux net and the free branch gets its root buffer beside the mux
-foreach {mux name} {u_rx_clock_mux clk_rx_free u_ring_clock_mux clk_ring_free} {
+# clk_rx and clk_ring: the gate stays on the mux net and the free branch gets its root buffer beside the mux.
+# Where the gate has copies, a buffer beside the mux drives them, because the mux cell is too weak for the
+# wire along the capture band.
+foreach {mux name} {u_rx_clock_mux clk_rx u_ring_clock_mux clk_ring} {
   set mux_inst [$block findInst $mux.u_select]
+  set mux_net [[$mux_inst findITerm Y] getNet]
   set box [$mux_inst getBBox]
-  set root [free_root [[$mux_inst findITerm Y] getNet] $name [expr {[$box xMax] / double($::dbu) + 1}] \
-    [expr {[$box yMin] / double($::dbu)}]]
-  lappend fixed $root
+  set x [expr {[$box xMax] / double($::dbu) + 1}]
+  set y [expr {[$box yMin] / double($::dbu)}]
+  lappend fixed [free_root $mux_net ${name}_free $x $y]
+  set gates {}
+  foreach load [clock_loads $mux_net] {
+    if {[is_gate $load]} { lappend gates $load }
+  }
+  if {[llength $gates] > 1} {
+    set distribution [clock_buffer $tap_master ${name}_distribution [expr {$x + 2}] $y $mux_net $gates]
+    lappend ::trunk_nets [[$distribution findITerm Y] getNet]
+    lappend fixed $distribution
+  }
 }
 
 # Gate outputs are the other taps
