@@ -7,21 +7,27 @@ Structure
 ---------
 
 - The three root muxes are fixed at their clock pins: ``u_core_clock_mux`` at the north-west pin (2.7, 125.0), ``u_rx_clock_mux`` at the south centre and ``u_ring_clock_mux`` at the ring pins. The mux cells are swapped to ``AO22x2`` in SLVT and the regional gates to ``ICGx3`` in SLVT, with the same function. The trunk and tree buffers are SLVT, and the delay buffers LVT.
-- The clk_core trunk runs south from the mux and then east to the distribution point at the core centre (125.1, 63.2). Three ``BUFx24`` repeaters are placed on it by script, the first beside the mux and the others 61 um apart, at (2.7, 63.6) and (63.7, 63.2).
-- A ``BUFx24`` distribution buffer at the centre drives four H taps at the quadrant centres, (63.1, 32.1), (187.1, 32.1), (63.1, 94.2) and (187.1, 94.2), each 93 um of wire away. Each tap drives the regional gates of its quadrant (7, 6, 2 and 4 gates), so every gate is five buffers from the pin. The taps start as ``BUFx16f``, and after the tree is built each takes the size (``BUFx16f`` to ``BUFx6f``) that brings its gates' mean output arrival closest to the latest tap's. On c0 they are ``BUFx10`` (south-west), ``BUFx16f`` (south-east), ``BUFx8`` (north-west) and ``BUFx12`` (north-east).
-- The free branch (762 flops, the enable flops among them) leaves at the distribution point through a root buffer of its own beside the distribution buffer.
-- The tree builder runs with ``-clk_nets`` on the 24 taps: the output of every regional gate and of the free-branch roots of clk_core, clk_rx and clk_ring. Leaf clusters hold at most 24 sinks within 35 um, with buffers at most 40 um apart on the tree's own wires. The estimate uses M5 wires.
-- The local trees are not of equal depth (two to four levels, by region size). After the tree is built, a leaf buffer whose clock pins see more than 40 ps at SS is upsized to ``BUFx24``, and each tap whose sinks are early, by the middle of their arrival range, gets ``BUFx4`` delay buffers between its root and its tree until it is within 12.5 ps of the latest tap of its clock.
+- A region whose sinks number more than 400 or spread over more than 100 um is split into clusters by k-means on the sink positions. Each cluster gets a copy of the region's gate (``g_detect.u_icg_1`` and so on) with the same clock, enable and test enable pins and an output net of its own, placed at the cluster's centroid. The enable flop stays beside the original gate. Six regions are split: g_detect and g_alloc into four, g_capture into three, g_align0, g_align3 and g_corr_root into two, which gives 28 clk_core gates and 3 clk_rx gates.
+- The clk_core trunk runs south from the mux and then east to the distribution point at the core centre (125.1, 63.2), 184 um in all, on M6 and M7. Two ``BUFx24`` repeaters are placed on it by script, one beside the mux and one 92 um along, at (33.0, 63.2).
+- A ``BUFx24`` distribution buffer at the centre drives four H taps at the quadrant centres, (63.1, 32.1), (187.1, 32.1), (63.1, 94.2) and (187.1, 94.2), each 93 um of wire away. Each tap drives the gates of its quadrant and the quadrant's free-branch root (10, 9, 6 and 7 loads), so every gate is four buffers from the pin. The taps start as ``BUFx16f``, and after the tree is built each takes the size (``BUFx16f`` to ``BUFx6f``) that brings its gates' mean output arrival closest to the latest tap's.
+- The free branch (762 flops, the enable flops among them) gets one root buffer per quadrant at the centroid of its flops there (93, 14, 229 and 426 flops), driven from the quadrant's H tap like a gate.
+- The tree builder runs with ``-clk_nets`` on the 38 taps: the output of every gate and copy and every free-branch root. Leaf clusters hold at most 20 sinks within 22 um, with buffers at most 40 um apart on the tree's own wires. The estimate uses M5 wires.
+- After the tree is built, a leaf buffer whose clock pins see more than 40 ps at SS is upsized to ``BUFx24``, and each tap whose sinks are early, by the middle of their arrival range, gets ``BUFx4`` delay buffers between its root and its tree until it is within 12.5 ps of the latest tap of its clock.
 - Each macro clock pin is taken off before the tree is built and gets a ``BUFx12`` of its own beside the pin. Its input hangs on the net above the leaf buffers of its own gate's tree whose driver is nearest to the pin. No macro tree is built.
-- clk_rx and clk_ring have no trunk. Each gate sits at its sinks' centroid and each free branch has its own root beside the mux.
+- clk_rx and clk_ring have no trunk. Each free branch has its own root beside the mux. The three g_capture gates are driven by a ``BUFx16f`` beside the rx mux, because the mux cell is too weak for the wire along the capture band.
 - clk_scan gets one branch for each root mux, from a ``BUFx12`` at the west pin, with a repeater halfway on the ring and rx branches. In shift mode the ring and rx trees are shorter than the core tree, so ``BUFx4`` chains beside the ring and rx muxes hold their clk_scan back until the mean sink arrival of each domain matches the core's. The chains are sized after the tree is built, with clk_scan timed through the muxes under a probe clock. The functional paths do not pass them.
 - Shift-mode hold is repaired in the same step, before functional repair, under the probe clock. The port delays count from the mean early arrival at the registers, as the shift SDC counts them from the mean arrival.
-- The trunk nets (mux to distribution buffer, H and tap-to-gate nets) carry a double-spacing rule. The kit's width tables allow no double width on M4 to M7. Every clock net above the leaf level, the trunk among them, gets the layer range M6 to M7 for the global router (``set_routing_layers -clock``). On the global-route database the trunk and H guides lie on M6 and M7, apart from the via stacks down to the buffer pins.
+- The trunk nets (mux to distribution buffer, H and tap-to-gate nets, and the rx distribution net) carry a double-spacing rule. The kit's width tables allow no double width on M4 to M7. Every clock net above the leaf level gets the layer range M6 to M7 for the global router (``set_routing_layers -clock``). On trial c4's global-route database the trunk guides lie on M6 and M7, apart from the via stacks down to the buffer pins. The router dropped the tree builder's own rule on two root nets below gates (``clknet_0_detect_clock_1`` and ``clknet_0_capture_clock_2``) to clear overflow.
+
+Trunk repeaters
+---------------
+
+On M6 and M7 a micron of wire has about 12 ohm and 0.16 fF, so a span of length L adds about 0.5 x 0.0019 x L^2 ps of wire delay, while a ``BUFx24`` at SS takes about 24 ps with no load. The wire delay equals the buffer delay at about 150 um, so the 184 um trunk wants one or two spans and not three. On trial c0's global-route database the three 61 um spans took 28, 33 and 33 ps, and the mux to the distribution buffer input took 94 ps. With two 92 um spans on trial c4 it takes 69 ps (trunk_1 28 ps, trunk_2 40 ps). The distribution buffer then takes 45 ps into 45 fF and the H taps 50 to 62 ps into up to 57 fF.
 
 Gate sites
 ----------
 
-Each gate is placed at the centroid of its sinks on the placed database, as the specification defines the site, with its enable flop beside it. The planned sites in the specification's floorplan were its first estimate. The correlator slices lie lower than planned (y 23 to 51 against 58) and out of symbol order. Arrivals are the gate output's late arrival at SS on trial c0's tree database.
+Each gate is placed at the centroid of its sinks on the placed database, as the specification defines the site, with its enable flop beside it. The planned sites in the specification's floorplan were its first estimate. The correlator slices lie lower than planned (y 23 to 51 against 58) and out of symbol order. Arrivals are the gate output's late arrival at SS on trial c4's global-route database.
 
 .. list-table::
    :header-rows: 1
@@ -29,43 +35,43 @@ Each gate is placed at the centroid of its sinks on the placed database, as the 
    * - Gate
      - Sinks
      - Planned site
-     - Built site
+     - Built sites
      - Output (ps)
    * - g_align0 to g_align3
      - 340, 231, 254, 340
      - (31 + 62N, 48)
-     - (37.5, 30.2), (88.2, 18.2), (146.5, 18.6), (195.6, 28.1)
-     - 262, 267, 266, 255
+     - g_align0 (19.4, 34.8) and (93.7, 16.1), g_align1 (88.2, 18.2), g_align2 (146.5, 18.6), g_align3 (138.2, 18.6) and (212.4, 30.9)
+     - 243, 243, 247, 255, 246, 225
    * - g_corr0 to g_corr7
      - 126 each
      - (15 + 31N, 58)
      - (40.8, 50.7), (41.8, 42.1), (48.3, 23.3), (86.3, 37.4), (140.0, 37.3), (181.8, 26.9), (197.0, 39.2), (172.7, 48.8)
-     - 264, 263, 262, 265, 267, 259, 256, 259
+     - 236, 236, 234, 241, 244, 225, 224, 235
    * - g_corr_root
      - 664
      - (124, 74)
-     - (82.4, 61.1)
-     - 266
+     - (60.8, 67.2), (119.9, 50.4)
+     - 229, 245
    * - g_accum0 to g_accum3
      - 130 each
      - (84 + 41.5N, 80)
      - (75.5, 96.7), (100.9, 96.3), (161.9, 96.2), (197.9, 97.0)
-     - 250, 252, 257, 251
+     - 235, 245, 228, 226
    * - g_detect
      - 1,415
      - (147, 100)
-     - (135.9, 93.4)
-     - 268
+     - (67.5, 106.1), (104.1, 77.2), (147.9, 107.7), (225.3, 103.7)
+     - 226, 245, 237, 240
    * - g_alloc
      - 1,570
      - (236, 100)
-     - (185.3, 66.6)
-     - 254
+     - (100.2, 60.4), (153.4, 62.4), (194.6, 70.1), (233.2, 68.9)
+     - 244, 246, 233, 238
    * - g_capture
      - 521
      - (124, 8)
-     - (124.9, 4.6)
-     - 62
+     - (49.5, 4.8), (138.4, 4.3), (217.7, 4.8)
+     - 104, 91, 100
    * - g_ring
      - 299
      - (35, 110)
@@ -75,55 +81,92 @@ Each gate is placed at the centroid of its sinks on the placed database, as the 
 Measured arrivals
 -----------------
 
-Trial c0 is the placed database of run r05 taken through the tree stage and global route with this structure. The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the regional gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes.
+Each trial takes the placed database of run r05 through the tree stage (``4_cts.odb``) and, where the tree-stage figures were worth it, through global route (``5_1_grt.odb``). The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the clk_core gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes. Trial c0 is the structure of the previous pass (three 61 um trunk spans, one gate per region, one free-branch root, clusters of 24 sinks within 35 um).
 
 .. list-table::
    :header-rows: 1
 
-   * - Run, database
+   * - Trial, database
+     - Change
      - clk_core insertion, skew (ps)
-     - Gate output spread (ps)
+     - Gate spread (ps)
      - clk_rx insertion, skew (ps)
-     - Clock pin slew (ps)
-   * - r05, ``4_cts.odb``
-     - 613, 142
-     - 136
-     - 372, 101
-     - 156, 197
-   * - r05, ``5_1_grt.odb``
-     - 681, 194
-     - 125
-     - 382, 105
-     - 294, 170
+     - Clock pin slew, core and rx (ps)
    * - r05, ``6_final.odb`` with its SPEF
+     - routed pass
      - 606, 180
      - 124
      - 351, 86
      - 223 at TT (sign-off)
    * - c0, ``4_cts.odb``
+     - previous pass
      - 428, 72
      - 18
      - 237, 101
      - 57, 72
    * - c0, ``5_1_grt.odb``
+     - previous pass
      - 442, 99
      - 24
      - 251, 89
      - 115 (56 pins over 60), 132 (1 pin)
+   * - c1, ``4_cts.odb``
+     - gate copies above 400 sinks, two 92 um trunk spans, clusters of 20 within 22 um
+     - 395, 77
+     - 22
+     - 289, 155
+     - 47, 46
+   * - c2, ``4_cts.odb``
+     - c1 with copies above 250 sinks
+     - 392, 78
+     - 38
+     - 291, 157
+     - 49, 46
+   * - c3, ``4_cts.odb``
+     - c1 with a free-branch root per quadrant and macro buffers on leaf nets
+     - 397, 89
+     - 21
+     - 283, 150
+     - 50, 48
+   * - c4, ``4_cts.odb``
+     - c3 with macro buffers back above the leaves, copies also above 100 um of spread, rx distribution buffer
+     - 392, 81
+     - 24
+     - 222, 56
+     - 50, 28
+   * - c4, ``5_1_grt.odb``
+     - as above
+     - 371, 81
+     - 31
+     - 222, 58
+     - 107 (21 pins over 60), 28
+   * - c5, ``4_cts.odb``
+     - c4 with two distribution buffers and free-branch roots by cluster
+     - 406, 100
+     - 24
+     - 222, 56
+     - 47, 28
+   * - c6, ``4_cts.odb``
+     - c4 with clusters of 16 within 15 um
+     - 409, 112
+     - 25
+     - 222, 56
+     - 48, 28
    * - limit
+     -
      - 350, 80
      - 25
      - 350, 80
      - 60 at TT
 
-On c0's global-route database the clock pin slew at TT is 116 ps on the core and 126 ps on rx, about the same as at SS, so the slew there is set by the leaf wires and not by the cells. Every macro clock pin is at 26 to 32 ps.
+Trials c1 and c2 lost clk_rx skew because two capture write-clock buffers moved onto the capture tree's root net, 119 ps against flops at up to 289 ps. In trial c3 the macro buffers on leaf nets came 40 ps after their gate's flops. Trial c2's third g_corr_root copy saw 128 ps of slew at its clock pin from its H tap, which set its spread. In trial c5 the two distribution buffers were not common to the east and west taps, and the skew rose to 100 ps. The smaller clusters of trial c6 gave the trees more leaf buffers and deeper upper levels, and the core skew rose to 112 ps at the tree stage. Trial c4 is the committed state.
 
-The clk_core path to a g_detect sink on c0's tree database runs: mux output 26 ps, trunk to the distribution buffer 135 ps, distribution buffer output 167 ps, H tap 189 to 230 ps, gate 241 to 268 ps, then four tree levels and the leaf net to between 392 and 426 ps. The gates of the two largest regions (g_detect and g_alloc, about 1,500 sinks spread over about 200 um each) have the deepest trees, about 155 ps from the gate output, against about 75 ps for a correlator slice. Every other tap is delayed to match them, so their trees set the insertion.
+On trial c4's global-route database a clock path through the south-west tap runs: mux output 27 ps, trunk repeaters 55 and 95 ps, distribution buffer 140 ps, H tap 202 ps (``BUFx12`` into 57 fF, 66 ps of slew), free-branch root 241 ps, one balancing buffer, three tree levels, and the flop at 357 ps. The gate outputs lie between 224 and 255 ps, and the local trees add 90 to 130 ps. With one g_capture gate (trial c3) the capture flops alone ranged over 67 ps, because the upper nets of that tree spanned 90 um. With three gates (trial c4) the whole of clk_rx is within 58 ps at global route.
 
 Timing
 ------
 
-Slack of c0 in each mode, each corner timed in a session of its own with the committed SDC of the mode, at SS for setup and FF for hold. Total negative slack is 0 in every row but functional setup at global route (-0.9 ps), which the global-route step's own repair left.
+Slack of trial c4 in each mode, each corner timed in a session of its own with the committed SDC of the mode, at SS for setup and FF for hold. Total negative slack is 0 in every row but functional setup at global route (-1.0 ps), which the global-route step's own repair left. Trial c0 had -0.5 ps of setup there.
 
 .. list-table::
    :header-rows: 1
@@ -134,29 +177,30 @@ Slack of c0 in each mode, each corner timed in a session of its own with the com
      - Hold WNS at FF (ps)
    * - ``4_cts.odb``
      - func
-     - +15.9
+     - +1.1
      - +10.0
    * - ``4_cts.odb``
      - shift
-     - +6227
+     - +6169
      - +10.1
    * - ``5_1_grt.odb``
      - func
-     - -0.5
-     - +9.1
+     - -0.6
+     - +9.4
    * - ``5_1_grt.odb``
      - shift
-     - +6224
-     - +9.9
+     - +6185
+     - +10.0
 
-On r05 sign-off failed shift-mode hold by 261 ps (ring to core bridge paths) and the scan_out[16] and scan_out[17] output hold by 86 ps. On c0 the shift-mode repair inserted 7,729 hold buffers, most of them on scan paths that functional repair would otherwise have taken, and functional repair 8 more. Run r05 had 7,574 hold buffers in all.
+On r05 sign-off failed shift-mode hold by 261 ps (ring to core bridge paths) and the scan_out[16] and scan_out[17] output hold by 86 ps. Shift-mode hold is repaired under the probe clock as described above, and is met on trial c4.
+
+The gate copies need nothing from sign-off's equivalence check beyond what it already proves: each copy is an ICG cell with the same CLK, ENA and SE nets as its original, so every register keeps its clock source, edge and enable. Register names are unchanged. The copies belong to clk_core or clk_rx as their originals do, so the clock-domain crossing check sees no new domain.
 
 What is still open
 ------------------
 
-- clk_core insertion is 442 ps at global route against 350 ps. The trunk and H bring the gate outputs to about 250 ps, and the deepest local trees (g_detect, g_alloc, g_align0) add about 190 ps. Shallower trees for the wide regions, or gates closer to the trunk for them, are needed to reach the limit.
-- clk_core skew grows from 72 ps at the tree stage to 99 ps at global route, and the gate output spread from 18 to 24 ps. The wide trees slow down more on their routed leaf nets than the small ones, while the taps are balanced on the placement estimate. The g_accum gates are the earliest and g_detect the latest.
-- At global route 56 core clock pins (mostly flops in the bank channels) and the rx ``u_capture.write_enable`` flop are over 60 ps, at SS and at TT alike. A run with the same settings but fixed tap sizes had 35 such pins, so the count moves with the router. Smaller leaf clusters in the bank channels are the next step. The macro clock pins, which failed on r05, are all within the limit.
-- clk_rx skew is 89 ps at global route. The capture macros' write clock buffers hang on nets whose drivers lie 30 to 88 um away.
-- Two trials did not help and are not in the flow. Estimating the tree on M3 wires gave 126 to 175 ps of core skew at global route, and quadrant drivers at the distribution point in place of the H taps gave 57 ps of gate output spread.
-- No figure after detailed routing exists for c0.
+- clk_core insertion is 371 ps at global route on trial c4, against 350 ps. The trunk now reaches the distribution buffer in 69 ps, but the H taps carry 6 to 10 loads each (up to 57 fF) and take 50 to 62 ps, and the taps are balanced to the latest one, whose middle arrival sets every other. Splitting each H tap into two taps, each for half the quadrant's gates, or a clk_core pin nearer the core centre than the north-west corner (which would save a trunk span of about 40 ps), are the next steps.
+- clk_core skew is 81 ps at global route, and the gate output spread 31 ps against 18 to 24 ps at the tree stage. The taps are sized and balanced on the placement estimate, and the routed H nets differ from it by up to 15 ps between quadrants.
+- 21 core clock pins are over 60 ps at global route (up to 107 ps), against 56 on trial c0. They are flops in the accumulator bank channels (``g_bank[3].address_q``, ``g_bank[2].write_data_q``), whose leaf nets run on M2 and M3 along the channels.
+- clk_rx meets every limit on trial c4 at both stages.
+- No figure after detailed routing exists for trial c4.
