@@ -152,6 +152,18 @@ Each trial takes the placed database of run r05 through the tree stage (``4_cts.
      - 25
      - 222, 56
      - 48, 28
+   * - c7, ``4_cts.odb``
+     - c4 with the H taps sized on an M6 wire estimate
+     - 392, 81
+     - 28
+     - 222, 56
+     - 50, 28
+   * - c7, ``5_1_grt.odb``
+     - as above
+     - 377, 88
+     - 26
+     - 222, 57
+     - 110 (13 pins over 60), 28
    * - limit
      -
      - 350, 80
@@ -159,7 +171,7 @@ Each trial takes the placed database of run r05 through the tree stage (``4_cts.
      - 350, 80
      - 60 at TT
 
-Trials c1 and c2 lost clk_rx skew because two capture write-clock buffers moved onto the capture tree's root net, 119 ps against flops at up to 289 ps. In trial c3 the macro buffers on leaf nets came 40 ps after their gate's flops. Trial c2's third g_corr_root copy saw 128 ps of slew at its clock pin from its H tap, which set its spread. In trial c5 the two distribution buffers were not common to the east and west taps, and the skew rose to 100 ps. The smaller clusters of trial c6 gave the trees more leaf buffers and deeper upper levels, and the core skew rose to 112 ps at the tree stage. Trial c4 is the committed state.
+Trials c1 and c2 lost clk_rx skew because two capture write-clock buffers moved onto the capture tree's root net, 119 ps against flops at up to 289 ps. In trial c3 the macro buffers on leaf nets came 40 ps after their gate's flops. Trial c2's third g_corr_root copy saw 128 ps of slew at its clock pin from its H tap, which set its spread. In trial c5 the two distribution buffers were not common to the east and west taps, and the skew rose to 100 ps. The smaller clusters of trial c6 gave the trees more leaf buffers and deeper upper levels, and the core skew rose to 112 ps at the tree stage. Sizing the H taps on an M6 estimate (trial c7) brought the gate output spread at global route from 31 to 26 ps but raised the skew to 88 ps and the insertion to 377 ps, so it is not in the flow. Trial c4 is the committed state.
 
 On trial c4's global-route database a clock path through the south-west tap runs: mux output 27 ps, trunk repeaters 55 and 95 ps, distribution buffer 140 ps, H tap 202 ps (``BUFx12`` into 57 fF, 66 ps of slew), free-branch root 241 ps, one balancing buffer, three tree levels, and the flop at 357 ps. The gate outputs lie between 224 and 255 ps, and the local trees add 90 to 130 ps. With one g_capture gate (trial c3) the capture flops alone ranged over 67 ps, because the upper nets of that tree spanned 90 um. With three gates (trial c4) the whole of clk_rx is within 58 ps at global route.
 
