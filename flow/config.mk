@@ -115,8 +115,10 @@ export SKIP_REPORT_METRICS    = 1
 
 # TIMING REPAIR
 # Hold is repaired 10 ps beyond zero, because a block's hold can read 4 to 6 ps worse in the chip's flat timing.
+# Setup is repaired 30 ps beyond zero before routing. On run r05 the endpoints that failed after detailed routing
+# had lost 8 to 44 ps (median 22 ps) against their global-route slack.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 30
 
 # FINISH
 # The fakeregfile views have no layout.

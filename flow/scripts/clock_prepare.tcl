@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 proc clock_buffer {master_name name x y net loads} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect

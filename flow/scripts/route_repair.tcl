@@ -60,10 +60,11 @@ set before [instance_signatures $block]
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# Setup is repaired 10 ps beyond zero, because the changed nets are timed on estimates until they are routed.
-# Slew is repaired again last, as the timing repair can load a net past its limit.
+# Setup is repaired 40 ps beyond zero, because every signal net is routed again below and run r07 lost 33 ps
+# there (+10.4 ps before, -22.3 ps after). Slew is repaired again last, as the timing repair can load a net past
+# its limit.
 repair_design_helper
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_design_helper
 
