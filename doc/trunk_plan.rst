@@ -81,7 +81,7 @@ Each gate is placed at the centroid of its sinks on the placed database, as the 
 Measured arrivals
 -----------------
 
-Each trial takes the placed database of run r05 through the tree stage (``4_cts.odb``) and, where the tree-stage figures were worth it, through global route (``5_1_grt.odb``). The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the clk_core gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes. Trial c0 is the structure of the previous pass (three 61 um trunk spans, one gate per region, one free-branch root, clusters of 24 sinks within 35 um).
+Each trial takes the placed database of run r05 through the tree stage (``4_cts.odb``) and, where the tree-stage figures were worth it, through global route (``5_1_grt.odb``). The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the clk_core gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes. Trial c0 is the structure of the previous pass (three 61 um trunk spans, one gate per region, one free-branch root, clusters of 24 sinks within 35 um). Run r07 routed the structure of trial c0 to the final database, where sign-off's extraction gives the gate spread within its limit and the insertion and skew a little worse than at global route.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,12 @@ Each trial takes the placed database of run r05 through the tree stage (``4_cts.
      - 124
      - 351, 86
      - 223 at TT (sign-off)
+   * - r07, ``6_final.odb`` with its SPEF
+     - structure of c0, routed and repaired
+     - 443, 121
+     - 21
+     - 219, 87
+     - 89 (6 pins over 60), 86 (1 pin); 84 at TT on 2 pins (sign-off)
    * - c0, ``4_cts.odb``
      - previous pass
      - 428, 72

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 is timed by sign-off on extracted parasitics with a built clock tree.
+Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 to r07 are timed by sign-off on extracted parasitics with a built clock tree, and their hold column is the functional mode at FF.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,18 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0
      - 74,158 placed
      - 9,987
+
+   * - `r07 <r07_tree_grid_repair/record.rst>`_
+     - 02a22d7
+     - 6
+     - final, GDS, full sign-off
+     - -11.9
+     - -11.9
+     - +5.1
+     - 0
+     - 0
+     - 73,622 placed
+     - 9,953
 
 r04 repeats r03 after the capture fix of 331e4b1 (arm only on a new rise after an rx reset), with no other change. It has no record of its own.
 
