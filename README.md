@@ -55,19 +55,19 @@ It runs the model's tests, the unit tests, `signoff run --only lock,design,bench
 
 Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs slew, setup and hold at both corners, legalizes what changed and routes the signal nets again.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`). It takes about an hour and a half on 8 threads and runs outside CI.
+`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`). It takes about two hours on 8 threads, half of it in detailed routing and the routed-database repair, and runs outside CI. Detailed routing needs about 28 GB of memory.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, integration notes, review table |
+| `doc/` | specification, interface specification, integration notes, review table, clock trunk plan |
 | `rtl/` | RTL, one module per file; `rtl/models/` holds the behavioural macro models |
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
 | `tests/` | generated cases and unit tests |
 | `sdc/` | constraints for the functional and shift modes |
 | `flow/` | flow configuration, pin order and hook scripts |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | the project's own checks (scan shift, four-state, clock, idle ratio, SLVT share, utilization), the floorplan check and the layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
