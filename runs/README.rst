@@ -121,6 +121,8 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 73,622 placed
      - 9,953
 
+The clock structure trials c0 to c7, from r05's placed database to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
+
 r04 repeats r03 after the capture fix of 331e4b1 (arm only on a new rise after an rx reset), with no other change. It has no record of its own.
 
 Hold is before any hold repair, which the flow runs after the clock tree.
