@@ -81,7 +81,7 @@ Each gate is placed at the centroid of its sinks on the placed database, as the 
 Measured arrivals
 -----------------
 
-Figures from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the clk_core gate outputs, and the largest slew at a flop or macro clock pin. The routed databases are read with their SPEF. The trials behind the present structure, c0 to c7, are recorded in ``runs/clock_trials/record.rst``. Run r07 routed the structure of trial c0 (one gate per region), and the present structure is that of trial c4.
+Figures from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the clk_core gate outputs, and the largest slew at a flop or macro clock pin. The routed databases are read with their SPEF. The trials behind the present structure, c0 to c7, are recorded in ``runs/clock_trials/record.rst``. Run r07 routed the structure of trial c0 (one gate per region), and run r08 the present structure, that of trial c4.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,11 @@ Figures from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late 
      - 31
      - 222, 58
      - 107 (21 pins over 60), 28
+   * - r08, routed, structure of trial c4
+     - 387, 114
+     - 35
+     - 211, 61
+     - 148 (16 pins over 60), under 60; 147 at TT on 16 pins (sign-off)
    * - limit
      - 350, 80
      - 25
@@ -121,8 +126,7 @@ The gate copies need nothing from sign-off's equivalence check beyond what it al
 What is still open
 ------------------
 
-- clk_core insertion is 371 ps at global route on trial c4, against 350 ps. The trunk now reaches the distribution buffer in 69 ps, but the H taps carry 6 to 10 loads each (up to 57 fF) and take 50 to 62 ps, and the taps are balanced to the latest one, whose middle arrival sets every other. Splitting each H tap into two taps, each for half the quadrant's gates, or a clk_core pin nearer the core centre than the north-west corner (which would save a trunk span of about 40 ps), are the next steps.
-- clk_core skew is 81 ps at global route, and the gate output spread 31 ps against 18 to 24 ps at the tree stage. The taps are sized and balanced on the placement estimate, and the routed H nets differ from it by up to 15 ps between quadrants.
-- 21 core clock pins are over 60 ps at global route (up to 107 ps), against 56 on trial c0. They are flops in the accumulator bank channels (``g_bank[3].address_q``, ``g_bank[2].write_data_q``), whose leaf nets run on M2 and M3 along the channels.
-- clk_rx meets every limit on trial c4 at both stages.
-- No figure after detailed routing exists for trial c4.
+- clk_core insertion is 387 ps on the routed run r08, against 350 ps (371 ps at global route on trial c4). The trunk reaches the distribution buffer in about 70 ps, but the H taps carry 6 to 10 loads each (up to 57 fF) and take 50 to 62 ps, and every tap is balanced to the latest one. Splitting each H tap into two, or a clk_core pin nearer the core centre than the north-west corner (about 40 ps, one trunk span), are the next steps.
+- clk_core skew is 114 ps and the gate output spread 35 ps on r08, against 81 and 31 ps at global route on trial c4 and 18 to 24 ps of spread at the tree stage. The taps are sized and balanced on the placement estimate, and the routed H nets differ from it between quadrants. Balancing on global-route parasitics is the next step.
+- 16 core clock pins are over 60 ps on r08 (up to 148 ps), flops in the accumulator bank 2 and 3 channels whose leaf nets run on M2 and M3 along the channels.
+- clk_rx meets every limit on r08 (211 ps insertion, 61 ps skew).

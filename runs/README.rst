@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 to r07 are timed by sign-off on extracted parasitics with a built clock tree, and their hold column is the functional mode at FF.
+Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 to r08 are timed by sign-off on extracted parasitics with a built clock tree, and their hold column is the functional mode at FF.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +120,18 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0
      - 73,622 placed
      - 9,953
+
+   * - `r08 <r08_gate_copies/record.rst>`_
+     - fe4421c
+     - 6
+     - final, GDS, full sign-off
+     - +3.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 73,836 placed
+     - 10,037
 
 The clock structure trials c0 to c7, from r05's placed database to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
 
