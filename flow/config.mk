@@ -29,9 +29,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core outline on the site (0.054 um) and row (0.27 um) grid. It is set again from the first full pass.
-export CORE_WIDTH_UM   ?= 248.04
-export CORE_HEIGHT_UM  ?= 124.20
+# Core outline on the site (0.054 um) and row (0.27 um) grid, fixed at RTL freeze from the first full pass.
+export CORE_WIDTH_UM   ?= 255.80
+export CORE_HEIGHT_UM  ?= 127.98
 export DIE_MARGIN_UM   ?= 1.08
 export CORE_AREA = $(DIE_MARGIN_UM) $(DIE_MARGIN_UM) \
                    $(shell awk 'BEGIN { print $(DIE_MARGIN_UM) + $(CORE_WIDTH_UM), $(DIE_MARGIN_UM) + $(CORE_HEIGHT_UM) }')

@@ -84,3 +84,11 @@ load_ff = 10
 figure = "window_throughput"
 value = "bench_window_cycles * bench_lag_columns"
 max = 272000
+
+# OUTLINE
+# Fixed at RTL freeze from the first full pass at 46% utilization, about 2:1 with the long edge south:
+# core 255.80 x 127.98 um in a 1.08 um margin, die 257.96 x 130.14 um.
+[[goal]]
+figure = "die_area_um2"
+min = 33500
+max = 33650
