@@ -3,7 +3,7 @@ medora-prp specification
 
 medora-prp measures the pulse response of one receive lane at a time. It captures a window of 8,192 PAM4 symbols with their slicer errors from the DSP, correlates error against delayed decision over 2,048 lags, and adds the result into eight accumulator banks over up to 256 windows. It then finds the noise floor and the 16 strongest peaks, and places four groups of eight equalizer taps for the lane. One profiler serves the eight lanes of an octal SerDes macro, so the chip holds 64 of them.
 
-We harden the block in ASAP7 as one flat level, ``medora_prp``, with the core clock at 1.125 GHz. It holds about 50,000 cells and 16 macros. A partition would add abstracts, flat timing and a split IR budget for no gain in run time, so every level in the flow and in sign-off is this one.
+We harden the block in ASAP7 as one flat level, ``medora_prp``, with the core clock at 1.125 GHz. It holds 16 macros and about 74,000 placed cells as built (run r08), against the first estimate of 50,000. The size is the measured one at 6 lag columns: nothing was cut or padded to meet the estimate. A partition would add abstracts, flat timing and a split IR budget for no gain in run time, so every level in the flow and in sign-off is this one.
 
 Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
 
@@ -465,9 +465,9 @@ Outline
    * - core outline, about 2:1, long edge south
      - 248 x 124 um
 
-The core is 248.04 x 124.2 um on the site and row grid, and the die adds 1.08 um on every side for the pins. The correlator is wire-bound, hence the low utilization. Utilization is sign-off's figure, cells, taps and macros over the core, on the routed database without fill and decap. The outline is re-derived from the first routed pass at RTL freeze and then fixed.
+The table above is the first estimate. The outline was re-derived from the first routed pass at RTL freeze and is now fixed.
 
-The first routed pass (run r05) holds 9,987 um2 of placed cells, taps included, and 5,056 um2 of macros, 15,043 um2 in all, which is 49.5% of the present core. At 46% the core needs 32,702 um2. A 2:1 rectangle of that area is 255.7 x 127.9 um, which on the site and row grid becomes 255.80 x 127.98 um (4,737 sites by 474 rows). With the 1.08 um pin margin the die is 257.96 x 130.14 um, 33,571 um2, long edge south. We propose this outline for RTL freeze. The figure still moves with the clock trunk and the repairs after routing, which add cells.
+The first routed pass (run r05) holds 9,987 um2 of placed cells, taps included, and 5,056 um2 of macros, 15,043 um2 in all. At 46% the core needs 32,702 um2. A 2:1 rectangle of that area is 255.7 x 127.9 um, which on the site and row grid becomes 255.80 x 127.98 um (4,737 sites by 474 rows). With the 1.08 um pin margin the die is 257.96 x 130.14 um, 33,571 um2, long edge south. The correlator is wire-bound, hence the low utilization. Utilization is sign-off's figure, cells, taps and macros over the core, on the routed database without fill and decap. Closure that removes cells (hold buffers, for example) lowers it, and nothing is added to bring it back to 46%.
 
 Bands
 ~~~~~
@@ -487,11 +487,11 @@ Coordinates are in microns from the south-west corner of the core.
      - 48 to 80
      - correlator slices, placed freely, with the lag accumulators and the sequencer at the top centre
    * - north
-     - 80 to 124
-     - banks from x 70 eastward, flush with the north edge (y 82 to 124), read-modify-write logic in their channels, detector among the banks, allocator in the east tenth (x 223 to 248), ring node and register file at the north-west (x 0 to 70)
+     - 80 to 128
+     - banks from x 70 eastward, flush with the north edge (y 86 to 128), read-modify-write logic in their channels, detector among the banks, allocator in the east tenth (x 230 to 256), ring node and register file at the north-west (x 0 to 70)
 
-- The capture macros stand upright in mirrored pairs, west to east E0 E1, D0 E2, E3 D1, E4 E5, so that symbols 0 to 31 lie west and 32 to 63 east. The pairs are centred at 1/8, 3/8, 5/8 and 7/8 of the core width (x 31, 93, 155 and 217).
-- The banks stand upright in four mirrored pairs, evenly spaced from x 70 to the allocator's tenth (centres at about x 84, 126, 167 and 209). Bank pair N holds banks 2N and 2N+1.
+- The capture macros stand upright in mirrored pairs, west to east E0 E1, D0 E2, E3 D1, E4 E5, so that symbols 0 to 31 lie west and 32 to 63 east. The pairs are centred at 1/8, 3/8, 5/8 and 7/8 of the core width (x 32, 96, 160 and 224).
+- The banks stand upright in four mirrored pairs, evenly spaced from x 70 to the allocator's tenth (centres at about x 84, 128, 172 and 216). Bank pair N holds banks 2N and 2N+1.
 - The two macros of a pair have one pin channel of 12 um between them.
 - The macro pins all lie on one edge (west in R0). The west macro of each pair is flipped (MY) and the east one is not, so the pins face the channel between them. Every pin needs about 50 ps of hold buffering at every corner, so every pin channel is at least 10 um wide.
 - Every macro has a halo of 1.5 um, and the channel mouths get soft blockages 4 um deep.

@@ -60,11 +60,21 @@ for bterm in block.getBTerms():
                 fail(f"pin {bterm.getName()} is on {layer.getName()}, above M7")
 
 # OUTLINE AND UTILIZATION
-# The outline is about 2:1 with the long edge on the SerDes (south). Utilization counts cells, taps and macros
-# over the core, without fill and decap, as sign-off does.
+# The outline was fixed at RTL freeze: core 255.80 x 127.98 um in a 1.08 um margin, about 2:1 with the long edge
+# on the SerDes (south). Utilization counts cells, taps and macros over the core, without fill and decap, as
+# sign-off does.
+FIXED_CORE_UM = (255.80, 127.98)
+FIXED_DIE_UM = (257.96, 130.14)
+
 core_width, core_height = um(core.dx()), um(core.dy())
-if not 1.8 <= core_width / core_height <= 2.2:
-    fail(f"core is {core_width:.1f} x {core_height:.1f} um, not about 2:1 with the long edge south")
+die = block.getDieArea()
+die_width, die_height = um(die.dx()), um(die.dy())
+if not 1.94 <= core_width / core_height <= 2.06:
+    fail(f"core is {core_width:.1f} x {core_height:.1f} um, not 2:1 within 3% with the long edge south")
+if abs(core_width - FIXED_CORE_UM[0]) > 0.06 or abs(core_height - FIXED_CORE_UM[1]) > 0.06:
+    fail(f"core is {core_width:.3f} x {core_height:.3f} um, not the fixed {FIXED_CORE_UM[0]} x {FIXED_CORE_UM[1]} um")
+if abs(die_width - FIXED_DIE_UM[0]) > 0.06 or abs(die_height - FIXED_DIE_UM[1]) > 0.06:
+    fail(f"die is {die_width:.3f} x {die_height:.3f} um, not the fixed {FIXED_DIE_UM[0]} x {FIXED_DIE_UM[1]} um")
 expected_core = [float(word) for word in setting("CORE_AREA").split()]
 actual_core = [um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax())]
 if any(abs(expected - actual) > 0.3 for expected, actual in zip(expected_core, actual_core)):
