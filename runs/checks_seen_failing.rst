@@ -25,6 +25,9 @@ Every check that the project writes was run once on a bad input and failed. The 
      - VDD pin of bank 3 disconnected
      - supply pin .../VDD is on no net
    * - ``scripts/check_floorplan.py``
+     - run r08's final database, routed at the outline used before RTL freeze (core 248.02 x 124.20 um)
+     - core is 248.022 x 124.200 um, not the fixed 255.8 x 127.98 um; die is 250.200 x 126.360 um, not the fixed 257.96 x 130.14 um
+   * - ``scripts/check_floorplan.py``
      - pin order file with ``tap_ready`` on the north edge
      - tap_ready is on the east edge, where the pin order file puts it north
    * - ``scripts/check_floorplan.py``

@@ -7,7 +7,7 @@ import sys
 import odb
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--odb", default=os.path.join(os.environ.get("RESULTS_DIR", ""), "3_place.odb"))
+parser.add_argument("--odb", default=os.environ.get("FLOORPLAN_ODB") or os.path.join(os.environ.get("RESULTS_DIR", ""), "3_place.odb"))
 parser.add_argument("--pin-order", default=os.environ.get("PIN_ORDER_FILE"))
 arguments = parser.parse_args()
 

@@ -4,7 +4,7 @@ CHECK_ODB       ?= $(RESULTS)/6_final.odb
 CHECKS_DIR      := build/checks
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
 OPENROAD_PYTHON := openroad -python -exit -no_splash
-OWN_CHECKS      := scan-shift-sim four-state-sim slvt-share utilization clock-report idle-ratio
+OWN_CHECKS      := scan-shift-sim four-state-sim slvt-share utilization clock-report idle-ratio floorplan-check
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
 
@@ -17,8 +17,8 @@ four-state-sim:
 slvt-share:
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(CHECK_ODB)
 
-# The band stands until the outline is fixed at RTL freeze, because the core is still sized from the first
-# full pass and the clock tree and hold buffers are not yet in the placed database.
+# The outline is fixed, so the figure moves only with the cells that closure adds or removes. The band is wide
+# enough for hold buffers to come or go, and nothing is added to bring the figure back to 46%.
 utilization:
 	$(OPENROAD_PYTHON) scripts/utilization.py $(CHECK_ODB) --target-pct 46 --band-pct 40 52
 
@@ -27,6 +27,12 @@ clock-report:
 
 idle-ratio:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/idle_ratio.py $(CHECK_ODB) --work $(CHECKS_DIR)/idle_ratio --threads 4
+
+# The placement band of the flow settings does not apply to the final database, which holds the clock tree
+# and the repairs.
+floorplan-check:
+	FLOORPLAN_ODB=$(abspath $(CHECK_ODB)) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=check_floorplan_final UTILIZATION_RANGE_PCT='40 52'
 
 # Every check runs, so that one failure does not hide the next
 own-checks:
