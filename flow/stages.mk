@@ -82,10 +82,12 @@ $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds.$(GDS_K
 # SIGN-OFF
 # From a clean checkout this builds every stage to GDS and the views, then runs every check of the command and
 # the project's own checks. Both run, so that a failure of one does not hide the other.
-SIGNOFF_OUT := build/signoff/full
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT  := build/signoff/full
+SIGNOFF_ARGS ?=
 
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(WORK_HOME) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(WORK_HOME) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
