@@ -1,6 +1,7 @@
 # STAGES AFTER PLACEMENT
 # Keyed like the stages before: each key hashes its own scripts with the key of the stage before it.
-CTS_KEY    := $(call key,$(PLACE_KEY),$(wildcard flow/scripts/clock_*.tcl) $(SDC_FILE) $(SDC_FILES))
+CTS_KEY    := $(call key,$(PLACE_KEY),$(wildcard flow/scripts/clock_*.tcl) flow/scripts/scan_reorder.tcl $(SDC_FILE) \
+                $(SDC_FILES))
 GROUTE_KEY := $(call key,$(CTS_KEY),/dev/null)
 ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
 REPAIR_KEY := $(call key,$(ROUTE_KEY),$(wildcard flow/scripts/route_*.tcl))

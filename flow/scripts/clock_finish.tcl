@@ -274,6 +274,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
 puts "Shift clock delay buffers: $scan_count"
 detailed_placement
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # SHIFT MODE HOLD
 # The flow repairs hold in functional mode only. Shift paths between domains and at the ports are repaired here
