@@ -69,7 +69,8 @@ proc path_through {flops x y} {
 }
 
 # Flops below a clock net in tree order, as {arrival_sum count flops}. Each flop records its leaf driver and
-# region. Siblings go latest first, so that every scan link runs from a later clock to an earlier or equal one.
+# region. Branches go latest first, so that a scan link between two branches runs from a later clock to an
+# earlier one and the skew helps its hold.
 proc tree_order {net region} {
   set driver [output_of_net $net]
   set groups {}
@@ -95,16 +96,59 @@ proc tree_order {net region} {
     foreach flop $direct { set sum [expr {$sum + [clock_arrival $flop]}] }
     lappend groups [list [expr {$sum / [llength $direct]}] $sum [llength $direct] $direct]
   }
+  set groups [lsort -real -decreasing -index 0 $groups]
+
+  # Leaf buffers of one parent see their clocks within a few picoseconds of each other, so they follow the
+  # latest one nearest first to keep the scan wires short.
+  set leaves_only [expr {[llength $direct] == 0 && [llength $groups] > 2}]
+  foreach group $groups {
+    set flops [lindex $group 3]
+    set leaf $::leaf_of([[lindex $flops 0] getName])
+    foreach flop $flops {
+      if {$::leaf_of([$flop getName]) ne $leaf} { set leaves_only 0 }
+    }
+  }
+  if {$leaves_only} {
+    set remaining [lrange $groups 1 end]
+    set groups [lrange $groups 0 0]
+    while {[llength $remaining] > 0} {
+      lassign [centroid [lindex $groups end 3]] x y
+      set best 0
+      set best_distance -1
+      for {set i 0} {$i < [llength $remaining]} {incr i} {
+        lassign [centroid [lindex $remaining $i 3]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lappend groups [lindex $remaining $best]
+      set remaining [lreplace $remaining $best $best]
+    }
+  }
+
   set total_sum 0.0
   set total_count 0
   set order {}
-  foreach group [lsort -real -decreasing -index 0 $groups] {
+  foreach group $groups {
     lassign $group mean sum count flops
     set total_sum [expr {$total_sum + $sum}]
     incr total_count $count
     lappend order {*}$flops
   }
   return [list $total_sum $total_count $order]
+}
+
+proc centroid {flops} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    lassign [location $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
 }
 
 proc output_of_net {net} {
