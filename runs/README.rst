@@ -135,6 +135,8 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
 
 The clock structure trials c0 to c7, from r05's placed database to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
 
+The shift-mode hold buffers of r08, and the scan chain order after the clock tree that removes most of those on chain links, are recorded in `scan_order <scan_order/record.rst>`_, at the clock-tree stage of the fixed outline.
+
 r04 repeats r03 after the capture fix of 331e4b1 (arm only on a new rise after an rx reset), with no other change. It has no record of its own.
 
 Hold is before any hold repair, which the flow runs after the clock tree.

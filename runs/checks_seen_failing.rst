@@ -30,6 +30,12 @@ Every check that the project writes was run once on a bad input and failed. The 
    * - ``scripts/check_floorplan.py``
      - the 8-column placement at 48.8% utilization (run r01)
      - utilization outside its band
+   * - ``flow/scripts/scan_reorder.tcl``, its trace of the chains after stitching
+     - a copy that connects each chain's first flop to the old last flop's output, on the clock-tree stage's database before the shift-mode repair
+     - [ERROR FLW-0931] Scan chain 0 has no flop behind its scan_in port.
+   * - ``scripts/scan_shift_sim.py`` and ``scripts/check_floorplan.py``
+     - the clock-tree database stitched by that copy
+     - chains 0 to 17 do not shift their pattern; chain 0 forks or stops after 0 flops
    * - ``scripts/layout_picture.py``
      - missing file, random bytes, a DEF, a synthesized database without a die
      - exit code 2 with the reason
