@@ -120,6 +120,38 @@ Both columns start from the same placed database at the fixed outline (stage key
 
 The order saves 1,104 buffers. The macro pin count moves by a few dozen from run to run with the repair's order. Ordering the sibling leaves strictly by arrival (commit d70009d) gave 14 buffers on chain links and 7,017 in the shift-mode repair, but 26,256 um of scan wire. The longest link is now 214 um and 34 links exceed 50 um, against 81 um and 12 before.
 
+Global route
+------------
+
+We took the new order through global route with 4 threads. The database before the change is that of the same placed and clock-tree stages (global-route stage key 12e8e1d593f9714a, built with 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage
+     - Before
+     - After
+   * - overflow, usage
+     - 0, 21.87%
+     - 0, 22.22%
+   * - wirelength
+     - 679,048 um
+     - 687,482 um
+   * - buffers for slew and long wires, setup buffers
+     - 199 in 106 nets, 126
+     - 229 in 123 nets, 159
+   * - hold buffers, endpoints below 10 ps
+     - 278, 261
+     - 47, 32
+   * - setup WNS after repair (30 ps margin)
+     - +18.1 ps
+     - -15.7 ps (2 endpoints)
+   * - standard cells, cell area, utilization
+     - 73,234, 9,958 um2, 45.86%
+     - 71,960, 9,872 um2, 45.60%
+
+The 8,434 um of extra wire matches the longer scan wiring measured at the clock-tree stage (Manhattan): 4,044 um more between flops and 4,491 um more between the ports and the chain ends, which now lie anywhere in their domain rather than at the west edge. The setup miss lies in the detector (``u_detector.insert_above_q[0]``). Its cells sit where they did before, but the global router gives the 42 um net from ``place6723`` to ``_119105_`` 30.9 fF against 8.6 fF, which adds 120 ps at ``_119105_``. We did not find out whether the scan wires caused that detour.
+
 Port paths
 ----------
 
@@ -168,4 +200,4 @@ Checks and what was not run
 
 On the clock-tree database after the change, the scan shift simulation passes on all 18 chains, the four-state simulation passes, and the floorplan check passes with 16 core chains of 443 flops, one rx chain of 530 and one ring chain of 324. A first version of the script connected each chain's first flop to the old last flop's output. The scan shift simulation ("chains 0 to 17 do not shift their pattern") and the floorplan check ("chain 0 forks or stops after 0 flops") both failed on it.
 
-Global and detailed routing, the clock report, sign-off's shift-mode timing and the slew on the longer scan wires were not run on the new order.
+Detailed routing, the routed-database repair, the clock report and sign-off were not run on the new order, so sign-off's shift-mode timing and the slew on the longer scan wires are not yet known.
