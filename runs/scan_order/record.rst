@@ -10,7 +10,7 @@ On run r08 the shift-mode hold repair of the clock-tree stage added 7,955 hold b
    [INFO RSZ-0046] Found 2377 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 7955 hold buffers.
 
-.. list-table:: Run r08, shift-mode hold before repair (probe session, both corners) and the hold buffers on each kind of path
+.. list-table:: Run r08, shift-mode hold before repair (probe session, both corners) and the 7,963 hold buffers of its clock-tree database (both repairs) on each kind of path
    :header-rows: 1
 
    * - Paths
