@@ -150,7 +150,7 @@ We took the new order through global route with 4 threads. The database before t
      - 73,234, 9,958 um2, 45.86%
      - 71,960, 9,872 um2, 45.60%
 
-The 8,434 um of extra wire matches the longer scan wiring measured at the clock-tree stage (Manhattan): 4,044 um more between flops and 4,491 um more between the ports and the chain ends, which now lie anywhere in their domain rather than at the west edge. The setup miss lies in the detector (``u_detector.insert_above_q[0]``). Its cells sit where they did before, but the global router gives the 42 um net from ``place6723`` to ``_119105_`` 30.9 fF against 8.6 fF, which adds 120 ps at ``_119105_``. We did not find out whether the scan wires caused that detour.
+The 8,434 um of extra wire matches the longer scan wiring measured at the clock-tree stage (Manhattan): 4,044 um more between flops and 4,491 um more between the ports and the chain ends, which now lie anywhere in their domain rather than at the west edge. The setup miss lies in the detector (``u_detector.insert_above_q[0]``). Its cells sit where they did before, but the global router gives the 42 um net from ``place6723`` to ``_119105_`` 30.9 fF against 8.6 fF, which adds 120 ps at ``_119105_``. Scan nets longer than 20 um that reach into the area around it (x 105 to 150, y 100 to 117 um) span 3,012 um after the change against 1,686 um before, but we did not prove that they caused the detour.
 
 Port paths
 ----------
