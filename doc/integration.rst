@@ -170,7 +170,7 @@ Scan
 - ``scan_mode`` is static. It is high for the whole test and low in functional mode, and selects clk_scan at the root of all three clocks.
 - ``scan_en`` high opens every clock gate and selects the scan input of every flop.
 - There are 18 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` for 16 chains on clk_core, index 16 for the clk_rx chain and index 17 for the clk_ring chain. Each chain lies inside one clock domain.
-- The flops of a domain are put in chains along its clock tree once the tree is built, so the order of every chain, and which flops each core chain holds, comes from the final netlist. The flow writes it with every build as its scan chain list, each chain from ``scan_in`` to ``scan_out``. A flop shifts through its inverted output (QN), so a chain of odd length gives ``scan_in`` inverted at ``scan_out``.
+- The flops of a domain are put in chains by clock region, leaf buffer and position once the clock tree is built, so the order of every chain, and which flops each core chain holds, comes from the final netlist. The flow writes it with every build as its scan chain list, each chain from ``scan_in`` to ``scan_out``. A flop shifts through its inverted output (QN), so a chain of odd length gives ``scan_in`` inverted at ``scan_out``.
 - The macros take no write while ``scan_en`` is high. They are in no chain, and the block has no memory self-test. They are tested through captures and ``BANK_DATA`` reads.
 - In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are held low.
 - Every scan pin, ``clk_scan`` included, has a BUFx4 (RVT) at the pin, so the tester sees one buffer input or output at each.

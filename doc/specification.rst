@@ -587,7 +587,7 @@ The worst cell in both cases is a clock-tree cell at the end of a row in the cap
 Scan
 ----
 
-The design is full scan. Chains stay inside one clock domain, so no lockup latch is needed, and they are balanced by length within each domain. No chain ends on the first stage of a synchronizer. The chains are stitched by location after global placement and put in the order of the clock tree once it is built: the flops of a leaf buffer follow one another, and a link between two branches above the leaf buffers runs from the later clock to the earlier one. Most links then share their clock path down to the leaf, and shift mode needs few hold buffers on them. The macros take no write while ``scan_en`` is high, so shifting leaves their contents alone. They are in no chain.
+The design is full scan. Chains stay inside one clock domain, so no lockup latch is needed, and they are balanced by length within each domain. No chain ends on the first stage of a synchronizer. The chains are stitched by location after global placement and ordered again once the clock tree is built. Each domain is walked as one short tour by position that visits each clock region (a gate or a free-branch root) once, each leaf buffer of a region in turn, and the flops of a leaf one after another. The tour is then cut into chains of equal length, and each piece goes to the chain whose scan ports lie nearest its ends. Most links then share their clock path down to the leaf, so shift mode needs few hold buffers on them. The tour avoids links above 40 um where it can. The macros take no write while ``scan_en`` is high, so shifting leaves their contents alone. They are in no chain.
 
 .. list-table::
    :header-rows: 1
