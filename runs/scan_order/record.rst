@@ -168,7 +168,7 @@ The first order traded wire for hold: it put leaves in order of arrival, so the 
    [INFO FLW-0934] Scan chain 16: rx, 530 flops, links within a leaf 480 (was 230), within a region 46 (was 291), across regions 3 (was 8), longest link 106.8 um.
    [INFO FLW-0937] Scan wire between flops 18344 um, between ports and chain ends 5036 um, longest link 106.8 um, 4 links over 50 um.
 
-All three columns start from the same placed database (stage key cc296c568ce33726). The clock-tree stage ran with 4 threads at commits d837ce8 (before), 2fccb93 (first order) and 17d27fa (tour), and global route with 8, 4 and 3 threads. Hold buffers are sorted by the pins that they delay, and scan wire is Manhattan between cell origins and port pins.
+All three columns start from the same placed database (stage key cc296c568ce33726). The clock-tree stage ran with 4 threads at commits d837ce8 (before), 2fccb93 (first order) and 17d27fa (tour), and global route with 8, 4 and 3 threads. The stage keys are 587aec16b1ed3a88, 45902ca2ba8e2e53 and 572655f0dd24c3e7 for the clock tree, and 12e8e1d593f9714a, b30fc55ab6804a0e and 9e6e5ed592ec8d68 for global route. Hold buffers are sorted by the pins that they delay, and scan wire is Manhattan between cell origins and port pins.
 
 .. list-table:: Clock-tree stage
    :header-rows: 1
