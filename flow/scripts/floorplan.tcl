@@ -64,6 +64,18 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_pair [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]] $centre $bank_y
 }
 
+# place_macro snaps a macro to its pins' tracks, which can lift a bank a few nanometres past the core's north
+# edge. Such a bank is moved down by whole track pitches until it fits.
+set track_pitch [um 0.048]
+foreach inst [dict values $banks] {
+  while {[[$inst getBBox] yMax] > [$core yMax]} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] [expr {[$box yMin] - $track_pitch}]
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # HALOS AND CHANNEL MOUTHS
 # The halo keeps cells off the macro edges. The soft blockages keep the global placer out of the channel
 # mouths, so that the macro pin nets can leave the channels, while repair may still put buffers there.
