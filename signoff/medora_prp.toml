@@ -30,68 +30,68 @@ to_ns = "load_to_ns"
 # Generated from the database by flow/scripts/power_sources.tcl:
 #   POWER_ODB=<odb> POWER_SOURCES=<file> openroad -no_splash -exit flow/scripts/power_sources.tcl
 sources.VDD = [
-  ["M9", 9.822, 9.180], ["M9", 9.822, 10.780], ["M9", 9.822, 12.380], ["M9", 9.822, 13.980], ["M9", 9.822, 15.580], ["M9", 9.822, 17.180],
-  ["M9", 15.378, 9.180], ["M9", 15.378, 10.780], ["M9", 15.378, 12.380], ["M9", 15.378, 13.980], ["M9", 15.378, 15.580], ["M9", 15.378, 17.180],
-  ["M9", 59.826, 9.180], ["M9", 59.826, 10.780], ["M9", 59.826, 12.380], ["M9", 59.826, 13.980], ["M9", 59.826, 15.580], ["M9", 59.826, 17.180],
-  ["M9", 65.382, 9.180], ["M9", 65.382, 10.780], ["M9", 65.382, 12.380], ["M9", 65.382, 13.980], ["M9", 65.382, 15.580], ["M9", 65.382, 17.180],
-  ["M9", 109.830, 9.180], ["M9", 109.830, 10.780], ["M9", 109.830, 12.380], ["M9", 109.830, 13.980], ["M9", 109.830, 15.580], ["M9", 109.830, 17.180],
-  ["M9", 115.386, 9.180], ["M9", 115.386, 10.780], ["M9", 115.386, 12.380], ["M9", 115.386, 13.980], ["M9", 115.386, 15.580], ["M9", 115.386, 17.180],
-  ["M9", 159.834, 9.180], ["M9", 159.834, 10.780], ["M9", 159.834, 12.380], ["M9", 159.834, 13.980], ["M9", 159.834, 15.580], ["M9", 159.834, 17.180],
-  ["M9", 165.390, 9.180], ["M9", 165.390, 10.780], ["M9", 165.390, 12.380], ["M9", 165.390, 13.980], ["M9", 165.390, 15.580], ["M9", 165.390, 17.180],
-  ["M9", 209.838, 9.180], ["M9", 209.838, 10.780], ["M9", 209.838, 12.380], ["M9", 209.838, 13.980], ["M9", 209.838, 15.580], ["M9", 209.838, 17.180],
-  ["M9", 215.394, 9.180], ["M9", 215.394, 10.780], ["M9", 215.394, 12.380], ["M9", 215.394, 13.980], ["M9", 215.394, 15.580], ["M9", 215.394, 17.180],
-  ["M9", 9.822, 59.180], ["M9", 9.822, 60.780], ["M9", 9.822, 62.380], ["M9", 9.822, 63.980], ["M9", 9.822, 65.580], ["M9", 9.822, 67.180],
-  ["M9", 15.378, 59.180], ["M9", 15.378, 60.780], ["M9", 15.378, 62.380], ["M9", 15.378, 63.980], ["M9", 15.378, 65.580], ["M9", 15.378, 67.180],
-  ["M9", 59.826, 59.180], ["M9", 59.826, 60.780], ["M9", 59.826, 62.380], ["M9", 59.826, 63.980], ["M9", 59.826, 65.580], ["M9", 59.826, 67.180],
-  ["M9", 65.382, 59.180], ["M9", 65.382, 60.780], ["M9", 65.382, 62.380], ["M9", 65.382, 63.980], ["M9", 65.382, 65.580], ["M9", 65.382, 67.180],
-  ["M9", 109.830, 59.180], ["M9", 109.830, 60.780], ["M9", 109.830, 62.380], ["M9", 109.830, 63.980], ["M9", 109.830, 65.580], ["M9", 109.830, 67.180],
-  ["M9", 115.386, 59.180], ["M9", 115.386, 60.780], ["M9", 115.386, 62.380], ["M9", 115.386, 63.980], ["M9", 115.386, 65.580], ["M9", 115.386, 67.180],
-  ["M9", 159.834, 59.180], ["M9", 159.834, 60.780], ["M9", 159.834, 62.380], ["M9", 159.834, 63.980], ["M9", 159.834, 65.580], ["M9", 159.834, 67.180],
-  ["M9", 165.390, 59.180], ["M9", 165.390, 60.780], ["M9", 165.390, 62.380], ["M9", 165.390, 63.980], ["M9", 165.390, 65.580], ["M9", 165.390, 67.180],
-  ["M9", 209.838, 59.180], ["M9", 209.838, 60.780], ["M9", 209.838, 62.380], ["M9", 209.838, 63.980], ["M9", 209.838, 65.580], ["M9", 209.838, 67.180],
-  ["M9", 215.394, 59.180], ["M9", 215.394, 60.780], ["M9", 215.394, 62.380], ["M9", 215.394, 63.980], ["M9", 215.394, 65.580], ["M9", 215.394, 67.180],
-  ["M9", 9.822, 109.180], ["M9", 9.822, 110.780], ["M9", 9.822, 112.380], ["M9", 9.822, 113.980], ["M9", 9.822, 115.580], ["M9", 9.822, 117.180],
-  ["M9", 15.378, 109.180], ["M9", 15.378, 110.780], ["M9", 15.378, 112.380], ["M9", 15.378, 113.980], ["M9", 15.378, 115.580], ["M9", 15.378, 117.180],
-  ["M9", 59.826, 109.180], ["M9", 59.826, 110.780], ["M9", 59.826, 112.380], ["M9", 59.826, 113.980], ["M9", 59.826, 115.580], ["M9", 59.826, 117.180],
-  ["M9", 65.382, 109.180], ["M9", 65.382, 110.780], ["M9", 65.382, 112.380], ["M9", 65.382, 113.980], ["M9", 65.382, 115.580], ["M9", 65.382, 117.180],
-  ["M9", 109.830, 109.180], ["M9", 109.830, 110.780], ["M9", 109.830, 112.380], ["M9", 109.830, 113.980], ["M9", 109.830, 115.580], ["M9", 109.830, 117.180],
-  ["M9", 115.386, 109.180], ["M9", 115.386, 110.780], ["M9", 115.386, 112.380], ["M9", 115.386, 113.980], ["M9", 115.386, 115.580], ["M9", 115.386, 117.180],
-  ["M9", 159.834, 109.180], ["M9", 159.834, 110.780], ["M9", 159.834, 112.380], ["M9", 159.834, 113.980], ["M9", 159.834, 115.580], ["M9", 159.834, 117.180],
-  ["M9", 165.390, 109.180], ["M9", 165.390, 110.780], ["M9", 165.390, 112.380], ["M9", 165.390, 113.980], ["M9", 165.390, 115.580], ["M9", 165.390, 117.180],
-  ["M9", 209.838, 109.180], ["M9", 209.838, 110.780], ["M9", 209.838, 112.380], ["M9", 209.838, 113.980], ["M9", 209.838, 115.580], ["M9", 209.838, 117.180],
-  ["M9", 215.394, 109.180], ["M9", 215.394, 110.780], ["M9", 215.394, 112.380], ["M9", 215.394, 113.980], ["M9", 215.394, 115.580], ["M9", 215.394, 117.180],
+  ["M9", 13.702, 11.070], ["M9", 13.702, 12.670], ["M9", 13.702, 14.270], ["M9", 13.702, 15.870], ["M9", 13.702, 17.470], ["M9", 13.702, 19.070],
+  ["M9", 19.258, 11.070], ["M9", 19.258, 12.670], ["M9", 19.258, 14.270], ["M9", 19.258, 15.870], ["M9", 19.258, 17.470], ["M9", 19.258, 19.070],
+  ["M9", 63.706, 11.070], ["M9", 63.706, 12.670], ["M9", 63.706, 14.270], ["M9", 63.706, 15.870], ["M9", 63.706, 17.470], ["M9", 63.706, 19.070],
+  ["M9", 69.262, 11.070], ["M9", 69.262, 12.670], ["M9", 69.262, 14.270], ["M9", 69.262, 15.870], ["M9", 69.262, 17.470], ["M9", 69.262, 19.070],
+  ["M9", 113.710, 11.070], ["M9", 113.710, 12.670], ["M9", 113.710, 14.270], ["M9", 113.710, 15.870], ["M9", 113.710, 17.470], ["M9", 113.710, 19.070],
+  ["M9", 119.266, 11.070], ["M9", 119.266, 12.670], ["M9", 119.266, 14.270], ["M9", 119.266, 15.870], ["M9", 119.266, 17.470], ["M9", 119.266, 19.070],
+  ["M9", 163.714, 11.070], ["M9", 163.714, 12.670], ["M9", 163.714, 14.270], ["M9", 163.714, 15.870], ["M9", 163.714, 17.470], ["M9", 163.714, 19.070],
+  ["M9", 169.270, 11.070], ["M9", 169.270, 12.670], ["M9", 169.270, 14.270], ["M9", 169.270, 15.870], ["M9", 169.270, 17.470], ["M9", 169.270, 19.070],
+  ["M9", 213.718, 11.070], ["M9", 213.718, 12.670], ["M9", 213.718, 14.270], ["M9", 213.718, 15.870], ["M9", 213.718, 17.470], ["M9", 213.718, 19.070],
+  ["M9", 219.274, 11.070], ["M9", 219.274, 12.670], ["M9", 219.274, 14.270], ["M9", 219.274, 15.870], ["M9", 219.274, 17.470], ["M9", 219.274, 19.070],
+  ["M9", 13.702, 61.070], ["M9", 13.702, 62.670], ["M9", 13.702, 64.270], ["M9", 13.702, 65.870], ["M9", 13.702, 67.470], ["M9", 13.702, 69.070],
+  ["M9", 19.258, 61.070], ["M9", 19.258, 62.670], ["M9", 19.258, 64.270], ["M9", 19.258, 65.870], ["M9", 19.258, 67.470], ["M9", 19.258, 69.070],
+  ["M9", 63.706, 61.070], ["M9", 63.706, 62.670], ["M9", 63.706, 64.270], ["M9", 63.706, 65.870], ["M9", 63.706, 67.470], ["M9", 63.706, 69.070],
+  ["M9", 69.262, 61.070], ["M9", 69.262, 62.670], ["M9", 69.262, 64.270], ["M9", 69.262, 65.870], ["M9", 69.262, 67.470], ["M9", 69.262, 69.070],
+  ["M9", 113.710, 61.070], ["M9", 113.710, 62.670], ["M9", 113.710, 64.270], ["M9", 113.710, 65.870], ["M9", 113.710, 67.470], ["M9", 113.710, 69.070],
+  ["M9", 119.266, 61.070], ["M9", 119.266, 62.670], ["M9", 119.266, 64.270], ["M9", 119.266, 65.870], ["M9", 119.266, 67.470], ["M9", 119.266, 69.070],
+  ["M9", 163.714, 61.070], ["M9", 163.714, 62.670], ["M9", 163.714, 64.270], ["M9", 163.714, 65.870], ["M9", 163.714, 67.470], ["M9", 163.714, 69.070],
+  ["M9", 169.270, 61.070], ["M9", 169.270, 62.670], ["M9", 169.270, 64.270], ["M9", 169.270, 65.870], ["M9", 169.270, 67.470], ["M9", 169.270, 69.070],
+  ["M9", 213.718, 61.070], ["M9", 213.718, 62.670], ["M9", 213.718, 64.270], ["M9", 213.718, 65.870], ["M9", 213.718, 67.470], ["M9", 213.718, 69.070],
+  ["M9", 219.274, 61.070], ["M9", 219.274, 62.670], ["M9", 219.274, 64.270], ["M9", 219.274, 65.870], ["M9", 219.274, 67.470], ["M9", 219.274, 69.070],
+  ["M9", 13.702, 111.070], ["M9", 13.702, 112.670], ["M9", 13.702, 114.270], ["M9", 13.702, 115.870], ["M9", 13.702, 117.470], ["M9", 13.702, 119.070],
+  ["M9", 19.258, 111.070], ["M9", 19.258, 112.670], ["M9", 19.258, 114.270], ["M9", 19.258, 115.870], ["M9", 19.258, 117.470], ["M9", 19.258, 119.070],
+  ["M9", 63.706, 111.070], ["M9", 63.706, 112.670], ["M9", 63.706, 114.270], ["M9", 63.706, 115.870], ["M9", 63.706, 117.470], ["M9", 63.706, 119.070],
+  ["M9", 69.262, 111.070], ["M9", 69.262, 112.670], ["M9", 69.262, 114.270], ["M9", 69.262, 115.870], ["M9", 69.262, 117.470], ["M9", 69.262, 119.070],
+  ["M9", 113.710, 111.070], ["M9", 113.710, 112.670], ["M9", 113.710, 114.270], ["M9", 113.710, 115.870], ["M9", 113.710, 117.470], ["M9", 113.710, 119.070],
+  ["M9", 119.266, 111.070], ["M9", 119.266, 112.670], ["M9", 119.266, 114.270], ["M9", 119.266, 115.870], ["M9", 119.266, 117.470], ["M9", 119.266, 119.070],
+  ["M9", 163.714, 111.070], ["M9", 163.714, 112.670], ["M9", 163.714, 114.270], ["M9", 163.714, 115.870], ["M9", 163.714, 117.470], ["M9", 163.714, 119.070],
+  ["M9", 169.270, 111.070], ["M9", 169.270, 112.670], ["M9", 169.270, 114.270], ["M9", 169.270, 115.870], ["M9", 169.270, 117.470], ["M9", 169.270, 119.070],
+  ["M9", 213.718, 111.070], ["M9", 213.718, 112.670], ["M9", 213.718, 114.270], ["M9", 213.718, 115.870], ["M9", 213.718, 117.470], ["M9", 213.718, 119.070],
+  ["M9", 219.274, 111.070], ["M9", 219.274, 112.670], ["M9", 219.274, 114.270], ["M9", 219.274, 115.870], ["M9", 219.274, 117.470], ["M9", 219.274, 119.070],
 ]
 sources.VSS = [
-  ["M9", 34.824, 9.180], ["M9", 34.824, 10.780], ["M9", 34.824, 12.380], ["M9", 34.824, 13.980], ["M9", 34.824, 15.580], ["M9", 34.824, 17.180],
-  ["M9", 40.380, 9.180], ["M9", 40.380, 10.780], ["M9", 40.380, 12.380], ["M9", 40.380, 13.980], ["M9", 40.380, 15.580], ["M9", 40.380, 17.180],
-  ["M9", 84.828, 9.180], ["M9", 84.828, 10.780], ["M9", 84.828, 12.380], ["M9", 84.828, 13.980], ["M9", 84.828, 15.580], ["M9", 84.828, 17.180],
-  ["M9", 90.384, 9.180], ["M9", 90.384, 10.780], ["M9", 90.384, 12.380], ["M9", 90.384, 13.980], ["M9", 90.384, 15.580], ["M9", 90.384, 17.180],
-  ["M9", 134.832, 9.180], ["M9", 134.832, 10.780], ["M9", 134.832, 12.380], ["M9", 134.832, 13.980], ["M9", 134.832, 15.580], ["M9", 134.832, 17.180],
-  ["M9", 140.388, 9.180], ["M9", 140.388, 10.780], ["M9", 140.388, 12.380], ["M9", 140.388, 13.980], ["M9", 140.388, 15.580], ["M9", 140.388, 17.180],
-  ["M9", 184.836, 9.180], ["M9", 184.836, 10.780], ["M9", 184.836, 12.380], ["M9", 184.836, 13.980], ["M9", 184.836, 15.580], ["M9", 184.836, 17.180],
-  ["M9", 190.392, 9.180], ["M9", 190.392, 10.780], ["M9", 190.392, 12.380], ["M9", 190.392, 13.980], ["M9", 190.392, 15.580], ["M9", 190.392, 17.180],
-  ["M9", 234.840, 9.180], ["M9", 234.840, 10.780], ["M9", 234.840, 12.380], ["M9", 234.840, 13.980], ["M9", 234.840, 15.580], ["M9", 234.840, 17.180],
-  ["M9", 240.396, 9.180], ["M9", 240.396, 10.780], ["M9", 240.396, 12.380], ["M9", 240.396, 13.980], ["M9", 240.396, 15.580], ["M9", 240.396, 17.180],
-  ["M9", 34.824, 59.180], ["M9", 34.824, 60.780], ["M9", 34.824, 62.380], ["M9", 34.824, 63.980], ["M9", 34.824, 65.580], ["M9", 34.824, 67.180],
-  ["M9", 40.380, 59.180], ["M9", 40.380, 60.780], ["M9", 40.380, 62.380], ["M9", 40.380, 63.980], ["M9", 40.380, 65.580], ["M9", 40.380, 67.180],
-  ["M9", 84.828, 59.180], ["M9", 84.828, 60.780], ["M9", 84.828, 62.380], ["M9", 84.828, 63.980], ["M9", 84.828, 65.580], ["M9", 84.828, 67.180],
-  ["M9", 90.384, 59.180], ["M9", 90.384, 60.780], ["M9", 90.384, 62.380], ["M9", 90.384, 63.980], ["M9", 90.384, 65.580], ["M9", 90.384, 67.180],
-  ["M9", 134.832, 59.180], ["M9", 134.832, 60.780], ["M9", 134.832, 62.380], ["M9", 134.832, 63.980], ["M9", 134.832, 65.580], ["M9", 134.832, 67.180],
-  ["M9", 140.388, 59.180], ["M9", 140.388, 60.780], ["M9", 140.388, 62.380], ["M9", 140.388, 63.980], ["M9", 140.388, 65.580], ["M9", 140.388, 67.180],
-  ["M9", 184.836, 59.180], ["M9", 184.836, 60.780], ["M9", 184.836, 62.380], ["M9", 184.836, 63.980], ["M9", 184.836, 65.580], ["M9", 184.836, 67.180],
-  ["M9", 190.392, 59.180], ["M9", 190.392, 60.780], ["M9", 190.392, 62.380], ["M9", 190.392, 63.980], ["M9", 190.392, 65.580], ["M9", 190.392, 67.180],
-  ["M9", 234.840, 59.180], ["M9", 234.840, 60.780], ["M9", 234.840, 62.380], ["M9", 234.840, 63.980], ["M9", 234.840, 65.580], ["M9", 234.840, 67.180],
-  ["M9", 240.396, 59.180], ["M9", 240.396, 60.780], ["M9", 240.396, 62.380], ["M9", 240.396, 63.980], ["M9", 240.396, 65.580], ["M9", 240.396, 67.180],
-  ["M9", 34.824, 109.180], ["M9", 34.824, 110.780], ["M9", 34.824, 112.380], ["M9", 34.824, 113.980], ["M9", 34.824, 115.580], ["M9", 34.824, 117.180],
-  ["M9", 40.380, 109.180], ["M9", 40.380, 110.780], ["M9", 40.380, 112.380], ["M9", 40.380, 113.980], ["M9", 40.380, 115.580], ["M9", 40.380, 117.180],
-  ["M9", 84.828, 109.180], ["M9", 84.828, 110.780], ["M9", 84.828, 112.380], ["M9", 84.828, 113.980], ["M9", 84.828, 115.580], ["M9", 84.828, 117.180],
-  ["M9", 90.384, 109.180], ["M9", 90.384, 110.780], ["M9", 90.384, 112.380], ["M9", 90.384, 113.980], ["M9", 90.384, 115.580], ["M9", 90.384, 117.180],
-  ["M9", 134.832, 109.180], ["M9", 134.832, 110.780], ["M9", 134.832, 112.380], ["M9", 134.832, 113.980], ["M9", 134.832, 115.580], ["M9", 134.832, 117.180],
-  ["M9", 140.388, 109.180], ["M9", 140.388, 110.780], ["M9", 140.388, 112.380], ["M9", 140.388, 113.980], ["M9", 140.388, 115.580], ["M9", 140.388, 117.180],
-  ["M9", 184.836, 109.180], ["M9", 184.836, 110.780], ["M9", 184.836, 112.380], ["M9", 184.836, 113.980], ["M9", 184.836, 115.580], ["M9", 184.836, 117.180],
-  ["M9", 190.392, 109.180], ["M9", 190.392, 110.780], ["M9", 190.392, 112.380], ["M9", 190.392, 113.980], ["M9", 190.392, 115.580], ["M9", 190.392, 117.180],
-  ["M9", 234.840, 109.180], ["M9", 234.840, 110.780], ["M9", 234.840, 112.380], ["M9", 234.840, 113.980], ["M9", 234.840, 115.580], ["M9", 234.840, 117.180],
-  ["M9", 240.396, 109.180], ["M9", 240.396, 110.780], ["M9", 240.396, 112.380], ["M9", 240.396, 113.980], ["M9", 240.396, 115.580], ["M9", 240.396, 117.180],
+  ["M9", 38.704, 11.070], ["M9", 38.704, 12.670], ["M9", 38.704, 14.270], ["M9", 38.704, 15.870], ["M9", 38.704, 17.470], ["M9", 38.704, 19.070],
+  ["M9", 44.260, 11.070], ["M9", 44.260, 12.670], ["M9", 44.260, 14.270], ["M9", 44.260, 15.870], ["M9", 44.260, 17.470], ["M9", 44.260, 19.070],
+  ["M9", 88.708, 11.070], ["M9", 88.708, 12.670], ["M9", 88.708, 14.270], ["M9", 88.708, 15.870], ["M9", 88.708, 17.470], ["M9", 88.708, 19.070],
+  ["M9", 94.264, 11.070], ["M9", 94.264, 12.670], ["M9", 94.264, 14.270], ["M9", 94.264, 15.870], ["M9", 94.264, 17.470], ["M9", 94.264, 19.070],
+  ["M9", 138.712, 11.070], ["M9", 138.712, 12.670], ["M9", 138.712, 14.270], ["M9", 138.712, 15.870], ["M9", 138.712, 17.470], ["M9", 138.712, 19.070],
+  ["M9", 144.268, 11.070], ["M9", 144.268, 12.670], ["M9", 144.268, 14.270], ["M9", 144.268, 15.870], ["M9", 144.268, 17.470], ["M9", 144.268, 19.070],
+  ["M9", 188.716, 11.070], ["M9", 188.716, 12.670], ["M9", 188.716, 14.270], ["M9", 188.716, 15.870], ["M9", 188.716, 17.470], ["M9", 188.716, 19.070],
+  ["M9", 194.272, 11.070], ["M9", 194.272, 12.670], ["M9", 194.272, 14.270], ["M9", 194.272, 15.870], ["M9", 194.272, 17.470], ["M9", 194.272, 19.070],
+  ["M9", 238.720, 11.070], ["M9", 238.720, 12.670], ["M9", 238.720, 14.270], ["M9", 238.720, 15.870], ["M9", 238.720, 17.470], ["M9", 238.720, 19.070],
+  ["M9", 244.276, 11.070], ["M9", 244.276, 12.670], ["M9", 244.276, 14.270], ["M9", 244.276, 15.870], ["M9", 244.276, 17.470], ["M9", 244.276, 19.070],
+  ["M9", 38.704, 61.070], ["M9", 38.704, 62.670], ["M9", 38.704, 64.270], ["M9", 38.704, 65.870], ["M9", 38.704, 67.470], ["M9", 38.704, 69.070],
+  ["M9", 44.260, 61.070], ["M9", 44.260, 62.670], ["M9", 44.260, 64.270], ["M9", 44.260, 65.870], ["M9", 44.260, 67.470], ["M9", 44.260, 69.070],
+  ["M9", 88.708, 61.070], ["M9", 88.708, 62.670], ["M9", 88.708, 64.270], ["M9", 88.708, 65.870], ["M9", 88.708, 67.470], ["M9", 88.708, 69.070],
+  ["M9", 94.264, 61.070], ["M9", 94.264, 62.670], ["M9", 94.264, 64.270], ["M9", 94.264, 65.870], ["M9", 94.264, 67.470], ["M9", 94.264, 69.070],
+  ["M9", 138.712, 61.070], ["M9", 138.712, 62.670], ["M9", 138.712, 64.270], ["M9", 138.712, 65.870], ["M9", 138.712, 67.470], ["M9", 138.712, 69.070],
+  ["M9", 144.268, 61.070], ["M9", 144.268, 62.670], ["M9", 144.268, 64.270], ["M9", 144.268, 65.870], ["M9", 144.268, 67.470], ["M9", 144.268, 69.070],
+  ["M9", 188.716, 61.070], ["M9", 188.716, 62.670], ["M9", 188.716, 64.270], ["M9", 188.716, 65.870], ["M9", 188.716, 67.470], ["M9", 188.716, 69.070],
+  ["M9", 194.272, 61.070], ["M9", 194.272, 62.670], ["M9", 194.272, 64.270], ["M9", 194.272, 65.870], ["M9", 194.272, 67.470], ["M9", 194.272, 69.070],
+  ["M9", 238.720, 61.070], ["M9", 238.720, 62.670], ["M9", 238.720, 64.270], ["M9", 238.720, 65.870], ["M9", 238.720, 67.470], ["M9", 238.720, 69.070],
+  ["M9", 244.276, 61.070], ["M9", 244.276, 62.670], ["M9", 244.276, 64.270], ["M9", 244.276, 65.870], ["M9", 244.276, 67.470], ["M9", 244.276, 69.070],
+  ["M9", 38.704, 111.070], ["M9", 38.704, 112.670], ["M9", 38.704, 114.270], ["M9", 38.704, 115.870], ["M9", 38.704, 117.470], ["M9", 38.704, 119.070],
+  ["M9", 44.260, 111.070], ["M9", 44.260, 112.670], ["M9", 44.260, 114.270], ["M9", 44.260, 115.870], ["M9", 44.260, 117.470], ["M9", 44.260, 119.070],
+  ["M9", 88.708, 111.070], ["M9", 88.708, 112.670], ["M9", 88.708, 114.270], ["M9", 88.708, 115.870], ["M9", 88.708, 117.470], ["M9", 88.708, 119.070],
+  ["M9", 94.264, 111.070], ["M9", 94.264, 112.670], ["M9", 94.264, 114.270], ["M9", 94.264, 115.870], ["M9", 94.264, 117.470], ["M9", 94.264, 119.070],
+  ["M9", 138.712, 111.070], ["M9", 138.712, 112.670], ["M9", 138.712, 114.270], ["M9", 138.712, 115.870], ["M9", 138.712, 117.470], ["M9", 138.712, 119.070],
+  ["M9", 144.268, 111.070], ["M9", 144.268, 112.670], ["M9", 144.268, 114.270], ["M9", 144.268, 115.870], ["M9", 144.268, 117.470], ["M9", 144.268, 119.070],
+  ["M9", 188.716, 111.070], ["M9", 188.716, 112.670], ["M9", 188.716, 114.270], ["M9", 188.716, 115.870], ["M9", 188.716, 117.470], ["M9", 188.716, 119.070],
+  ["M9", 194.272, 111.070], ["M9", 194.272, 112.670], ["M9", 194.272, 114.270], ["M9", 194.272, 115.870], ["M9", 194.272, 117.470], ["M9", 194.272, 119.070],
+  ["M9", 238.720, 111.070], ["M9", 238.720, 112.670], ["M9", 238.720, 114.270], ["M9", 238.720, 115.870], ["M9", 238.720, 117.470], ["M9", 238.720, 119.070],
+  ["M9", 244.276, 111.070], ["M9", 244.276, 112.670], ["M9", 244.276, 114.270], ["M9", 244.276, 115.870], ["M9", 244.276, 117.470], ["M9", 244.276, 119.070],
 ]
 
 # Supply straps reach M9, where the bumps land. Signals stay on M1 to M7 (the locked top_layer).
