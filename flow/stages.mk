@@ -6,7 +6,8 @@ ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
 REPAIR_KEY := $(call key,$(ROUTE_KEY),$(wildcard flow/scripts/route_*.tcl))
 FINAL_KEY  := $(call key,$(REPAIR_KEY),flow/scripts/power_layer_rc.tcl)
 GDS_KEY    := $(call key,$(FINAL_KEY),/dev/null)
-VIEWS_KEY  := $(call key,$(FINAL_KEY),flow/scripts/write_views.tcl $(SDC_FILES))
+VIEWS_KEY  := $(call key,$(FINAL_KEY),$(wildcard flow/scripts/write_views.tcl flow/scripts/port_timing.tcl \
+              flow/scripts/merge_liberty.py) $(SDC_FILES))
 
 LATER_STAMPS = $(STAMPS)/cts.* $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* \
                $(STAMPS)/gds.* $(STAMPS)/views.*
@@ -57,26 +58,34 @@ $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/final.$(FINAL_KEY)
 	touch $@
 
 # HAND-OFF VIEWS
-# One openroad session for each corner, so that no view takes another corner's delays, and one for each mode's
-# SDC. The abstract, netlist and SPEF are written in the slow session.
+# One openroad session for each corner and mode, so that no view takes another corner's delays. The corner's func
+# session extracts its SPEF and the shift session reads it. The two timing models of a corner, with the figures
+# measured beside them, are joined into its Liberty. The abstract and netlist come from the slow func session,
+# and each mode's SDC from a session of its own.
 VIEWS_DIR := build/views
+VIEWS     := medora_prp.gds medora_prp.lef medora_prp.v medora_prp_func.sdc medora_prp_shift.sdc \
+             $(foreach label,SS TT FF,medora_prp_$(label).lib medora_prp_$(label).spef)
+WRITE_VIEWS = $(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds.$(GDS_KEY)
 	rm -f $(STAMPS)/views.*
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	for corner in WC TC BC; do \
-	  $(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	for corner in WC:SS TC:TT BC:FF; do \
+	  for mode in func shift; do \
+	    $(WRITE_VIEWS) RUN_LOG_NAME_STEM=views_$${corner#*:}_$$mode VIEW_CORNER=$${corner%:*} VIEW_MODE=$$mode || exit 1; \
+	  done; \
+	  label=$${corner#*:}; \
+	  python3 flow/scripts/merge_liberty.py $(VIEWS_DIR)/modes/medora_prp_func_$$label.lib \
+	    $(VIEWS_DIR)/modes/medora_prp_func_$$label.arcs $(VIEWS_DIR)/modes/medora_prp_shift_$$label.lib \
+	    $(VIEWS_DIR)/modes/medora_prp_shift_$$label.arcs $(VIEWS_DIR)/medora_prp_$$label.lib || exit 1; \
 	done
 	for mode in func shift; do \
-	  $(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=WC VIEW_MODE=$$mode \
-	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
-	done
-	for view in medora_prp.lef medora_prp_SS.lib medora_prp_TT.lib medora_prp_FF.lib medora_prp.v medora_prp.spef \
-	            medora_prp_func.sdc medora_prp_shift.sdc; do \
-	  test -s $(VIEWS_DIR)/$$view || { echo "View $$view was not written"; exit 1; }; \
+	  $(WRITE_VIEWS) RUN_LOG_NAME_STEM=views_sdc_$$mode VIEW_CORNER=WC VIEW_MODE=$$mode VIEW_SDC=1 || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/medora_prp.gds
+	for view in $(VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "View $$view was not written"; exit 1; }; \
+	done
 	touch $@
 
 # SIGN-OFF
