@@ -4,9 +4,9 @@ CHECK_ODB       ?= $(RESULTS)/6_final.odb
 CHECKS_DIR      := build/checks
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
 OPENROAD_PYTHON := openroad -python -exit -no_splash
-OWN_CHECKS      := scan-shift-sim four-state-sim slvt-share utilization clock-report idle-ratio
+OWN_CHECKS      := scan-shift-sim four-state-sim slvt-share utilization clock-report idle-ratio views-readback
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults views-readback-faults $(OWN_CHECKS)
 
 scan-shift-sim:
 	python3 scripts/scan_shift_sim.py $(CHECK_ODB) --chains $(SCAN_CHAIN_LIST) --work $(CHECKS_DIR)/scan_shift
@@ -27,6 +27,22 @@ clock-report:
 
 idle-ratio:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/idle_ratio.py $(CHECK_ODB) --work $(CHECKS_DIR)/idle_ratio --threads 4
+
+# Hand-off views read back beside the kit, one session for each corner and mode
+VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) CHECK_ODB=$(CHECK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 \
+             scripts/check_views.tcl
+
+views-readback:
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	for label in SS TT FF; do \
+	  for mode in func shift; do \
+	    log=$(CHECKS_DIR)/views_$${label}_$$mode.log; \
+	    VIEW_LABEL=$$label VIEW_MODE=$$mode $(VIEW_CHECK) > $$log 2>&1; \
+	    status=$$?; grep -E '^(  |views |VIEWS|Error)' $$log | head -40; \
+	    test $$status -eq 0 || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	test $$failed -eq 0
 
 # Every check runs, so that one failure does not hide the next
 own-checks:
@@ -78,3 +94,33 @@ own-checks-faults:
 	  --idle-saif $(FAULTS_DIR)/idle_ratio/workload_window.saif \
 	  --workload-saif $(FAULTS_DIR)/idle_ratio/idle_window.saif; test $$? -eq 1
 	@echo "own-checks-faults: every check failed on its bad input"
+
+# DAMAGED VIEWS
+# The read-back must fail on each damaged copy of the slow views. The copies are made from the built views.
+VIEW_FAULTS_DIR := $(CHECKS_DIR)/view_faults
+
+views-readback-faults:
+	mkdir -p $(VIEW_FAULTS_DIR)
+
+	# tap_ready moved from the east edge to the south edge, and from M4 to M5
+	awk '/^  PIN tap_ready$$/ { pin = 1 } pin && /LAYER/ { sub(/M4/, "M5") } \
+	     pin && /RECT/ { sub(/RECT .*/, "RECT  100 0 100.024 0.6 ;"); pin = 0 } { print }' \
+	  $(VIEWS_DIR)/medora_prp.lef > $(VIEW_FAULTS_DIR)/moved_pin.lef
+	! cmp -s $(VIEWS_DIR)/medora_prp.lef $(VIEW_FAULTS_DIR)/moved_pin.lef
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LEF=$(VIEW_FAULTS_DIR)/moved_pin.lef $(VIEW_CHECK); test $$? -eq 1
+
+	# cap_valid left out of the Liberty cell
+	awk '/^    pin\("cap_valid"\)/ { skip = 1 } skip && /^    }$$/ { skip = 0; next } !skip { print }' \
+	  $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/no_cap_valid.lib
+	! grep -q 'pin("cap_valid")' $(VIEW_FAULTS_DIR)/no_cap_valid.lib
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/no_cap_valid.lib $(VIEW_CHECK); test $$? -eq 1
+
+	# Every functional arc of the slow view read against the fast corner, as a view from a session with both
+	sed 's/library (medora_prp_SS)/library (medora_prp_FF)/' $(VIEWS_DIR)/medora_prp_SS.lib \
+	  > $(VIEW_FAULTS_DIR)/slow_as_fast.lib
+	VIEW_LABEL=FF VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/slow_as_fast.lib $(VIEW_CHECK); test $$? -eq 1
+
+	# A view that cannot be read
+	head -c 100000 $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/cut.lib
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/cut.lib $(VIEW_CHECK); test $$? -eq 2
+	@echo "views-readback-faults: the read-back failed on every damaged view"
