@@ -1,104 +1,168 @@
 medora-prp integration notes
 ============================
 
-``medora_prp`` is one hard block, placed once for every octal SerDes macro, 64 times on the chip. Its core outline is about 248 x 124 um (die 250.2 x 126.36 um), with the long edge south against the SerDes, and it is fixed at RTL freeze. The hand-off holds the GDS, the LEF and Liberty abstracts (SS, TT and FF), the netlist, the SPEF, the constraints for the ``func`` and ``shift`` modes, this pin order and the trunk plan with its gate sites and measured arrivals. The port protocols are in the interface specification (medora-prp interface), and the clocking and floorplan in the specification.
+``medora_prp`` is one hard block, placed once for every octal SerDes macro, 64 times on the chip. Its die is 257.96 x 130.14 um (core 255.80 x 127.98 um in a 1.08 um margin), with the long edge south against the SerDes, and the outline is fixed at RTL freeze. The views that the chip takes, and the make target and run that build them, are listed in the README (section Hand-off views). The port protocols are in the interface specification (medora-prp interface), and the clocking and floorplan in the specification.
+
+Figures below name the run that measured them. Run r08 was routed at the previous outline (die 250.2 x 126.36 um). Figures marked "r09" come from the hand-off run at the fixed outline and are filled in from it.
 
 Pin order
 ---------
 
-Pins lie on M5 on the north and south edges and on M4 on the east and west edges. Positions are in microns from the south-west corner of the die (250.2 x 126.36 um, the core plus a 1.08 um margin) and follow the floorplan. The pin script finds each anchoring macro by query and centres the group on it.
+The pins are placed by the floorplan script from the pin order file of the flow (``flow/pin_order.cfg``). A group is anchored either to a macro, when it spreads over 0.8 of the distance from that macro's centre to the nearest other anchor on the edge, or to a fraction of the edge, when it is packed at a 0.48 um pitch around that point, or to a range of fractions, when it is spread evenly over it. The script finds each anchoring macro by query, so the positions follow the floorplan.
 
-South edge, DSP, west to east. The 512 data pins are grouped under the capture macro that stores them, in ascending bit order, so each input register bit lies between its pin and its macro. A group spreads over 0.8 of the distance to the nearest other macro (about 16.3 um, at a pitch of about 0.26 um).
+Every pin is 0.024 x 0.6 um, on M5 on the north and south edges and on M4 on the east and west edges. Positions are pin centres in microns from the south-west corner of the die, as placed on run r08. The r09 positions are in the LEF view of that run, and differ because the die grew by 7.76 um in x and 3.78 um in y.
+
+South edge (M5), west to east. The 512 data pins lie under the capture macro that stores them, in ascending bit order, so each input register bit lies between its pin and its macro.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
+   * - Anchor in the pin order file
      - Pins
-     - x
-   * - under E0
-     - ``cap_data[191:128]``
-     - 13.8 to 30.0
-   * - under E1
-     - ``cap_data[255:192]``
+     - x on run r08
+     - Pitch (um)
+   * - capture macro E0
+     - ``cap_data[128]`` to ``[191]``
+     - 13.7 to 30.0
+     - 0.24 to 0.29 (16.3 um over 64 pins)
+   * - capture macro E1
+     - ``cap_data[192]`` to ``[255]``
      - 34.1 to 50.4
-   * - under D0
-     - ``cap_data[63:0]``
+     - as above
+   * - capture macro D0
+     - ``cap_data[0]`` to ``[63]``
      - 75.8 to 92.1
-   * - under E2
-     - ``cap_data[319:256]``
+     - as above
+   * - capture macro E2
+     - ``cap_data[256]`` to ``[319]``
      - 96.1 to 112.4
-   * - centre, at a 0.48 um pitch
-     - ``cap_req``, ``cap_lane[0]``, ``cap_lane[1]``, ``cap_lane[2]``, ``cap_valid``, ``clk_rx``, ``rst_rx_n``
+     - as above
+   * - 0.500 of the edge
+     - ``cap_req``, ``cap_lane[0]`` to ``[2]``, ``cap_valid``, ``clk_rx``, ``rst_rx_n``
      - 123.7 to 126.5 (``clk_rx`` at 126.1)
-   * - under E3
-     - ``cap_data[383:320]``
+     - 0.48
+   * - capture macro E3
+     - ``cap_data[320]`` to ``[383]``
      - 137.8 to 154.1
-   * - under D1
-     - ``cap_data[127:64]``
+     - 0.24 to 0.29
+   * - capture macro D1
+     - ``cap_data[64]`` to ``[127]``
      - 158.1 to 174.4
-   * - under E4
-     - ``cap_data[447:384]``
+     - as above
+   * - capture macro E4
+     - ``cap_data[384]`` to ``[447]``
      - 199.8 to 216.1
-   * - under E5
-     - ``cap_data[511:448]``
+     - as above
+   * - capture macro E5
+     - ``cap_data[448]`` to ``[511]``
      - 220.2 to 236.4
+     - as above
 
-The other edges, at a 0.48 um pitch except for the scan data pins:
+The other edges:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Edge and layer
+     - Anchor
      - Pins, in order
-     - Position
-   * - north, west end
+     - Position on run r08
+     - Pitch (um)
+   * - north, M5
+     - 0.012
      - ``clk_core``, ``rst_core_n``
-     - x 2.8 and 3.2
-   * - north, above the ring node
+     - x 2.75 and 3.23
+     - 0.48
+   * - north, M5
+     - 0.160
      - ``ring_in_frame``, ``ring_in_data[0]`` to ``[7]``, ``clk_ring``, ``rst_ring_n``, ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``, west to east
      - x 35.5 to 44.6 (``clk_ring`` at 39.8)
-   * - east, beside the allocator
+     - 0.48
+   * - east, M4
+     - 0.780
      - ``tap_ready``, ``tap_valid``, ``tap_lane[0]`` to ``[2]``, ``tap_assign[0]`` to ``[47]``, south to north
      - y 86.1 to 111.0
-   * - west, middle
+     - 0.48
+   * - west, M4
+     - 0.04 to 0.46
+     - ``scan_in[16]``, ``scan_out[16]``, then ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[7]``, south to north
+     - y 5.1 to 58.1
+     - about 3.12
+   * - west, M4
+     - 0.500
      - ``scan_mode``, ``scan_en``, ``clk_scan``, south to north
      - y 62.7 to 63.7
-   * - west, south half
-     - ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[8]``, south to north
-     - y 5.1 to 58.1, evenly spread
-   * - west, north half
-     - ``scan_in[9]``, ``scan_out[9]`` and so on to ``scan_out[17]``, south to north
-     - y 68.2 to 121.3, evenly spread
+     - 0.48
+   * - west, M4
+     - 0.54 to 0.96
+     - ``scan_in[8]``, ``scan_out[8]`` and so on to ``scan_out[15]``, then ``scan_in[17]``, ``scan_out[17]``, south to north
+     - y 68.2 to 121.3
+     - about 3.12
+
+The supply pins are the block's vertical M9 straps (section Supply). The abstract obstructs M1 to M9 over the whole block, so the chip routes nothing over it.
 
 Clocks and resets
 -----------------
+
+Each functional clock enters through a root mux beside its pin (``u_core_clock_mux``, ``u_rx_clock_mux``, ``u_ring_clock_mux``, each an AO22 cell). ``scan_mode`` selects ``clk_scan`` at all three muxes. clk_core then runs on a trunk on M6 and M7 to a distribution point at the core centre and on to four H taps. The structure, the gate sites and their arrivals are in the clock trunk plan (medora-prp clock trunk plan).
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Entry
-     - First cell inside
+     - First cells inside
    * - ``clk_core``
      - north edge, west end
-     - root mux, then the trunk on M6 and M7 to the distribution point at the centre
+     - root mux, two trunk repeaters, the distribution buffer at the centre
    * - ``clk_rx``
      - south edge, centre
-     - root mux, then g_capture and the south band tree
+     - root mux, the distribution buffer of the three g_capture gates, and the rx free-branch root
    * - ``clk_ring``
      - north edge, above the ring node
-     - root mux, then g_ring and the ring node's tree
+     - root mux, g_ring and the ring free-branch root
    * - ``clk_scan``
-     - west edge
-     - the three root muxes
+     - west edge, middle
+     - one BUFx12 at the pin, then one branch to each root mux
    * - ``rst_core_n``, ``rst_rx_n``, ``rst_ring_n``
      - beside their clock pins
      - the first flop of the domain's reset synchronizer
 
-Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The Liberty abstract carries each clock's insertion delay (clk_core about 310 ps, clk_rx about 210 ps, estimates), so the chip's clock balancing can align the block's registers with their neighbours'.
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The Liberty views give each clock's insertion from its pin as the earliest and the latest arrival at its sinks (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the chip's clock balancing can align the block's registers with their neighbours'. The figures below are those of the SS Liberty view, with the 5% derate, measured on run r08's database. Skew is the clock script's (late against early, with common-path credit only).
 
-Each reset is asynchronous at the pin and synchronized inside by two flops, so it may be asserted at any time and in any order with the others. A domain's logic is cleared from the third edge of its clock, and it leaves reset at the third edge after the pin rises. The reset pins are asynchronous to every clock. The minimum length is 64 ns with every clock running. At power-up the chip holds all three resets until every clock runs, and then for 64 ns more.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, earliest to latest, rising edge (ps)
+     - Skew (ps)
+     - Run
+   * - clk_core
+     - 250.7 to 382.3
+     - 114.1
+     - r08
+   * - clk_rx
+     - 134.8 to 190.8
+     - 60.7
+     - r08
+   * - clk_ring
+     - 113.8 to 144.3
+     - not limited
+     - r08
+   * - clk_scan, shift mode
+     - 280.1 to 415.0
+     - not limited
+     - r08
+   * - clk_core, clk_rx, clk_ring, clk_scan
+     - r09: to be filled from the SS Liberty view of run r09
+     - r09: to be filled from the clock script on run r09
+     - r09
+
+The specification limits insertion to 350 ps and skew to 80 ps for clk_core and clk_rx. Run r08 misses both on clk_core (the clock script reads 386.8 ps and 114.1 ps), and the pending list of sign-off carries the miss.
+
+The chip must give ``clk_scan`` a 100 MHz clock during scan shift, and hold it low in functional mode, because the functional constraints take it as constant 0. In shift mode the three functional clock pins are ignored, and the constraints take them as constant 0. The clk_scan branches to the rx and ring muxes carry BUFx4 chains that hold their clock back until each domain's mean sink arrival matches the core's. Its insertion is the ``clk_scan`` entry of the Liberty views and of the table above.
+
+Each reset is asserted asynchronously at the pin and synchronized inside by two flops, so it may be asserted at any time and in any order with the others. A domain's logic is cleared from the third edge of its clock after the pin falls. Release is synchronous: the domain leaves reset at the third rising edge of its clock after the pin rises, and its ports take transfers from that edge on. The minimum reset length is 64 ns with every clock running (16 clk_ring, 53 clk_rx and 72 clk_core cycles). At power-up the chip holds all three resets until every clock runs, and then for 64 ns more. The reset pins carry no timing relation to any clock. The block bounds the wire from each pin to its synchronizer by one period of the domain.
 
 Port timing and loads
 ---------------------
@@ -129,17 +193,47 @@ Inputs are driven by BUFx4 (RVT) and outputs load 10 fF, or 20 fF on the ring. M
    * - ``ring_out_data``, ``ring_out_frame``
      - clk_ring
      - output 2.0 ns
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in`` and every functional input, shift mode
      - clk_scan
-     - input 5.0 ns, shift mode
-   * - ``scan_out``
+     - input 3.0 ns
+   * - ``scan_out`` and every functional output, shift mode
      - clk_scan
-     - output 5.0 ns, shift mode
+     - output 3.0 ns
    * - ``scan_mode``
      - static
      -
 
-Every port has its own register beside the pin, clocked within 30 ps of its clock's mean arrival. Two inputs are also used before a register, because their protocols need it. ``cap_valid`` opens g_capture, which sees the clock before its local tree, so about 440 ps remain inside for the path from the pin to the gate's enable. ``tap_ready`` has no pin register and feeds the next state of the tap output registers directly (below). Neither budget has margin for chip wire beyond its stated delay.
+Every port has its own register beside the pin, clocked within 30 ps of its clock's mean arrival. Two inputs are also used before a register (next section).
+
+The Liberty views are written for this block's own timing at each corner, with its 5% derate. A setup or hold arc counts from the clock's edge at the block's clock pin, with the capture clock's insertion, and leaves the clock uncertainty to the chip. A clock-to-output arc counts from the same edge, with the launch clock's insertion. The chip must therefore not derate the ``medora_prp`` cell again (``set_timing_derate`` of 1.0 on its library cell). The arcs of clk_scan come from the shift-mode timing with ``scan_en`` left free, and the other arcs from the functional timing. ``scan_mode`` has no arc, because it is static in both modes. Each output's clock-to-output table is its latest arrival. The earliest arrival is lower by the derate and the spread of the tree (71 ps lower for ``tap_valid`` at SS on run r08's database), so chip-level hold at the receivers of the block's outputs needs that much margin beyond the view. The block meets its own 0 ps minimum output delay, counted from the mean clock arrival.
+
+Inputs used before a register
+-----------------------------
+
+Two inputs are used before a register, because their protocols need it. Neither budget has margin for chip wire beyond its stated delay, counted from the mean clock arrival.
+
+- ``tap_ready`` has no pin register. It feeds the next state of the tap output registers directly, so that a transfer happens exactly at an edge with both ``tap_valid`` and ``tap_ready`` high. It must come from a register on clk_core of the lane adaptation controller, with no combinational path from ``tap_valid`` or ``tap_assign``, and arrive within 356 ps of the mean clock arrival. Of the 888.8 ps period, the budget and 27 ps of uncertainty leave about 500 ps for the path from the pin to the tap output registers, setup included.
+- ``cap_valid`` also opens g_capture, which sees the clock before its local tree. About 440 ps remain inside for the path from the pin to the gate's enable. It must come from a register on clk_rx of the DSP and arrive within 542 ps of the mean clock arrival.
+
+Against the clock at the pin, run r08's database gives these arcs at SS (the SS Liberty view, rise and fall of the data). r09: to be filled from the same view of run r09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Setup (ps)
+     - Hold (ps)
+   * - ``tap_ready``
+     - clk_core
+     - -14.1, 8.2
+     - 127.3, 92.4
+   * - ``cap_valid``
+     - clk_rx
+     - 252.4, 273.2
+     - -26.5, -17.4
+
+The hold arc of ``tap_ready`` is positive because the clock reaches the tap output registers later than the data from the pin does. A controller register clocked near the block's mean clk_core arrival meets it with its own clock-to-output.
 
 DSP
 ---
@@ -157,7 +251,7 @@ The DSP must:
 Lane adaptation controller
 --------------------------
 
-``tap_ready`` must come from a register on clk_core, with no combinational path from ``tap_valid`` or ``tap_assign``, and arrive within 356 ps of the mean clock arrival. Inside it is used without a pin register, so that a transfer happens exactly at an edge with both ``tap_valid`` and ``tap_ready`` high. Of the 888.8 ps period, the 356 ps budget and 27 ps of uncertainty leave about 500 ps for the path from the pin to the tap output registers, setup included. The controller takes ``tap_assign`` and ``tap_lane`` at that edge.
+``tap_ready`` must meet the timing of the previous section. The controller takes ``tap_assign`` and ``tap_lane`` at the edge with both ``tap_valid`` and ``tap_ready`` high.
 
 Ring
 ----
@@ -167,23 +261,89 @@ Ring
 Scan
 ----
 
-- ``scan_mode`` is static. It is high for the whole test and low in functional mode, and selects clk_scan at the root of all three clocks.
-- ``scan_en`` high opens every clock gate and selects the scan input of every flop.
-- There are 18 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` for 16 chains on clk_core, index 16 for the clk_rx chain and index 17 for the clk_ring chain. Each chain lies inside one clock domain.
-- The macros take no write while ``scan_en`` is high. They are in no chain, and the block has no memory self-test. They are tested through captures and ``BANK_DATA`` reads.
-- In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are held low.
+The design is full scan, with 18 chains, each inside one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Ports
+     - Flops each, run r08
+     - Flops each, run r09
+   * - 0 to 15
+     - clk_core
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 443
+     - r09: to be filled
+   * - 16
+     - clk_rx
+     - ``scan_in[16]``, ``scan_out[16]``
+     - 530
+     - r09: to be filled
+   * - 17
+     - clk_ring
+     - ``scan_in[17]``, ``scan_out[17]``
+     - 324
+     - r09: to be filled
+
+A load of the longest chain takes 530 shifts (5.3 us at 100 MHz on run r08). The chains are stitched by placement and may be ordered again after the clock tree, so no list is kept here. The order is that of the netlist view: chain i starts at ``scan_in[i]``, each scan flop's SI pin is driven from the QN pin of the flop before it, and the last flop drives ``scan_out[i]`` through the scan output gate and the port buffer. The flow also writes the order it stitched, chain by chain from ``scan_in`` to ``scan_out``, as ``scan_chains.txt`` among the reports of the build. The scan flops have only an inverting output, so a chain passes its data inverted or not. On run r08 chains 0 to 15 invert and chains 16 and 17 do not. The test program takes the parity from the netlist in the same way as the order.
+
+Shift mode:
+
+- ``scan_mode`` is high for the whole test and low in functional mode. It selects clk_scan at the root of all three clocks, so every flop shifts on clk_scan.
+- ``scan_en`` high opens every clock gate through its test enable and selects the scan input of every flop. The macros take no write while ``scan_en`` is high. They are in no chain, and the block has no memory self-test. They are tested through captures and ``BANK_DATA`` reads.
+- ``clk_scan`` runs at 100 MHz. The three functional clocks may be held low, as they are in the project's scan shift simulation, which shifts every chain with ``scan_mode`` and ``scan_en`` high and the reset pins high.
+- In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` then stays low.
 - Every scan pin, ``clk_scan`` included, has a BUFx4 (RVT) at the pin, so the tester sees one buffer input or output at each.
 
 Supply
 ------
 
-The block has one supply, VDD and VSS, at 0.63 V at SS (0.70 V at TT, 0.77 V at FF). Its grid runs up to M9, and its supply pins are its vertical M9 straps, 1.6 um wide, with VDD and VSS in turn every 2.778 um. M8 and M9 carry only the block's supply, so the chip routes nothing over the block on those layers. The chip's bumps land on the M9 straps, and no chip grid lies between a bump and the block.
+The block has one supply, VDD and VSS, at 0.63 V at SS (0.70 V at TT, 0.77 V at FF). Its grid runs up to M9, and its supply pins are its vertical M9 straps, 1.6 um wide, with VDD and VSS in turn every 2.778 um. M8 and M9 carry only the block's supply, so the chip routes nothing over the block on those layers. The chip's bumps land on the M9 straps.
 
-The block's IR analysis assumes these bumps:
+The block's IR analysis feeds the grid at these bump sites:
 
-- Bump rows stand 50 um apart, centred on the block, with as many rows as lie at least 10 um inside the outline.
-- Along a row the sites stand 25 um apart, centred on the block and at least 10 um inside the outline, VDD and VSS in turn from the west. Each rail therefore has its bumps on a 50 um square grid, and the VSS grid lies 25 um east of the VDD grid.
-- Each bump connects to every M9 strap of its net whose centre line lies within 5 um of the site, over 10 um of that strap (a 10 um square landing). Every site lies midway between two straps of its net, 2.78 um away on either side.
-- For the present die (250.2 x 126.36 um) the rows are at y = 13.2, 63.2 and 113.2, the VDD sites at x = 12.6, 62.6, 112.6, 162.6 and 212.6, and the VSS sites at x = 37.6, 87.6, 137.6, 187.6 and 237.6. That makes 15 bumps for each rail.
+- Bump rows stand 50 um apart, as many as fit at least 10 um inside the die, and are centred on it.
+- Along a row the sites stand 25 um apart, as many as fit at least 10 um inside the die, centred on it, VDD and VSS in turn from the west. Each rail therefore has its bumps on a 50 um square grid, and the VSS grid lies 25 um east of the VDD grid.
+- Each bump reaches every M9 strap of its net whose centre line lies within 5 um of the site, over 10 um of that strap (a 10 um square landing).
+- On the fixed die (257.96 x 130.14 um) the rows are at y = 15.07, 65.07 and 115.07, the VDD sites at x = 16.48, 66.48, 116.48, 166.48 and 216.48, and the VSS sites at x = 41.48, 91.48, 141.48, 191.48 and 241.48, 15 bumps for each rail. Run r08 was analysed with the same rule on its die (rows at y = 13.2, 63.2 and 113.2, VDD at x = 12.6 to 212.6, VSS at x = 37.6 to 237.6).
 
-The chip must place every instance with these sites on its bump array and connect each bump as stated. An instance mirrored about the y axis has its VDD and VSS sites exchanged, so the chip's bump assignment must follow. The block's static drop budget, 3% of 0.63 V (18.9 mV) per rail, counts from the bumps and covers the whole drop on the die for this block. The drop in the bumps and the package is the chip's. At SS on the workload the block draws 104.7 mW, about 166 mA per rail or 11 mA per bump. The macros alone take 76.7 mW of that (the kit's macro power and the specification's macro powers together).
+The chip must place every instance with these sites on its bump array and connect each bump as stated. An instance mirrored about the y axis has its VDD and VSS sites exchanged, so the chip's bump assignment must follow.
+
+The static drop limit of the specification, 3% of 0.63 V (18.9 mV) per rail at SS, is the block's whole share, counted from the bumps. The drops of the levels add, so the chip may add between a bump and the block's M9 strap at most what the block leaves of that share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop at SS
+     - Left for the chip
+     - Run
+   * - VDD
+     - 2.89% (18.2 mV)
+     - 0.11% (0.7 mV)
+     - r08
+   * - VSS
+     - 2.51% (15.8 mV)
+     - 0.49% (3.1 mV)
+     - r08
+   * - VDD, VSS
+     - r09: to be filled from sign-off's ir check on run r09
+     - r09: to be filled
+     - r09
+
+The drop in the bumps and the package is outside this share and belongs to the chip's own budget. Sign-off adds the specification's macro powers (1.2 mW for each 256x32 bank and 2.0 mW for each two-clock macro) to the macros' own Liberty power, so the block's figure is pessimistic. On the workload of the first routed pass the block draws 104.7 mW at SS, about 166 mA per rail or 11 mA per bump, and 76.7 mW of that is macro power, the two counted together.
+
+Not checked at block level
+--------------------------
+
+These fall to the chip:
+
+- The DSP's own synchronizer of ``cap_req`` into clk_rx, and every other synchronizer outside the block. The block's crossing check covers only its own synchronizers.
+- Flat timing of the block with its neighbours. The block's hold is repaired 10 ps beyond zero, because hold inside a block can read 4 to 6 ps worse in flat timing. The chip's clock skew to the block's clock pins, and the balancing of clk_scan across instances.
+- The wire, buffering and timing of each ring hop between distant blocks, and of the tap port to the lane adaptation controller.
+- Antenna rules on nets that cross the block's edge. The abstract carries no antenna figures, so the chip's router cannot see the block's side of a pin.
+- The drop in the bumps and the package, and the bump assignment of mirrored instances.
+- Resets: each asserted for at least 64 ns with every clock running.
+- Scan: the chip's test access to the 18 chains of every instance, and the test program, including chain parity.

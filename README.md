@@ -57,6 +57,23 @@ Stages can be run on their own: `make synth`, `make floorplan`, `make global-pla
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`). It takes about two hours on 8 threads, half of it in detailed routing and the routed-database repair, and runs outside CI. Detailed routing needs about 28 GB of memory.
 
+## Hand-off views
+
+`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below come from run r09.
+
+| View | Files in `build/views/` | Built by | Run |
+|---|---|---|---|
+| Layout | `medora_prp.gds` | `make gds`, copied by `make views` | r09 |
+| Abstract: pins on their edges and layers, M1 to M9 obstructed over the whole block | `medora_prp.lef` | `make views` | r09 |
+| Timing model at SS, TT and FF: arcs of every port but `scan_mode`, functional and shift mode, clock insertion | `medora_prp_SS.lib`, `medora_prp_TT.lib`, `medora_prp_FF.lib` | `make views` | r09 |
+| Netlist without physical-only cells | `medora_prp.v` | `make views` | r09 |
+| Parasitics at SS, TT and FF (the kit has one set of extraction rules, so the three carry the same RC) | `medora_prp_SS.spef`, `medora_prp_TT.spef`, `medora_prp_FF.spef` | `make views` | r09 |
+| Constraints of the functional and shift modes, as read on the final layout | `medora_prp_func.sdc`, `medora_prp_shift.sdc` | `make views` | r09 |
+| Pin order, clock and reset entry, scan, supply and what falls to the chip | `doc/integration.rst`, `flow/pin_order.cfg` | committed | figures name their run |
+| Trunk plan with gate sites and measured arrivals | `doc/trunk_plan.rst` | committed | figures name their run |
+
+`make views-readback`, one of the project's own checks, loads the abstract and each Liberty view into OpenROAD beside the kit and reads them back against the final database at each corner and mode: every signal port on its edge, layer and place in the abstract and in the Liberty cell in its direction, M1 to M9 obstructed, an arc for every port but `scan_mode`, and every arc within 3 ps of the block's own timing with that corner's SPEF.
+
 ## Layout of the repository
 
 | Folder | Contents |
