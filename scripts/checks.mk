@@ -103,8 +103,8 @@ views-readback-faults:
 	mkdir -p $(VIEW_FAULTS_DIR)
 
 	# tap_ready moved from the east edge to the south edge, and from M4 to M5
-	awk '/^  PIN tap_ready$$/ { pin = 1 } pin && /LAYER/ { sub(/M4/, "M5") } \
-	     pin && /RECT/ { sub(/RECT .*/, "RECT  100 0 100.024 0.6 ;"); pin = 0 } { print }' \
+	awk '/^  PIN tap_ready$$/ { inside = 1 } inside && /LAYER/ { sub(/M4/, "M5") } \
+	     inside && /RECT/ { sub(/RECT .*/, "RECT  100 0 100.024 0.6 ;"); inside = 0 } { print }' \
 	  $(VIEWS_DIR)/medora_prp.lef > $(VIEW_FAULTS_DIR)/moved_pin.lef
 	! cmp -s $(VIEWS_DIR)/medora_prp.lef $(VIEW_FAULTS_DIR)/moved_pin.lef
 	VIEW_LABEL=SS VIEW_MODE=func CHECK_LEF=$(VIEW_FAULTS_DIR)/moved_pin.lef $(VIEW_CHECK); test $$? -eq 1

@@ -17,8 +17,10 @@ proc read_liberty_arcs {file} {
       set index {}
     } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> numbers]} {
       set index [split [string map {" " ""} $numbers] ,]
-    } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> numbers]} {
+    } elseif {[regexp {^\s*values\("([^"]+)"\);$} $line -> numbers]} {
       dict set arcs [list $pin $related $type $table] [list $index [split [string map {" " ""} $numbers] ,]]
+    } elseif {[regexp {values|index_1|related_pin|timing_type} $line]} {
+      error "$file: cannot read '[string trim $line]'"
     }
   }
   close $stream
