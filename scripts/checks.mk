@@ -103,15 +103,13 @@ views-readback-faults:
 	mkdir -p $(VIEW_FAULTS_DIR)
 
 	# tap_ready moved from the east edge to the south edge, and from M4 to M5
-	awk '/^  PIN tap_ready$$/ { inside = 1 } inside && /LAYER/ { sub(/M4/, "M5") } \
-	     inside && /RECT/ { sub(/RECT .*/, "RECT  100 0 100.024 0.6 ;"); inside = 0 } { print }' \
+	sed '/^  PIN tap_ready$$/,/^  END tap_ready$$/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  100 0 100.024 0.6 ;/}' \
 	  $(VIEWS_DIR)/medora_prp.lef > $(VIEW_FAULTS_DIR)/moved_pin.lef
 	! cmp -s $(VIEWS_DIR)/medora_prp.lef $(VIEW_FAULTS_DIR)/moved_pin.lef
 	VIEW_LABEL=SS VIEW_MODE=func CHECK_LEF=$(VIEW_FAULTS_DIR)/moved_pin.lef $(VIEW_CHECK); test $$? -eq 1
 
 	# cap_valid left out of the Liberty cell
-	awk '/^    pin\("cap_valid"\)/ { skip = 1 } skip && /^    }$$/ { skip = 0; next } !skip { print }' \
-	  $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/no_cap_valid.lib
+	sed '/^    pin("cap_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/no_cap_valid.lib
 	! grep -q 'pin("cap_valid")' $(VIEW_FAULTS_DIR)/no_cap_valid.lib
 	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/no_cap_valid.lib $(VIEW_CHECK); test $$? -eq 1
 
