@@ -160,7 +160,7 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
 
 The specification limits insertion to 350 ps and skew to 80 ps for clk_core and clk_rx. Run r08 misses both on clk_core (the clock script reads 386.8 ps and 114.1 ps), and the pending list of sign-off carries the miss.
 
-The chip must give ``clk_scan`` a 100 MHz clock during scan shift, and hold it low in functional mode, because the functional constraints take it as constant 0. In shift mode the three functional clock pins are ignored, and the constraints take them as constant 0. The clk_scan branches to the rx and ring muxes carry BUFx4 chains that hold their clock back until each domain's mean sink arrival matches the core's. Its insertion is the ``clk_scan`` entry of the Liberty views and of the table above.
+The chip must give ``clk_scan`` a 100 MHz clock during scan shift, and hold it low in functional mode, because the functional constraints take it as constant 0. In shift mode the three functional clock pins are ignored, and the constraints take them as constant 0. The clk_scan branches to the rx and ring muxes carry BUFx4 chains that hold their clock back until each domain's mean sink arrival matches the core's. The insertion of clk_scan is the ``clk_scan`` entry of the Liberty views and of the table above.
 
 Each reset is asserted asynchronously at the pin and synchronized inside by two flops, so it may be asserted at any time and in any order with the others. A domain's logic is cleared from the third edge of its clock after the pin falls. Release is synchronous: the domain leaves reset at the third rising edge of its clock after the pin rises, and its ports take transfers from that edge on. The minimum reset length is 64 ns with every clock running (16 clk_ring, 53 clk_rx and 72 clk_core cycles). At power-up the chip holds all three resets until every clock runs, and then for 64 ns more. The reset pins carry no timing relation to any clock. The block bounds the wire from each pin to its synchronizer by one period of the domain.
 

@@ -85,7 +85,7 @@ Own sign-off checks
 Hand-off view read-back
 -----------------------
 
-``make views-readback-faults`` makes each damaged view from the views that ``make views`` wrote, and requires ``scripts/check_views.tcl`` to fail on it. It passed once, on the views of run r08's database (run record Hand-off views on run r08's database), where ``make views-readback`` passes at every corner and mode.
+``make views-readback-faults`` makes each damaged view from the views that ``make views`` wrote, and requires ``scripts/check_views.tcl`` to fail on it with the message of that damage. It passed twice, on the views of run r08's database (run record Hand-off views on run r08's database), where ``make views-readback`` passes at every corner and mode.
 
 .. list-table::
    :header-rows: 1

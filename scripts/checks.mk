@@ -96,7 +96,8 @@ own-checks-faults:
 	@echo "own-checks-faults: every check failed on its bad input"
 
 # DAMAGED VIEWS
-# The read-back must fail on each damaged copy of the slow views. The copies are made from the built views.
+# The read-back must fail on each damaged copy of the views, with its own message, so that a crash of the check
+# is not taken for a catch. The copies are made from the built views.
 VIEW_FAULTS_DIR := $(CHECKS_DIR)/view_faults
 
 views-readback-faults:
@@ -106,19 +107,27 @@ views-readback-faults:
 	sed '/^  PIN tap_ready$$/,/^  END tap_ready$$/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  100 0 100.024 0.6 ;/}' \
 	  $(VIEWS_DIR)/medora_prp.lef > $(VIEW_FAULTS_DIR)/moved_pin.lef
 	! cmp -s $(VIEWS_DIR)/medora_prp.lef $(VIEW_FAULTS_DIR)/moved_pin.lef
-	VIEW_LABEL=SS VIEW_MODE=func CHECK_LEF=$(VIEW_FAULTS_DIR)/moved_pin.lef $(VIEW_CHECK); test $$? -eq 1
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LEF=$(VIEW_FAULTS_DIR)/moved_pin.lef $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/moved_pin.log; \
+	  test $$? -eq 1
+	grep 'tap_ready is on the south edge in the abstract' $(VIEW_FAULTS_DIR)/moved_pin.log
 
 	# cap_valid left out of the Liberty cell
 	sed '/^    pin("cap_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/no_cap_valid.lib
 	! grep -q 'pin("cap_valid")' $(VIEW_FAULTS_DIR)/no_cap_valid.lib
-	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/no_cap_valid.lib $(VIEW_CHECK); test $$? -eq 1
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/no_cap_valid.lib $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/no_cap_valid.log; \
+	  test $$? -eq 1
+	grep 'cap_valid is missing from the Liberty cell' $(VIEW_FAULTS_DIR)/no_cap_valid.log
 
 	# Every functional arc of the slow view read against the fast corner, as a view from a session with both
 	sed 's/library (medora_prp_SS)/library (medora_prp_FF)/' $(VIEWS_DIR)/medora_prp_SS.lib \
 	  > $(VIEW_FAULTS_DIR)/slow_as_fast.lib
-	VIEW_LABEL=FF VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/slow_as_fast.lib $(VIEW_CHECK); test $$? -eq 1
+	VIEW_LABEL=FF VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/slow_as_fast.lib $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/slow_as_fast.log; \
+	  test $$? -eq 1
+	grep '^views FF func: .* [1-9][0-9]* errors' $(VIEW_FAULTS_DIR)/slow_as_fast.log
 
 	# A view that cannot be read
 	head -c 100000 $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/cut.lib
-	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/cut.lib $(VIEW_CHECK); test $$? -eq 2
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/cut.lib $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/cut.log; \
+	  test $$? -eq 2
+	grep 'VIEWS FAIL: .*cut.lib' $(VIEW_FAULTS_DIR)/cut.log
 	@echo "views-readback-faults: the read-back failed on every damaged view"

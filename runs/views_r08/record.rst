@@ -23,7 +23,7 @@ Over all 2,098 functional setup and hold arcs at SS, the model was 7 to 28 ps sh
 
 In OpenSTA an ICG whose test enable is held at 1 passes no rising edge, so a shift-mode model from the shift constraints had arcs on only 4 of the 18 ``scan_in`` pins. The shift model now leaves ``scan_en`` free, which gives every scan pin and ``scan_en`` its arcs against ``clk_scan``. The functional and shift models of a corner are written in two sessions with that corner alone and joined into one Liberty, with the supply pins as ``pg_pin``.
 
-The kit has one set of extraction rules, so each corner's session extracts the same RC, and the three SPEF files are equal.
+The kit has one set of extraction rules, so each corner's session extracts the same RC, and the three SPEF files differ only in their date line.
 
 The first read-back loaded the abstract and the Liberty view before measuring. The port nets were then timed without their wire, and 55 output arcs read more than 3 ps apart, up to 18.4 ps. The read-back now measures first and loads the views afterwards.
 
