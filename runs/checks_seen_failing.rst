@@ -96,6 +96,8 @@ Hand-off view read-back
      - tap_ready is on M5 in the abstract, on M4 placed; tap_ready is on the south edge in the abstract, east placed; tap_ready lies 149.6 um from its place in the abstract (exit 1)
    * - SS Liberty without the pin ``cap_valid``
      - cap_valid is missing from the Liberty cell; cap_valid has no timing arc (exit 1)
+   * - SS Liberty with the hold arcs of ``tap_ready`` turned into setup arcs (checked once on its own, after the check learnt to expect the arcs of the block's own timing)
+     - tap_ready/clk_core/hold_rising/rise_constraint is missing from the Liberty view (exit 1)
    * - SS Liberty read as the FF view, as a view from a session with both corners loaded would be
      - 2240 of 2240 functional arcs apart, worst 209.80 ps (clk_core max_clock_tree_path 382.31 ps in the view, 280.80 ps at FF) (exit 1)
    * - SS Liberty cut after 100,000 bytes

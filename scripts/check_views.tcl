@@ -59,6 +59,28 @@ read_sdc $own_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Arcs that the block's own timing has in this mode, with the mode's own port delays and exceptions: setup, and
+# hold unless a false path removes it, on an input that reaches a register of the mode's clocks, and
+# clock-to-output on an output launched by one
+set expected {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set port [get_ports -quiet [$bterm getName]]
+  if {$port eq "" || [get_full_name $port] in $clocks} continue
+  if {[get_property $port direction] eq "input"} {
+    foreach {side type} {max setup_rising min hold_rising} {
+      set path [find_timing_paths -from $port -path_delay $side]
+      if {$path eq "" || [get_property $path endpoint_clock] eq ""} continue
+      set clock [get_name [get_property $path endpoint_clock]]
+      if {$clock in $clocks} { lappend expected [list [get_full_name $port] $clock $type rise_constraint] }
+    }
+  } elseif {[get_property $port direction] eq "output"} {
+    set path [find_timing_paths -to $port -path_delay max]
+    if {$path eq "" || [get_property $path startpoint_clock] eq ""} continue
+    set clock [get_name [get_property $path startpoint_clock]]
+    if {$clock in $clocks} { lappend expected [list [get_full_name $port] $clock rising_edge cell_rise] }
+  }
+}
+
 source flow/scripts/port_timing.tcl
 if {[catch {read_liberty_arcs $lib_file} arcs]} { fail "$lib_file cannot be parsed: $arcs" }
 set mode_arcs {}
@@ -168,6 +190,10 @@ foreach clock {clk_core clk_rx clk_ring clk_scan} {
   foreach type {min_clock_tree_path max_clock_tree_path} {
     if {![dict exists $arcs [list $clock "" $type cell_rise]]} { error_found "$clock has no $type" }
   }
+}
+
+foreach key $expected {
+  if {![dict exists $arcs $key]} { error_found "[join $key /] is missing from the Liberty view" }
 }
 
 # EVERY ARC AGAINST THE BLOCK'S OWN TIMING

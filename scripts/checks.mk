@@ -118,6 +118,13 @@ views-readback-faults:
 	  test $$? -eq 1
 	grep 'cap_valid is missing from the Liberty cell' $(VIEW_FAULTS_DIR)/no_cap_valid.log
 
+	# The hold arcs of tap_ready turned into setup arcs
+	sed '/^    pin("tap_ready") {$$/,/^    }$$/s/timing_type : hold_rising/timing_type : setup_rising/' \
+	  $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/no_tap_ready_hold.lib
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/no_tap_ready_hold.lib $(VIEW_CHECK) \
+	  > $(VIEW_FAULTS_DIR)/no_tap_ready_hold.log; test $$? -eq 1
+	grep 'tap_ready/clk_core/hold_rising/rise_constraint is missing' $(VIEW_FAULTS_DIR)/no_tap_ready_hold.log
+
 	# Every functional arc of the slow view read against the fast corner, as a view from a session with both
 	sed 's/library (medora_prp_SS)/library (medora_prp_FF)/' $(VIEWS_DIR)/medora_prp_SS.lib \
 	  > $(VIEW_FAULTS_DIR)/slow_as_fast.lib

@@ -63,7 +63,7 @@ Figures
    views FF func: 633 ports, 2240 arcs compared, worst difference 0.00 ps, 0 errors
    views FF shift: 633 ports, 2380 arcs compared, worst difference 0.00 ps, 0 errors
 
-``make views-readback-faults`` failed the read-back on each of its four damaged views (the project's list of checks seen to fail).
+``make views-readback-faults`` failed the read-back on each of its damaged views (the project's list of checks seen to fail). The read-back also requires the Liberty to hold every setup, hold and clock-to-output arc that the block's own timing has in the mode, with the mode's port delays and exceptions, and it passed again at SS in both modes after that was added.
 
 Not checked
 -----------
