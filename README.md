@@ -72,7 +72,7 @@ Stages can be run on their own: `make synth`, `make floorplan`, `make global-pla
 | Pin order, clock and reset entry, scan, supply and what falls to the chip | `doc/integration.rst`, `flow/pin_order.cfg` | committed | figures name their run |
 | Trunk plan with gate sites and measured arrivals | `doc/trunk_plan.rst` | committed | figures name their run |
 
-`make views-readback`, one of the project's own checks, loads the abstract and each Liberty view into OpenROAD beside the kit and reads them back against the final database at each corner and mode: every signal port on its edge, layer and place in the abstract and in the Liberty cell in its direction, M1 to M9 obstructed, an arc for every port but `scan_mode`, and every arc within 3 ps of the block's own timing with that corner's SPEF.
+`make views-readback`, one of the project's own checks, loads the abstract and each Liberty view into OpenROAD beside the kit and reads them back against the final database at each corner and mode: every signal port on its edge, layer and place in the abstract and in the Liberty cell in its direction, M1 to M9 obstructed, an arc for every port but `scan_mode` and for every path that the block's own timing has at a port, and every arc within 3 ps of that timing with the corner's SPEF.
 
 ## Layout of the repository
 
