@@ -85,7 +85,7 @@ Own sign-off checks
 Hand-off view read-back
 -----------------------
 
-``make views-readback-faults`` makes each damaged view from the views that ``make views`` wrote, and requires ``scripts/check_views.tcl`` to fail on it with the message of that damage. It passed twice, on the views of run r08's database (run record Hand-off views on run r08's database), where ``make views-readback`` passes at every corner and mode.
+``make views-readback-faults`` makes each damaged view from the views that ``make views`` wrote, and requires ``scripts/check_views.tcl`` to fail on it with the message of that damage. It passed three times, the last time with all five damaged views, on the views of run r08's database (run record Hand-off views on run r08's database), where ``make views-readback`` passes at every corner and mode.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Hand-off view read-back
      - tap_ready is on M5 in the abstract, on M4 placed; tap_ready is on the south edge in the abstract, east placed; tap_ready lies 149.6 um from its place in the abstract (exit 1)
    * - SS Liberty without the pin ``cap_valid``
      - cap_valid is missing from the Liberty cell; cap_valid has no timing arc (exit 1)
-   * - SS Liberty with the hold arcs of ``tap_ready`` turned into setup arcs (checked once on its own, after the check learnt to expect the arcs of the block's own timing)
+   * - SS Liberty with the hold arcs of ``tap_ready`` turned into setup arcs
      - tap_ready/clk_core/hold_rising/rise_constraint is missing from the Liberty view (exit 1)
    * - SS Liberty read as the FF view, as a view from a session with both corners loaded would be
      - 2240 of 2240 functional arcs apart, worst 209.80 ps (clk_core max_clock_tree_path 382.31 ps in the view, 280.80 ps at FF) (exit 1)

@@ -52,7 +52,7 @@ Figures
      - one file
      - SS, TT and FF
 
-``make views`` took 22 min 38 s at 4 threads with 1.8 GB at most: six timing sessions of about 3.5 min and two constraint sessions. ``make views-readback`` took 12 min 30 s with 1.5 GB at most, and passed:
+``make views`` took 22 min 38 s at 4 threads with 1.8 GB at most: six timing sessions of about 3.5 min and two constraint sessions. ``make views-readback`` took 12 to 15 min with 1.5 GB at most, and passed:
 
 .. code-block:: text
 
