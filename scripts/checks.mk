@@ -4,9 +4,10 @@ CHECK_ODB       ?= $(RESULTS)/6_final.odb
 CHECKS_DIR      := build/checks
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
 OPENROAD_PYTHON := openroad -python -exit -no_splash
-OWN_CHECKS      := scan-shift-sim four-state-sim slvt-share utilization clock-report idle-ratio floorplan-check
+OWN_CHECKS      := scan-shift-sim four-state-sim slvt-share utilization clock-report idle-ratio floorplan-check \
+                   views-readback
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults views-readback-faults $(OWN_CHECKS)
 
 scan-shift-sim:
 	python3 scripts/scan_shift_sim.py $(CHECK_ODB) --chains $(SCAN_CHAIN_LIST) --work $(CHECKS_DIR)/scan_shift
@@ -33,6 +34,22 @@ idle-ratio:
 floorplan-check:
 	FLOORPLAN_ODB=$(abspath $(CHECK_ODB)) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py \
 	  RUN_LOG_NAME_STEM=check_floorplan_final UTILIZATION_RANGE_PCT='40 52'
+
+# Hand-off views read back beside the kit, one session for each corner and mode
+VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) CHECK_ODB=$(CHECK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 \
+             scripts/check_views.tcl
+
+views-readback:
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	for label in SS TT FF; do \
+	  for mode in func shift; do \
+	    log=$(CHECKS_DIR)/views_$${label}_$$mode.log; \
+	    VIEW_LABEL=$$label VIEW_MODE=$$mode $(VIEW_CHECK) > $$log 2>&1; \
+	    status=$$?; grep -E '^(  |views |VIEWS|Error)' $$log | head -40; \
+	    test $$status -eq 0 || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	test $$failed -eq 0
 
 # Every check runs, so that one failure does not hide the next
 own-checks:
@@ -84,3 +101,47 @@ own-checks-faults:
 	  --idle-saif $(FAULTS_DIR)/idle_ratio/workload_window.saif \
 	  --workload-saif $(FAULTS_DIR)/idle_ratio/idle_window.saif; test $$? -eq 1
 	@echo "own-checks-faults: every check failed on its bad input"
+
+# DAMAGED VIEWS
+# The read-back must fail on each damaged copy of the views, with its own message, so that a crash of the check
+# is not taken for a catch. The copies are made from the built views.
+VIEW_FAULTS_DIR := $(CHECKS_DIR)/view_faults
+
+views-readback-faults:
+	mkdir -p $(VIEW_FAULTS_DIR)
+
+	# tap_ready moved from the east edge to the south edge, and from M4 to M5
+	sed '/^  PIN tap_ready$$/,/^  END tap_ready$$/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  100 0 100.024 0.6 ;/}' \
+	  $(VIEWS_DIR)/medora_prp.lef > $(VIEW_FAULTS_DIR)/moved_pin.lef
+	! cmp -s $(VIEWS_DIR)/medora_prp.lef $(VIEW_FAULTS_DIR)/moved_pin.lef
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LEF=$(VIEW_FAULTS_DIR)/moved_pin.lef $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/moved_pin.log; \
+	  test $$? -eq 1
+	grep 'tap_ready is on the south edge in the abstract' $(VIEW_FAULTS_DIR)/moved_pin.log
+
+	# cap_valid left out of the Liberty cell
+	sed '/^    pin("cap_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/no_cap_valid.lib
+	! grep -q 'pin("cap_valid")' $(VIEW_FAULTS_DIR)/no_cap_valid.lib
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/no_cap_valid.lib $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/no_cap_valid.log; \
+	  test $$? -eq 1
+	grep 'cap_valid is missing from the Liberty cell' $(VIEW_FAULTS_DIR)/no_cap_valid.log
+
+	# The hold arcs of tap_ready turned into setup arcs
+	sed '/^    pin("tap_ready") {$$/,/^    }$$/s/timing_type : hold_rising/timing_type : setup_rising/' \
+	  $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/no_tap_ready_hold.lib
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/no_tap_ready_hold.lib $(VIEW_CHECK) \
+	  > $(VIEW_FAULTS_DIR)/no_tap_ready_hold.log; test $$? -eq 1
+	grep 'tap_ready/clk_core/hold_rising/rise_constraint is missing' $(VIEW_FAULTS_DIR)/no_tap_ready_hold.log
+
+	# Every functional arc of the slow view read against the fast corner, as a view from a session with both
+	sed 's/library (medora_prp_SS)/library (medora_prp_FF)/' $(VIEWS_DIR)/medora_prp_SS.lib \
+	  > $(VIEW_FAULTS_DIR)/slow_as_fast.lib
+	VIEW_LABEL=FF VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/slow_as_fast.lib $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/slow_as_fast.log; \
+	  test $$? -eq 1
+	grep '^views FF func: .* [1-9][0-9]* errors' $(VIEW_FAULTS_DIR)/slow_as_fast.log
+
+	# A view that cannot be read
+	head -c 100000 $(VIEWS_DIR)/medora_prp_SS.lib > $(VIEW_FAULTS_DIR)/cut.lib
+	VIEW_LABEL=SS VIEW_MODE=func CHECK_LIB=$(VIEW_FAULTS_DIR)/cut.lib $(VIEW_CHECK) > $(VIEW_FAULTS_DIR)/cut.log; \
+	  test $$? -eq 2
+	grep 'VIEWS FAIL: .*cut.lib' $(VIEW_FAULTS_DIR)/cut.log
+	@echo "views-readback-faults: the read-back failed on every damaged view"
