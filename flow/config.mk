@@ -76,11 +76,12 @@ export MAX_ROUTING_LAYER      = M7
 
 # CLOCK TREE
 # The root muxes are fixed at their clock pins and the gates at their sinks' centroid with the enable flop beside
-# them. A gate whose sinks exceed the count or the span below is split into copies with the same enables, one per
-# cluster of sinks. clk_core runs from its mux through trunk repeaters to a distribution buffer at the core centre,
-# which feeds four H taps, and each tap feeds the gates and the free-branch root of its quadrant. The tree builder
-# works only below the gates and the free-branch roots. Repair runs in the finish hook, after the flow SDC is
-# read again with the tree built, so that port budgets follow the tree.
+# them. A gate whose sinks exceed the count or the span below is split into copies of equal sink counts with the
+# same enables. clk_core runs from its mux through trunk repeaters to a distribution buffer at the core centre,
+# which feeds four H taps, and each tap feeds the gates and the free-branch roots of its quadrant. The free branch
+# is split like a gate, at its own span. The tree builder works only below the gates and the free-branch roots.
+# Repair runs in the finish hook, after the flow SDC is read again with the tree built, so that port budgets follow
+# the tree.
 export PRE_CTS_TCL               = flow/scripts/clock_prepare.tcl
 export POST_CTS_TCL              = flow/scripts/clock_finish.tcl
 export CLOCK_TREE_SDC            = $(SDC_FILE)
@@ -98,11 +99,14 @@ export CLOCK_MUX_CELL            = AO22x2_ASAP7_75t_SL
 export CLOCK_GATE_CELL           = ICGx3_ASAP7_75t_SL
 export CLOCK_GATE_MAX_SINKS      = 400
 export CLOCK_GATE_MAX_SPAN_UM    = 100
+export CLOCK_FREE_MAX_SPAN_UM    = 70
+export CLOCK_GATE_LATE_CELL      = ICGx5_ASAP7_75t_SL
 export CLOCK_SCAN_BUFFER         = BUFx12_ASAP7_75t_SL
 export CLOCK_SHIFT_HOLD_UNCERTAINTY_PS = 8
 export CLOCK_TRUNK_LAYERS        = M6-M7
 export CLOCK_LEAF_SLEW_PS        = 40
 export CLOCK_LEAF_UPSIZE         = BUFx24_ASAP7_75t_SL
+export CLOCK_SINK_MOVE_UM        = 40
 export CLOCK_MACRO_BUFFER        = BUFx12_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER        = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEP_PS     = 25

@@ -67,6 +67,101 @@ proc delay_behind {net master_name name} {
   clock_buffer $master_name $name [expr {$x + [[$driver getMaster] getWidth]}] $y $net $loads
 }
 
+# LEAF BUFFERS IN THE MACRO CHANNELS
+# A leaf buffer that lands outside a macro channel drives the flops in it around the macro on M2 and M3 (up to
+# 147 ps of slew at the bank channel flops on run r08). A leaf buffer with a macro between it and one of its
+# sinks moves to the centroid of its sinks, inside the channel. The other leaf buffers stay where the tree
+# builder balanced them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc crosses_macro {from to boxes} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach box $boxes {
+    for {set step 1} {$step < 20} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / 20.0}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / 20.0}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+  }
+  return 0
+}
+set leaf_moves {}
+foreach tap $::tap_nets {
+  foreach net [lsort -unique [lmap sink [clock_sinks $tap] {$sink getNet}]] {
+    set driver [[$net getFirstOutput] getInst]
+    if {![is_tree_cell $driver] || [$driver getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set driver_point [centre_of [$driver getBBox]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set blocked 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [centre_of [$iterm getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+      if {!$blocked} { set blocked [crosses_macro $driver_point [list $x $y] $macro_boxes] }
+    }
+    if {!$blocked} continue
+    set master [$driver getMaster]
+    set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+    $driver setLocation $x $y
+    lappend leaf_moves [list $driver $x $y]
+  }
+}
+detailed_placement
+set worst 0.0
+foreach move $leaf_moves {
+  lassign $move driver x y
+  lassign [$driver getLocation] placed_x placed_y
+  set worst [expr {max($worst, (abs($placed_x - $x) + abs($placed_y - $y)) / double($::dbu))}]
+}
+puts [format "Leaf buffers moved into their macro channels: %d, legalized within %.1f um of their sinks' centroid" \
+  [llength $leaf_moves] $worst]
+
+# FAR SINKS
+# The tree builder can leave a sink on a leaf net whose driver is far away (a bank 7 flop placed beside bank 2,
+# 70 um from its leaf buffer, saw 580 ps of slew at global route). A sink more than the given distance from its
+# driver moves to the leaf net of the same tap whose driver is nearest, where that driver is nearer by half.
+set moved_sinks 0
+foreach tap $::tap_nets {
+  set sinks [clock_sinks $tap]
+  set drivers {}
+  foreach net [lsort -unique [lmap sink $sinks {$sink getNet}]] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[is_tree_cell $driver]} { lappend drivers [list $net {*}[centre_of [$driver getBBox]]] }
+  }
+  foreach sink $sinks {
+    lassign [centre_of [$sink getBBox]] x y
+    lassign [centre_of [[[[$sink getNet] getFirstOutput] getInst] getBBox]] own_x own_y
+    set own [expr {abs($x - $own_x) + abs($y - $own_y)}]
+    if {$own < $::env(CLOCK_SINK_MOVE_UM) * $::dbu} continue
+    set best ""
+    set best_distance $own
+    foreach entry $drivers {
+      lassign $entry net driver_x driver_y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > $own / 2} continue
+    $sink disconnect
+    $sink connect $best
+    incr moved_sinks
+  }
+}
+puts "Far sinks moved to a nearer leaf net: $moved_sinks"
+
 # MACRO CLOCK PINS ON THEIR GATE'S TREE
 # Each macro clock pin (about 25 fF) gets a buffer of its own beside the pin. The buffer is a sibling of the
 # leaf buffers, driven from the net above them whose driver is nearest to the pin, so that it adds no level to
@@ -120,7 +215,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # H TAP SIZES
-# The H taps carry 2 to 7 gates, so the gates of a lightly loaded tap see the clock early. Each tap takes the
+# The H taps carry 3 to 11 gates, so the gates of a lightly loaded tap see the clock early. Each tap takes the
 # size, from the list, that brings the mean arrival at its gates' outputs closest to the latest tap's.
 set_propagated_clock [all_clocks]
 proc gate_mean {tap} {
@@ -156,6 +251,33 @@ foreach tap $taps {
 }
 estimate_parasitics -placement
 
+# EARLY GATES
+# The gates on one H tap see its clock up to 30 ps apart, because their wires from the tap differ. A larger
+# gate cell loads the H net more than it gains, so a gate whose output is early by more than 10 ps against the
+# latest gate takes the larger cell, which holds its output back by 6 to 8 ps. A delay buffer in front of a
+# gate adds 35 to 50 ps there, behind the slow edge of the H net, which is too much.
+set core_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match g_* [$inst getName]] && \
+      ![string match g_capture* [$inst getName]] && ![string match g_ring* [$inst getName]]} {
+    lappend core_gates $inst
+  }
+}
+set outputs [lmap gate $core_gates {get_property [get_pins [$gate getName]/GCLK] arrival_max_rise}]
+set latest [tcl::mathfunc::max {*}$outputs]
+set held 0
+foreach gate $core_gates output $outputs {
+  if {$latest - $output < 10.0} continue
+  $gate setPlacementStatus PLACED
+  $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_LATE_CELL)]
+  incr held
+}
+detailed_placement
+estimate_parasitics -placement
+set outputs [lmap gate $core_gates {get_property [get_pins [$gate getName]/GCLK] arrival_max_rise}]
+puts [format "Gates held back: %d, outputs %.1f to %.1f ps" $held [tcl::mathfunc::min {*}$outputs] \
+  [tcl::mathfunc::max {*}$outputs]]
+
 # BALANCE BELOW THE TAPS
 # Every tap of one clock should see its sinks at the same time. A tap whose sinks are early, by the middle
 # of their range, gets delay buffers between its root and its tree until it is within half a buffer.
@@ -172,6 +294,42 @@ set by_clock {}
 foreach net $::tap_nets {
   dict lappend by_clock [clock_of_tap $net] $net
 }
+# LATE TREES
+# The latest tap sets the insertion of the whole clock, because every other tap is delayed to it. The buffers
+# of a tree whose latest sink is more than half a balancing step after the median tap's take the leaf upsize
+# cell before the taps are balanced.
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+    set inst [$iterm getInst]
+    lappend cells $inst
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} { lappend cells {*}[tree_cells $output] }
+  }
+  return $cells
+}
+set upsized_trees 0
+dict for {clock nets} $by_clock {
+  set highs [lmap net $nets {lindex [arrival_range $net] 1}]
+  set median [lindex [lsort -real $highs] [expr {[llength $highs] / 2}]]
+  foreach net $nets high $highs {
+    if {$high - $median < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
+    foreach inst [tree_cells $net] {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_LEAF_UPSIZE)]
+      }
+    }
+    incr upsized_trees
+    puts [format "Tree below %s upsized, its latest sink %.1f ps after the median tap's" [$net getName] \
+      [expr {$high - $median}]]
+  }
+}
+if {$upsized_trees > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set delay_count 0
 set targets {}
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {

@@ -88,56 +88,41 @@ proc sink_point {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-proc nearest_centre {point centres} {
-  lassign $point x y
-  set best 0
-  set best_distance -1
-  set index 0
-  foreach centre $centres {
-    lassign $centre centre_x centre_y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return $best
-}
-
 # Number of clusters for a set of sink positions, by the sink count and the wider extent
-proc cluster_count {points} {
+proc cluster_count {points max_sinks max_span} {
   set xs [lsort -real [lmap point $points {lindex $point 0}]]
   set ys [lsort -real [lmap point $points {lindex $point 1}]]
   set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
-  expr {max(int(ceil([llength $points] / double($::env(CLOCK_GATE_MAX_SINKS)))), \
-    int(ceil($span / $::env(CLOCK_GATE_MAX_SPAN_UM))), 1)}
+  expr {max(int(ceil([llength $points] / double($max_sinks))), int(ceil($span / $max_span)), 1)}
 }
 
-# Cluster centres by k-means on the sink positions, seeded along the wider axis
-proc cluster_centres {points count} {
-  set xs [lsort -real [lmap point $points {lindex $point 0}]]
-  set ys [lsort -real [lmap point $points {lindex $point 1}]]
-  set wide_x [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
-  set order [lsort -real -index [expr {$wide_x ? 0 : 1}] $points]
-  set centres {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend centres [lindex $order [expr {int(($index + 0.5) * [llength $order] / $count)}]]
+# Cluster of each point, by recursive bisection at the median of the wider extent, so that the clusters are
+# compact and hold equal numbers of sinks. k-means alone gave local trees of 216 to 606 sinks under one region.
+proc bisect {points indices count first} {
+  if {$count == 1} { return [lmap index $indices {list $index $first}] }
+  set xs [lsort -real [lmap index $indices {lindex $points $index 0}]]
+  set ys [lsort -real [lmap index $indices {lindex $points $index 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set order [lsort -command [list compare_axis $points $axis] $indices]
+  set low [expr {$count / 2}]
+  set cut [expr {round([llength $order] * double($low) / $count)}]
+  concat [bisect $points [lrange $order 0 [expr {$cut - 1}]] $low $first] \
+    [bisect $points [lrange $order $cut end] [expr {$count - $low}] [expr {$first + $low}]]
+}
+
+proc compare_axis {points axis left right} {
+  set difference [expr {[lindex $points $left $axis] - [lindex $points $right $axis]}]
+  expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : 0)}
+}
+
+proc cluster_members {points count} {
+  set indices {}
+  for {set index 0} {$index < [llength $points]} {incr index} { lappend indices $index }
+  set members [lrepeat [llength $points] 0]
+  foreach pair [bisect $points $indices $count 0] {
+    lset members {*}$pair
   }
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set sums [lrepeat $count {0.0 0.0 0}]
-    foreach point $points {
-      set index [nearest_centre $point $centres]
-      lassign [lindex $sums $index] sum_x sum_y members
-      lset sums $index [list [expr {$sum_x + [lindex $point 0]}] [expr {$sum_y + [lindex $point 1]}] \
-        [incr members]]
-    }
-    set centres [lmap sum $sums {
-      lassign $sum sum_x sum_y members
-      expr {$members ? [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]] : [list 0.0 0.0]}
-    }]
-  }
-  return $centres
+  return $members
 }
 
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
@@ -146,9 +131,9 @@ foreach gate [$block getInsts] {
   set output [[$gate findITerm GCLK] getNet]
   set sinks [clock_loads $output]
   set points [lmap sink $sinks {sink_point $sink}]
-  set copies [cluster_count $points]
+  set copies [cluster_count $points $::env(CLOCK_GATE_MAX_SINKS) $::env(CLOCK_GATE_MAX_SPAN_UM)]
   if {$copies < 2} continue
-  set centres [cluster_centres $points $copies]
+  set members [cluster_members $points $copies]
 
   # The first cluster stays on the original gate, the others move to its copies
   set name [$gate getName]
@@ -161,21 +146,20 @@ foreach gate [$block getInsts] {
     set copy_net [odb::dbNet_create $block [$output getName]_$index]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
-    lassign [lindex $centres $index] x y
+    lassign [lindex $points [lsearch $members $index]] x y
     $copy setLocation [expr {round($x)}] [expr {round($y)}]
     $copy setPlacementStatus PLACED
     set copy_nets($index) $copy_net
   }
-  set moved 0
-  foreach sink $sinks point $points {
-    set index [nearest_centre $point $centres]
+  set sizes [lrepeat $copies 0]
+  foreach sink $sinks index $members {
+    lset sizes $index [expr {[lindex $sizes $index] + 1}]
     if {$index == 0} continue
     $sink disconnect
     $sink connect $copy_nets($index)
-    incr moved
   }
   array unset copy_nets
-  puts [format "Gate %s split into %d copies, %d of %d sinks moved" $name $copies $moved [llength $sinks]]
+  puts [format "Gate %s split into %d copies of %s sinks" $name $copies [join $sizes ", "]]
 }
 
 # GATE SITES
@@ -258,37 +242,47 @@ proc free_root {mux_net name x y} {
 set core_net [[$block findInst u_core_clock_mux.u_select] findITerm Y]
 set core_net [$core_net getNet]
 
-# The clk_core free branch (762 flops, the enable flops among them) spreads over the whole core. It gets one
-# root for each quadrant, at the centroid of its flops there, driven from the quadrant's H tap like a gate.
+# The clk_core free branch (762 flops, the enable flops among them) spreads over the whole core. Its flops in
+# each quadrant are split into clusters like a gate's sinks, and each cluster gets a root at its centroid,
+# driven from the quadrant's H tap like a gate.
 set free_loads {}
 foreach load [clock_loads $core_net] {
   if {![is_gate $load]} { lappend free_loads $load }
 }
 foreach {quadrant dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
   set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
   foreach load $free_loads {
     lassign [sink_point $load] x y
-    set x [expr {$x / $::dbu}]
-    set y [expr {$y / $::dbu}]
-    if {($x < $centre_x ? -1 : 1) != $dx || ($y < $centre_y ? -1 : 1) != $dy} continue
+    if {($x < $centre_x * $::dbu ? -1 : 1) != $dx || ($y < $centre_y * $::dbu ? -1 : 1) != $dy} continue
     lappend loads $load
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
   }
   if {[llength $loads] == 0} continue
-  set count [llength $loads]
-  set root [clock_buffer $tap_master clk_core_free_$quadrant [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
-    $core_net $loads]
-  lappend ::tap_nets [[$root findITerm Y] getNet]
-  lappend fixed $root
-  puts [format "Free-branch root %s at (%.1f, %.1f) for %d flops" $quadrant [expr {$sum_x / $count}] \
-    [expr {$sum_y / $count}] $count]
+  set points [lmap load $loads {sink_point $load}]
+  set count [cluster_count $points $::env(CLOCK_GATE_MAX_SINKS) $::env(CLOCK_FREE_MAX_SPAN_UM)]
+  set members [expr {$count > 1 ? [cluster_members $points $count] : [lrepeat [llength $points] 0]}]
+  for {set index 0} {$index < $count} {incr index} {
+    set cluster_loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads point $points member $members {
+      if {$member != $index} continue
+      lappend cluster_loads $load
+      set sum_x [expr {$sum_x + [lindex $point 0] / $::dbu}]
+      set sum_y [expr {$sum_y + [lindex $point 1] / $::dbu}]
+    }
+    set size [llength $cluster_loads]
+    if {$size == 0} continue
+    set name clk_core_free_$quadrant[expr {$index ? "_$index" : ""}]
+    set root [clock_buffer $tap_master $name [expr {$sum_x / $size}] [expr {$sum_y / $size}] $core_net $cluster_loads]
+    lappend ::tap_nets [[$root findITerm Y] getNet]
+    lappend fixed $root
+    puts [format "Free-branch root %s at (%.1f, %.1f) for %d flops" $name [expr {$sum_x / $size}] \
+      [expr {$sum_y / $size}] $size]
+  }
 }
 
 # H taps at the centres of the four quadrants, at equal wire from the distribution buffer. Each feeds the
-# regional gates and the free-branch root of its quadrant.
+# regional gates and the free-branch roots of its quadrant.
 foreach {quadrant dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
   set tap_x [expr {$centre_x + $dx * ($core_x1 - $core_x0) / 4}]
   set tap_y [expr {$centre_y + $dy * ($core_y1 - $core_y0) / 4}]
