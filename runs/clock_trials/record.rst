@@ -1,7 +1,10 @@
-Clock structure trials c0 to c7
-===============================
+Clock structure trials
+======================
 
-The trials of the clock scripts behind the trunk plan, each from the placed database of run r05 through the tree stage and, where worth it, global route, with 4 threads. The trunk plan keeps the structure and the figures of the routed runs.
+The trials of the clock scripts behind the trunk plan, each from a placed database through the tree stage and, where worth it, global route, with 4 threads. Trials c0 to c7 start from run r05's placement at the first outline, and trials c8 onwards from the placement at the fixed outline (core 255.80 x 127.98 um). The trunk plan keeps the structure and its budget.
+
+At the first outline
+--------------------
 
 Each trial takes the placed database of run r05 through the tree stage (``4_cts.odb``) and, where the tree-stage figures were worth it, through global route (``5_1_grt.odb``). The figures are from ``scripts/clock_report.tcl`` at SS with the 5% derate: latest late arrival (insertion), skew as the latest late against the earliest early arrival with credit only for the common path, late arrival spread of the clk_core gate outputs, and the largest slew at a flop or macro clock pin. On a tree database the parasitics are estimated from placement with clock wires on M5, and on a global-route database from its routes. Trial c0 is the structure of the previous pass (three 61 um trunk spans, one gate per region, one free-branch root, clusters of 24 sinks within 35 um). Run r07 routed the structure of trial c0 to the final database, where sign-off's extraction gives the gate spread within its limit and the insertion and skew a little worse than at global route.
 
@@ -103,8 +106,8 @@ Trials c1 and c2 lost clk_rx skew because two capture write-clock buffers moved 
 
 On trial c4's global-route database a clock path through the south-west tap runs: mux output 27 ps, trunk repeaters 55 and 95 ps, distribution buffer 140 ps, H tap 202 ps (``BUFx12`` into 57 fF, 66 ps of slew), free-branch root 241 ps, one balancing buffer, three tree levels, and the flop at 357 ps. The gate outputs lie between 224 and 255 ps, and the local trees add 90 to 130 ps. With one g_capture gate (trial c3) the capture flops alone ranged over 67 ps, because the upper nets of that tree spanned 90 um. With three gates (trial c4) the whole of clk_rx is within 58 ps at global route.
 
-Timing
-------
+Timing of trial c4
+~~~~~~~~~~~~~~~~~~
 
 Slack of trial c4 in each mode, each corner timed in a session of its own with the committed SDC of the mode, at SS for setup and FF for hold. Total negative slack is 0 in every row but functional setup at global route (-1.0 ps), which the global-route step's own repair left. Trial c0 had -0.5 ps of setup there.
 
@@ -136,3 +139,153 @@ On r05 sign-off failed shift-mode hold by 261 ps (ring to core bridge paths) and
 
 The gate copies need nothing from sign-off's equivalence check beyond what it already proves: each copy is an ICG cell with the same CLK, ENA and SE nets as its original, so every register keeps its clock source, edge and enable. Register names are unchanged. The copies belong to clk_core or clk_rx as their originals do, so the clock-domain crossing check sees no new domain.
 
+
+Where run r08's clock time went
+-------------------------------
+
+Run r08 routed the structure of trial c4. Late arrivals at SS with the 5% derate, read from its final database and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point on the path
+     - Arrival (ps)
+   * - mux output
+     - 25.6
+   * - trunk repeaters
+     - 52.2, 87.2
+   * - distribution buffer input, output
+     - 97.6, 129.8
+   * - H tap outputs (``BUFx6f`` to ``BUFx16f``)
+     - 179.2 to 184.3
+   * - gate inputs, outputs
+     - 188.1 to 214.5, 208.3 to 242.9
+   * - latest sinks
+     - 386.8
+
+The latest sinks sat on three trees. Under g_align0 (254 sinks) a leaf on the core's west edge hung 24 um below a ``BUFx24`` behind a balancing buffer, four levels deep (313.6 to 386.8 ps in one tree). Under the free-branch root of the north-west quadrant (239 flops over 44 x 50 um), the CSR flops came at 386.8 ps. Under g_accum1 the flops of the bank 3 channel (x 122 to 130 um) were driven by a leaf buffer at (108.6, 112.3), outside the channel, and their net ran around the bank macro on M2 and M3 with 147.5 ps of slew (374.8 ps). g_accum2's bank 4 channel flops saw 87 ps the same way. The tree builder had placed such leaf buffers up to 55 um from their sinks' centroid. The free-branch root of the north-east quadrant drove 422 flops, spread from 296.6 to 355.9 ps, and every other tap had been delayed to its middle.
+
+At the fixed outline
+--------------------
+
+Trials c8 onwards start from the placed database at the fixed outline (commit d837ce8, the same placement key as the main build). Trial c8 is the committed scripts, read from the main build's own tree and global-route stages. Figures are from ``scripts/clock_report.tcl`` as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial, database
+     - Change
+     - clk_core insertion, skew (ps)
+     - Gate spread (ps)
+     - clk_rx insertion, skew (ps)
+     - Clock pin slew, clk_core (ps)
+   * - c8, ``4_cts.odb``
+     - committed scripts
+     - 394.1, 83.0
+     - 31.5
+     - 224.0, 56.5
+     - 68.7 (10 pins over 60)
+   * - c8, ``5_1_grt.odb``
+     - as above
+     - 392.9, 99.6
+     - 35.1
+     - 224.0, 55.1
+     - 85.4 (34 pins over 60)
+   * - c9, ``4_cts.odb``
+     - copies of equal sink counts by bisection, free-branch roots by cluster within each quadrant (70 um), every leaf buffer moved to its sinks' centroid
+     - 391.3, 77.8
+     - 31.4
+     - 205.5, 55.0
+     - 53.5
+   * - c9, ``5_1_grt.odb``
+     - as above
+     - 567.2, 270.0
+     - 26.7
+     - 213.4, 57.0
+     - 653.2 (3 pins over 60)
+   * - c10, ``4_cts.odb``
+     - c9 with leaf buffers moved only across a macro, gates sized ``ICGx2`` to ``ICGx5`` and delay buffers in front of early gates
+     - 406.5, 82.9
+     - 33.1
+     - 203.0, 55.5
+     - 53.5
+   * - c11, ``4_cts.odb``
+     - c9 with leaf buffers moved only across a macro, early gates on ``ICGx5``, late trees on ``BUFx24``
+     - 402.7, 80.3
+     - 26.7
+     - 203.0, 55.5
+     - 53.4
+   * - c11, ``5_1_grt.odb``
+     - as above
+     - 548.0, 242.1
+     - 22.3
+     - 213.5, 56.6
+     - 579.9 (3 pins over 60)
+   * - c13, ``4_cts.odb``
+     - c11 with clusters of 30 sinks within 30 um and tree buffers 80 um apart
+     - 412.9, 79.7
+     - 36.2
+     - 203.0, 55.7
+     - 57.4
+   * - c14, ``4_cts.odb``
+     - c11 with sinks over 40 um from their leaf buffer moved to a nearer leaf net
+     - 402.7, 80.3
+     - 26.7
+     - 203.0, 55.5
+     - 40.8
+   * - c14, ``5_1_grt.odb``
+     - as above
+     - 397.3, 89.0
+     - 26.7
+     - 213.5, 56.6
+     - 91.1 (4 pins over 60); 88.7 at TT, 88.5 at FF
+   * - limit
+     -
+     - 350, 80
+     - 25
+     - 350, 80
+     - 60 at every corner
+
+Splitting by sink count. With k-means, the copies of one region held 216 to 606 sinks, and the free-branch root of the north-east quadrant 422 flops. Recursive bisection at the median of the wider extent gives equal counts: g_detect 354, 354, 354, 353; g_alloc 393, 392, 393, 392; g_corr_root 332 and 332; g_align0 and g_align3 170 and 170; g_capture 174, 174, 173. The free branch, split within each quadrant at 70 um of spread, gets seven roots of 18 to 200 flops. The insertion on the tree database hardly moves (391.3 against 394.1 ps), because every tap is still balanced to the latest, now a macro read clock under g_align0. A first attempt that capped k-means clusters at their even share (on run r08's placement) left one cluster with every point that the full clusters refused, spread across the region, and its sinks came about 40 ps after the rest. Bisection has no such leftover.
+
+Leaf buffers in the channels. Moving every leaf buffer to its sinks' centroid (c9) lengthened the nets above them, because the tree builder had balanced its upper wires to those positions, and on run r08's placement tree cell inputs saw up to 160 ps of slew at global route. From c10 on, only a leaf buffer with a macro between it and one of its sinks moves (97 of them), and all land within 6.4 um of the centroid once legal.
+
+Gate outputs. A larger gate cell loads its H net more than it gains: on c9's tree database every gate's output was 6 to 8 ps later as ``ICGx5`` than as ``ICGx2``. Trial c10 sized the gates towards the latest output at its fastest size and put a delay buffer in front of each gate that stayed early. A ``BUFx4`` there adds 35 to 50 ps behind the slow edge of the H net (up to 87 ps), and even ``BUFx2`` overshot, so the outputs spread from 261 to 292 ps and the insertion rose to 407 ps. Trial c11 only moves the gates that are early by more than 10 ps to ``ICGx5``, which brings the spread within 25 ps at global route (22.3 ps).
+
+The far sink. On c9 and c11 at global route one flop of bank 7's address register, placed beside bank 2 at x = 106 um, hung on a leaf net of g_accum3 whose driver stood 70 um away, with 580 to 653 ps of slew, and it failed hold by 63 ps after the global-route stage's repair. It sets the insertion and the skew of both trials. Without it, the latest sinks of c11 at global route lie between 377 and 382 ps, against 378 to 393 ps in c8.
+
+The far sink, moved. Trial c14 moves every sink that lies more than 40 um from its leaf buffer to the leaf net of the same tap whose driver is nearest, where that driver is at most half as far (two sinks, the bank 7 flop among them). At global route the flop is gone from the slow pins, the hold repair ends at +10.0 ps, and the clock pins over 60 ps are four enable flops of the free branch, each alone beside its gate (g_corr5 to g_corr7 and g_align3), on long leaf nets of their free-branch roots. The dummy load that the tree builder hung on the bank 7 flop's old leaf net still sees 471 ps at its input. Against c8 at global route, c14 brings the skew from 99.6 to 89.0 ps, the gate spread from 35.1 to 26.7 ps and the clock pins over 60 ps from 34 to 4, and leaves the insertion where it was (397.3 against 392.9 ps). Its latest sinks (g_detect's third copy, 397.3 ps, and the north-west free-branch root, 385.9 ps) come from a gate output of 250.6 ps and a tree of 150 ps.
+
+Late trees. From c11 on, a tree whose latest sink is more than 12.5 ps after the median tap's takes ``BUFx24`` throughout before the taps are balanced (ten trees in c11). Its gain could not be told apart from the other changes of c11, and the latest sinks of every tree still come within a few picoseconds of each other once the taps are balanced.
+
+Larger clusters. Trial c13 let the tree builder make leaf clusters of 30 sinks within 30 um and space its buffers 80 um apart, to save a level. The longer unbuffered upper nets gave up to 190 ps of slew at tree cell inputs and a later tree stage (412.9 ps), so it went no further than the tree stage.
+
+Other trials that were not kept:
+
+- Trial c12, a fifth H tap beside the distribution buffer for the gates within 32 um of the centre (g_alloc at the centre had been 93 um from its quadrant's tap). Even at ``BUFx8`` its gates came 36 ps before the others, and the gate outputs spread from 227 to 274 ps on the tree database.
+- Trial c12 also rebalanced the taps on global-route parasitics, in a hook after the global-route stage's repair. Its sink ranges took in one root with an unbuffered far sink, so it judged every other root 90 to 125 ps early, added 38 delay buffers, and the incremental global route that followed stopped on signal 11. It needs a range that ignores such a sink, and a repeat, before it can be proposed as a stage.
+
+Timing of the fixed-outline trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold as the flow's own repair reports them at the end of each stage (setup at SS against the 30 ps margin, hold at both corners against the 10 ps margin). The trials were not timed by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree stage, setup and hold WNS (ps)
+     - Global route, setup and hold WNS (ps)
+   * - c8
+     - +31.7, +10.0
+     - +18.1, +10.0
+   * - c11
+     - +17.8, +10.0
+     - +30.0, -63.4 (the far sink)
+   * - c14
+     - +17.8, +10.0
+     - +30.0, +10.0
+
+On c14 the tree stage ends 12 ps short of the setup margin, at one CSR flop (``u_csr.capture_fails_q[31]``), and the global-route stage's repair restores it.
+
+Scratch tools (the per-stage arrival listing and the clock report at TT and FF) were run from the build folder and are not part of the flow. No trial went beyond global route, so none of these figures is a routed one.
