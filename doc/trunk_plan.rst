@@ -11,7 +11,7 @@ Structure
 - A ``BUFx24`` distribution buffer at the centre drives four H taps at the quadrant centres, (65.0, 33.1), (192.9, 33.1), (65.0, 97.1) and (192.9, 97.1), 96 um of wire each. Each tap drives the gates and free-branch roots of its quadrant. The taps start as ``BUFx16f``, and each takes the size that brings its gates' mean output closest to the latest tap's.
 - A gate whose sinks exceed 400 or spread over more than 100 um is split into copies with the same clock, enable and test enable, by recursive bisection of its sinks at the median of the wider extent, so that the copies hold equal counts. A gate output early by more than 10 ps against the latest gate takes ``ICGx5``, whose input load holds it back by 6 to 8 ps.
 - The free branch (762 flops) gets a root for every cluster of its flops in each quadrant, split like a gate's sinks but at 70 um of spread, seven roots of 18 to 200 flops.
-- The local trees are built by the tree builder in clusters of at most 20 sinks within 22 um. A leaf buffer with a macro between it and one of its sinks is moved to its sinks' centroid, inside the macro channel. A tree whose latest sink lies more than half a balancing step after the median tree's takes ``BUFx24`` throughout, and every other tree then gets ``BUFx4`` delay buffers below its root until its sinks' middle is within half a step of the latest.
+- The local trees are built by the tree builder in clusters of at most 20 sinks within 22 um. A leaf buffer with a macro between it and one of its sinks is moved to its sinks' centroid, inside the macro channel. A sink more than 40 um from its leaf buffer moves to a nearer leaf of the same tap, and a dummy load of the tree builder that far away is removed. A tree whose latest sink lies more than half a balancing step after the median tree's takes ``BUFx24`` throughout, and every other tree then gets ``BUFx4`` delay buffers below its root until its sinks' middle is within half a step of the latest.
 - Each macro clock pin gets a ``BUFx12`` beside the pin, driven from the net above the leaf buffers of its own gate's tree.
 - clk_rx has no trunk. The three g_capture gates are driven by a ``BUFx16f`` beside the rx mux at the south centre, and its free branch has a root beside the mux.
 
@@ -54,7 +54,7 @@ Gate sites are the centroids of their sinks on the placed database of the fixed 
 Budget
 ------
 
-The specification's budget (Clock trunk and regional gates, Insertion and skew) is mux 25 ps, trunk and H to the gates 150 ps, gate 35 ps and local tree 100 ps, 310 ps or 326 ps derated. The table gives each stage's share of the derated late arrival on the routed run r08 and at global route of trial c14, the committed scripts at the fixed outline.
+The specification's budget (Clock trunk and regional gates, Insertion and skew) is mux 25 ps, trunk and H to the gates 150 ps, gate 35 ps and local tree 100 ps, 310 ps or 326 ps derated. The table gives each stage's share of the derated late arrival on the routed run r08 and at global route of trial c15, the committed scripts at the fixed outline.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ The specification's budget (Clock trunk and regional gates, Insertion and skew) 
    * - Stage
      - Plan, derated (ps)
      - Run r08, routed (ps)
-     - Trial c14, global route (ps)
+     - Trial c15, global route (ps)
    * - root mux
      - 26
      - 26
@@ -90,9 +90,9 @@ The specification's budget (Clock trunk and regional gates, Insertion and skew) 
    * - latest sink
      - 326
      - 387
-     - 397
+     - 391
 
-The trunk and H take 178 to 200 ps to the gate inputs at global route, 20 to 42 ps over their share. The north-west pin puts four buffer stages on the way to the quadrants (two repeaters, the distribution buffer and an H tap), each 28 to 47 ps with its wire. A longer span would save a repeater but add about as much wire delay, because a 95 um span on M6 and M7 already costs about what a repeater does, so the time is taken from the local trees. Their overrun on r08 came from leaf nets routed around the bank macros (147 ps of slew), from trees of 400 to 600 sinks under one gate copy, and from a free-branch tree of 422 flops, and every other tap was delayed to the latest. Equal copies, free-branch roots by cluster, leaf buffers inside the macro channels and far sinks moved to a nearer leaf remove most of those outliers, but the north-west free-branch tree still takes 150 ps. Every tree is still three or four levels below its gate (98 to 153 ps with its balancing buffers), and every tap is balanced to the latest, so the latest sink stays 47 ps over the limit at global route.
+The trunk and H take 178 to 200 ps to the gate inputs at global route, 20 to 42 ps over their share. The north-west pin puts four buffer stages on the way to the quadrants (two repeaters, the distribution buffer and an H tap), each 28 to 47 ps with its wire. A longer span would save a repeater but add about as much wire delay, because a 95 um span on M6 and M7 already costs about what a repeater does, so the time is taken from the local trees. Their overrun on r08 came from leaf nets routed around the bank macros (147 ps of slew), from trees of 400 to 600 sinks under one gate copy, and from a free-branch tree of 422 flops, and every other tap was delayed to the latest. Equal copies, free-branch roots by cluster, leaf buffers inside the macro channels and far sinks moved to a nearer leaf remove most of those outliers, but the north-west free-branch tree still takes 150 ps. Every tree is still three or four levels below its gate (98 to 153 ps with its balancing buffers), and every tap is balanced to the latest, so the latest sink stays 41 ps over the limit at global route.
 
 Measured arrivals
 -----------------
@@ -110,16 +110,16 @@ Measured arrivals
      - 34.6
      - 210.9, 60.7
      - 147.5 (16 pins over 60)
-   * - trial c14, tree stage (placement estimate)
+   * - trial c15, tree stage (placement estimate)
      - 402.7, 80.3
      - 26.7
      - 203.0, 55.5
      - 40.8
-   * - trial c14, global route
-     - 397.3, 89.0
-     - 26.7
+   * - trial c15, global route
+     - 390.8, 90.4
+     - 27.1
      - 213.5, 56.6
-     - 91.1 (4 pins over 60, the enable flops of g_corr5 to g_corr7 and g_align3)
+     - 57.0
    * - run r09, routed
      - run r09
      - run r09
@@ -134,6 +134,6 @@ Measured arrivals
 What is still open
 ------------------
 
-- clk_core insertion, 397 ps at global route. The trees are balanced to the latest tap. Cutting one level from every local tree is the next step. Larger leaf clusters (30 sinks within 30 um, buffers 80 um apart) gave deeper upper nets and a later tree stage (trial c13).
+- clk_core insertion, 391 ps at global route. The trees are balanced to the latest tap. Cutting one level from every local tree is the next step. Larger leaf clusters (30 sinks within 30 um, buffers 80 um apart) gave deeper upper nets and a later tree stage (trial c13).
 - Skew and gate spread on the routed database. The taps are balanced on the placement estimate. A rebalance on global-route parasitics after the global-route stage's repair was tried (trial c12) and is not in the flow.
-- Clock pin slew. On trial c14 at global route four enable flops of the free branch (beside g_corr5 to g_corr7 and g_align3) see 91 ps at SS, 89 ps at TT and 89 ps at FF, on long leaf nets of their free-branch roots. A dummy load that the tree builder left on a leaf net of g_accum3 sees 471 ps at its input. Both need a driver of their own near them. Sign-off's check at every corner runs on run r09.
+- Clock pin slew. On trial c15 at global route every clk_core clock pin is within 60 ps at SS (57.0 ps at the enable flop of g_corr6 at SS, 53.7 ps at TT, which sits alone beside its gate on a long leaf net of its free-branch root), and the tree builder's remaining dummy loads see up to 156 ps at their inputs. Sign-off's check at every corner runs on run r09.

@@ -162,6 +162,26 @@ foreach tap $::tap_nets {
 }
 puts "Far sinks moved to a nearer leaf net: $moved_sinks"
 
+# The tree builder's dummy loads (inverters with no output) balance the load of a leaf net. One left far from
+# its driver once a far sink has moved keeps a long wire on the net (471 ps of slew at its input at global
+# route), so it is removed.
+set removed_loads 0
+foreach tap $::tap_nets {
+  foreach net [lsort -unique [lmap sink [clock_sinks $tap] {$sink getNet}]] {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [centre_of [$driver getBBox]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_tree_cell $inst] || [[$inst findITerm Y] getNet] ne "NULL"} continue
+      lassign [centre_of [$inst getBBox]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $::env(CLOCK_SINK_MOVE_UM) * $::dbu} continue
+      odb::dbInst_destroy $inst
+      incr removed_loads
+    }
+  }
+}
+puts "Far dummy loads removed: $removed_loads"
+
 # MACRO CLOCK PINS ON THEIR GATE'S TREE
 # Each macro clock pin (about 25 fF) gets a buffer of its own beside the pin. The buffer is a sibling of the
 # leaf buffers, driven from the net above them whose driver is nearest to the pin, so that it adds no level to

@@ -168,7 +168,7 @@ The latest sinks sat on three trees. Under g_align0 (254 sinks) a leaf on the co
 At the fixed outline
 --------------------
 
-Trials c8 onwards start from the placed database at the fixed outline (commit d837ce8, the same placement key as the main build). Trial c8 is the committed scripts, read from the main build's own tree and global-route stages. Figures are from ``scripts/clock_report.tcl`` as above.
+Trials c8 to c15 start from the placed database at the fixed outline (commit d837ce8, the same placement key as the main build). Trial c8 is the committed scripts, read from the main build's own tree and global-route stages. Figures are from ``scripts/clock_report.tcl`` as above.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +239,18 @@ Trials c8 onwards start from the placed database at the fixed outline (commit d8
      - 26.7
      - 213.5, 56.6
      - 91.1 (4 pins over 60); 88.7 at TT, 88.5 at FF
+   * - c15, ``4_cts.odb``
+     - c14 with dummy loads more than 40 um from their leaf buffer removed
+     - 402.7, 80.3
+     - 26.7
+     - 203.0, 55.5
+     - 40.8
+   * - c15, ``5_1_grt.odb``
+     - as above
+     - 390.8, 90.4
+     - 27.1
+     - 213.5, 56.6
+     - 57.0; 53.7 at TT
    * - limit
      -
      - 350, 80
@@ -255,6 +267,8 @@ Gate outputs. A larger gate cell loads its H net more than it gains: on c9's tre
 The far sink. On c9 and c11 at global route one flop of bank 7's address register, placed beside bank 2 at x = 106 um, hung on a leaf net of g_accum3 whose driver stood 70 um away, with 580 to 653 ps of slew, and it failed hold by 63 ps after the global-route stage's repair. It sets the insertion and the skew of both trials. Without it, the latest sinks of c11 at global route lie between 377 and 382 ps, against 378 to 393 ps in c8.
 
 The far sink, moved. Trial c14 moves every sink that lies more than 40 um from its leaf buffer to the leaf net of the same tap whose driver is nearest, where that driver is at most half as far (two sinks, the bank 7 flop among them). At global route the flop is gone from the slow pins, the hold repair ends at +10.0 ps, and the clock pins over 60 ps are four enable flops of the free branch, each alone beside its gate (g_corr5 to g_corr7 and g_align3), on long leaf nets of their free-branch roots. The dummy load that the tree builder hung on the bank 7 flop's old leaf net still sees 471 ps at its input. Against c8 at global route, c14 brings the skew from 99.6 to 89.0 ps, the gate spread from 35.1 to 26.7 ps and the clock pins over 60 ps from 34 to 4, and leaves the insertion where it was (397.3 against 392.9 ps). Its latest sinks (g_detect's third copy, 397.3 ps, and the north-west free-branch root, 385.9 ps) come from a gate output of 250.6 ps and a tree of 150 ps.
+
+Far dummy loads. Trial c15 also removes the tree builder's dummy loads (inverters with no output) that lie more than 40 um from their leaf buffer, nine of them, and the leaf nets that had run out to them get short. At global route every flop and macro clock pin of clk_core is then within 60 ps at SS (57.0 ps at the enable flop of g_corr6), the latest sink comes at 390.8 ps, and the inputs of the remaining dummy loads see up to 156 ps. The global-route stage's hold repair ends at +2.2 ps instead of +10.0 ps.
 
 Late trees. From c11 on, a tree whose latest sink is more than 12.5 ps after the median tap's takes ``BUFx24`` throughout before the taps are balanced (ten trees in c11). Its gain could not be told apart from the other changes of c11, and the latest sinks of every tree still come within a few picoseconds of each other once the taps are balanced.
 
@@ -285,7 +299,10 @@ Setup and hold as the flow's own repair reports them at the end of each stage (s
    * - c14
      - +17.8, +10.0
      - +30.0, +10.0
+   * - c15
+     - +17.8, +10.0
+     - +30.1, +2.2
 
-On c14 the tree stage ends 12 ps short of the setup margin, at one CSR flop (``u_csr.capture_fails_q[31]``), and the global-route stage's repair restores it.
+On c14 and c15 the tree stage ends 12 ps short of the setup margin, at one CSR flop (``u_csr.capture_fails_q[31]``), and the global-route stage's repair restores it.
 
 Scratch tools (the per-stage arrival listing and the clock report at TT and FF) were run from the build folder and are not part of the flow. No trial went beyond global route, so none of these figures is a routed one.
