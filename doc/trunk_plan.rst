@@ -82,17 +82,17 @@ The specification's budget (Clock trunk and regional gates, Insertion and skew) 
    * - gate
      - 37
      - 20 to 28
-     - 22 to 32
+     - 21 to 32
    * - local tree, with its balancing buffers
      - 105
      - 85 to 172
-     - 98 to 153
+     - 99 to 150
    * - latest sink
      - 326
      - 387
      - 391
 
-The trunk and H take 178 to 200 ps to the gate inputs at global route, 20 to 42 ps over their share. The north-west pin puts four buffer stages on the way to the quadrants (two repeaters, the distribution buffer and an H tap), each 28 to 47 ps with its wire. A longer span would save a repeater but add about as much wire delay, because a 95 um span on M6 and M7 already costs about what a repeater does, so the time is taken from the local trees. Their overrun on r08 came from leaf nets routed around the bank macros (147 ps of slew), from trees of 400 to 600 sinks under one gate copy, and from a free-branch tree of 422 flops, and every other tap was delayed to the latest. Equal copies, free-branch roots by cluster, leaf buffers inside the macro channels and far sinks moved to a nearer leaf remove most of those outliers, but the north-west free-branch tree still takes 150 ps. Every tree is still three or four levels below its gate (98 to 153 ps with its balancing buffers), and every tap is balanced to the latest, so the latest sink stays 41 ps over the limit at global route.
+The trunk and H take 178 to 200 ps to the gate inputs at global route, 20 to 42 ps over their share. The north-west pin puts four buffer stages on the way to the quadrants (two repeaters, the distribution buffer and an H tap), each 28 to 47 ps with its wire. A longer span would save a repeater but add about as much wire delay, because a 95 um span on M6 and M7 already costs about what a repeater does, so the time is taken from the local trees. Their overrun on r08 came from leaf nets routed around the bank macros (147 ps of slew), from trees of 400 to 600 sinks under one gate copy, and from a free-branch tree of 422 flops, and every other tap was delayed to the latest. Equal copies, free-branch roots by cluster, leaf buffers inside the macro channels and far sinks moved to a nearer leaf remove most of those outliers, but the north-west free-branch tree still takes 150 ps. Every tree is still three or four levels below its gate (99 to 150 ps with its balancing buffers), and every tap is balanced to the latest, so the latest sink stays 41 ps over the limit at global route.
 
 Measured arrivals
 -----------------
