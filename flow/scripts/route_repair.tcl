@@ -60,17 +60,21 @@ set before [instance_signatures $block]
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# Setup is repaired 40 ps beyond zero, because every signal net is routed again below and run r07 lost 33 ps
-# there (+10.4 ps before, -22.3 ps after). Slew is repaired again last, as the timing repair can load a net past
-# its limit.
+# Setup is repaired 50 ps beyond zero, because every signal net is routed again below, and runs r07 and r08
+# lost 33 and 37 ps there. Slew and capacitance are repaired again last with 20% to spare, as the timing repair
+# can load a net past its limit and the new routes differ from the estimate. On run r08 the re-route took pins
+# from below the limit to 5% over it.
 repair_design_helper
-repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_design_helper
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # SLEW ON DETOURED NETS
 # repair_design buffers a net on its Steiner estimate, which misses the detour of a routed net and can leave
-# the net over the limit. The drivers of such nets are sized up by hand, one drive strength a round.
+# the net over the limit. The drivers of nets within 15% of the limit on their extracted parasitics are sized up
+# by hand, one drive strength a round, or else moved to SLVT at the same size. The tighter limit holds only in
+# this session.
+set_max_transition [expr {0.85 * 320}] [current_design]
 proc slew_drivers {block} {
   set report $::env(OBJECTS_DIR)/route_repair_slew.rpt
   report_check_types -max_slew -violators > $report
@@ -88,19 +92,26 @@ proc slew_drivers {block} {
   return $drivers
 }
 
+# Sizes of one cell family share its name up to the drive strength (AO21x1, AO21x2), so the next size is found
+# by name. Scan flops are barred from synthesis only, so they may be sized up here.
 proc stronger_cell {master} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} { return "" }
   set area [get_property [lindex [get_lib_cells */$master] 0] area]
-  set vt [lindex [split $master _] end]
+  set barred [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
   set best ""
-  foreach cell [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
     set name [get_name $cell]
-    if {[lindex [split $name _] end] ne $vt} continue
-    if {[lsearch -exact [lmap pattern $::env(DONT_USE_CELLS) {string match $pattern $name}] 1] >= 0} continue
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7} $name -> other] || $other ne $family} continue
+    if {[lsearch -exact [lmap pattern $barred {string match $pattern $name}] 1] >= 0} continue
     set cell_area [get_property $cell area]
     if {$cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
       set best $name
       set best_area $cell_area
     }
+  }
+  if {$best eq "" && $vt ne "SL"} {
+    set faster [regsub {_[A-Z]+$} $master _SL]
+    if {[llength [get_lib_cells -quiet */$faster]]} { set best $faster }
   }
   return $best
 }
@@ -116,6 +127,7 @@ for {set round 1} {$round <= 3} {incr round} {
     replace_cell [$inst getName] $stronger
   }
 }
+set_max_transition 320 [current_design]
 report_corners "after repair, changed nets estimated"
 
 # LEGALIZATION OF CHANGED CELLS
