@@ -133,7 +133,11 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 73,836 placed
      - 10,037
 
-The clock structure trials c0 to c7, from r05's placed database to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
+The clock structure trials c0 to c7 (from r05's placed database) and c8 to c15 (from the placed database of the fixed outline), to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
+
+The routed-database repair that routes only the changed nets, tried on r08's routed database, is recorded in `repair_changed_nets <repair_changed_nets/record.rst>`_.
+
+The hand-off views and their read-back, developed on r08's final database, are recorded in `views_r08 <views_r08/record.rst>`_.
 
 The shift-mode hold buffers of r08, and the scan chain order after the clock tree that removes most of those on chain links, are recorded in `scan_order <scan_order/record.rst>`_, at the clock-tree stage of the fixed outline.
 
