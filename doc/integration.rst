@@ -10,7 +10,7 @@ Pin order
 
 The pins are placed by the floorplan script from the pin order file of the flow (``flow/pin_order.cfg``). A group is anchored either to a macro, when it spreads over 0.8 of the distance from that macro's centre to the nearest other anchor on the edge, or to a fraction of the edge, when it is packed at a 0.48 um pitch around that point, or to a range of fractions, when it is spread evenly over it. The script finds each anchoring macro by query, so the positions follow the floorplan.
 
-Every pin is 0.024 x 0.6 um, on M5 on the north and south edges and on M4 on the east and west edges. Positions are pin centres in microns from the south-west corner of the die, as placed on run r08. The r09 positions are in the LEF view of that run, and differ because the die grew by 7.76 um in x and 3.78 um in y.
+Every pin is 0.024 x 0.6 um, on M5 on the north and south edges and on M4 on the east and west edges. Positions are pin centres in microns from the south-west corner of the die, as placed on run r09. The final database and the LEF view of that run give the same positions.
 
 South edge (M5), west to east. The 512 data pins lie under the capture macro that stores them, in ascending bit order, so each input register bit lies between its pin and its macro.
 
@@ -19,43 +19,43 @@ South edge (M5), west to east. The 512 data pins lie under the capture macro tha
 
    * - Anchor in the pin order file
      - Pins
-     - x on run r08
+     - x as placed on run r09
      - Pitch (um)
    * - capture macro E0
      - ``cap_data[128]`` to ``[191]``
-     - 13.7 to 30.0
+     - 14.7 to 31.0
      - 0.24 to 0.29 (16.3 um over 64 pins)
    * - capture macro E1
      - ``cap_data[192]`` to ``[255]``
-     - 34.1 to 50.4
+     - 35.1 to 51.4
      - as above
    * - capture macro D0
      - ``cap_data[0]`` to ``[63]``
-     - 75.8 to 92.1
+     - 78.7 to 95.0
      - as above
    * - capture macro E2
      - ``cap_data[256]`` to ``[319]``
-     - 96.1 to 112.4
+     - 99.0 to 115.3
      - as above
    * - 0.500 of the edge
      - ``cap_req``, ``cap_lane[0]`` to ``[2]``, ``cap_valid``, ``clk_rx``, ``rst_rx_n``
-     - 123.7 to 126.5 (``clk_rx`` at 126.1)
+     - 127.5 to 130.4 (``clk_rx`` at 129.9)
      - 0.48
    * - capture macro E3
      - ``cap_data[320]`` to ``[383]``
-     - 137.8 to 154.1
+     - 142.6 to 158.9
      - 0.24 to 0.29
    * - capture macro D1
      - ``cap_data[64]`` to ``[127]``
-     - 158.1 to 174.4
+     - 163.0 to 179.3
      - as above
    * - capture macro E4
      - ``cap_data[384]`` to ``[447]``
-     - 199.8 to 216.1
+     - 206.6 to 222.9
      - as above
    * - capture macro E5
      - ``cap_data[448]`` to ``[511]``
-     - 220.2 to 236.4
+     - 227.0 to 243.2
      - as above
 
 The other edges:
@@ -66,38 +66,38 @@ The other edges:
    * - Edge and layer
      - Anchor
      - Pins, in order
-     - Position on run r08
+     - Position as placed on run r09
      - Pitch (um)
    * - north, M5
      - 0.012
      - ``clk_core``, ``rst_core_n``
-     - x 2.75 and 3.23
+     - x 2.84 and 3.32
      - 0.48
    * - north, M5
      - 0.160
      - ``ring_in_frame``, ``ring_in_data[0]`` to ``[7]``, ``clk_ring``, ``rst_ring_n``, ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``, west to east
-     - x 35.5 to 44.6 (``clk_ring`` at 39.8)
+     - x 36.7 to 45.9 (``clk_ring`` at 41.1)
      - 0.48
    * - east, M4
      - 0.780
      - ``tap_ready``, ``tap_valid``, ``tap_lane[0]`` to ``[2]``, ``tap_assign[0]`` to ``[47]``, south to north
-     - y 86.1 to 111.0
+     - y 89.1 to 114.0
      - 0.48
    * - west, M4
      - 0.04 to 0.46
      - ``scan_in[16]``, ``scan_out[16]``, then ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[7]``, south to north
-     - y 5.1 to 58.1
-     - about 3.12
+     - y 5.2 to 59.9
+     - 3.22
    * - west, M4
      - 0.500
      - ``scan_mode``, ``scan_en``, ``clk_scan``, south to north
-     - y 62.7 to 63.7
+     - y 64.6 to 65.5
      - 0.48
    * - west, M4
      - 0.54 to 0.96
      - ``scan_in[8]``, ``scan_out[8]`` and so on to ``scan_out[15]``, then ``scan_in[17]``, ``scan_out[17]``, south to north
-     - y 68.2 to 121.3
-     - about 3.12
+     - y 70.3 to 125.0
+     - 3.22
 
 The supply pins are the block's vertical M9 straps (section Supply). The abstract obstructs M1 to M9 over the whole block, so the chip routes nothing over it.
 
