@@ -1,24 +1,21 @@
 medora-prp clock trunk plan
 ===========================
 
-clk_core enters at the north-west corner pin, where the chip spine ends, and most of its 7,104 sinks lie south and east of it. The structure is placed by ``flow/scripts/clock_prepare.tcl`` before the flow's tree builder runs and is finished by ``flow/scripts/clock_finish.tcl`` after it. The tree builder only builds the local trees below the gates and the free-branch roots. The settings are in the CLOCK TREE section of ``flow/config.mk``. Figures are late arrivals at SS with the 5% derate from ``scripts/clock_report.tcl``, and each names the database it was measured on. The trials behind the structure are in the run record of the clock structure trials.
+clk_core enters at the north-west corner pin, where the chip spine ends, and most of its 7,104 sinks lie south and east of it. ``flow/scripts/clock_prepare.tcl`` places the trunk, the H and the gates before the flow's tree builder runs, and ``flow/scripts/clock_finish.tcl`` finishes the structure after it. The tree builder only builds the local trees below the gates and the free-branch roots. The settings are in the CLOCK TREE section of ``flow/config.mk``. Positions are cell centres in microns from the die's south-west corner, and arrivals are late arrivals at SS with the 5% derate, both read from the final routed database of run r09 with its SPEF. The rules of the scripts in full, the trials behind them and the figures of earlier runs are in the run record of the clock structure trials.
 
-Structure
----------
+Trunk and H
+-----------
 
-- Root muxes are fixed at their clock pins. ``u_core_clock_mux`` sits at the north-west pin (2.8, 128.8). The muxes are ``AO22x2`` and the gates ``ICGx3``, both in SLVT. Trunk and tree buffers are SLVT, delay buffers LVT.
-- The trunk runs south from the mux and then east to the distribution point at the core centre (129.0, 65.1), 190 um on M6 and M7 under a double-spacing rule. A ``BUFx24`` repeater stands beside the mux and another 95 um along, at (34.1, 65.1). The kit allows no double width on M4 to M7.
-- A ``BUFx24`` distribution buffer at the centre drives four H taps at the quadrant centres, (65.0, 33.1), (192.9, 33.1), (65.0, 97.1) and (192.9, 97.1), 96 um of wire each. Each tap drives the gates and free-branch roots of its quadrant. The taps start as ``BUFx16f``, and each takes the size that brings its gates' mean output closest to the latest tap's.
-- A gate whose sinks exceed 400 or spread over more than 100 um is split into copies with the same clock, enable and test enable, by recursive bisection of its sinks at the median of the wider extent, so that the copies hold equal counts. A gate output early by more than 10 ps against the latest gate takes ``ICGx5``, whose input load holds it back by 6 to 8 ps.
-- The free branch (762 flops) gets a root for every cluster of its flops in each quadrant, split like a gate's sinks but at 70 um of spread, seven roots of 18 to 200 flops.
-- The local trees are built by the tree builder in clusters of at most 20 sinks within 22 um. A leaf buffer with a macro between it and one of its sinks is moved to its sinks' centroid, inside the macro channel. A sink more than 40 um from its leaf buffer moves to a nearer leaf of the same tap, and a dummy load of the tree builder that far away is removed. A tree whose latest sink lies more than half a balancing step after the median tree's takes ``BUFx24`` throughout, and every other tree then gets ``BUFx4`` delay buffers below its root until its sinks' middle is within half a step of the latest.
-- Each macro clock pin gets a ``BUFx12`` beside the pin, driven from the net above the leaf buffers of its own gate's tree.
-- clk_rx has no trunk. The three g_capture gates are driven by a ``BUFx16f`` beside the rx mux at the south centre, and its free branch has a root beside the mux.
+- The root mux ``u_core_clock_mux`` (``AO22x2``, SLVT) is fixed at the pin, at (3.1, 128.7).
+- The trunk runs south from the mux and then east to the distribution point at the core centre (129.8, 65.2), 190 um on M6 and M7 under a double-spacing rule (the kit allows no double width on M4 to M7). ``BUFx24`` repeaters stand beside the mux and 95 um along, at (34.9, 65.2).
+- A ``BUFx24`` distribution buffer drives four H taps at the quadrant centres, 96 um of M6 and M7 wire each. Each tap is sized so that its gates' mean output comes closest to the latest tap's. On run r09 they are ``BUFx16f`` at (65.6, 33.3) in the south-west, ``BUFx6f`` at (193.2, 33.3) in the south-east, ``BUFx12`` at (65.4, 97.1) in the north-west and ``BUFx16f`` at (193.5, 97.1) in the north-east.
+- Each tap drives the gates and free-branch roots of its quadrant. Gates with more than 400 sinks or 100 um of spread are split into copies of equal sink counts, and the free branch (762 flops) gets a root for each cluster of its flops in a quadrant. The gates are ``ICGx3``, or ``ICGx5`` where the output is early (20 of the 30 clk_core copies on run r09).
+- clk_rx has no trunk. The three g_capture gates are driven by a ``BUFx16f`` beside the rx mux at the south centre.
 
 Gate sites
 ----------
 
-Gate sites are the centroids of their sinks on the placed database of the fixed outline (commit d837ce8).
+Gate sites as built on run r09, one position for each copy:
 
 .. list-table::
    :header-rows: 1
@@ -28,112 +25,96 @@ Gate sites are the centroids of their sinks on the placed database of the fixed 
      - Sites (um)
    * - g_align0 to g_align3
      - 170 and 170, 231, 254, 170 and 170
-     - (12.7, 34.2), (63.0, 24.4), (92.0, 20.0), (151.4, 19.4), (172.8, 27.1), (228.3, 33.3)
+     - (13.0, 34.4) and (65.6, 25.2), (93.3, 20.9), (157.1, 19.6), (177.5, 26.9) and (227.6, 33.3)
    * - g_corr0 to g_corr7
      - 126 each
-     - (46.3, 50.5), (44.7, 40.7), (55.6, 23.4), (95.7, 38.9), (149.8, 38.7), (186.3, 32.7), (195.2, 42.2), (173.9, 50.8)
+     - (45.6, 51.2), (49.6, 40.1), (56.6, 23.4), (96.1, 39.3), (157.1, 38.7), (186.2, 33.9), (195.5, 43.3), (174.6, 51.4)
    * - g_corr_root
      - 332 and 332
-     - (63.6, 68.0), (111.8, 54.7)
+     - (63.4, 68.7), (111.3, 54.9)
    * - g_accum0 to g_accum3
      - 130, 130, 65 and 65, 65 and 65
-     - (76.8, 100.6), (97.5, 98.5), (142.1, 99.8) and (186.0, 96.1), (175.3, 102.5) and (216.8, 96.0)
+     - (81.6, 100.3), (102.0, 99.8), (145.8, 99.8) and (189.7, 96.8), (174.7, 101.1) and (217.1, 97.3)
    * - g_detect
      - 354, 354, 354, 353
-     - (105.4, 72.4), (112.6, 100.5), (159.5, 103.5), (235.6, 104.5)
+     - (104.7, 72.2), (112.7, 100.6), (156.5, 102.5), (236.5, 104.9)
    * - g_alloc
      - 393, 392, 393, 392
-     - (126.0, 62.5), (178.9, 69.8), (214.8, 71.4), (244.6, 71.7)
+     - (128.4, 62.8), (180.6, 69.8), (216.6, 72.0), (245.8, 71.1)
+   * - free-branch roots
+     - 45 and 44, 15, 130 and 129, 200 and 199
+     - south-west (73.2, 54.4) and (90.5, 52.5), south-east (157.2, 46.3), north-west (70.2, 85.2) and (110.8, 84.1), north-east (145.2, 79.0) and (194.7, 82.8)
    * - g_capture (clk_rx)
      - 174, 174, 173
-     - (46.5, 4.5), (129.4, 4.5), (210.9, 4.7)
+     - (46.9, 5.3), (130.1, 4.7), (211.8, 5.0)
    * - g_ring (clk_ring)
      - 299
-     - (43.4, 88.3)
+     - (45.1, 87.9)
 
 Budget
 ------
 
-The specification's budget (Clock trunk and regional gates, Insertion and skew) is mux 25 ps, trunk and H to the gates 150 ps, gate 35 ps and local tree 100 ps, 310 ps or 326 ps derated. The table gives each stage's share of the derated late arrival on the routed run r08 and at global route of trial c15, the committed scripts at the fixed outline.
+The specification's budget (Clock trunk and regional gates, Insertion and skew) is mux 25 ps, trunk and H to the gates 150 ps, gate 35 ps and local tree 100 ps, 310 ps or 326 ps derated. Each stage's share of the derated late arrival on run r09 is given as the range over the 30 gate copies and seven free-branch roots. A local tree counts from its gate or root output to its latest sink.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Plan, derated (ps)
-     - Run r08, routed (ps)
-     - Trial c15, global route (ps)
+     - Run r09, routed (ps)
    * - root mux
      - 26
      - 26
-     - 27
    * - trunk, mux output to distribution input
      - 158 with the H
-     - 72
-     - 81
+     - 73
    * - distribution buffer, H net and H tap
      -
-     - 82 to 87
-     - 87 to 99
+     - 81 to 88
    * - H tap to gate input
      -
-     - 4 to 31
-     - 9 to 31
+     - 4 to 25
    * - gate
      - 37
-     - 20 to 28
-     - 21 to 32
+     - 20 to 29
    * - local tree, with its balancing buffers
      - 105
-     - 85 to 172
-     - 99 to 150
+     - 96 to 151
    * - latest sink
      - 326
-     - 387
-     - 391
+     - 380
 
-The trunk and H take 178 to 200 ps to the gate inputs at global route, 20 to 42 ps over their share. The north-west pin puts four buffer stages on the way to the quadrants (two repeaters, the distribution buffer and an H tap), each 28 to 47 ps with its wire. A longer span would save a repeater but add about as much wire delay, because a 95 um span on M6 and M7 already costs about what a repeater does, so the time is taken from the local trees. Their overrun on r08 came from leaf nets routed around the bank macros (147 ps of slew), from trees of 400 to 600 sinks under one gate copy, and from a free-branch tree of 422 flops, and every other tap was delayed to the latest. Equal copies, free-branch roots by cluster, leaf buffers inside the macro channels and far sinks moved to a nearer leaf remove most of those outliers, but the north-west free-branch tree still takes 150 ps. Every tree is still three or four levels below its gate (99 to 150 ps with its balancing buffers), and every tap is balanced to the latest, so the latest sink stays 41 ps over the limit at global route.
+The trunk and H take 160 to 179 ps from the mux output to the gate inputs, up to 21 ps over their share, because the north-west pin puts four buffer stages (two repeaters, the distribution buffer and an H tap) on the way to the quadrants. The gates take less than theirs. Most trees finish within 136 ps, but the north-west free-branch root and the second copy of g_detect take 151 ps, and they set the latest sink.
 
 Measured arrivals
 -----------------
 
+Final routed database of run r09, at SS with the 5% derate. Skew is late against early, with credit only for the common path.
+
 .. list-table::
    :header-rows: 1
 
-   * - Database
-     - clk_core insertion, skew (ps)
-     - Gate spread (ps)
-     - clk_rx insertion, skew (ps)
-     - Clock pin slew, clk_core (ps)
-   * - run r08, routed (first outline)
-     - 386.8, 114.1
-     - 34.6
-     - 210.9, 60.7
-     - 147.5 (16 pins over 60)
-   * - trial c15, tree stage (placement estimate)
-     - 402.7, 80.3
-     - 26.7
-     - 203.0, 55.5
-     - 40.8
-   * - trial c15, global route
-     - 390.8, 90.4
-     - 27.1
-     - 213.5, 56.6
-     - 57.0
-   * - run r09, routed
-     - run r09
-     - run r09
-     - run r09
-     - run r09
-   * - limit
+   * - Figure
+     - Run r09
+     - Limit
+   * - clk_core insertion, skew (ps)
+     - 380.1, 96.2
      - 350, 80
+   * - clk_core gate output spread (ps)
+     - 21.5 (209.4 to 231.0)
      - 25
+   * - clk_rx insertion, skew (ps)
+     - 199.1, 53.5
      - 350, 80
+   * - clock pin slew, clock script at SS (ps)
+     - 44.5 on clk_core, 27.5 on clk_rx
+     - 60
+   * - clock pin slew, sign-off's clocks check (ps)
+     - SS, TT and FF: r09, to be read from its sign-off report
      - 60 at every corner
 
 What is still open
 ------------------
 
-- clk_core insertion, 391 ps at global route. The trees are balanced to the latest tap. Cutting one level from every local tree is the next step. Larger leaf clusters (30 sinks within 30 um, buffers 80 um apart) gave deeper upper nets and a later tree stage (trial c13).
-- Skew and gate spread on the routed database. The taps are balanced on the placement estimate. A rebalance on global-route parasitics after the global-route stage's repair was tried (trial c12) and is not in the flow.
-- Clock pin slew. On trial c15 at global route every clk_core clock pin is within 60 ps at SS (57.0 ps at the enable flop of g_corr6 at SS, 53.7 ps at TT, which sits alone beside its gate on a long leaf net of its free-branch root), and the tree builder's remaining dummy loads see up to 156 ps at their inputs. Sign-off's check at every corner runs on run r09.
+- clk_core insertion, 380.1 ps on run r09 (30 ps over). The trunk and H take up to 179 ps before the gates, and the deepest trees (151 ps under the north-west free-branch root and g_detect's second copy) set the latest sink. Cutting one level from those trees is the next step.
+- clk_core skew, 96.2 ps on run r09 (16 ps over). The worst pair meets at the distribution buffer, so the derate on the separate paths below it takes about 25 ps, and the latest sinks of the trees lie between 321 and 380 ps.

@@ -306,3 +306,150 @@ Setup and hold as the flow's own repair reports them at the end of each stage (s
 On c14 and c15 the tree stage ends 12 ps short of the setup margin, at one CSR flop (``u_csr.capture_fails_q[31]``), and the global-route stage's repair restores it.
 
 Scratch tools (the per-stage arrival listing and the clock report at TT and FF) were run from the build folder and are not part of the flow. No trial went beyond global route, so none of these figures is a routed one.
+
+The trunk plan's figures before run r09
+---------------------------------------
+
+The trunk plan gives the structure, the gate sites, the budget and the arrivals of the final routed database, run r09. The figures that it carried before r09, and the rules of the scripts in full, are kept here.
+
+Structure rules
+~~~~~~~~~~~~~~~
+
+- The H taps start as ``BUFx16f``, and each takes the size that brings its gates' mean output closest to the latest tap's.
+- A gate whose sinks exceed 400 or spread over more than 100 um is split into copies with the same clock, enable and test enable, by recursive bisection of its sinks at the median of the wider extent, so that the copies hold equal counts. A gate output early by more than 10 ps against the latest gate takes ``ICGx5``, whose input load holds it back by 6 to 8 ps.
+- The free branch gets a root for every cluster of its flops in each quadrant, split like a gate's sinks but at 70 um of spread.
+- The local trees are built by the tree builder in clusters of at most 20 sinks within 22 um. A leaf buffer with a macro between it and one of its sinks is moved to its sinks' centroid, inside the macro channel. A sink more than 40 um from its leaf buffer moves to a nearer leaf of the same tap, and a dummy load of the tree builder that far away is removed. A tree whose latest sink lies more than half a balancing step after the median tree's takes ``BUFx24`` throughout, and every other tree then gets ``BUFx4`` delay buffers below its root until its sinks' middle is within half a step of the latest.
+- Each macro clock pin gets a ``BUFx12`` beside the pin, driven from the net above the leaf buffers of its own gate's tree.
+- The muxes, gates, trunk and tree buffers are SLVT, the delay buffers LVT. The clk_rx free branch has a root beside the rx mux.
+
+Gate sites on the placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Centroids of each gate copy's sinks on the placed database of the fixed outline (commit d837ce8), in microns from the die's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Sinks
+     - Sites (um)
+   * - g_align0 to g_align3
+     - 170 and 170, 231, 254, 170 and 170
+     - (12.7, 34.2), (63.0, 24.4), (92.0, 20.0), (151.4, 19.4), (172.8, 27.1), (228.3, 33.3)
+   * - g_corr0 to g_corr7
+     - 126 each
+     - (46.3, 50.5), (44.7, 40.7), (55.6, 23.4), (95.7, 38.9), (149.8, 38.7), (186.3, 32.7), (195.2, 42.2), (173.9, 50.8)
+   * - g_corr_root
+     - 332 and 332
+     - (63.6, 68.0), (111.8, 54.7)
+   * - g_accum0 to g_accum3
+     - 130, 130, 65 and 65, 65 and 65
+     - (76.8, 100.6), (97.5, 98.5), (142.1, 99.8) and (186.0, 96.1), (175.3, 102.5) and (216.8, 96.0)
+   * - g_detect
+     - 354, 354, 354, 353
+     - (105.4, 72.4), (112.6, 100.5), (159.5, 103.5), (235.6, 104.5)
+   * - g_alloc
+     - 393, 392, 393, 392
+     - (126.0, 62.5), (178.9, 69.8), (214.8, 71.4), (244.6, 71.7)
+   * - g_capture (clk_rx)
+     - 174, 174, 173
+     - (46.5, 4.5), (129.4, 4.5), (210.9, 4.7)
+   * - g_ring (clk_ring)
+     - 299
+     - (43.4, 88.3)
+
+Budget by stage
+~~~~~~~~~~~~~~~
+
+Each stage's share of the derated late arrival at SS, read from each database by a listing of the arrivals at the trunk cells, the H taps, every gate copy and free-branch root and their latest sinks. A local tree counts from its gate or root output to its latest sink. Run r08 is the routed structure of trial c4 at the first outline, trial c15 the committed scripts at global route of the fixed outline, and run r09 the final routed database of those scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Plan, derated (ps)
+     - Run r08, routed (ps)
+     - Trial c15, global route (ps)
+     - Run r09, routed (ps)
+   * - root mux
+     - 26
+     - 26
+     - 27
+     - 26
+   * - trunk, mux output to distribution input
+     - 158 with the H
+     - 72
+     - 81
+     - 73
+   * - distribution buffer, H net and H tap
+     -
+     - 82 to 87
+     - 87 to 99
+     - 81 to 88
+   * - H tap to gate input
+     -
+     - 4 to 31
+     - 9 to 31
+     - 4 to 25
+   * - gate
+     - 37
+     - 20 to 28
+     - 21 to 32
+     - 20 to 29
+   * - local tree, with its balancing buffers
+     - 105
+     - 85 to 172
+     - 99 to 150
+     - 96 to 151
+   * - latest sink
+     - 326
+     - 387
+     - 391
+     - 380
+
+At global route of trial c15 the trunk and H took 178 to 200 ps to the gate inputs, 20 to 42 ps over their share. The north-west pin puts four buffer stages on the way to the quadrants (two repeaters, the distribution buffer and an H tap), each 28 to 47 ps with its wire. A longer span would save a repeater but add about as much wire delay, because a 95 um span on M6 and M7 already costs about what a repeater does, so the time is taken from the local trees. Their overrun on r08 came from leaf nets routed around the bank macros (147 ps of slew), from trees of 400 to 600 sinks under one gate copy, and from a free-branch tree of 422 flops, and every other tap was delayed to the latest. Equal copies, free-branch roots by cluster, leaf buffers inside the macro channels and far sinks moved to a nearer leaf remove most of those outliers, but the north-west free-branch tree still took 150 ps at global route. Every tree is still three or four levels below its gate, and every tap is balanced to the latest.
+
+On run r09's routed database the gate outputs lie within 21.5 ps. The latest sink is a detector flop under g_detect's second copy (380.1 ps, from a gate output of 229.4 ps and a tree of 150.7 ps), and the north-west free-branch root comes next (365.1 ps, tree 151.1 ps). The taps came out as ``BUFx16f`` (south-west and north-east), ``BUFx12`` (north-west) and ``BUFx6f`` (south-east), and 20 of the 30 clk_core gate copies took ``ICGx5``.
+
+Measured arrivals by database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of ``scripts/clock_report.tcl`` at SS with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - clk_core insertion, skew (ps)
+     - Gate spread (ps)
+     - clk_rx insertion, skew (ps)
+     - Clock pin slew, clk_core (ps)
+   * - run r08, routed (first outline)
+     - 386.8, 114.1
+     - 34.6
+     - 210.9, 60.7
+     - 147.5 (16 pins over 60)
+   * - trial c15, tree stage (placement estimate)
+     - 402.7, 80.3
+     - 26.7
+     - 203.0, 55.5
+     - 40.8
+   * - trial c15, global route
+     - 390.8, 90.4
+     - 27.1
+     - 213.5, 56.6
+     - 57.0
+   * - run r09, routed
+     - 380.1, 96.2
+     - 21.5
+     - 199.1, 53.5
+     - 44.5
+   * - limit
+     - 350, 80
+     - 25
+     - 350, 80
+     - 60 at every corner
+
+On trial c15 at global route every clk_core clock pin was within 60 ps at SS (57.0 ps at the enable flop of g_corr6, 53.7 ps at TT), which sits alone beside its gate on a long leaf net of its free-branch root, and the tree builder's remaining dummy loads saw up to 156 ps at their inputs. On run r09 the slowest clock pin is a bank 6 address flop (44.5 ps), and a dummy load sees 207.7 ps at its input (``clkload203``). Against c15 at global route the routed run r09 brings the insertion from 390.8 to 380.1 ps and the gate spread from 27.1 to 21.5 ps, and the skew rises from 90.4 to 96.2 ps.
+
+Run r09's figures by stage were read with the same listing as the earlier columns, from a copy of its final database and SPEF outside the flow. The listing and the clock report at TT and FF are scratch tools and are not part of the flow.
