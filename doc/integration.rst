@@ -205,7 +205,7 @@ Inputs are driven by BUFx4 (RVT) and outputs load 10 fF, or 20 fF on the ring. M
 
 Every port has its own register beside the pin, clocked within 30 ps of its clock's mean arrival. Two inputs are also used before a register (next section).
 
-The Liberty views are written for this block's own timing at each corner, with its 5% derate. A setup or hold arc counts from the clock's edge at the block's clock pin, with the capture clock's insertion, and leaves the clock uncertainty to the chip. A clock-to-output arc counts from the same edge, with the launch clock's insertion. The chip must therefore not derate the ``medora_prp`` cell again (``set_timing_derate`` of 1.0 on its library cell). The arcs of clk_scan come from the shift-mode timing with ``scan_en`` left free, and the other arcs from the functional timing. ``scan_mode`` has no arc, because it is static in both modes. Each output's clock-to-output table is its latest arrival. The earliest arrival is lower by the derate and the spread of the tree (71 ps lower for ``tap_valid`` at SS on run r08's database), so chip-level hold at the receivers of the block's outputs needs that much margin beyond the view. The block meets its own 0 ps minimum output delay, counted from the mean clock arrival.
+The Liberty views are written for this block's own timing at each corner, with its 5% derate. A setup or hold arc counts from the clock's edge at the block's clock pin, with the capture clock's insertion, and leaves the clock uncertainty to the chip. A clock-to-output arc counts from the same edge, with the launch clock's insertion. The chip must therefore not derate the ``medora_prp`` cell again (``set_timing_derate`` of 1.0 on its library cell). The arcs of clk_scan come from the shift-mode timing with ``scan_en`` left free, and the other arcs from the functional timing. ``scan_mode`` has no arc, because it is static in both modes. Each output's clock-to-output table is its latest arrival. The earliest arrival is lower by the derate and the spread of the tree (77 ps lower for ``tap_valid`` at SS on run r09's database, 78 ps on the falling edge), so chip-level hold at the receivers of the block's outputs needs that much margin beyond the view. The block meets its own 0 ps minimum output delay, counted from the mean clock arrival.
 
 Inputs used before a register
 -----------------------------
