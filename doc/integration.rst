@@ -128,7 +128,7 @@ Each functional clock enters through a root mux beside its pin (``u_core_clock_m
      - beside their clock pins
      - the first flop of the domain's reset synchronizer
 
-Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The Liberty views give each clock's insertion from its pin as the earliest and the latest arrival at its sinks (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the chip's clock balancing can align the block's registers with their neighbours'. The figures below are those of the SS Liberty view, with the 5% derate, measured on run r08's database. Skew is the clock script's (late against early, with common-path credit only).
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The Liberty views give each clock's insertion from its pin as the earliest and the latest arrival at its sinks (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the chip's clock balancing can align the block's registers with their neighbours'. The figures below are those of the SS Liberty view of run r09, with the 5% derate. Skew is that of the clock script on run r09's final database (late against early, with common-path credit only).
 
 .. list-table::
    :header-rows: 1
@@ -138,27 +138,23 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
      - Skew (ps)
      - Run
    * - clk_core
-     - 250.7 to 382.3
-     - 114.1
-     - r08
+     - 262.1 to 375.6
+     - 96.2
+     - r09
    * - clk_rx
-     - 134.8 to 190.8
-     - 60.7
-     - r08
+     - 130.0 to 186.9
+     - 53.5
+     - r09
    * - clk_ring
-     - 113.8 to 144.3
+     - 118.4 to 148.6
      - not limited
-     - r08
+     - r09
    * - clk_scan, shift mode
-     - 280.1 to 415.0
+     - 288.2 to 404.7
      - not limited
-     - r08
-   * - clk_core, clk_rx, clk_ring, clk_scan
-     - r09: to be filled from the SS Liberty view of run r09
-     - r09: to be filled from the clock script on run r09
      - r09
 
-The specification limits insertion to 350 ps and skew to 80 ps for clk_core and clk_rx. Run r08 misses both on clk_core (the clock script reads 386.8 ps and 114.1 ps), and the pending list of sign-off carries the miss.
+The specification limits insertion to 350 ps and skew to 80 ps for clk_core and clk_rx. Run r09 misses both on clk_core (the clock script reads 380.1 ps and 96.2 ps), and the pending list of sign-off carries the miss. The clock trunk plan gives the cause.
 
 The chip must give ``clk_scan`` a 100 MHz clock during scan shift, and hold it low in functional mode, because the functional constraints take it as constant 0. In shift mode the three functional clock pins are ignored, and the constraints take them as constant 0. The clk_scan branches to the rx and ring muxes carry BUFx4 chains that hold their clock back until each domain's mean sink arrival matches the core's. The insertion of clk_scan is the ``clk_scan`` entry of the Liberty views and of the table above.
 
@@ -215,7 +211,7 @@ Two inputs are used before a register, because their protocols need it. Neither 
 - ``tap_ready`` has no pin register. It feeds the next state of the tap output registers directly, so that a transfer happens exactly at an edge with both ``tap_valid`` and ``tap_ready`` high. It must come from a register on clk_core of the lane adaptation controller, with no combinational path from ``tap_valid`` or ``tap_assign``, and arrive within 356 ps of the mean clock arrival. Of the 888.8 ps period, the budget and 27 ps of uncertainty leave about 500 ps for the path from the pin to the tap output registers, setup included.
 - ``cap_valid`` also opens g_capture, which sees the clock before its local tree. About 440 ps remain inside for the path from the pin to the gate's enable. It must come from a register on clk_rx of the DSP and arrive within 542 ps of the mean clock arrival.
 
-Against the clock at the pin, run r08's database gives these arcs at SS (the SS Liberty view, rise and fall of the data). r09: to be filled from the same view of run r09.
+Against the clock at the pin, the SS Liberty view of run r09 gives these arcs (rise and fall of the data).
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +222,12 @@ Against the clock at the pin, run r08's database gives these arcs at SS (the SS 
      - Hold (ps)
    * - ``tap_ready``
      - clk_core
-     - -14.1, 8.2
-     - 127.3, 92.4
+     - -21.2, 3.5
+     - 128.8, 92.5
    * - ``cap_valid``
      - clk_rx
-     - 252.4, 273.2
-     - -26.5, -17.4
+     - 281.8, 292.6
+     - -40.0, -30.6
 
 The hold arc of ``tap_ready`` is positive because the clock reaches the tap output registers later than the data from the pin does. A controller register clocked near the block's mean clk_core arrival meets it with its own clock-to-output.
 
