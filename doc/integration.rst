@@ -279,7 +279,7 @@ The design is full scan, with 18 chains, each inside one clock domain.
      - ``scan_in[17]``, ``scan_out[17]``
      - 324
 
-The lengths are those of the scan chain list that run r09 wrote with its clock tree (7,942 flops in all), the same as on run r08. A load of the longest chain takes 530 shifts (5.3 us at 100 MHz). The chains are stitched by placement and ordered again once the clock tree is built, by clock region, leaf buffer and position, so no list is kept here. The order is that of the netlist view: chain i starts at ``scan_in[i]``, each scan flop's SI pin is driven from the QN pin of the flop before it, and the last flop drives ``scan_out[i]`` through the scan output gate and the port buffer. The flow also writes the order it stitched, chain by chain from ``scan_in`` to ``scan_out``, as ``scan_chains.txt`` among the reports of the build. The scan flops have only an inverting output, so a chain passes its data inverted or not. On run r08 chains 0 to 15 invert and chains 16 and 17 do not. The test program takes the parity from the netlist in the same way as the order.
+The lengths are those of the scan chain list that run r09 wrote with its clock tree (7,942 flops in all), the same as on run r08. A load of the longest chain takes 530 shifts (5.3 us at 100 MHz). The chains are stitched by placement and ordered again once the clock tree is built, by clock region, leaf buffer and position, so no list is kept here. The order is that of the netlist view: chain i starts at ``scan_in[i]``, each scan flop's SI pin is driven from the QN pin of the flop before it, and the last flop drives ``scan_out[i]`` through the scan output gate and the port buffer. The flow also writes the order it stitched, chain by chain from ``scan_in`` to ``scan_out``, as ``scan_chains.txt`` among the reports of the build. The scan flops have only an inverting output, so a chain passes its data inverted or not. On run r09 chains 0 to 15 invert and chains 16 and 17 do not, as its scan shift simulation shows. The test program takes the parity from the netlist in the same way as the order.
 
 Shift mode:
 
