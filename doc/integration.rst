@@ -3,7 +3,7 @@ medora-prp integration notes
 
 ``medora_prp`` is one hard block, placed once for every octal SerDes macro, 64 times on the chip. Its die is 257.96 x 130.14 um (core 255.80 x 127.98 um in a 1.08 um margin), with the long edge south against the SerDes, and the outline is fixed at RTL freeze. The views that the chip takes, and the make target and run that build them, are listed in the README (section Hand-off views). The port protocols are in the interface specification (medora-prp interface), and the clocking and floorplan in the specification.
 
-Figures below name the run that measured them. Run r08 was routed at the previous outline (die 250.2 x 126.36 um). Figures marked "r09" come from the hand-off run at the fixed outline and are filled in from it.
+Figures below name the run that measured them. Every figure of the layout comes from run r09, the hand-off run at the fixed outline.
 
 Pin order
 ---------
@@ -299,7 +299,7 @@ The block's IR analysis feeds the grid at these bump sites:
 - Bump rows stand 50 um apart, as many as fit at least 10 um inside the die, and are centred on it.
 - Along a row the sites stand 25 um apart, as many as fit at least 10 um inside the die, centred on it, VDD and VSS in turn from the west. Each rail therefore has its bumps on a 50 um square grid, and the VSS grid lies 25 um east of the VDD grid.
 - Each bump reaches every M9 strap of its net whose centre line lies within 5 um of the site, over 10 um of that strap (a 10 um square landing).
-- On the fixed die (257.96 x 130.14 um) the rows are at y = 15.07, 65.07 and 115.07, the VDD sites at x = 16.48, 66.48, 116.48, 166.48 and 216.48, and the VSS sites at x = 41.48, 91.48, 141.48, 191.48 and 241.48, 15 bumps for each rail. Run r08 was analysed with the same rule on its die (rows at y = 13.2, 63.2 and 113.2, VDD at x = 12.6 to 212.6, VSS at x = 37.6 to 237.6).
+- On the fixed die (257.96 x 130.14 um) the rows are at y = 15.07, 65.07 and 115.07, the VDD sites at x = 16.48, 66.48, 116.48, 166.48 and 216.48, and the VSS sites at x = 41.48, 91.48, 141.48, 191.48 and 241.48, 15 bumps for each rail.
 
 The chip must place every instance with these sites on its bump array and connect each bump as stated. An instance mirrored about the y axis has its VDD and VSS sites exchanged, so the chip's bump assignment must follow.
 
@@ -313,19 +313,15 @@ The static drop limit of the specification, 3% of 0.63 V (18.9 mV) per rail at S
      - Left for the chip
      - Run
    * - VDD
-     - 2.89% (18.2 mV)
-     - 0.11% (0.7 mV)
-     - r08
+     - 2.44% (15.4 mV)
+     - 0.56% (3.5 mV)
+     - r09
    * - VSS
-     - 2.51% (15.8 mV)
-     - 0.49% (3.1 mV)
-     - r08
-   * - VDD, VSS
-     - r09: to be filled from sign-off's ir check on run r09
-     - r09: to be filled
+     - 2.43% (15.3 mV)
+     - 0.57% (3.6 mV)
      - r09
 
-The drop in the bumps and the package is outside this share and belongs to the chip's own budget. Sign-off adds the specification's macro powers (1.2 mW for each 256x32 bank and 2.0 mW for each two-clock macro) to the macros' own Liberty power, so the block's figure is pessimistic. On the workload of the first routed pass the block draws 104.7 mW at SS, about 166 mA per rail or 11 mA per bump, and 76.7 mW of that is macro power, the two counted together.
+The drop in the bumps and the package is outside this share and belongs to the chip's own budget. Sign-off adds the specification's macro powers (1.2 mW for each 256x32 bank and 2.0 mW for each two-clock macro) to the macros' own Liberty power, so the block's figure is pessimistic. On the workload, run r09 draws 109.1 mW at SS by sign-off's power check, about 173 mA per rail or 12 mA per bump, and 76.7 mW of that is macro power, the two counted together.
 
 Not checked at block level
 --------------------------
