@@ -106,12 +106,17 @@ Final routed database of run r09, at SS with the 5% derate. Skew is late against
    * - clk_rx insertion, skew (ps)
      - 199.1, 53.5
      - 350, 80
-   * - clock pin slew, clock script at SS (ps)
+   * - clock pin slew at SS, clock script (ps)
      - 44.5 on clk_core, 27.5 on clk_rx
      - 60
-   * - clock pin slew, sign-off's clocks check (ps)
-     - SS, TT and FF: r09, to be read from its sign-off report
-     - 60 at every corner
+   * - clock pin slew at TT, sign-off's clocks check (ps)
+     - 40.2, no pin of 7,942 over, both modes
+     - 60
+   * - clock pin slew at FF, clock script read at FF (ps)
+     - 38.8 on clk_core, 23.5 on clk_rx
+     - 60
+
+The worst clock pin at every corner is a bank 6 address flop (``u_accumulator.g_bank[6].address_q[2]``). Sign-off's clocks check judges clock pin slew at TT only, so the SS figure is the clock script's, and the FF figure comes from the same script read with the FF libraries outside the flow. The own checks of run r09 give the same clock script figures.
 
 What is still open
 ------------------
