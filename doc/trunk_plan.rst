@@ -116,7 +116,7 @@ Final routed database of run r09, at SS with the 5% derate. Skew is late against
      - 38.8 on clk_core, 23.5 on clk_rx
      - 60
 
-The worst clock pin at every corner is a bank 6 address flop (``u_accumulator.g_bank[6].address_q[2]``). Sign-off's clocks check judges clock pin slew at TT only, so the SS figure is the clock script's, and the FF figure comes from the same script read with the FF libraries outside the flow. The own checks of run r09 give the same clock script figures.
+The worst clk_core clock pin at every corner is a bank 6 address flop (``u_accumulator.g_bank[6].address_q[2]``). Sign-off's clocks check judges clock pin slew at TT only, so the SS figure is the clock script's, and the FF figure comes from the same script read with the FF libraries outside the flow. The own checks of run r09 give the same clock script figures.
 
 What is still open
 ------------------

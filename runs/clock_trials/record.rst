@@ -443,7 +443,7 @@ Figures of ``scripts/clock_report.tcl`` at SS with the 5% derate.
      - 380.1, 96.2
      - 21.5
      - 199.1, 53.5
-     - 44.5
+     - 44.5; 40.2 at TT, 38.8 at FF
    * - limit
      - 350, 80
      - 25
