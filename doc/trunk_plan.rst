@@ -89,7 +89,7 @@ The trunk and H take 160 to 179 ps from the mux output to the gate inputs, up to
 Measured arrivals
 -----------------
 
-Final routed database of run r09, at SS with the 5% derate. Skew is late against early, with credit only for the common path.
+Final routed database of run r09, at SS with the 5% derate unless a row names another corner. Skew is late against early, with credit only for the common path.
 
 .. list-table::
    :header-rows: 1
@@ -122,4 +122,4 @@ What is still open
 ------------------
 
 - clk_core insertion, 380.1 ps on run r09 (30 ps over). The trunk and H take up to 179 ps before the gates, and the deepest trees (151 ps under the north-west free-branch root and g_detect's second copy) set the latest sink. Cutting one level from those trees is the next step.
-- clk_core skew, 96.2 ps on run r09 (16 ps over). The worst pair meets at the distribution buffer, so the derate on the separate paths below it takes about 25 ps, and the latest sinks of the trees lie between 321 and 380 ps.
+- clk_core skew, 96.2 ps on run r09 (16 ps over). The worst pair meets at the distribution buffer, so the two sinks share only the mux and the trunk and the derate on their separate paths can take up to 25 ps. The latest sinks of the trees lie between 321 and 380 ps.
