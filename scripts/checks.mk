@@ -32,8 +32,8 @@ idle-ratio:
 # The placement band of the flow settings does not apply to the final database, which holds the clock tree
 # and the repairs.
 floorplan-check:
-	FLOORPLAN_ODB=$(abspath $(CHECK_ODB)) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py \
-	  RUN_LOG_NAME_STEM=check_floorplan_final UTILIZATION_RANGE_PCT='40 52'
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_final \
+	  FLOORPLAN_ODB=$(abspath $(CHECK_ODB)) UTILIZATION_RANGE_PCT='40 52'
 
 # Hand-off views read back beside the kit, one session for each corner and mode
 VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) CHECK_ODB=$(CHECK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 \
