@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 to r08 are timed by sign-off on extracted parasitics with a built clock tree, and their hold column is the functional mode at FF.
+Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 to r09 are timed by sign-off on extracted parasitics with a built clock tree, and their hold column is the functional mode at FF.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,17 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0
      - 73,836 placed
      - 10,037
+   * - `r09 <r09_fixed_outline/record.rst>`_
+     - d57c34f
+     - 6
+     - ``make signoff`` from a clean checkout, full sign-off
+     - +4.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 72,003 placed
+     - 9,916
 
 The clock structure trials c0 to c7 (from r05's placed database) and c8 to c15 (from the placed database of the fixed outline), to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
 
