@@ -79,9 +79,10 @@ export MAX_ROUTING_LAYER      = M7
 # them. A gate whose sinks exceed the count or the span below is split into copies of equal sink counts with the
 # same enables. clk_core runs from its mux through trunk repeaters to a distribution buffer at the core centre,
 # which feeds four H taps, and each tap feeds the gates and the free-branch roots of its quadrant. The free branch
-# is split like a gate, at its own span. The tree builder works only below the gates and the free-branch roots.
-# Repair runs in the finish hook, after the flow SDC is read again with the tree built, so that port budgets follow
-# the tree.
+# is split like a gate, at its own span. Below every clk_core gate and free-branch root the clock scripts build a
+# local tree of two levels, drivers beside the gate and leaf buffers at the centroids of sink clusters. The tree
+# builder works only below the clk_rx and clk_ring gates and roots. Repair runs in the finish hook, after the flow
+# SDC is read again with the tree built, so that port budgets follow the tree.
 export PRE_CTS_TCL               = flow/scripts/clock_prepare.tcl
 export POST_CTS_TCL              = flow/scripts/clock_finish.tcl
 export CLOCK_TREE_SDC            = $(SDC_FILE)
@@ -108,6 +109,16 @@ export CLOCK_LEAF_SLEW_PS        = 40
 export CLOCK_LEAF_UPSIZE         = BUFx24_ASAP7_75t_SL
 export CLOCK_SINK_MOVE_UM        = 40
 export CLOCK_MACRO_BUFFER        = BUFx12_ASAP7_75t_SL
+export CLOCK_LEAF_SINKS          = 20
+export CLOCK_LEAF_SPAN_UM        = 20
+export CLOCK_LEAF_BUFFER         = BUFx8_ASAP7_75t_SL
+export CLOCK_LEAF_SIZES          = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                                   BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+# Local drivers keep one input capacitance (2.3 fF) at every size, so that sizing them does not move the gate outputs
+export CLOCK_LOCAL_DRIVER        = BUFx24_ASAP7_75t_SL
+export CLOCK_LOCAL_DRIVER_SIZES  = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_LOCAL_LEAVES        = 10
+export CLOCK_LOCAL_SPAN_UM       = 60
 export CLOCK_DELAY_BUFFER        = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEP_PS     = 25
 export CLOCK_BALANCE_ROUNDS      = 8

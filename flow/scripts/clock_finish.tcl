@@ -298,6 +298,116 @@ set outputs [lmap gate $core_gates {get_property [get_pins [$gate getName]/GCLK]
 puts [format "Gates held back: %d, outputs %.1f to %.1f ps" $held [tcl::mathfunc::min {*}$outputs] \
   [tcl::mathfunc::max {*}$outputs]]
 
+# LOCAL TREE SIZES
+# Within each clk_core tap, every leaf buffer and macro pin buffer takes the size that brings its latest sink
+# closest to, and not after, the tap's latest leaf at its fastest. Then the drivers of each tap take the size that
+# brings the middle of its sinks closest to the latest tap's. No size is taken that puts more than the leaf slew
+# target on a pin that it drives, because the routed leaf nets come out slower than the estimate. The delay
+# buffers below do not serve these taps, because one of them adds more than the spread that it would correct.
+set_propagated_clock [all_clocks]
+proc load_timing {inst} {
+  set late -1e30
+  set slew 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  list $late $slew
+}
+
+proc local_drivers {tap} {
+  set drivers {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isInputSignal] && [string match clk_core_local_* [[$iterm getInst] getName]]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  return $drivers
+}
+
+# Size from the list whose figure comes closest to the target without passing it, else the earliest
+proc closest_size {inst choices target} {
+  set best ""
+  foreach choice [lsort -real -index 1 $choices] {
+    if {$best eq "" || [lindex $choice 1] <= $target + 0.5} { set best [lindex $choice 0] }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  return $best
+}
+
+set leaf_limit $::env(CLOCK_LEAF_SLEW_PS)
+set leaf_count 0
+foreach tap $::local_taps {
+  set leaves {}
+  foreach driver [local_drivers $tap] {
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && ([string match clk_core_leaf_* $name] || [string match clk_macro_* $name])} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  set options {}
+  foreach leaf $leaves {
+    set choices {}
+    set fastest {}
+    foreach size $::env(CLOCK_LEAF_SIZES) {
+      $leaf swapMaster [[ord::get_db] findMaster $size]
+      lassign [load_timing $leaf] late slew
+      if {$fastest eq ""} { set fastest [list $size $late] }
+      if {$slew <= $leaf_limit} { lappend choices [list $size $late] }
+    }
+    lappend options [expr {[llength $choices] ? $choices : [list $fastest]}]
+  }
+  set target [tcl::mathfunc::max {*}[lmap choices $options {
+    tcl::mathfunc::min {*}[lmap choice $choices {lindex $choice 1}]
+  }]]
+  foreach leaf $leaves choices $options {
+    closest_size $leaf $choices $target
+  }
+  incr leaf_count [llength $leaves]
+}
+
+# The drivers of one tap share a size
+proc drivers_size {drivers size} {
+  foreach driver $drivers {
+    $driver swapMaster [[ord::get_db] findMaster $size]
+  }
+}
+set middles {}
+foreach tap $::local_taps {
+  drivers_size [local_drivers $tap] [lindex $::env(CLOCK_LOCAL_DRIVER_SIZES) 0]
+}
+foreach tap $::local_taps {
+  lassign [arrival_range $tap] low high
+  lappend middles [expr {($low + $high) / 2}]
+}
+set tap_target [tcl::mathfunc::max {*}$middles]
+foreach tap $::local_taps {
+  set drivers [local_drivers $tap]
+  set choices {}
+  foreach size $::env(CLOCK_LOCAL_DRIVER_SIZES) {
+    drivers_size $drivers $size
+    set slew [tcl::mathfunc::max {*}[lmap driver $drivers {lindex [load_timing $driver] 1}]]
+    if {$slew > $leaf_limit && [llength $choices] > 0} continue
+    lassign [arrival_range $tap] low high
+    lappend choices [list $size [expr {($low + $high) / 2}]]
+  }
+  set best ""
+  foreach choice [lsort -real -index 1 $choices] {
+    if {$best eq "" || [lindex $choice 1] <= $tap_target + 0.5} { set best [lindex $choice 0] }
+  }
+  drivers_size $drivers $best
+  lassign [arrival_range $tap] low high
+  puts [format "Local tree %s: %d drivers %s, sinks %.1f to %.1f ps" [$tap getName] [llength $drivers] $best \
+    $low $high]
+}
+puts [format "Local trees sized: %d leaf buffers, tap target %.1f ps" $leaf_count $tap_target]
+detailed_placement
+estimate_parasitics -placement
+
 # BALANCE BELOW THE TAPS
 # Every tap of one clock should see its sinks at the same time. A tap whose sinks are early, by the middle
 # of their range, gets delay buffers between its root and its tree until it is within half a buffer.
@@ -334,7 +444,7 @@ dict for {clock nets} $by_clock {
   set highs [lmap net $nets {lindex [arrival_range $net] 1}]
   set median [lindex [lsort -real $highs] [expr {[llength $highs] / 2}]]
   foreach net $nets high $highs {
-    if {$high - $median < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
+    if {$net in $::local_taps || $high - $median < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
     foreach inst [tree_cells $net] {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_LEAF_UPSIZE)]
@@ -366,7 +476,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     if {$round == 1} { dict set targets $clock [tcl::mathfunc::max {*}[dict values $middles]] }
     set target [dict get $targets $clock]
     dict for {name middle} $middles {
-      if {$target - $middle < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
+      if {[$block findNet $name] in $::local_taps || $target - $middle < $::env(CLOCK_BALANCE_STEP_PS) / 2.0} continue
       puts [format "Round %d, %s: tap %s is %.1f ps early" $round $clock $name [expr {$target - $middle}]]
       delay_behind [$block findNet $name] $::env(CLOCK_DELAY_BUFFER) clk_balance_[incr delay_count]
       incr inserted

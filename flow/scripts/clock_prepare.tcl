@@ -360,6 +360,8 @@ foreach gate [$block getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] clock_local.tcl]
+
 detailed_placement
 
 # Roots, trunk and gates are fixed once they are legal, because the tree builder would move them.
@@ -368,11 +370,16 @@ foreach inst $fixed {
 }
 
 # TREE BUILDER BELOW THE TAPS
-# Only the listed nets get a tree. A gated net left out of the list would keep all its flops on the gate.
-set ::env(CTS_ARGS) [list -clk_nets [lmap net $::tap_nets {$net getName}] -sink_clustering_enable \
+# Only the listed nets get a tree, those of clk_rx and clk_ring. A gated net left out of the list and out of the
+# local trees would keep all its flops on the gate.
+set builder_nets {}
+foreach net $::tap_nets {
+  if {$net ni $::local_taps} { lappend builder_nets [$net getName] }
+}
+set ::env(CTS_ARGS) [list -clk_nets $builder_nets -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
-puts "Tree builder taps: [llength $::tap_nets]"
+puts "Tree builder taps: [llength $builder_nets]"
 
 # TRUNK LAYERS
 # The global router keeps clock nets above the leaf level, the trunk and H among them, on M6 and M7, where the
