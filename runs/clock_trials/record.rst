@@ -306,3 +306,144 @@ Setup and hold as the flow's own repair reports them at the end of each stage (s
 On c14 and c15 the tree stage ends 12 ps short of the setup margin, at one CSR flop (``u_csr.capture_fails_q[31]``), and the global-route stage's repair restores it.
 
 Scratch tools (the per-stage arrival listing and the clock report at TT and FF) were run from the build folder and are not part of the flow. No trial went beyond global route, so none of these figures is a routed one.
+
+Local trees of two levels
+-------------------------
+
+Trials c16 to c22 build the clk_core local trees in the project's own script (``flow/scripts/clock_local.tcl``, called from the prepare hook, and a sizing step in the finish hook) instead of the tree builder, which now builds only the clk_rx and clk_ring trees. The trunk, the H, the gate copies, the macro pin buffers and the clk_rx, clk_ring and clk_scan structure are those of c15. The trials start from the placement that ``make place`` gives at the fixed outline for this commit, whose place key differs from c15's by the banks that the floorplan now moves down from the core's north edge. The baseline row c15b is c15's committed scripts on that same placement.
+
+- Below every clk_core gate copy and free-branch root, the sinks are split into leaf clusters of at most 20 within 20 um, first apart at any macro that lies between a cluster's centre and one of its sinks, then by bisection into equal counts. Each cluster gets a leaf buffer at its centroid.
+- The leaves are grouped by bisection into groups of at most 10 within 60 um, and each group gets a ``BUFx24`` driver beside the gate. Every flop is then two cells below its gate or root. A macro clock pin buffer hangs on a driver net, as before.
+- Each leaf and macro pin buffer takes the size (``BUFx3`` to ``BUFx24``) that brings its latest sink closest to, and not after, the tap's latest leaf at its fastest, without more than 40 ps of slew at its pins on the placement estimate. The drivers of each tap then take the size (``BUFx12f``, ``BUFx16f`` or ``BUFx24``, all 2.3 fF at the input, so that the gate outputs stay where the early-gate step put them) that brings the tap's middle closest to the latest tap's. The delay buffers no longer serve these taps.
+
+Our estimate before the trials: c15's local trees took 99 to 150 ps from the gate output to the sink. A ``BUFx24`` driver with its net takes 30 to 40 ps and a leaf with its net 25 to 30 ps, so a two-level tree takes about 65 to 75 ps, and the latest sink should come 25 to 35 ps earlier behind the same gate outputs (253 to 282 ps at the tree stage), near 350 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial, database
+     - Change
+     - clk_core insertion, skew (ps)
+     - Gate spread (ps)
+     - clk_rx insertion, skew (ps)
+     - Clock pin slew, clk_core (ps)
+     - Setup, hold WNS (ps)
+   * - c15, ``4_cts.odb``
+     - tree builder below the taps (placement of c8 to c15)
+     - 402.7, 80.3
+     - 26.7
+     - 203.0, 55.5
+     - 40.8
+     - +17.8, +10.0
+   * - c15, ``5_1_grt.odb``
+     - as above
+     - 390.8, 90.4
+     - 27.1
+     - 213.5, 56.6
+     - 57.0
+     - +30.1, +2.2
+   * - c15b, ``4_cts.odb``
+     - c15's scripts on this placement
+     - 406.4, 78.2
+     - 27.0
+     - 200.6, 56.6
+     - 43.9
+     - +30.0, +10.0
+   * - c15b, ``5_1_grt.odb``
+     - as above
+     - 407.0, 98.7
+     - 21.6
+     - 211.3, 55.2
+     - 60.7 (1 pin over 60)
+     - +30.2, +10.0
+   * - c16, ``4_cts.odb``
+     - one driver per tap, leaf clusters split at 20 um, leaves and drivers slowed to the latest tap, then delay buffers as before
+     - 386.6, 74.5
+     - 22.4
+     - 200.6, 56.6
+     - 29.6
+     - +34.9, +10.0
+   * - c17, ``4_cts.odb``
+     - leaf clusters parted at macros, a driver per 10 leaves at its group's centroid, no delay buffers below the local taps
+     - 371.0, 82.7
+     - 44.4
+     - 200.6, 56.6
+     - 29.1
+     - +32.3, +10.0
+   * - c18, ``4_cts.odb``
+     - c17 with the drivers beside the gate
+     - 360.7, 73.3
+     - 30.2
+     - 200.6, 56.6
+     - 29.4
+     - +38.5, +10.0
+   * - c19, ``4_cts.odb``
+     - c18 with 12 leaves per driver and driver sizes of one input capacitance
+     - 370.0, 80.7
+     - 26.1
+     - 200.6, 56.6
+     - 29.0
+     - +33.0, +10.0
+   * - c20, ``4_cts.odb``
+     - c19 with 10 leaves and 50 um per driver, macro pin buffers sized with the leaves
+     - 357.7, 72.8
+     - 28.2
+     - 200.6, 56.6
+     - 34.5
+     - +30.1, +10.0
+   * - c20, ``5_1_grt.odb``
+     - as above
+     - 354.0, 84.4
+     - 26.0
+     - 203.5, 52.0
+     - 37.2
+     - +30.2, +10.0
+   * - c21, ``4_cts.odb``
+     - c20 with driver groups split by bisection down to 60 um
+     - 357.9, 76.5
+     - 28.4
+     - 200.6, 56.6
+     - 34.2
+     - +31.6, +10.0
+   * - c21, ``5_1_grt.odb``
+     - as above
+     - 351.0, 81.7
+     - 23.8
+     - 203.3, 52.1
+     - 37.2
+     - +30.1, +8.3
+   * - c22, ``4_cts.odb``
+     - c21 with a driver more than 40 um from its gate placed at its group's centroid
+     - 364.9, 77.5
+     - 34.0
+     - 200.6, 56.6
+     - 38.8
+     - +30.3, +10.0
+   * - limit
+     -
+     - 350, 80
+     - 25
+     - 350, 80
+     - 60 at every corner
+     - +30 margin, met
+
+Setup and hold are the flow's own repair at the end of each stage, setup at SS against the 30 ps margin and hold at both corners against the 10 ps margin. Trial c21 is the committed state. Against c15b on the same placement at global route it brings the clk_core insertion from 407.0 to 351.0 ps, the skew from 98.7 to 81.7 ps and the largest clock pin slew from 60.7 to 37.2 ps, and keeps the gate spread within its limit (21.6 to 23.8 ps). The global-route stage's hold repair ends at +8.3 ps, 1.7 ps short of its margin but positive. The trial's own report lines at global route:
+
+.. code-block:: text
+
+   clk_core: 7104 sinks (16 macro clock pins), insertion late 351.0 ps at u_accumulator.g_bank[6].address_q[2]$_DFFE_PP_/CLK, early minimum 247.5 ps
+   clk_core: skew 81.7 ps (late against early, common-path credit only), worst pair meets at clk_core_distribution/Y
+   clk_core: clock pin slew up to 37.2 ps at u_accumulator.g_bank[7].g_total_select.total_q[7]$_DFFE_PP_/CLK, tree cell inputs up to 129.5 ps at clk_core_leaf_22_0/A
+   clk_core: 30 regional gates, output spread 23.8 ps (g_accum0.u_icg/GCLK to g_detect.u_icg_1/GCLK)
+
+The gain at global route, 56 ps against c15b, is more than our estimate of 25 to 35 ps, because the tree builder's taps were all delayed to the latest of its trees (150 ps in c15), while the latest two-level tree takes 98 ps. At global route of c21 the path to the latest sinks runs: mux output 26.6 ps, distribution input 109.2 ps, H tap outputs 196.7 to 209.1 ps, gate inputs 206.1 to 225.3 ps, gate outputs 234.4 to 258.2 ps (free-branch roots 237.1 to 251.9 ps), and local trees of 59 to 98 ps, so the latest sinks of the ordinary trees come at 341 to 343 ps (g_detect's second copy, g_align2 and g_accum2).
+
+What sets the figures now:
+
+- Insertion. One flop of bank 6's address register, placed beside bank 2, is the only sink of its leaf, 70 um from its driver beside g_accum3. That driver net has 129.5 ps of slew at the leaf input at global route, and the flop comes at 351.0 ps, 8 ps after the next. Moving that driver to its leaf (c22) put the long wire on the gate's net instead: g_accum3's output became the latest gate output (287.6 ps against 281.9 ps in c21), the gate spread rose to 34.0 ps and the driver sizing held every tap back to it (365 ps at the tree stage), so c22 went no further. The flop belongs next to its bank, which is a placement matter.
+- Skew. The worst pair meets at the distribution buffer, the far flop late against the earliest sinks, under the free-branch root ``clk_core_free_ne_1`` and g_corr2 (late arrivals from 288 ps at global route). The three driver sizes of one input capacitance can hold a tap back only a little, so the taps behind early gates stay early. Without the far flop the latest sink is 343 ps, and we estimate the skew at about 74 ps.
+- Gate spread. The gate inputs spread over 19 ps on the H nets, and every gate copy now drives one to four drivers of 2.3 fF each beside it, so the spread (23.8 ps) is set by the H and by the driver count under each gate, not by the trees.
+
+The drivers stand beside the gate because a gate output that runs out to drivers at their groups' centroids (c17) came up to 15 ps later and spread the gate outputs over 44 ps. With twelve leaves per driver (c19) the macro pin buffers, still ``BUFx12`` then, came last (370 ps at bank 4's clock pin), so they are sized with the leaves from c20 on. Slowing every leaf and driver to the latest tap and then adding delay buffers (c16) put 28 delay buffers into the clk_core taps and ended at 386.6 ps.
+
+The leaf inputs see up to 78 ps of slew at global route on the ordinary trees and 129.5 ps at the far flop's leaf. Sign-off measures clock pin slew on the routed database at every corner, and these trials were not routed.
