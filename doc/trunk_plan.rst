@@ -154,6 +154,6 @@ Measured arrivals
 What is still open
 ------------------
 
-- clk_core insertion, 351.0 ps at global route of trial c21, and skew, 81.7 ps. Both are set by the bank 6 flop placed beside bank 2. Without it the latest sink comes at 343 ps and the skew is about 74 ps. Moving its driver beside its leaf put the long wire on the gate's net and made g_accum3 the latest gate (trial c22).
+- clk_core insertion, 351.0 ps at global route of trial c21, and skew, 81.7 ps. Both are set by the bank 6 flop placed beside bank 2. Without it the latest sink comes at 343 ps and the skew is about 74 ps. Moving its driver beside its leaf (trial c22) or halfway (trial c23) put the long wire on the gate's net and made g_accum3 the latest gate.
 - Skew and gate spread on the routed database. The taps are balanced on the placement estimate. The gate spread (23.8 ps at global route) is set by the H nets and by the one to four drivers under each gate. A rebalance on global-route parasitics after the global-route stage's repair was tried (trial c12) and is not in the flow.
 - Clock pin slew. On trial c21 at global route every clk_core clock pin is within 37.2 ps at SS, and the leaf inputs see up to 78 ps, 129.5 ps at the far flop's leaf. The trial was not routed, and sign-off's check at every corner has not run on this structure.

@@ -310,7 +310,7 @@ Scratch tools (the per-stage arrival listing and the clock report at TT and FF) 
 Local trees of two levels
 -------------------------
 
-Trials c16 to c22 build the clk_core local trees in the project's own script (``flow/scripts/clock_local.tcl``, called from the prepare hook, and a sizing step in the finish hook) instead of the tree builder, which now builds only the clk_rx and clk_ring trees. The trunk, the H, the gate copies, the macro pin buffers and the clk_rx, clk_ring and clk_scan structure are those of c15. The trials start from the placement that ``make place`` gives at the fixed outline for this commit, whose place key differs from c15's by the banks that the floorplan now moves down from the core's north edge. The baseline row c15b is c15's committed scripts on that same placement.
+Trials c16 to c23 build the clk_core local trees in the project's own script (``flow/scripts/clock_local.tcl``, called from the prepare hook, and a sizing step in the finish hook) instead of the tree builder, which now builds only the clk_rx and clk_ring trees. The trunk, the H, the gate copies, the macro pin buffers and the clk_rx, clk_ring and clk_scan structure are those of c15. The trials start from the placement that ``make place`` gives at the fixed outline for this commit, whose place key differs from c15's by the banks that the floorplan now moves down from the core's north edge. The baseline row c15b is c15's committed scripts on that same placement.
 
 - Below every clk_core gate copy and free-branch root, the sinks are split into leaf clusters of at most 20 within 20 um, first apart at any macro that lies between a cluster's centre and one of its sinks, then by bisection into equal counts. Each cluster gets a leaf buffer at its centroid.
 - The leaves are grouped by bisection into groups of at most 10 within 60 um, and each group gets a ``BUFx24`` driver beside the gate. Every flop is then two cells below its gate or root. A macro clock pin buffer hangs on a driver net, as before.
@@ -419,6 +419,20 @@ Our estimate before the trials: c15's local trees took 99 to 150 ps from the gat
      - 200.6, 56.6
      - 38.8
      - +30.3, +10.0
+   * - c23, ``4_cts.odb``
+     - c21 with a driver more than 40 um from its gate placed halfway to its group
+     - 357.9, 73.5
+     - 28.4
+     - 200.6, 56.6
+     - 33.0
+     - +31.4, +10.0
+   * - c23, ``5_1_grt.odb``
+     - as above
+     - 368.1, 98.7
+     - 50.0
+     - 203.5, 52.0
+     - 37.2
+     - +30.2, +10.0
    * - limit
      -
      - 350, 80
@@ -440,7 +454,7 @@ The gain at global route, 56 ps against c15b, is more than our estimate of 25 to
 
 What sets the figures now:
 
-- Insertion. One flop of bank 6's address register, placed beside bank 2, is the only sink of its leaf, 70 um from its driver beside g_accum3. That driver net has 129.5 ps of slew at the leaf input at global route, and the flop comes at 351.0 ps, 8 ps after the next. Moving that driver to its leaf (c22) put the long wire on the gate's net instead: g_accum3's output became the latest gate output (287.6 ps against 281.9 ps in c21), the gate spread rose to 34.0 ps and the driver sizing held every tap back to it (365 ps at the tree stage), so c22 went no further. The flop belongs next to its bank, which is a placement matter.
+- Insertion. One flop of bank 6's address register, placed beside bank 2, is the only sink of its leaf, 70 um from its driver beside g_accum3. That driver net has 129.5 ps of slew at the leaf input at global route, and the flop comes at 351.0 ps, 8 ps after the next. Moving that driver to its leaf (c22) put the long wire on the gate's net instead: g_accum3's output became the latest gate output (287.6 ps against 281.9 ps in c21), the gate spread rose to 34.0 ps and the driver sizing held every tap back to it (365 ps at the tree stage), so c22 went no further. Placing that driver halfway (c23) left the tree stage as in c21, but at global route g_accum3's input saw 121.7 ps of slew, its output came last by far (gate spread 50.0 ps) and the insertion rose to 368.1 ps at a bank 5 flop. The flop belongs next to its bank, which is a placement matter.
 - Skew. The worst pair meets at the distribution buffer, the far flop late against the earliest sinks, under the free-branch root ``clk_core_free_ne_1`` and g_corr2 (late arrivals from 288 ps at global route). The three driver sizes of one input capacitance can hold a tap back only a little, so the taps behind early gates stay early. Without the far flop the latest sink is 343 ps, and we estimate the skew at about 74 ps.
 - Gate spread. The gate inputs spread over 19 ps on the H nets, and every gate copy now drives one to four drivers of 2.3 fF each beside it, so the spread (23.8 ps) is set by the H and by the driver count under each gate, not by the trees.
 
