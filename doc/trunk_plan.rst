@@ -121,5 +121,10 @@ The worst clk_core clock pin at every corner is a bank 6 address flop (``u_accum
 What is still open
 ------------------
 
-- clk_core insertion, 380.1 ps on run r09 (30 ps over). The trunk and H take up to 179 ps before the gates, and the deepest trees (151 ps under the north-west free-branch root and g_detect's second copy) set the latest sink. Cutting one level from those trees is the next step.
+- clk_core insertion, 380.1 ps on run r09 (30 ps over). The trunk and H take up to 179 ps before the gates, and the deepest trees (151 ps under the north-west free-branch root and g_detect's second copy) set the latest sink, with every tap balanced to the latest.
 - clk_core skew, 96.2 ps on run r09 (16 ps over). The worst pair meets at the distribution buffer, so the two sinks share only the mux and the trunk and the derate on their separate paths can take up to 25 ps. The latest sinks of the trees lie between 321 and 380 ps.
+
+Next structure
+--------------
+
+The structure and figures above are those of run r09. Since then the clock scripts build the clk_core local trees themselves (``flow/scripts/clock_local.tcl``), and the tree builder builds only those of clk_rx and clk_ring. The sinks of each gate copy or free-branch root are parted at any macro between them and split into clusters of at most 20 within 20 um, each with a leaf buffer at its centroid. Groups of at most 10 leaves within 60 um each get a ``BUFx24`` driver beside the gate, so every flop is two cells below its gate. Leaves are sized to the tap's latest leaf and drivers to the latest tap, and no clk_core tap gets delay buffers. On the same placement, at global route, r09's scripts read 407.0 ps of insertion and 98.7 ps of skew (trial c15b) and the two-level trees 351.0 ps and 81.7 ps, with a gate spread of 23.8 ps and clock pin slew up to 37.2 ps (trial c21). One bank 6 address flop placed beside bank 2 sets both figures. This structure has not yet been routed.
