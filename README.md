@@ -47,6 +47,8 @@ Open (rows of `signoff/pending`):
 - Data slew on one scan link (run r09).
 - clk_core insertion and skew (the clock script). The next structure, two-level local trees built by the clock scripts, read 351.0 ps and 81.7 ps at global route (clock trial c21) and has not yet been routed.
 
+The clock scripts after run r09 build that next structure, so `make signoff` at the present commit differs from r09 in the clk_core local trees and has not yet been run to the end. r09's figures belong to commit d57c34f.
+
 ## Release
 
 Release 1.0 is the hand-off of run r09, commit d57c34f, and it is not signed off: sign-off's release bars fail on the two open rows above. To rebuild it, check out that commit and run `make signoff` from the clean checkout (2 h 8 min on 8 threads to the end of sign-off, peak memory 28.9 GB in detailed routing and the routed-database repair). The views are then in `build/views/` (section Hand-off views).
