@@ -1,7 +1,7 @@
 r09: fixed outline, scan order by clock leaf, even gate copies and slew margins
 ===============================================================================
 
-Commit d57c34f, cloned afresh, one command: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``. It built every stage from synthesis to the views, ran sign-off with ``--record`` (the figures in ``runs/signoff.csv``) and the project's own checks beside it. Against r08 it brings:
+Commit d57c34f, cloned afresh, one command: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``, 2 h 18 min from 18:29 to the end of the own checks, with 30.3 GB of memory at most (``/usr/bin/time -v``). It built every stage from synthesis to the views, ran sign-off with ``--record`` (the figures in ``runs/signoff.csv``) and the project's own checks beside it. Against r08 it brings:
 
 - the outline fixed at RTL freeze, core 255.80 x 127.98 um, die 257.96 x 130.14 um, with the bump sites generated again for it;
 - scan chains ordered after the clock tree along a tour of clock regions and leaves (``runs/scan_order/record.rst``);
