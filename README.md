@@ -51,7 +51,7 @@ The clock scripts after run r09 build that next structure, so `make signoff` at 
 
 ## Release
 
-Release 1.0 is the hand-off of run r09, commit d57c34f, and it is not signed off: sign-off's release bars fail on the two open rows above. To rebuild it, check out that commit and run `make signoff` from the clean checkout (2 h 18 min on 8 threads with sign-off and the own checks, and 30.3 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
+Release 1.0 is the hand-off of run r09, and it is not signed off: sign-off's release bars fail on the two open rows above. Run r09 was built from commit d57c34f. Its commit of record is 2624208, which records the run and differs from d57c34f only in documents, run records, the pending list and the floorplan check's target, so that its flow builds the same database. To rebuild it, check out 2624208 and run `make signoff` from the clean checkout (2 h 18 min on 8 threads with sign-off and the own checks, and 30.3 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
 
 ## Tools
 
