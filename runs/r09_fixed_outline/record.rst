@@ -88,6 +88,20 @@ Sign-off
 
 The only failed check is the pending row of r08's clock pin slew: every clock pin now meets 60 ps (40.2 ps at TT in sign-off). The row was removed and the rows of the electrical miss and the clock script were written from r09 (commit 7c4c31c), and sign-off and its release bars were run again on the same database with that list (below).
 
+With that list, on the same database:
+
+.. code-block:: text
+
+   $ signoff run signoff/medora_prp.toml -D flow=build/flow
+   OPEN  electrical   7 of 13 items passed, 220 s
+   SIGNOFF OPEN medora_prp (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   $ signoff run signoff/medora_prp.toml -D flow=build/flow --release
+   FAIL  electrical   7 of 13 items passed, 222 s
+   SIGNOFF FAIL medora_prp (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars fail on the one data pin. The clock script's row is the project's own and is not judged by the command, so the release verdict does not show it, and the block is not signed off while it fails.
+
 Own checks
 ----------
 
