@@ -9,7 +9,7 @@ The design is **not signed off**. Run r09 (commit d57c34f) built it at the fixed
 - one data pin over the slew limit at every corner (659 ps at SS against 320 ps), on a 95 um scan link driven by a shift-mode hold buffer;
 - the clock script's clk_core insertion (380.1 ps against 350) and skew (96.2 ps against 80), missed on three routed structures (r07, r08, r09).
 
-With that list, sign-off reads SIGNOFF OPEN and its release bars fail (runs/r09_fixed_outline/record.rst). `runs/signoff.csv` holds r09's figures, written by `signoff run --record`.
+The run's own verdict was SIGNOFF FAIL, only because the pending list still held r08's row of clock pin slew, under which nothing failed any more. With the list written from r09, sign-off reads SIGNOFF OPEN on the same database, and its release bars fail on the data pin (runs/r09_fixed_outline/record.rst). `runs/signoff.csv` holds r09's figures, written by `signoff run --record`.
 
 ## Targets
 
@@ -51,7 +51,7 @@ The clock scripts after run r09 build that next structure, so `make signoff` at 
 
 ## Release
 
-Release 1.0 is the hand-off of run r09, and it is not signed off: sign-off's release bars fail on the two open rows above. Run r09 was built from commit d57c34f. Its commit of record is 2624208, which records the run and differs from d57c34f only in documents, run records, the pending list and the floorplan check's target, so that its flow builds the same database. To rebuild it, check out 2624208 and run `make signoff` from the clean checkout (2 h 18 min on 8 threads with sign-off and the own checks, and 30.3 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
+Release 1.0 is the hand-off of run r09, and it is not signed off: sign-off's release bars fail on the data pin, and the clock script, which the command does not judge, fails on clk_core insertion and skew. Run r09 was built from commit d57c34f. Its commit of record is 2624208, which records the run and differs from d57c34f only in documents, run records, the pending list and the floorplan check's target, so that its flow builds the same database. To rebuild it, check out 2624208 and run `make signoff` from the clean checkout (2 h 18 min on 8 threads with sign-off and the own checks, and 30.3 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
 
 ## Tools
 
