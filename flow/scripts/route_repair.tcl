@@ -69,64 +69,13 @@ repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
-# SLEW ON DETOURED NETS
-# repair_design buffers a net on its Steiner estimate, which misses the detour of a routed net and can leave
-# the net over the limit. The drivers of nets within 15% of the limit on their extracted parasitics are sized up
-# by hand, one drive strength a round, or else moved to SLVT at the same size. The tighter limit holds only in
-# this session.
+# SLEW ON EXTRACTED PARASITICS
+# Nets within 15% of the limit on their extracted parasitics have their drivers sized up, in up to three rounds,
+# and a net that is still over gets a repeater (route_slew.tcl). The tighter limit holds only in this session.
+source [file join [file dirname [info script]] route_slew.tcl]
 set_max_transition [expr {0.85 * 320}] [current_design]
-proc slew_drivers {block} {
-  set report $::env(OBJECTS_DIR)/route_repair_slew.rpt
-  report_check_types -max_slew -violators > $report
-  set stream [open $report]
-  set drivers {}
-  foreach line [split [read $stream] "\n"] {
-    if {![string match "*VIOLATED*" $line]} continue
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $line 0]]]]]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0} {
-      lappend drivers [$driver getInst]
-    }
-  }
-  close $stream
-  return $drivers
-}
-
-# Sizes of one cell family share its name up to the drive strength (AO21x1, AO21x2), so the next size is found
-# by name. Scan flops are barred from synthesis only, so they may be sized up here.
-proc stronger_cell {master} {
-  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} { return "" }
-  set area [get_property [lindex [get_lib_cells */$master] 0] area]
-  set barred [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
-  set best ""
-  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
-    set name [get_name $cell]
-    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7} $name -> other] || $other ne $family} continue
-    if {[lsearch -exact [lmap pattern $barred {string match $pattern $name}] 1] >= 0} continue
-    set cell_area [get_property $cell area]
-    if {$cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
-      set best $name
-      set best_area $cell_area
-    }
-  }
-  if {$best eq "" && $vt ne "SL"} {
-    set faster [regsub {_[A-Z]+$} $master _SL]
-    if {[llength [get_lib_cells -quiet */$faster]]} { set best $faster }
-  }
-  return $best
-}
-
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers [slew_drivers $block]
-  if {[llength $drivers] == 0} break
-  foreach inst $drivers {
-    set master [[$inst getMaster] getName]
-    set stronger [stronger_cell $master]
-    if {$stronger eq ""} continue
-    puts "Slew round $round: [$inst getName] $master to $stronger"
-    replace_cell [$inst getName] $stronger
-  }
-}
+size_slew_drivers $block 3
+puts "Slew repeaters: [insert_slew_repeaters $block]"
 set_max_transition 320 [current_design]
 report_corners "after repair, changed nets estimated"
 
