@@ -608,3 +608,47 @@ What sets the figures now:
 The drivers stand beside the gate because a gate output that runs out to drivers at their groups' centroids (c17) came up to 15 ps later and spread the gate outputs over 44 ps. With twelve leaves per driver (c19) the macro pin buffers, still ``BUFx12`` then, came last (370 ps at bank 4's clock pin), so they are sized with the leaves from c20 on. Slowing every leaf and driver to the latest tap and then adding delay buffers (c16) put 28 delay buffers into the clk_core taps and ended at 386.6 ps.
 
 The leaf inputs see up to 78 ps of slew at global route on the ordinary trees and 129.5 ps at the far flop's leaf. Sign-off measures clock pin slew on the routed database at every corner, and these trials were not routed.
+
+c21 routed, and trial c25
+-------------------------
+
+Run r10 routed c21's structure (commit 1705860, the same clock scripts as 0065045). The clock script on its detailed-route database (``5_route_unrepaired.odb``, parasitics extracted from the routed wires) reads the clk_core insertion and skew within their limits, about 38 ps and 9 ps better than at global route, as r09's routes were 27 ps better than its global route for insertion:
+
+.. code-block:: text
+
+   clk_core: 7104 sinks (16 macro clock pins), insertion late 313.2 ps at u_accumulator.g_bank[6].address_q[2]$_DFFE_PP_/CLK, early minimum 222.8 ps
+   clk_core: skew 72.5 ps (late against early, common-path credit only), worst pair meets at clk_core_distribution/Y
+   clk_core: clock pin slew up to 34.5 ps at u_aligner.g_symbol[21].triple_q[1]$_DFF_P_/CLK, tree cell inputs up to 106.7 ps at clk_core_leaf_22_0/A
+   clk_core: 30 regional gates, output spread 23.8 ps (g_accum2.u_icg_1/GCLK to g_detect.u_icg_1/GCLK)
+   clk_rx: 538 sinks (8 macro clock pins), insertion late 190.8 ps at u_rx_reset_sync.sync_stage1_q$_DFF_P_/CLK, early minimum 133.0 ps
+   clk_rx: skew 51.6 ps (late against early, common-path credit only), worst pair meets at u_rx_clock_mux.u_select/Y
+
+The figures of the final database are in the run record of the run of record.
+
+Trial c25 (not taken) gave a group of leaves more than a set distance from its gate copy or free-branch root a copy of that root of its own at the group's centroid, fed from the nearest H tap, so that the long wire runs on the H tap's net in the trunk layers rather than on a local driver's net (``c25_far_copy.patch`` beside this record, against commit 1705860). At 40 um six groups qualified and the tree stage's early-gate step read gate outputs from 253.4 to 296.6 ps, so the trial was taken at 65 um, where only the bank 6 address flop's leaf (90.5 um from g_accum3's first copy) moved, to a copy ``g_accum3.u_icg_2`` on the north-west tap. On r10's placement, with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial, database
+     - clk_core insertion, skew (ps)
+     - Gate spread (ps)
+     - clk_rx insertion, skew (ps)
+     - Clock pin slew, clk_core (ps)
+   * - c25, ``4_cts.odb``
+     - 359.4, 77.9
+     - 29.7
+     - 200.6, 56.6
+     - 34.2
+   * - c25, ``5_1_grt.odb``
+     - 341.2, 77.4
+     - 25.5
+     - 203.5, 52.0
+     - 37.2
+   * - c21 at the same stage
+     - 351.0, 81.7
+     - 23.8
+     - 203.3, 52.1
+     - 37.2
+
+It takes 10 ps of insertion and 4 ps of skew at global route, but the extra gate on the north-west tap spreads the gate outputs past their limit of 25 ps, and c21 meets insertion and skew once routed. It was not taken.
