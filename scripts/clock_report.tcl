@@ -79,6 +79,19 @@ if {[file isfile $spef_file]} {
 # after read_spef crashes OpenSTA.
 report_worst_slack -max > /dev/null
 
+proc late_rise {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e9} {
+    fail "no late arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc value_range {values} {
+  if {[llength $values] == 1} { return [format "%.1f" [lindex $values 0]] }
+  format "%.1f to %.1f" [lindex $values 0] [lindex $values end]
+}
+
 # CLOCK TREE WALK
 # Each tree node is a driver pin. A sink is a clock pin of a flop or a macro. Clock gates, the root mux and
 # buffers are walked through, and an inverter flips the edge that reaches the sinks.
@@ -299,6 +312,30 @@ foreach clock_name {clk_core clk_rx} {
       puts [format "CLOCK FAIL: %s gate output spread %.1f ps is over %.0f ps" $clock_name $spread $max_spread]
       incr failures
     }
+  }
+
+  # Budget of clk_core, stage by stage, as the trunk plan tabulates it. Each figure is a late arrival, and a
+  # local tree counts from its gate or root output to its latest sink. The trunk has no inverter, so every
+  # figure is of the rising edge. Not judged.
+  if {$clock_name eq "clk_core"} {
+    set roots [get_pins -quiet clk_core_free_*/Y]
+    set budget {}
+    foreach {label pins} [list "mux output" [get_pins -quiet u_core_clock_mux.u_select/Y] \
+                            "distribution input" [get_pins -quiet clk_core_distribution/A] \
+                            "H tap outputs" [get_pins -quiet clk_core_h_*/Y] \
+                            "gate inputs" [lmap pin $gates {get_pins [get_full_name [get_cells -of_objects $pin]]/CLK}] \
+                            "gate outputs" $gates "free-branch root outputs" $roots] {
+      if {[llength $pins] == 0} { fail "budget: no pins for $label" }
+      set values [lsort -real [lmap pin $pins {late_rise $pin}]]
+      lappend budget [format "%s %s" $label [value_range $values]]
+    }
+    set trees {}
+    foreach pin [concat $gates $roots] {
+      if {![info exists below_late($pin)]} { fail "budget: no sinks below [get_full_name $pin]" }
+      lappend trees [expr {$below_late($pin) - [late_rise $pin]}]
+    }
+    lappend budget [format "local trees %s" [value_range [lsort -real $trees]]]
+    puts "$clock_name budget (ps): [join $budget {; }]"
   }
 }
 
