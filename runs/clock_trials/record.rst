@@ -307,10 +307,10 @@ On c14 and c15 the tree stage ends 12 ps short of the setup margin, at one CSR f
 
 Scratch tools (the per-stage arrival listing and the clock report at TT and FF) were run from the build folder and are not part of the flow. No trial went beyond global route, so none of these figures is a routed one.
 
-The trunk plan's figures before run r09
----------------------------------------
+The trunk plan's figures up to run r09
+--------------------------------------
 
-The trunk plan gives the structure, the gate sites, the budget and the arrivals of the final routed database, run r09. The figures that it carried before r09, and the rules of the scripts in full, are kept here.
+The trunk plan gives the structure, the gate sites, the budget and the arrivals of the final routed database of run r10. The figures that it carried up to run r09, and the rules of the scripts of that structure in full, are kept here.
 
 Structure rules
 ~~~~~~~~~~~~~~~
@@ -409,7 +409,7 @@ Each stage's share of the derated late arrival at SS, read from each database by
 
 At global route of trial c15 the trunk and H took 178 to 200 ps to the gate inputs, 20 to 42 ps over their share. The north-west pin puts four buffer stages on the way to the quadrants (two repeaters, the distribution buffer and an H tap), each 28 to 47 ps with its wire. A longer span would save a repeater but add about as much wire delay, because a 95 um span on M6 and M7 already costs about what a repeater does, so the time is taken from the local trees. Their overrun on r08 came from leaf nets routed around the bank macros (147 ps of slew), from trees of 400 to 600 sinks under one gate copy, and from a free-branch tree of 422 flops, and every other tap was delayed to the latest. Equal copies, free-branch roots by cluster, leaf buffers inside the macro channels and far sinks moved to a nearer leaf remove most of those outliers, but the north-west free-branch tree still took 150 ps at global route. Every tree is still three or four levels below its gate, and every tap is balanced to the latest.
 
-On run r09's routed database the gate outputs lie within 21.5 ps. The latest sink is a detector flop under g_detect's second copy (380.1 ps, from a gate output of 229.4 ps and a tree of 150.7 ps), and the north-west free-branch root comes next (365.1 ps, tree 151.1 ps). The taps came out as ``BUFx16f`` (south-west and north-east), ``BUFx12`` (north-west) and ``BUFx6f`` (south-east), and 20 of the 30 clk_core gate copies took ``ICGx5``.
+On run r09's routed database the gate outputs lie within 21.5 ps. The latest sink is a detector flop under g_detect's second copy (380.1 ps, from a gate output of 229.4 ps and a tree of 150.7 ps), and the north-west free-branch root comes next (365.1 ps, tree 151.1 ps). The taps came out as ``BUFx16f`` (south-west and north-east), ``BUFx12`` (north-west) and ``BUFx6f`` (south-east), and 20 of the 30 clk_core gate copies took ``ICGx5``. The worst pair for skew met at the distribution buffer, so the two sinks shared only the mux and the trunk, and the derate on their separate paths could take up to 25 ps. The latest sinks of the trees lay between 321 and 380 ps.
 
 Measured arrivals by database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,6 +444,11 @@ Figures of ``scripts/clock_report.tcl`` at SS with the 5% derate.
      - 21.5
      - 199.1, 53.5
      - 44.5; 40.2 at TT, 38.8 at FF
+   * - run r10, routed (two-level trees, section below)
+     - 312.9, 72.3
+     - 23.9
+     - 191.1, 52.1
+     - 33.8; 30.1 at TT, 29.4 at FF
    * - limit
      - 350, 80
      - 25
@@ -623,7 +628,19 @@ Run r10 routed c21's structure (commit 1705860, the same clock scripts as 006504
    clk_rx: 538 sinks (8 macro clock pins), insertion late 190.8 ps at u_rx_reset_sync.sync_stage1_q$_DFF_P_/CLK, early minimum 133.0 ps
    clk_rx: skew 51.6 ps (late against early, common-path credit only), worst pair meets at u_rx_clock_mux.u_select/Y
 
-The figures of the final database are in the run record of the run of record.
+On the final database (``6_final.odb``, after the route repair, with its SPEF) the clock script reads these lines, and its budget line gives the late arrival at each point of the path:
+
+.. code-block:: text
+
+   clk_core: 7104 sinks (16 macro clock pins), insertion late 312.9 ps at u_detector.list_valid_q[0]$_SDFFE_PP0P_/CLK, early minimum 222.7 ps
+   clk_core: skew 72.3 ps (late against early, common-path credit only), worst pair meets at clk_core_distribution/Y
+   clk_core: clock pin slew up to 33.8 ps at u_accumulator.g_bank[7].g_total_select.total_q[7]$_DFFE_PP_/CLK, tree cell inputs up to 103.9 ps at clk_core_leaf_22_0/A
+   clk_core: 30 regional gates, output spread 23.9 ps (g_accum2.u_icg_1/GCLK to g_detect.u_icg_1/GCLK)
+   clk_core budget (ps): mux output 25.6; distribution input 96.7; H tap outputs 175.4 to 184.2; gate inputs 181.5 to 200.5; gate outputs 208.7 to 232.6; free-branch root outputs 210.9 to 226.3; local trees 57.3 to 90.6
+   clk_rx: 538 sinks (8 macro clock pins), insertion late 191.1 ps at u_capture.write_row[1]$_SDFFE_PN0P_/CLK, early minimum 132.8 ps
+   clk_rx: skew 52.1 ps (late against early, common-path credit only), worst pair meets at u_rx_clock_mux.u_select/Y
+
+After the route repair the bank 6 address flop no longer sets the insertion. The latest sink is a detector flop under g_detect's second copy (gate output 232.6 ps, tree 80.3 ps), and the deepest tree is g_accum3's first copy (90.6 ps from a gate output of 221.0 ps). The trunk and H take 155.9 to 174.9 ps from the mux output to the gate inputs, against 160 to 179 ps on run r09, and the two-level trees take 57 to 91 ps where the tree builder's took 96 to 151 ps. The own checks of run r10 print no budget line, so that line, and the slew at TT and FF, were read by running the clock script of commit c845a6e on r10's final database outside the build, at TT and FF with those corners' libraries.
 
 Trial c25 (not taken) gave a group of leaves more than a set distance from its gate copy or free-branch root a copy of that root of its own at the group's centroid, fed from the nearest H tap, so that the long wire runs on the H tap's net in the trunk layers rather than on a local driver's net (``c25_far_copy.patch`` beside this record, against commit 1705860). At 40 um six groups qualified and the tree stage's early-gate step read gate outputs from 253.4 to 296.6 ps, so the trial was taken at 65 um, where only the bank 6 address flop's leaf (90.5 um from g_accum3's first copy) moved, to a copy ``g_accum3.u_icg_2`` on the north-west tap. On r10's placement, with 4 threads:
 
