@@ -154,7 +154,7 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
      - not limited
      - r10
 
-The specification limits the insertion of clk_core and clk_rx to 350 ps and their skew to 80 ps. On run r10's final database the clock script reads 312.9 ps of insertion and 72.3 ps of skew on clk_core, and 191.1 ps and 52.1 ps on clk_rx. The clk_core gate outputs spread over 23.9 ps (limit 25 ps) and no clock pin sees more than 33.8 ps of slew (limit 60 ps), so the script passes. The views take the clock pins with an ideal edge, without the BUFx4 driving cell of the constraints, so their latest arrival lies 4.5 ps below the clock script's (308.4 against 312.9 ps on clk_core). The clock trunk plan gives the structure and its budget.
+The specification limits the insertion of clk_core and clk_rx to 350 ps and their skew to 80 ps. On run r10's final database the clock script reads 312.9 ps of insertion and 72.3 ps of skew on clk_core, and 191.1 ps and 52.1 ps on clk_rx. The clk_core gate outputs spread over 23.9 ps, within the specification's 25 ps, and no clock pin sees more than 33.8 ps of slew against its 60 ps, so the script passes. The views take the clock pins with an ideal edge, without the BUFx4 driving cell of the constraints, so their latest arrival lies 4.5 ps below the clock script's (308.4 against 312.9 ps on clk_core). The clock trunk plan gives the structure and its budget.
 
 The chip must give ``clk_scan`` a 100 MHz clock during scan shift, and hold it low in functional mode, because the functional constraints take it as constant 0. In shift mode the three functional clock pins are ignored, and the constraints take them as constant 0. The clk_scan branches to the rx and ring muxes carry BUFx4 chains that hold their clock back until each domain's mean sink arrival matches the core's. The insertion of clk_scan is the ``clk_scan`` entry of the Liberty views and of the table above.
 
