@@ -3,14 +3,14 @@ medora-prp integration notes
 
 ``medora_prp`` is one hard block, placed once for every octal SerDes macro, 64 times on the chip. Its die is 257.96 x 130.14 um (core 255.80 x 127.98 um in a 1.08 um margin), with the long edge south against the SerDes, and the outline is fixed at RTL freeze. The views that the chip takes, and the make target and run that build them, are listed in the README (section Hand-off views). The port protocols are in the interface specification (medora-prp interface), and the clocking and floorplan in the specification.
 
-Figures below name the run that measured them. Every figure of the layout comes from run r10, the final routed database at the fixed outline.
+Figures below name the run that measured them. Every figure of the layout comes from run r11, the run of record at the fixed outline (commit fbd80fb, built from a clean checkout and signed off).
 
 Pin order
 ---------
 
 The pins are placed by the floorplan script from the pin order file of the flow (``flow/pin_order.cfg``). A group is anchored either to a macro, when it spreads over 0.8 of the distance from that macro's centre to the nearest other anchor on the edge, or to a fraction of the edge, when it is packed at a 0.48 um pitch around that point, or to a range of fractions, when it is spread evenly over it. The script finds each anchoring macro by query, so the positions follow the floorplan.
 
-Every pin is 0.024 x 0.6 um, on M5 on the north and south edges and on M4 on the east and west edges. Positions are pin centres in microns from the south-west corner of the die, as placed on run r10. The final database and the LEF view of that run give the same positions.
+Every pin is 0.024 x 0.6 um, on M5 on the north and south edges and on M4 on the east and west edges. Positions are pin centres in microns from the south-west corner of the die, as placed on run r11. The final database and the LEF view of that run give the same positions.
 
 South edge (M5), west to east. The 512 data pins lie under the capture macro that stores them, in ascending bit order, so each input register bit lies between its pin and its macro.
 
@@ -19,7 +19,7 @@ South edge (M5), west to east. The 512 data pins lie under the capture macro tha
 
    * - Anchor in the pin order file
      - Pins
-     - x as placed on run r10
+     - x as placed on run r11
      - Pitch (um)
    * - capture macro E0
      - ``cap_data[128]`` to ``[191]``
@@ -66,7 +66,7 @@ The other edges:
    * - Edge and layer
      - Anchor
      - Pins, in order
-     - Position as placed on run r10
+     - Position as placed on run r11
      - Pitch (um)
    * - north, M5
      - 0.012
@@ -128,7 +128,7 @@ Each functional clock enters through a root mux beside its pin (``u_core_clock_m
      - beside their clock pins
      - the first flop of the domain's reset synchronizer
 
-Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The Liberty views give each clock's insertion from its pin as the earliest and the latest arrival at its sinks (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the chip's clock balancing can align the block's registers with their neighbours'. The figures below are those of the SS Liberty view of run r10, with the 5% derate. Skew is that of the clock script on run r10's final database (late against early, with common-path credit only).
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The Liberty views give each clock's insertion from its pin as the earliest and the latest arrival at its sinks (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the chip's clock balancing can align the block's registers with their neighbours'. The figures below are those of the SS Liberty view of run r11, with the 5% derate. Skew is that of the clock script on run r11's final database (late against early, with common-path credit only).
 
 .. list-table::
    :header-rows: 1
@@ -140,21 +140,21 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
    * - clk_core
      - 219.2 to 308.4
      - 72.3
-     - r10
+     - r11
    * - clk_rx
      - 129.3 to 186.6
      - 52.1
-     - r10
+     - r11
    * - clk_ring
      - 118.0 to 148.2
      - not limited
-     - r10
+     - r11
    * - clk_scan, shift mode
      - 245.3 to 339.8
      - not limited
-     - r10
+     - r11
 
-The specification limits the insertion of clk_core and clk_rx to 350 ps and their skew to 80 ps. On run r10's final database the clock script reads 312.9 ps of insertion and 72.3 ps of skew on clk_core, and 191.1 ps and 52.1 ps on clk_rx. The clk_core gate outputs spread over 23.9 ps, within the specification's 25 ps, and no clock pin sees more than 33.8 ps of slew against its 60 ps, so the script passes. The views take the clock pins with an ideal edge, without the BUFx4 driving cell of the constraints, so their latest arrival lies 4.5 ps below the clock script's (308.4 against 312.9 ps on clk_core). The clock trunk plan gives the structure and its budget.
+The specification limits the insertion of clk_core and clk_rx to 350 ps and their skew to 80 ps. On run r11's final database the clock script reads 312.9 ps of insertion and 72.3 ps of skew on clk_core, and 191.1 ps and 52.1 ps on clk_rx. The clk_core gate outputs spread over 23.9 ps, within the specification's 25 ps, and no clock pin sees more than 33.8 ps of slew against its 60 ps, so the script passes. The views take the clock pins with an ideal edge, without the BUFx4 driving cell of the constraints, so their latest arrival lies 4.5 ps below the clock script's (308.4 against 312.9 ps on clk_core). The clock trunk plan gives the structure and its budget.
 
 The chip must give ``clk_scan`` a 100 MHz clock during scan shift, and hold it low in functional mode, because the functional constraints take it as constant 0. In shift mode the three functional clock pins are ignored, and the constraints take them as constant 0. The clk_scan branches to the rx and ring muxes carry BUFx4 chains that hold their clock back until each domain's mean sink arrival matches the core's. The insertion of clk_scan is the ``clk_scan`` entry of the Liberty views and of the table above.
 
@@ -201,7 +201,7 @@ Inputs are driven by BUFx4 (RVT) and outputs load 10 fF, or 20 fF on the ring. M
 
 Every port has its own register beside the pin, clocked within 30 ps of its clock's mean arrival. Two inputs are also used before a register (next section).
 
-The Liberty views are written for this block's own timing at each corner, with its 5% derate. A setup or hold arc counts from the clock's edge at the block's clock pin, with the capture clock's insertion, and leaves the clock uncertainty to the chip. A clock-to-output arc counts from the same edge, with the launch clock's insertion. The chip must therefore not derate the ``medora_prp`` cell again (``set_timing_derate`` of 1.0 on its library cell). The arcs of clk_scan come from the shift-mode timing with ``scan_en`` left free, and the other arcs from the functional timing. ``scan_mode`` has no arc, because it is static in both modes. Each output's clock-to-output table is its latest arrival. The earliest arrival is lower by the derate and the spread of the tree (70 ps lower for ``tap_valid`` at SS on run r10's database, 71 ps on the falling edge), so chip-level hold at the receivers of the block's outputs needs that much margin beyond the view. The block meets its own 0 ps minimum output delay, counted from the mean clock arrival.
+The Liberty views are written for this block's own timing at each corner, with its 5% derate. A setup or hold arc counts from the clock's edge at the block's clock pin, with the capture clock's insertion, and leaves the clock uncertainty to the chip. A clock-to-output arc counts from the same edge, with the launch clock's insertion. The chip must therefore not derate the ``medora_prp`` cell again (``set_timing_derate`` of 1.0 on its library cell). The arcs of clk_scan come from the shift-mode timing with ``scan_en`` left free, and the other arcs from the functional timing. ``scan_mode`` has no arc, because it is static in both modes. Each output's clock-to-output table is its latest arrival. The earliest arrival is lower by the derate and the spread of the tree (70 ps lower for ``tap_valid`` at SS on run r11's database, 71 ps on the falling edge), so chip-level hold at the receivers of the block's outputs needs that much margin beyond the view. The block meets its own 0 ps minimum output delay, counted from the mean clock arrival.
 
 Inputs used before a register
 -----------------------------
@@ -211,7 +211,7 @@ Two inputs are used before a register, because their protocols need it. Neither 
 - ``tap_ready`` has no pin register. It feeds the next state of the tap output registers directly, so that a transfer happens exactly at an edge with both ``tap_valid`` and ``tap_ready`` high. It must come from a register on clk_core of the lane adaptation controller, with no combinational path from ``tap_valid`` or ``tap_assign``, and arrive within 356 ps of the mean clock arrival. Of the 888.8 ps period, the budget and 27 ps of uncertainty leave about 500 ps for the path from the pin to the tap output registers, setup included.
 - ``cap_valid`` also opens g_capture, which sees the clock before its local tree. About 440 ps remain inside for the path from the pin to the gate's enable. It must come from a register on clk_rx of the DSP and arrive within 542 ps of the mean clock arrival.
 
-Against the clock at the pin, the SS Liberty view of run r10 gives these arcs (rise and fall of the data).
+Against the clock at the pin, the SS Liberty view of run r11 gives these arcs (rise and fall of the data).
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ The design is full scan, with 18 chains, each inside one clock domain.
    * - Chains
      - Domain
      - Ports
-     - Flops each, run r10
+     - Flops each, run r11
    * - 0 to 15
      - clk_core
      - ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -279,7 +279,7 @@ The design is full scan, with 18 chains, each inside one clock domain.
      - ``scan_in[17]``, ``scan_out[17]``
      - 324
 
-The lengths are those of the scan chain list that run r10 wrote with its clock tree (7,942 flops in all), the same as on run r09. A load of the longest chain takes 530 shifts (5.3 us at 100 MHz). The chains are stitched by placement and ordered again once the clock tree is built, by clock region, leaf buffer and position, so no list is kept here. The order is that of the netlist view: chain i starts at ``scan_in[i]``, each scan flop's SI pin is driven from the QN pin of the flop before it, and the last flop drives ``scan_out[i]`` through the scan output gate and the port buffer. The flow also writes the order it stitched, chain by chain from ``scan_in`` to ``scan_out``, as ``scan_chains.txt`` among the reports of the build. The scan flops have only an inverting output, so a chain passes its data inverted or not. On run r10 chains 0 to 15 invert and chains 16 and 17 do not, as its scan shift simulation shows. The test program takes the parity from the netlist in the same way as the order.
+The lengths are those of the scan chain list that run r11 wrote with its clock tree (7,942 flops in all), the same as on run r09. A load of the longest chain takes 530 shifts (5.3 us at 100 MHz). The chains are stitched by placement and ordered again once the clock tree is built, by clock region, leaf buffer and position, so no list is kept here. The order is that of the netlist view: chain i starts at ``scan_in[i]``, each scan flop's SI pin is driven from the QN pin of the flop before it, and the last flop drives ``scan_out[i]`` through the scan output gate and the port buffer. The flow also writes the order it stitched, chain by chain from ``scan_in`` to ``scan_out``, as ``scan_chains.txt`` among the reports of the build. The scan flops have only an inverting output, so a chain passes its data inverted or not. On run r11 chains 0 to 15 invert and chains 16 and 17 do not, as its scan shift simulation shows. The test program takes the parity from the netlist in the same way as the order.
 
 Shift mode:
 
@@ -315,13 +315,13 @@ The static drop limit of the specification, 3% of 0.63 V (18.9 mV) per rail at S
    * - VDD
      - 2.43% (15.3 mV)
      - 0.57% (3.6 mV)
-     - r10
+     - r11
    * - VSS
      - 2.31% (14.6 mV)
      - 0.69% (4.3 mV)
-     - r10
+     - r11
 
-The drop in the bumps and the package is outside this share and belongs to the chip's own budget. Sign-off adds the specification's macro powers (1.2 mW for each 256x32 bank and 2.0 mW for each two-clock macro) to the macros' own Liberty power, so the block's figure is pessimistic. On the workload, run r10 draws 105.4 mW at SS by sign-off's power check, about 167 mA per rail or 11 mA per bump, and 76.7 mW of that is macro power, the two counted together.
+The drop in the bumps and the package is outside this share and belongs to the chip's own budget. Sign-off adds the specification's macro powers (1.2 mW for each 256x32 bank and 2.0 mW for each two-clock macro) to the macros' own Liberty power, so the block's figure is pessimistic. On the workload, run r11 draws 105.4 mW at SS by sign-off's power check, about 167 mA per rail or 11 mA per bump, and 76.7 mW of that is macro power, the two counted together.
 
 Not checked at block level
 --------------------------

@@ -1,15 +1,15 @@
 medora-prp clock trunk plan
 ===========================
 
-clk_core enters at the north-west corner pin, where the chip spine ends, and most of its 7,104 sinks lie south and east of it. ``flow/scripts/clock_prepare.tcl`` places the trunk, the H, the gates and the clk_core local trees before the flow's tree builder runs, and ``flow/scripts/clock_finish.tcl`` sizes and finishes them after it. The tree builder builds only the clk_rx and clk_ring trees. The settings are in the CLOCK TREE section of ``flow/config.mk``. Positions are cell centres in microns from the die's south-west corner, and arrivals are late arrivals at SS with the 5% derate, both read from the final routed database of run r10 with its SPEF. The trials behind the structure are in the run record of the clock structure trials.
+clk_core enters at the north-west corner pin, where the chip spine ends, and most of its 7,104 sinks lie south and east of it. ``flow/scripts/clock_prepare.tcl`` places the trunk, the H, the gates and the clk_core local trees before the flow's tree builder runs, and ``flow/scripts/clock_finish.tcl`` sizes and finishes them after it. The tree builder builds only the clk_rx and clk_ring trees. The settings are in the CLOCK TREE section of ``flow/config.mk``. Positions are cell centres in microns from the die's south-west corner, and arrivals are late arrivals at SS with the 5% derate, both read from the final routed database of run r11 with its SPEF. The trials behind the structure are in the run record of the clock structure trials.
 
 Trunk and H
 -----------
 
 - The root mux ``u_core_clock_mux`` (``AO22x2``, SLVT) is fixed at the pin, at (3.1, 128.7).
 - The trunk runs south from the mux and then east to the distribution point at the core centre (129.8, 65.2), 190 um on M6 and M7 with double spacing. ``BUFx24`` repeaters stand beside the mux, at (3.7, 128.9), and 95 um along, at (34.9, 65.2).
-- A ``BUFx24`` distribution buffer drives four H taps at the quadrant centres over 96 um of M6 and M7 each. Each tap is sized so that its gates' mean output comes closest to the latest tap's. On run r10 they are ``BUFx16f`` at (65.6, 33.3) in the south-west, ``BUFx6f`` at (193.2, 33.3) in the south-east, ``BUFx12`` at (65.4, 97.1) in the north-west and ``BUFx16f`` at (193.5, 97.1) in the north-east.
-- Each tap drives the gates and free-branch roots of its quadrant. A gate with more than 400 sinks or 100 um of spread is split into copies of equal sink counts, and the free branch (762 flops) gets a root for each cluster of its flops within 70 um in a quadrant. The gates are ``ICGx3``, or ``ICGx5`` where the output is early (23 of the 30 clk_core copies on run r10).
+- A ``BUFx24`` distribution buffer drives four H taps at the quadrant centres over 96 um of M6 and M7 each. Each tap is sized so that its gates' mean output comes closest to the latest tap's. On run r11 they are ``BUFx16f`` at (65.6, 33.3) in the south-west, ``BUFx6f`` at (193.2, 33.3) in the south-east, ``BUFx12`` at (65.4, 97.1) in the north-west and ``BUFx16f`` at (193.5, 97.1) in the north-east.
+- Each tap drives the gates and free-branch roots of its quadrant. A gate with more than 400 sinks or 100 um of spread is split into copies of equal sink counts, and the free branch (762 flops) gets a root for each cluster of its flops within 70 um in a quadrant. The gates are ``ICGx3``, or ``ICGx5`` where the output is early (23 of the 30 clk_core copies on run r11).
 - clk_rx has no trunk. The three g_capture copies are driven by a ``BUFx16f`` beside the rx mux at the south centre.
 
 Local trees
@@ -21,12 +21,12 @@ Below every clk_core gate copy and free-branch root, ``flow/scripts/clock_local.
 - The leaves are grouped into groups of at most 10 within 60 um, and each group gets a ``BUFx24`` driver beside the gate. Every flop is therefore two cells below its gate.
 - Leaves are sized to the latest leaf of their tap, and drivers (``BUFx12f``, ``BUFx16f`` or ``BUFx24``, all 2.3 fF at the input) to the latest tap. No clk_core tap gets delay buffers.
 
-On run r10 the 37 trees hold 503 leaves and 74 drivers.
+On run r11 the 37 trees hold 503 leaves and 74 drivers.
 
 Gate sites
 ----------
 
-Sink counts are those of the tree stage, and sites are the gate cells as placed in the final database of run r10.
+Sink counts are those of the tree stage, and sites are the gate cells as placed in the final database of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -65,14 +65,14 @@ Sink counts are those of the tree stage, and sites are the gate cells as placed 
 Budget
 ------
 
-The specification's budget (Clock trunk and regional gates, Insertion and skew) is mux 25 ps, trunk and H to the gates 150 ps, gate 35 ps and local tree 100 ps, 310 ps or 326 ps derated. The table gives the late arrival at each point of the path, as the clock script prints it on run r10, against the plan's derated arrival there. A local tree counts from its gate or root output to its latest sink.
+The specification's budget (Clock trunk and regional gates, Insertion and skew) is mux 25 ps, trunk and H to the gates 150 ps, gate 35 ps and local tree 100 ps, 310 ps or 326 ps derated. The table gives the late arrival at each point of the path, as the clock script prints it on run r11, against the plan's derated arrival there. A local tree counts from its gate or root output to its latest sink.
 
 .. list-table::
    :header-rows: 1
 
    * - Point on the path
      - Plan, derated (ps)
-     - Run r10, routed (ps)
+     - Run r11, routed (ps)
    * - root mux output
      - 26
      - 25.6
@@ -103,13 +103,13 @@ The trunk and H take up to 175 ps from the mux output to the gate inputs, 17 ps 
 Measured arrivals
 -----------------
 
-Final routed database of run r10, at SS with the 5% derate unless a row names another corner. Skew is late against early, with credit only for the common path.
+Final routed database of run r11, at SS with the 5% derate unless a row names another corner. Skew is late against early, with credit only for the common path.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run r10
+     - Run r11
      - Limit
    * - clk_core insertion, skew (ps)
      - 312.9, 72.3

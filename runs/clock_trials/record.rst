@@ -310,7 +310,7 @@ Scratch tools (the per-stage arrival listing and the clock report at TT and FF) 
 The trunk plan's figures up to run r09
 --------------------------------------
 
-The trunk plan gives the structure, the gate sites, the budget and the arrivals of the final routed database of run r10. The figures that it carried up to run r09, and the rules of the scripts of that structure in full, are kept here.
+The trunk plan gives the structure, the gate sites, the budget and the arrivals of the final routed database of run r11. The figures that it carried up to run r09, and the rules of the scripts of that structure in full, are kept here.
 
 Structure rules
 ~~~~~~~~~~~~~~~
@@ -444,7 +444,7 @@ Figures of ``scripts/clock_report.tcl`` at SS with the 5% derate.
      - 21.5
      - 199.1, 53.5
      - 44.5; 40.2 at TT, 38.8 at FF
-   * - run r10, routed (two-level trees, section below)
+   * - runs r10 and r11, routed (two-level trees, section below)
      - 312.9, 72.3
      - 23.9
      - 191.1, 52.1
@@ -640,7 +640,7 @@ On the final database (``6_final.odb``, after the route repair, with its SPEF) t
    clk_rx: 538 sinks (8 macro clock pins), insertion late 191.1 ps at u_capture.write_row[1]$_SDFFE_PN0P_/CLK, early minimum 132.8 ps
    clk_rx: skew 52.1 ps (late against early, common-path credit only), worst pair meets at u_rx_clock_mux.u_select/Y
 
-After the route repair the bank 6 address flop no longer sets the insertion. The latest sink is a detector flop under g_detect's second copy (gate output 232.6 ps, tree 80.3 ps), and the deepest tree is g_accum3's first copy (90.6 ps from a gate output of 221.0 ps). The trunk and H take 155.9 to 174.9 ps from the mux output to the gate inputs, against 160 to 179 ps on run r09, and the two-level trees take 57 to 91 ps where the tree builder's took 96 to 151 ps. The own checks of run r10 print no budget line, so that line, and the slew at TT and FF, were read by running the clock script of commit c845a6e on r10's final database outside the build, at TT and FF with those corners' libraries.
+After the route repair the bank 6 address flop no longer sets the insertion. The latest sink is a detector flop under g_detect's second copy (gate output 232.6 ps, tree 80.3 ps), and the deepest tree is g_accum3's first copy (90.6 ps from a gate output of 221.0 ps). The trunk and H take 155.9 to 174.9 ps from the mux output to the gate inputs, against 160 to 179 ps on run r09, and the two-level trees take 57 to 91 ps where the tree builder's took 96 to 151 ps. The own checks of run r10 print no budget line, so that line, and the slew at TT and FF, were read by running the clock script of commit c845a6e on r10's final database outside the build, at TT and FF with those corners' libraries. Run r11, the run of record built from commit fbd80fb, gives exactly these lines, the budget line among its own checks, and the same TT and FF readings, so the trunk plan names run r11.
 
 Trial c25 (not taken) gave a group of leaves more than a set distance from its gate copy or free-branch root a copy of that root of its own at the group's centroid, fed from the nearest H tap, so that the long wire runs on the H tap's net in the trunk layers rather than on a local driver's net (``c25_far_copy.patch`` beside this record, against commit 1705860). At 40 um six groups qualified and the tree stage's early-gate step read gate outputs from 253.4 to 296.6 ps, so the trial was taken at 65 um, where only the bank 6 address flop's leaf (90.5 um from g_accum3's first copy) moved, to a copy ``g_accum3.u_icg_2`` on the north-west tap. On r10's placement, with 4 threads:
 
