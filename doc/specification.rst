@@ -3,7 +3,7 @@ medora-prp specification
 
 medora-prp measures the pulse response of one receive lane at a time. It captures a window of 8,192 PAM4 symbols with their slicer errors from the DSP, correlates error against delayed decision over 2,048 lags, and adds the result into eight accumulator banks over up to 256 windows. It then finds the noise floor and the 16 strongest peaks, and places four groups of eight equalizer taps for the lane. One profiler serves the eight lanes of an octal SerDes macro, so the chip holds 64 of them.
 
-We harden the block in ASAP7 as one flat level, ``medora_prp``, with the core clock at 1.125 GHz. It holds 16 macros and about 72,000 placed cells as built (run r09), against the first estimate of 50,000. The size is the measured one at 6 lag columns: nothing was cut or padded to meet the estimate. A partition would add abstracts, flat timing and a split IR budget for no gain in run time, so every level in the flow and in sign-off is this one.
+We harden the block in ASAP7 as one flat level, ``medora_prp``, with the core clock at 1.125 GHz. It holds 16 macros and about 70,000 placed cells as built (70,243 on run r11), against the first estimate of 50,000. The size is the measured one at 6 lag columns: nothing was cut or padded to meet the estimate. A partition would add abstracts, flat timing and a split IR budget for no gain in run time, so every level in the flow and in sign-off is this one.
 
 Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 to r09 are timed by sign-off on extracted parasitics with a built clock tree, and their hold column is the functional mode at FF.
+Each row is one flow run that decided something. Setup slack is at SS with the functional constraints (5% derate, 27 ps uncertainty), hold at FF, both with placement parasitics and ideal clocks until the clock tree exists. Cells are standard cells without taps, end caps, fill and decap. Overflow and DRC read 'not run' until a run reaches global and detailed routing. r05 to r11 are timed by sign-off on extracted parasitics with a built clock tree, and their hold column is the functional mode at FF.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +143,30 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0
      - 72,003 placed
      - 9,916
+   * - `r10 <r10_two_level_trees/record.rst>`_
+     - 1705860 (resumed, not a clean checkout)
+     - 6
+     - full sign-off
+     - +16.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 70,243 placed
+     - 9,688
+   * - `r11 <r11_signed_off/record.rst>`_
+     - fbd80fb
+     - 6
+     - ``make signoff`` from a clean checkout, full sign-off
+     - +16.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 70,243 placed
+     - 9,688
 
-The clock structure trials c0 to c7 (from r05's placed database) and c8 to c15 (from the placed database of the fixed outline), to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
+The clock structure trials c0 to c7 (from r05's placed database), c8 to c23 (from the placed database of the fixed outline) and c25 (from r10's placement), to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
 
 The routed-database repair that routes only the changed nets, tried on r08's routed database, is recorded in `repair_changed_nets <repair_changed_nets/record.rst>`_.
 

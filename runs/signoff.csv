@@ -5,17 +5,17 @@ medora_prp,bench_lag_columns,6
 medora_prp,bench_load_from_ns,1025
 medora_prp,bench_load_to_ns,41130
 medora_prp,bench_window_cycles,45164
-medora_prp,cell_area_um2,9915.64
+medora_prp,cell_area_um2,9688.12
 medora_prp,core_area_um2,32737
 medora_prp,die_area_um2,33570.9
 medora_prp,excepted_endpoints,170
 medora_prp,exceptions,23
-medora_prp,hold_slack_ns,3e-06
+medora_prp,hold_slack_ns,0.003738
 medora_prp,max_delays_ns,16.0935
 medora_prp,period_ns,0.8888
-medora_prp,power_mw,109.05
-medora_prp,setup_slack_ns,0.004721
+medora_prp,power_mw,105.401
+medora_prp,setup_slack_ns,0.015991
 medora_prp,synth_cells,65667
 medora_prp,timed_endpoints,33902
 medora_prp,window_throughput,270984
-medora_prp,wire_length_um,549318
+medora_prp,wire_length_um,533369

@@ -2,56 +2,48 @@
 
 medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation engine. It captures a window of 8,192 symbols (decision and slicer error) from the SerDes DSP, correlates error against delayed decision over 2,048 lags, averages up to 256 windows in eight accumulator banks, finds the noise floor and the 16 largest peaks, and places four groups of eight equalizer taps for each of eight lanes. It is hardened in ASAP7 as one flat level, `medora_prp`, with the core clock at 1.125 GHz, 16 SRAM macros, and a clock trunk with regional gates.
 
-![Routed layout, run r09](runs/r09_fixed_outline/routed.png)
+![Routed layout, run r11](runs/r11_signed_off/routed.png)
 
-The design is **not signed off**. Run r09 (commit d57c34f) built it at the fixed outline from a clean checkout with `make signoff` in one command. On its routed database sign-off passes setup and hold in both modes at every corner, clock pin slew, IR drop, DRC, LVS, routing, crossings, equivalence, the bench, coverage and mutants. Two misses remain, both listed in `signoff/pending`:
-
-- one data pin over the slew limit at every corner (659 ps at SS against 320 ps), on a 95 um scan link driven by a shift-mode hold buffer;
-- the clock script's clk_core insertion (380.1 ps against 350) and skew (96.2 ps against 80), missed on three routed structures (r07, r08, r09).
-
-The run's own verdict was SIGNOFF FAIL, only because the pending list still held r08's row of clock pin slew, under which nothing failed any more. With the list written from r09, sign-off reads SIGNOFF OPEN on the same database, and its release bars fail on the data pin (runs/r09_fixed_outline/record.rst). `runs/signoff.csv` holds r09's figures, written by `signoff run --record`.
+The design is **signed off**. Run r11 (commit fbd80fb) built it at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
 
 ## Targets
 
-Figures come from run r09 (commit d57c34f), the routed database timed by sign-off, or from the project's own checks on that database where the row says so. Runs are described in [runs/README.rst](runs/README.rst).
+Figures come from run r11 (commit fbd80fb), the routed database timed by sign-off, or from the project's own checks on that database where the row says so. Runs are described in [runs/README.rst](runs/README.rst).
 
-| Target | Specification | Measured on r09 | Status |
+| Target | Specification | Measured on r11 | Status |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | met | func +4.7 ps, shift +6.19 ns | met |
-| Hold, both modes, SS and FF | met | func +7.1 ps at FF, shift +0.003 ps at SS (worst corners) | met |
-| Clock insertion, clk_core and clk_rx | at most 350 ps | 380.1 ps and 199.1 ps (clock script, SS, derated) | open (clk_core) |
-| Clock skew, clk_core and clk_rx | at most 80 ps | 96.2 ps and 53.5 ps (clock script) | open (clk_core) |
-| Regional gate output spread | at most 25 ps | 21.5 ps (clock script) | met |
-| Clock pin slew | at most 60 ps | 40.2 ps at TT (sign-off), 44.5 ps at SS (clock script) | met |
-| Data slew, capacitance and fanout | Liberty limits | 1 pin over the slew limit at each corner, 659 ps at SS | open |
-| Idle standard-cell power over full load, TT | at most 18% | 14.32% (own check) | met |
-| SLVT share of cells | at most 32% | 7.15% (own check) | met |
-| Outline and utilization | about 2:1, 46% | die 257.96 x 130.14 um (fixed), 46.4% (sign-off's count), 45.73% (own check) | met |
+| Setup, both modes, SS with 5% OCV | met | func +16.0 ps, shift +6.21 ns | met |
+| Hold, both modes, SS and FF | met | func +9.5 ps at FF, shift +3.7 ps at SS (worst corners) | met |
+| Clock insertion, clk_core and clk_rx | at most 350 ps | 312.9 ps and 191.1 ps (clock script, SS, derated) | met |
+| Clock skew, clk_core and clk_rx | at most 80 ps | 72.3 ps and 52.1 ps (clock script) | met |
+| Regional gate output spread | at most 25 ps | 23.9 ps (clock script) | met |
+| Clock pin slew | at most 60 ps | 30.1 ps at TT (sign-off), 33.8 ps at SS (clock script) | met |
+| Data slew, capacitance and fanout | Liberty limits | no pin over at any corner, worst 273.8 ps at SS against 320 ps | met |
+| Idle standard-cell power over full load, TT | at most 18% | 14.19% (own check) | met |
+| SLVT share of cells | at most 32% | 6.81% (own check) | met |
+| Outline and utilization | about 2:1, 46% | die 257.96 x 130.14 um (fixed), 45.7% (sign-off and floorplan check), 45.04% (own check) | met |
 | Signal layers | M1 to M7 | no signal above M7 (sign-off routing) | met |
-| Static IR drop at SS | at most 3% per rail | VDD 2.44%, VSS 2.43% at the bump sites | met |
+| Static IR drop at SS | at most 3% per rail | VDD 2.43%, VSS 2.31% at the bump sites | met |
 | Window time x lag columns | at most 272,000 | 45,164 x 6 = 270,984 (bench) | met |
-| Size | about 50,000 placed cells (first estimate) | 65,667 cells after synthesis, 72,003 placed | over, nothing cut or padded |
+| Size | about 50,000 placed cells (first estimate) | 65,667 cells after synthesis, 70,243 placed | over, nothing cut or padded |
 
-The lag column count was set to 6 at the first synthesis, because 6 comes nearest the planned 50,000 placed cells (63,937 at 6, 68,089 at 7, 67,595 at 8; run r02).
+The lag column count was set to 6 at the first synthesis, because 6 comes nearest the planned 50,000 placed cells (63,937 at 6, 68,089 at 7, 67,595 at 8; run r02). Utilization fell from 46.4% on r09 to 45.7% as the scan order and the two-level clock trees removed hold buffers, and the outline stays as fixed.
 
 ## Status
 
 Closed:
-- Specification, interface specification, integration notes, review table and trunk plan (`doc/`), with r09's figures.
+- Specification, interface specification, integration notes, review table and trunk plan (`doc/`), with the final run's figures.
 - Reference model and generated cases (`model/`, `tests/cases/`).
 - Full-size RTL with unit tests, and the top-level testbench. Sign-off's design, bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings pass.
-- Constraints for both modes, the flow from synthesis to GDS and the hand-off views, with the floorplan, power grid, scan, clock, repair and view scripts. `make signoff` rebuilds everything from a clean checkout in one command (runs r06, r09).
-- The project's own checks on r09's database: scan shift simulation, four-state simulation, SLVT share, utilization, idle ratio, floorplan check and the read-back of the views pass. The clock script fails on clk_core insertion and skew.
+- Constraints for both modes, the flow from synthesis to GDS and the hand-off views, with the floorplan, power grid, scan, clock, repair and view scripts. `make signoff` rebuilds everything from a clean checkout in one command (runs r06, r09, r11).
+- Closure at the fixed outline: the clock scripts build two-level clk_core local trees below the trunk and gates (clock trials c16 to c21), which brought clk_core from 380.1 ps of insertion and 96.2 ps of skew on r09 to 312.9 ps and 72.3 ps, and the routed-database repair puts a repeater on a short net that sizing leaves over the slew limit, which mended the last data pins (r10).
+- The project's own checks on r11's database: scan shift simulation, four-state simulation, SLVT share, utilization, clock script, idle ratio, floorplan check and the read-back of the views pass.
 
-Open (rows of `signoff/pending`):
-- Data slew on one scan link (run r09).
-- clk_core insertion and skew (the clock script). The next structure, two-level local trees built by the clock scripts, read 351.0 ps and 81.7 ps at global route (clock trial c21) and has not yet been routed.
-
-The clock scripts after run r09 build that next structure, so `make signoff` at the present commit differs from r09 in the clk_core local trees and has not yet been run to the end. r09's figures belong to commit d57c34f.
+Open: nothing in `signoff/pending`. Weaknesses that stay, with their causes, are listed in the run record of r11: shift-mode hold passes by 3.7 ps at SS on a crossing into a synchronizer, and the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see.
 
 ## Release
 
-Release 1.0 is the hand-off of run r09, and it is not signed off: sign-off's release bars fail on the data pin, and the clock script, which the command does not judge, fails on clk_core insertion and skew. Run r09 was built from commit d57c34f. Its commit of record is 2624208, which records the run and differs from d57c34f only in documents, run records, the pending list and the floorplan check's target, so that its flow builds the same database. To rebuild it, check out 2624208 and run `make signoff` from the clean checkout (2 h 18 min on 8 threads with sign-off and the own checks, and 30.3 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
+Release 1.0 is the hand-off of run r11, and it is signed off: sign-off and its release bars both read SIGNOFF PASS on its database. Its commit of record is RELEASECOMMIT, which records the run and differs from fbd80fb, the commit that r11 was built from, only in documents and run records, so that its flow builds the same database. To rebuild it, check out the commit of record and run `make signoff` from the clean checkout (1 h 55 min on 8 threads with sign-off and the own checks, and 29.6 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
 
 ## Tools
 
@@ -71,16 +63,16 @@ Stages can be run on their own: `make synth`, `make floorplan`, `make global-pla
 
 ## Hand-off views
 
-`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below come from run r09.
+`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below come from run r11.
 
 | View | Files in `build/views/` | Built by | Run |
 |---|---|---|---|
-| Layout | `medora_prp.gds` | `make gds`, copied by `make views` | r09 |
-| Abstract: pins on their edges and layers, M1 to M9 obstructed over the whole block | `medora_prp.lef` | `make views` | r09 |
-| Timing model at SS, TT and FF: arcs of every port but `scan_mode`, functional and shift mode, clock insertion | `medora_prp_SS.lib`, `medora_prp_TT.lib`, `medora_prp_FF.lib` | `make views` | r09 |
-| Netlist without physical-only cells | `medora_prp.v` | `make views` | r09 |
-| Parasitics at SS, TT and FF (the kit has one set of extraction rules, so the three carry the same RC) | `medora_prp_SS.spef`, `medora_prp_TT.spef`, `medora_prp_FF.spef` | `make views` | r09 |
-| Constraints of the functional and shift modes, as read on the final layout | `medora_prp_func.sdc`, `medora_prp_shift.sdc` | `make views` | r09 |
+| Layout | `medora_prp.gds` | `make gds`, copied by `make views` | r11 |
+| Abstract: pins on their edges and layers, M1 to M9 obstructed over the whole block | `medora_prp.lef` | `make views` | r11 |
+| Timing model at SS, TT and FF: arcs of every port but `scan_mode`, functional and shift mode, clock insertion | `medora_prp_SS.lib`, `medora_prp_TT.lib`, `medora_prp_FF.lib` | `make views` | r11 |
+| Netlist without physical-only cells | `medora_prp.v` | `make views` | r11 |
+| Parasitics at SS, TT and FF (the kit has one set of extraction rules, so the three carry the same RC) | `medora_prp_SS.spef`, `medora_prp_TT.spef`, `medora_prp_FF.spef` | `make views` | r11 |
+| Constraints of the functional and shift modes, as read on the final layout | `medora_prp_func.sdc`, `medora_prp_shift.sdc` | `make views` | r11 |
 | Pin order, clock and reset entry, scan, supply and what falls to the chip | `doc/integration.rst`, `flow/pin_order.cfg` | committed | figures name their run |
 | Trunk plan with gate sites and measured arrivals | `doc/trunk_plan.rst` | committed | figures name their run |
 
