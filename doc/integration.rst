@@ -209,7 +209,7 @@ Inputs used before a register
 Two inputs are used before a register, because their protocols need it. Neither budget has margin for chip wire beyond its stated delay, counted from the mean clock arrival.
 
 - ``tap_ready`` has no pin register. It feeds the next state of the tap output registers directly, so that a transfer happens exactly at an edge with both ``tap_valid`` and ``tap_ready`` high. It must come from a register on clk_core of the lane adaptation controller, with no combinational path from ``tap_valid`` or ``tap_assign``, and arrive within 356 ps of the mean clock arrival. Of the 888.8 ps period, the budget and 27 ps of uncertainty leave about 500 ps for the path from the pin to the tap output registers, setup included.
-- ``cap_valid`` also opens g_capture, which sees the clock before its local tree. About 440 ps remain inside for the path from the pin to the gate's enable. It must come from a register on clk_rx of the DSP and arrive within 542 ps of the mean clock arrival.
+- ``cap_valid`` also opens g_capture, which sees the clock before its local tree, so its setup arc below (303.3 ps at SS on run r11) carries the path from the pin to the gate's enable. It must come from a register on clk_rx of the DSP and arrive within 542 ps of the mean clock arrival.
 
 Against the clock at the pin, the SS Liberty view of run r11 gives these arcs (rise and fall of the data).
 
