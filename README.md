@@ -43,7 +43,7 @@ Open: nothing in `signoff/pending`. Weaknesses that stay, with their causes, are
 
 ## Release
 
-Release 1.0 is the hand-off of run r11, and it is signed off: sign-off and its release bars both read SIGNOFF PASS on its database. Its commit of record is 99306d3, which records the run and differs from fbd80fb, the commit that r11 was built from, only in documents and run records, so that its flow builds the same database. To rebuild it, check out the commit of record and run `make signoff` from the clean checkout (1 h 55 min on 8 threads with sign-off and the own checks, and 29.6 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
+Release 1.0 is the hand-off of run r11, and it is signed off: sign-off and its release bars both read SIGNOFF PASS on its database. Its commit of record is fbd80fb, from which r11 was built. The commits after it, up to this release, change only documents and run records (the run's record, its figures in `runs/signoff.csv` and this README), so the flow at any of them builds the same database. To rebuild it, run `make signoff` from a clean checkout (1 h 55 min on 8 threads with sign-off and the own checks, and 29.6 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
 
 ## Tools
 
