@@ -126,3 +126,4 @@ report-stage:
 # LATER STAGES AND OWN CHECKS
 -include flow/stages.mk
 -include scripts/checks.mk
+-include eco/eco.mk

@@ -1,0 +1,115 @@
+{
+  "top": "medora_prp",
+  "files": [
+    "build/eco1/src/rtl/prp_sync.sv",
+    "build/eco1/src/rtl/prp_reset_sync.sv",
+    "build/eco1/src/rtl/prp_clock_mux.sv",
+    "build/eco1/src/rtl/prp_clock_gate.sv",
+    "build/eco1/src/rtl/prp_regfile_128x64.sv",
+    "build/eco1/src/rtl/prp_ram_256x32.sv",
+    "build/eco1/src/rtl/prp_capture.sv",
+    "build/eco1/src/rtl/prp_aligner.sv",
+    "build/eco1/src/rtl/prp_csa_row.sv",
+    "build/eco1/src/rtl/prp_correlator_slice.sv",
+    "build/eco1/src/rtl/prp_correlator_column.sv",
+    "build/eco1/src/rtl/prp_correlator.sv",
+    "build/eco1/src/rtl/prp_accumulator.sv",
+    "build/eco1/src/rtl/prp_detector.sv",
+    "build/eco1/src/rtl/prp_allocator.sv",
+    "build/eco1/src/rtl/prp_sequencer.sv",
+    "build/eco1/src/rtl/prp_csr.sv",
+    "build/eco1/src/rtl/prp_ring_node.sv",
+    "build/eco1/src/rtl/medora_prp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "medora_prp_tb",
+    "files": [
+      "build/eco1/src/tb/prp_tb_pkg.sv",
+      "build/eco1/src/tb/prp_ring_driver.sv",
+      "build/eco1/src/tb/prp_dsp_model.sv",
+      "build/eco1/src/tb/prp_core_monitor.sv",
+      "build/eco1/src/tb/prp_tap_controller.sv",
+      "build/eco1/src/tb/medora_prp_tb.sv"
+    ],
+    "inc": [
+      "build/eco1/src/tb"
+    ],
+    "data": [
+      "build/eco1/src/tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=r1",
+      "+test=extreme",
+      "+test=registers",
+      "+test=r3",
+      "+test=r4",
+      "+test=allocation",
+      "+test=ring_reset +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=rx_reset +seed=4",
+      "+test=resets +seed=5"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/src/model/prp_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/medora_prp_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
