@@ -5,6 +5,8 @@ medora-prp profiles one receive lane at a time. The core requests a capture of 1
 
 Every output is driven by a register. Every input is registered at the pin, except ``tap_ready`` and ``cap_valid`` (see below).
 
+This is release 1.1. It adds the lane group clear to release 1.0: ``CONTROL`` bits [15:8], ``STATUS`` bits [25:18] and the rules of section Group clear. The ports, their timing and every other register field are those of release 1.0.
+
 Ports
 -----
 
@@ -282,7 +284,7 @@ The configuration registers (``LANE_ENABLE``, ``WINDOWS``, ``FLOOR_MULTIPLE`` an
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``run_enable``: runs go round the enabled lanes while set. Clearing it stops the sequencer at the end of the current run, after its assignment is offered.
+     - [0] ``run_enable``: runs go round the enabled lanes while set. Clearing it stops the sequencer at the end of the current run, after its assignment is offered. [15:8] ``group_clear``, new in release 1.1: writing 1 to bit 8+L requests a clear of lane L's groups (section Group clear), and writing 0 has no effect. These bits are write-only and read 0.
    * - 3
      - ``LANE_ENABLE``
      - RW
@@ -307,7 +309,7 @@ The configuration registers (``LANE_ENABLE``, ``WINDOWS``, ``FLOOR_MULTIPLE`` an
      - ``STATUS``
      - RO
      - 0
-     - [0] run active; [1] assignment pending; [4:2] lane of the current or last run; [7:5] phase (0 idle, 1 capture, 2 correlate, 3 detect, 4 allocate, 5 wait for ``tap_ready``); [16:8] windows completed in the current run; [17] rx domain out of reset
+     - [0] run active; [1] assignment pending; [4:2] lane of the current or last run; [7:5] phase (0 idle, 1 capture, 2 correlate, 3 detect, 4 allocate, 5 wait for ``tap_ready``); [16:8] windows completed in the current run; [17] rx domain out of reset; [25:18] group clear pending, bit 18+L for lane L, new in release 1.1
    * - 8
      - ``RUN_COUNT``
      - RO
@@ -417,7 +419,7 @@ Let a[k] be the magnitude of the bank total of lag k.
 Allocation
 ~~~~~~~~~~
 
-Each lane has four groups, each with an enable, a start lag, a pending start and a pending count. All are cleared by the core reset. With margin G (raw 8-bit) and count N (0 acts as 1), a candidate of magnitude m beats a group of strength s when 16 * m > G * s.
+Each lane has four groups, each with an enable, a start lag, a pending start and a pending count. All are cleared by the core reset. A group clear disables the groups of one lane and clears their pending counts (section Group clear). With margin G (raw 8-bit) and count N (0 acts as 1), a candidate of magnitude m beats a group of strength s when 16 * m > G * s.
 
 For each evaluation of a lane, every group starts untouched, and the peaks are taken in list order. For a peak at lag q with magnitude m, the candidate start is c = q - 3, clamped to 0 to 2040.
 
@@ -437,6 +439,52 @@ Sequencing
 
 While ``run_enable`` is set and ``LANE_ENABLE`` is not zero, runs go round the enabled lanes in increasing order, wrapping from lane 7 to lane 0. A run captures, correlates and accumulates W windows, then detects, allocates and offers the assignment. The window time, from ``cap_req`` falling to its next rise within a run, is at most 34,000 ``clk_core`` cycles at 8 lag columns, and at most 272,000 / C cycles at 6 or 7.
 
+Group clear
+~~~~~~~~~~~
+
+When a lane retrains, its groups no longer describe its channel, and the hysteresis would keep them for several evaluations. Release 1.1 lets software restart one lane's allocation from no groups, without a core reset and without touching the other lanes.
+
+- Writing 1 to ``CONTROL`` bit 8+L sets the clear request of lane L. Writing 0 leaves the request as it is. Every write of ``CONTROL`` also writes ``run_enable`` from bit 0, so a clear of lane L while runs go on is written as 0x1 | 1 << (8+L).
+- A run starts in the cycle in which the sequencer takes its copies of the configuration registers. In the cycle that a run of lane L starts, lane L's request is copied into the run copy and the request falls. A request therefore binds to the first run of its lane that starts after the write, and every window of that run is captured after the write.
+- When the allocator loads lane L at the end of that run, the four groups start disabled with pending count 0, as after a core reset. Their start and pending start are loaded as stored, because no rule reads them while the enable and the count are 0. The evaluation then places groups from this run's peak list by the rules of section Allocation, and the assignment offered at the end of the run carries them. A group that it does not place stays disabled with its old start, which still shows in ``tap_assign`` and the ``GROUP_LAGS`` registers.
+- ``STATUS`` bit 18+L reads 1 from the write until the store of the evaluation that applied the clear. That store is the edge at which the group registers change, and the run copy falls at it. The bit is lane L's request, or the run copy while ``STATUS`` bits 4:2 show lane L.
+
+The table gives the outcome wherever a clear meets another event. Phases are those of ``STATUS`` bits 7:5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write in the cycle that a run of lane L starts
+     - The run copy takes the request as it was before the write. The write sets the request again, so it waits for lane L's next run. When a request was already held, both runs start from cleared groups.
+   * - write during lane L's own run, in capture, correlate, wait for ``tap_ready``, detect or allocate (phases 1, 2, 5, 3 and 4)
+     - The request is held and lane L's next run applies it. The run in progress evaluates with its groups and hysteresis as they were, because its run copy was taken at its start. When that run applies an earlier clear, the new request keeps the ``STATUS`` bit at 1 after its store.
+   * - write while an assignment of lane L waits at the port for ``tap_ready``
+     - The assignment offered is not changed. The next run of lane L that starts after the write applies the clear. With lane L alone enabled, that run has already started, so the clear is applied one run later.
+   * - clear of lane K during a run of lane L
+     - The run of lane L is not affected. Lane K's next run applies the clear, in this round of the lanes or the next.
+   * - clear of a lane that is not set in ``LANE_ENABLE``
+     - The request stays pending, with its ``STATUS`` bit at 1, until the lane is enabled and runs. Writes of ``LANE_ENABLE`` do not drop it.
+   * - ``run_enable`` cleared, by the same write or a later one
+     - Requests are held. A run in progress ends as usual and applies its run copy. The lane's next run after ``run_enable`` is set again applies the request. A write that sets ``run_enable`` and a request together while the sequencer is idle applies the request in the first run, when that run is of the requested lane.
+   * - all eight lanes at once (``CONTROL`` = 0xFF01)
+     - ``STATUS`` bits [25:18] read 0xFF. Each lane's clear is applied by its own next run: the lane running at the write waits for its next run, and each bit falls at the store of its lane's cleared evaluation.
+   * - read-modify-write of ``CONTROL``
+     - Bits [15:8] read 0, so a value read and written back (to change ``run_enable``, say) never requests a clear again, even when a clear pending at the read was applied before the write. Only bits set by the writer request a clear. Pending clears are read in ``STATUS``.
+   * - polling ``STATUS`` and the group registers
+     - Once a read of ``STATUS`` after the write shows bit 18+L at 0, the cleared evaluation has been stored, and every later read of ``GROUP_LAGS_LO``, ``GROUP_LAGS_HI`` and ``GROUP_STATE`` with ``GROUP_SELECT`` = L shows its groups or those of a later evaluation. While the bit reads 1, those registers show groups from evaluations without the clear. The cleared run's assignment is offered after the bit falls.
+   * - core reset during or after the write
+     - The core reset drops every request and the run copy, and disables every group. A write that the reset interrupts is dropped, or made and then dropped, with the same result. ``STATUS`` bits [25:18] read 0 after the reset.
+   * - ring reset during the write
+     - The ring reset does not touch the requests or the run copy. A ``CONTROL`` write that it interrupts is made whole or not at all. Nothing is written if the packet was not complete, or if the core had not seen the bridge request before the ring reset lowered it. Otherwise the core takes the held address and data, which the ring reset does not clear, and makes the write. A write whose packet came back acknowledged was made. When the answer is lost, software reads ``STATUS`` after the node is enumerated again: bit 18+L at 1 shows that the clear was taken. The bit stays at 1 for at least one window time after the write, because a whole run of lane L must start after it.
+   * - access in the first cycle after the core reset ends
+     - Requests, run copy and ``run_enable`` are 0. A packet whose address byte arrives before the node has seen the core out of reset gets the error bit and requests nothing. The first write that the core takes sets requests like any other. No run starts until ``run_enable`` is set. The lanes have no groups after the reset, so a clear applied by a lane's first run changes only ``STATUS``.
+   * - access in the first cycle after the ring reset ends
+     - The node has no number and forwards the packet unchanged, so a ``CONTROL`` write has no effect until the node is enumerated again. Requests held before the ring reset remain.
+   * - rx reset, or a capture in the first cycle after it ends
+     - Requests and the run copy are not touched. The run in progress requests its window again and keeps its run copy.
+
 Bank access
 ~~~~~~~~~~~
 
@@ -455,7 +503,7 @@ Each domain has its own reset. The pin may be asserted at any time and is used a
      - Ports while in reset
      - What the other domains do
    * - ``rst_core_n``
-     - every register, the sequencer, the allocator state and the tap output. The bridge's read data holding register is not reset, and changes only when a new access loads it.
+     - every register, the sequencer, the allocator state and the tap output, with the group clear requests and the run copy. The bridge's read data holding register is not reset, and changes only when a new access loads it.
      - ``cap_req``, ``cap_lane``, ``tap_valid``, ``tap_lane`` and ``tap_assign`` low. ``tap_ready`` is ignored.
      - rx sees arm fall and returns to idle. The ring answers every read and write with the error bit until it has seen the core out of reset. A ring access already answered keeps its answer.
    * - ``rst_rx_n``
