@@ -5,7 +5,7 @@ medora-prp measures the pulse response of one receive lane at a time. It capture
 
 We harden the block in ASAP7 as one flat level, ``medora_prp``, with the core clock at 1.125 GHz. It holds 16 macros and about 70,000 placed cells as built (70,243 on run r11), against the first estimate of 50,000. The size is the measured one at 6 lag columns: nothing was cut or padded to meet the estimate. A partition would add abstracts, flat timing and a split IR budget for no gain in run time, so every level in the flow and in sign-off is this one.
 
-Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
+Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. This is release 1.1, which adds the lane group clear to release 1.0 (section Group clear). Its new register fields are ``CONTROL`` bits [15:8] and ``STATUS`` bits [25:18]. Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
 
 Units
 -----
@@ -244,6 +244,31 @@ The detector sweeps the banks twice for the lane of the run. The first sweep sum
 - Group strength is the current evaluation's largest a[k] over the group's eight lags. The detector collects it in its second sweep, with one 32-bit maximum for each of the lane's four groups, cleared at the start of the sweep. The group starts do not change during detection, because the allocator runs after it. A group that is placed or moved in an evaluation is marked touched, and the move rule never asks for a touched group's strength, so no strength is needed after a move.
 - The allocator follows the interface specification (section Allocation). A candidate that conflicts with more than one group must beat every group in conflict. The weakest of them moves, and the others are disabled and placed again later (steps 5 and 8). Two weak groups on either side of a strong echo therefore cannot keep it out.
 - The allocator state of eight lanes is kept in flip-flops (about 1,000).
+
+Group clear
+-----------
+
+When a lane retrains, its groups no longer describe its channel, and the hysteresis keeps the old taps for several evaluations. Release 1.1 lets firmware restart one lane's allocation from no groups, without a core reset and without touching the other lanes (interface specification, section Group clear). Release 1.0 is on its way to the chip, so the change is a functional ECO on release 1.0's signed-off routed database. The frozen RTL, testbench and constraints stay as they are, and make applies the change from ``eco/`` to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field, new in release 1.1
+     - Function
+   * - ``CONTROL`` [15:8] ``group_clear``
+     - write 1 to bit 8+L to request a clear of lane L. Write-only, reads 0.
+   * - ``STATUS`` [25:18]
+     - bit 18+L is 1 from the write until the store of the evaluation that applied the clear
+
+- Requests. Eight flip-flops in ``prp_csr``, beside the register file on the free branch. A ``CONTROL`` write sets the bits written as 1, and the run start of a lane clears that lane's bit. When both fall in one cycle the write wins. The requests cannot sit in the allocator, because its flops are behind g_alloc, which is closed while the allocator is idle.
+- Run copy. One flip-flop in ``prp_sequencer`` beside its other copies of the configuration, loaded at the run start with the run lane's request. It falls at the allocator's store, the edge at which the group registers change.
+- A request binds to a run. A clear applied at the end of the run in which it was written would place four groups at once, without hysteresis, from bank totals that mix windows from before and after the retrain. With one lane enabled every clear would land so. With the run copy, the clear waits for the lane's next run, whose windows all come after the write.
+- Allocator load. With the run copy set, the lane's enables and pending counts load as 0. Start and pending start load as stored, because every rule reads them only through an enable or a pending count above 0. The detector still collects strengths for the stored groups, and the allocator never reads the strength of a disabled group.
+- Status. ``STATUS`` bit 18+L is lane L's request, or the run copy while the run lane is L. Because the run copy falls at the store, software that reads the bit at 0 then reads the cleared lane's new groups.
+- ``CONTROL`` bits [15:8] read 0. If they read the requests back, a read-modify-write of ``CONTROL`` would request a clear again whenever the pending clear was applied between its read and its write, and no write could withdraw the stray request.
+- A core reset drops every request and the run copy. The ring and rx resets leave them.
+
+The change adds 9 scan flip-flops (eight requests and the run copy), the write decode, the load gating and the read path. The new flops hang on the free-branch leaf of the register file and are stitched into the nearest core scan chain. No gate enable changes, and the trunk and the gates keep their places. The ECO is signed off with its own configuration under the same locked limits, and its own targets are at most 400 cells added, ports, pins, pin order and outline unchanged, and the clock tree unchanged apart from the new flops.
 
 Capture
 -------
@@ -614,7 +639,7 @@ A load of the longest chain takes about 7 us at 100 MHz.
 Verification
 ------------
 
-The specification and a bit-exact reference model in Python come before the RTL. The model covers correlation, banks, detection and allocation at C = 6, 7 and 8. The self-checking top-level testbench is written from the specification by someone other than the RTL's author, and compares bank totals, peak lists and tap assignments with the model. Its runs:
+The specification and a bit-exact reference model in Python come before the RTL. The model covers correlation, banks, detection and allocation at C = 6, 7 and 8, and in release 1.1 the group clear requests, the run copy and the ``STATUS`` bits. The self-checking top-level testbench is written from the specification by someone other than the RTL's author, and compares bank totals, peak lists and tap assignments with the model. Its runs:
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +670,8 @@ The specification and a bit-exact reference model in Python come before the RTL.
      - each reset alone in mid-traffic, at the minimum length, alone and together, from a random state and in each cycle of a transfer between clocks, an access in the first cycle after each reset ends, an rx reset in mid-burst, a core reset in each cycle of a register read
    * - registers
      - every register's reset value and access, RW1C, writes to read-only registers, addresses above 23, bank reads during a run
+   * - group clear (release 1.1)
+     - the model's group clear cases, each checked against the same runs without the clear. A clear in the start cycle of the lane's run and in each of its phases, while it waits on ``tap_ready``, of another lane, of a lane not enabled, with ``run_enable`` cleared and for all eight lanes. A read-modify-write of ``CONTROL`` with a clear applied between the read and the write, ``STATUS`` and the group registers polled through the cleared allocation, a core or ring reset during the write, and a write in the first cycle after each reset ends.
 
 Unit tests check the aligner and correlator mapping at C = 6, 7 and 8, and the allocator over a sequence of evaluations, against the model. Mutants run from the first landing whose testbench passes, and survivors get better tests. Coverage runs from RTL freeze on. Our own scripts add a scan shift simulation through every chain and a short four-state simulation (Icarus) in which no control output is unknown after reset.
 
