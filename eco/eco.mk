@@ -4,16 +4,18 @@
 ECO_DIR     := build/eco1
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_COPIED  := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model/*.py tests/cases/*/*.hex))
+ECO_COPIED  := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model/*.py tests/cases/*/*.hex \
+                 tests/cases/*.rst))
 ECO_SRC_KEY := $(call key,$(ECO_PATCHES) $(ECO_COPIED),$(ECO_PATCHES) $(ECO_COPIED))
+ECO_STAMPS  := $(ECO_DIR)/stamps
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth eco-stage eco-gds eco-views eco-own-checks eco-bench eco-test-model
 
-eco-source: $(ECO_DIR)/stamps/source.$(ECO_SRC_KEY)
+eco-source: $(ECO_STAMPS)/source.$(ECO_SRC_KEY)
 
-$(ECO_DIR)/stamps/source.$(ECO_SRC_KEY):
-	rm -rf $(ECO_SRC) $(ECO_DIR)/stamps/source.*
-	mkdir -p $(ECO_SRC)/tests $(ECO_DIR)/stamps
+$(ECO_STAMPS)/source.$(ECO_SRC_KEY):
+	rm -rf $(ECO_SRC) $(ECO_STAMPS)/source.*
+	mkdir -p $(ECO_SRC)/tests $(ECO_STAMPS)
 	cp -r rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
@@ -21,3 +23,78 @@ $(ECO_DIR)/stamps/source.$(ECO_SRC_KEY):
 	  patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+
+# SYNTHESIS
+# The patched RTL with release 1.0's synthesis settings, in a work area of its own. Its netlist is the ECO
+# configuration's files.synth and the source of the netlist patch.
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_NETLIST := $(ECO_FLOW)/results/asap7/medora_prp/base/1_2_yosys.v
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth WORK_HOME=$(ECO_FLOW) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+# THE ECO STAGE
+# Release 1.0's final database with the netlist patch, placed, stitched, clocked and routed incrementally
+# (eco/scripts/eco_stage.py). The flow's final report and GDS steps then run in the ECO's work area, as after a
+# route stage.
+ECO_PNR      := $(ECO_DIR)/pnr
+ECO_RESULTS  := $(ECO_PNR)/results/asap7/medora_prp/base
+ECO_REPORTS  := $(ECO_PNR)/reports/asap7/medora_prp/base
+ECO_ODB      := $(ECO_RESULTS)/6_final.odb
+ECO_CHAINS   := $(ECO_REPORTS)/scan_chains.txt
+ECO_VIEWS    := $(ECO_DIR)/views
+ECO_ANCHOR   := u_csr.run_enable
+ECO_LIBERTY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2* \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+ECO_STAGE_KEY := $(call key,$(ECO_SRC_KEY) $(SYNTH_KEY) $(FINAL_KEY) $(ECO_ANCHOR),$(wildcard eco/scripts/*))
+ECO_VIEWS_KEY := $(call key,$(ECO_STAGE_KEY) $(VIEWS_KEY),/dev/null)
+
+ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_PNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+eco-stage: $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
+eco-gds: eco-stage
+eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
+
+$(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(ECO_STAMPS)/source.$(ECO_SRC_KEY) $(STAMPS)/final.$(FINAL_KEY) \
+                                      $(STAMPS)/gds.$(GDS_KEY)
+	rm -f $(ECO_STAMPS)/stage.* $(ECO_STAMPS)/views.*
+	$(MAKE) --no-print-directory synth WORK_HOME=$(ECO_FLOW) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+	rm -rf $(ECO_PNR) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_stage.py RUN_LOG_NAME_STEM=eco_stage \
+	  ECO_START=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
+	  ECO_ANCHOR=$(ECO_ANCHOR) ECO_CHAINS_IN=$(abspath $(SCAN_CHAIN_LIST)) ECO_CHAINS_OUT=$(abspath $(ECO_CHAINS)) \
+	  ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) ECO_NETS=$(abspath $(ECO_REPORTS)/eco_nets.txt) \
+	  ECO_PLACED=eco_placed.odb ECO_LIBERTY="$(ECO_LIBERTY)"
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_route \
+	  ECO_PLACED=eco_placed.odb ECO_ROUTED=eco_routed.odb ECO_START_SDC=eco_start.sdc \
+	  ECO_NETS=$(abspath $(ECO_REPORTS)/eco_nets.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt)
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
+	  ECO_ROUTED=eco_routed.odb ECO_START_SDC=eco_start.sdc
+	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+$(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
+	rm -f $(ECO_STAMPS)/views.*
+	$(call write-views,$(ORFS_ECO),$(ECO_VIEWS),$(ECO_RESULTS)/6_final.gds)
+	touch $@
+
+# CHECKS OF THE ECO
+# The project's own checks, as on release 1.0, on the ECO's database, chains, views and patched bench
+ECO_CHECKS = $(MAKE) --no-print-directory own-checks CHECK_ODB=$(ECO_ODB) SCAN_CHAIN_LIST=$(ECO_CHAINS) \
+             VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_DIR)/checks BENCH_DIR=$(ECO_SRC)/tb FLOORPLAN_LOG=check_floorplan_eco1
+
+ECO_SIGNOFF_CONFIG := signoff/medora_prp_eco1.toml
+ECO_SIGNOFF_OUT    := build/signoff/eco1
+
+eco-own-checks: eco-views
+	$(ECO_CHECKS)
+
+eco-test-model: eco-source
+	cd $(ECO_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
+
+eco-bench: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench

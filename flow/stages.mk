@@ -66,41 +66,52 @@ $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/final.$(FINAL_KEY)
 VIEWS_DIR := build/views
 VIEWS     := medora_prp.gds medora_prp.lef medora_prp.v medora_prp_func.sdc medora_prp_shift.sdc \
              $(foreach label,SS TT FF,medora_prp_$(label).lib medora_prp_$(label).spef)
-WRITE_VIEWS = $(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+# $(1) is the flow command of a work area, $(2) the views folder and $(3) the work area's final GDS
+define write-views
+rm -rf $(2) && mkdir -p $(2)
+for corner in WC:SS TC:TT BC:FF; do \
+  for mode in func shift; do \
+    $(1) run RUN_SCRIPT=flow/scripts/write_views.tcl VIEWS_DIR=$(abspath $(2)) \
+      RUN_LOG_NAME_STEM=views_$${corner#*:}_$$mode VIEW_CORNER=$${corner%:*} VIEW_MODE=$$mode || exit 1; \
+  done; \
+  label=$${corner#*:}; \
+  python3 flow/scripts/merge_liberty.py $(2)/modes/medora_prp_func_$$label.lib \
+    $(2)/modes/medora_prp_func_$$label.arcs $(2)/modes/medora_prp_shift_$$label.lib \
+    $(2)/modes/medora_prp_shift_$$label.arcs $(2)/medora_prp_$$label.lib || exit 1; \
+done
+for mode in func shift; do \
+  $(1) run RUN_SCRIPT=flow/scripts/write_views.tcl VIEWS_DIR=$(abspath $(2)) \
+    RUN_LOG_NAME_STEM=views_sdc_$$mode VIEW_CORNER=WC VIEW_MODE=$$mode VIEW_SDC=1 || exit 1; \
+done
+cp $(3) $(2)/medora_prp.gds
+for view in $(VIEWS); do \
+  test -s $(2)/$$view || { echo "View $$view was not written"; exit 1; }; \
+done
+endef
 
 $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds.$(GDS_KEY)
 	rm -f $(STAMPS)/views.*
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	for corner in WC:SS TC:TT BC:FF; do \
-	  for mode in func shift; do \
-	    $(WRITE_VIEWS) RUN_LOG_NAME_STEM=views_$${corner#*:}_$$mode VIEW_CORNER=$${corner%:*} VIEW_MODE=$$mode || exit 1; \
-	  done; \
-	  label=$${corner#*:}; \
-	  python3 flow/scripts/merge_liberty.py $(VIEWS_DIR)/modes/medora_prp_func_$$label.lib \
-	    $(VIEWS_DIR)/modes/medora_prp_func_$$label.arcs $(VIEWS_DIR)/modes/medora_prp_shift_$$label.lib \
-	    $(VIEWS_DIR)/modes/medora_prp_shift_$$label.arcs $(VIEWS_DIR)/medora_prp_$$label.lib || exit 1; \
-	done
-	for mode in func shift; do \
-	  $(WRITE_VIEWS) RUN_LOG_NAME_STEM=views_sdc_$$mode VIEW_CORNER=WC VIEW_MODE=$$mode VIEW_SDC=1 || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/medora_prp.gds
-	for view in $(VIEWS); do \
-	  test -s $(VIEWS_DIR)/$$view || { echo "View $$view was not written"; exit 1; }; \
-	done
+	$(call write-views,$(ORFS),$(VIEWS_DIR),$(RESULTS)/6_final.gds)
 	touch $@
 
 # SIGN-OFF
-# From a clean checkout this builds every stage to GDS and the views, then runs every check of the command and
-# the project's own checks. Both run, so that a failure of one does not hide the other.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# From a clean checkout this builds every stage of release 1.0 to GDS and its views, then functional ECO 1 on
+# that database (eco/eco.mk), and runs every check of the command and the project's own checks on both. The
+# checks of a database run beside its sign-off, so that a failure of one does not hide the other, and release
+# 1.0's are judged before the ECO's so that two sign-off runs never share the memory.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT  := build/signoff/full
 SIGNOFF_ARGS ?=
 
-# The own checks run beside the command, and their log is printed once both have ended.
-signoff: gds views
+signoff: gds views eco-views
 	status=0; \
 	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(WORK_HOME) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
-	cat build/own_checks.log; \
+	$(ECO_CHECKS) > $(ECO_DIR)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(WORK_HOME) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || status=1; \
+	echo "=== own checks of release 1.0"; cat build/own_checks.log; \
+	echo "=== own checks of ECO 1"; cat $(ECO_DIR)/own_checks.log; \
 	exit $$status

@@ -26,18 +26,23 @@ utilization:
 clock-report:
 	CLOCK_ODB=$(CHECK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_report.tcl
 
+BENCH_DIR ?= tb
+
 idle-ratio:
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/idle_ratio.py $(CHECK_ODB) --work $(CHECKS_DIR)/idle_ratio --threads 4
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/idle_ratio.py $(CHECK_ODB) --work $(CHECKS_DIR)/idle_ratio --threads 4 \
+	  --bench $(BENCH_DIR)
 
 # The placement band of the flow settings does not apply to the final database, which holds the clock tree
 # and the repairs.
+FLOORPLAN_LOG ?= check_floorplan_final
+
 floorplan-check:
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_final \
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=$(FLOORPLAN_LOG) \
 	  FLOORPLAN_ODB=$(abspath $(CHECK_ODB)) UTILIZATION_RANGE_PCT='40 52'
 
 # Hand-off views read back beside the kit, one session for each corner and mode
-VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) CHECK_ODB=$(CHECK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 \
-             scripts/check_views.tcl
+VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) CHECK_ODB=$(CHECK_ODB) CHECK_WORK=$(CHECKS_DIR)/views FLOW_HOME=$(FLOW_HOME) \
+             openroad -no_init -exit -threads 4 scripts/check_views.tcl
 
 views-readback:
 	@mkdir -p $(CHECKS_DIR); failed=0; \

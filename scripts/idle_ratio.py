@@ -16,10 +16,12 @@ parser.add_argument("--workload-saif", help="activity of the workload window, in
 parser.add_argument("--max-pct", type=float, default=18.0)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=3600)
+parser.add_argument("--bench", default="tb", help="folder of the bench, such as a patched copy's")
 arguments = parser.parse_args()
 
-BENCH = ["tb/prp_tb_pkg.sv", "tb/prp_ring_driver.sv", "tb/prp_dsp_model.sv", "tb/prp_core_monitor.sv",
-         "tb/prp_tap_controller.sv", "tb/medora_prp_tb.sv"]
+BENCH = [os.path.join(arguments.bench, name) for name in
+         ["prp_tb_pkg.sv", "prp_ring_driver.sv", "prp_dsp_model.sv", "prp_core_monitor.sv", "prp_tap_controller.sv",
+          "medora_prp_tb.sv"]]
 WINDOWS = {"workload": ("load_from_ns", "load_to_ns"), "idle": ("idle_from_ns", "idle_to_ns")}
 SCOPE = "power_window/bench/dut"
 
@@ -33,7 +35,7 @@ def build_simulation(netlist, work):
 
     # Only the design is traced. Tracing the bench's tasks and automatic variables stops Verilator with an
     # internal error, and switching a whole bench file off would also hide the design below it.
-    with open("tb/medora_prp_tb.sv") as stream:
+    with open(BENCH[-1]) as stream:
         bench_lines = stream.read().splitlines()
     design_line = next((number for number, line in enumerate(bench_lines, 1)
                         if re.match(r"\s*medora_prp\s", line)), None)
@@ -53,7 +55,7 @@ def build_simulation(netlist, work):
     run(["verilator", "--binary", "--trace-saif", "--trace-underscore", "--timing", "-j", str(arguments.threads),
          "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
          "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-Wno-SPECIFYIGN", "--x-initial", "unique", "--x-assign", "unique",
-         "--top-module", "power_window", "--prefix", "Vpower", "-Itb", "-Mdir", os.path.join(work, "obj"),
+         "--top-module", "power_window", "--prefix", "Vpower", f"-I{arguments.bench}", "-Mdir", os.path.join(work, "obj"),
          "-o", "simulation", control] + models + MACRO_MODELS + [netlist] + BENCH
         + [os.path.join(SCRIPTS, "power_window.sv")], os.path.join(work, "build.log"), arguments.timeout)
     return os.path.join(work, "obj", "simulation")

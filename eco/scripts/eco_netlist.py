@@ -1,0 +1,659 @@
+import argparse
+import glob
+import gzip
+import json
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+import odb
+
+PATTERN_BITS = 1 << 14
+SUPPORT_BITS = 1024
+MIN_ONES = 48
+SEQUENTIAL_GROUPS = ("ff", "latch", "statetable")
+SCAN_FLOP = "SDFHx{drive}_ASAP7_75t_{vt}"
+PREFIX = "eco1"
+
+
+class EcoError(Exception):
+    pass
+
+
+# LIBERTY FUNCTIONS
+def group_end(text, start):
+    depth = 1
+    position = start
+    while depth:
+        next_open = text.find("{", position)
+        next_close = text.find("}", position)
+        if next_close == -1:
+            raise EcoError("unbalanced braces in a Liberty file")
+        if next_open != -1 and next_open < next_close:
+            depth += 1
+            position = next_open + 1
+        else:
+            depth -= 1
+            position = next_close + 1
+    return position
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            body = text[match.end():group_end(text, match.end())]
+            sequential = bool(re.search(r"\n\s*(ff|latch|statetable)\s*\(", body)) or \
+                "clock_gating_integrated_cell" in body
+            pins = {}
+            position = 0
+            pattern = re.compile(r"\n\s*(pin|bus)\s*\(\s*\"?([\w\[\]:]+)\"?\s*\)\s*\{")
+            while True:
+                pin = pattern.search(body, position)
+                if pin is None:
+                    break
+                stop = group_end(body, pin.end())
+                block = body[pin.end():stop]
+                position = stop if pin.group(1) == "pin" else pin.end()
+                direction = re.search(r"\n\s*direction\s*:\s*\"?(\w+)", block)
+                function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", block)
+                if pin.group(1) == "bus":
+                    pins.setdefault(pin.group(2), (direction.group(1) if direction else "input", None))
+                else:
+                    pins[pin.group(2)] = (direction.group(1) if direction else "input",
+                                          function.group(1) if function else None)
+            cells[match.group(1)] = {"sequential": sequential, "pins": pins}
+    return cells
+
+
+def compile_function(expression, inputs):
+    text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "0", text))
+    for name in inputs:
+        if not re.fullmatch(r"[A-Za-z_]\w*", name):
+            raise EcoError(f"pin name {name} cannot be compiled")
+    arguments = ", ".join(inputs)
+    return eval(f"lambda MASK, {arguments}: ({text}) & MASK" if inputs else f"lambda MASK: ({text}) & MASK")
+
+
+# NETLISTS
+class Netlist:
+    """Single-bit nets with their driver and loads. A driver is (instance, pin), ('port', name) or ('const', v)."""
+
+    def __init__(self):
+        self.cells = {}            # instance -> master
+        self.pins = {}             # instance -> {pin: net}
+        self.driver = {}           # net -> (instance, pin)
+        self.loads = defaultdict(list)
+        self.inputs = {}           # port bit -> net
+        self.outputs = {}
+
+    def rename(self, old_name, new_name):
+        self.cells[new_name] = self.cells.pop(old_name)
+        self.pins[new_name] = self.pins.pop(old_name)
+        for pin, net in self.pins[new_name].items():
+            if self.driver.get(net) == (old_name, pin):
+                self.driver[net] = (new_name, pin)
+            if net in self.loads:
+                self.loads[net] = [(new_name if name == old_name else name, other)
+                                   for name, other in self.loads[net]]
+
+    def connect(self, instance, pin, net, direction):
+        self.pins[instance][pin] = net
+        if direction == "output":
+            self.driver[net] = (instance, pin)
+        else:
+            self.loads[net].append((instance, pin))
+
+
+def split_top(text):
+    parts, depth, current = [], 0, ""
+    for character in text:
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+        if character == "," and depth == 0:
+            parts.append(current)
+            current = ""
+        else:
+            current += character
+    parts.append(current)
+    return [part.strip() for part in parts]
+
+
+def net_bits(expression, widths):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        bits = []
+        for part in split_top(expression[1:-1]):
+            bits.extend(net_bits(part, widths))
+        return bits
+    constant = re.fullmatch(r"(\d+)'([bh])([0-9a-fA-FxXzZ_]+)", expression)
+    if constant:
+        width = int(constant.group(1))
+        value = int(constant.group(3).replace("_", ""), 2 if constant.group(2) == "b" else 16)
+        return [f"const:{(value >> bit) & 1}" for bit in range(width - 1, -1, -1)]
+    select = re.fullmatch(r"(\\\S+|[A-Za-z_][\w$]*)\s*\[(\d+)\]", expression)
+    if select:
+        return [f"{select.group(1).lstrip(chr(92))}[{select.group(2)}]"]
+    name = expression.lstrip("\\").strip()
+    if name in widths:
+        high, low = widths[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+    return [name]
+
+
+def read_verilog(path, library):
+    with open(path) as stream:
+        text = stream.read()
+    netlist = Netlist()
+    widths = {}
+    for match in re.finditer(r"^\s*(input|output|wire|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[\w$]+)\s*;", text, re.M):
+        name = match.group(4).lstrip("\\")
+        if match.group(2) is not None:
+            widths[name] = (int(match.group(2)), int(match.group(3)))
+        if match.group(1) in ("input", "output"):
+            bits = net_bits(match.group(4), widths)
+            for bit in bits:
+                if match.group(1) == "input":
+                    netlist.inputs[bit] = bit
+                    netlist.driver[bit] = ("port", bit)
+                else:
+                    netlist.outputs[bit] = bit
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.M | re.S):
+        master, instance = match.group(1), match.group(2).lstrip("\\")
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        if master not in library:
+            raise EcoError(f"{path}: cell {master} of {instance} is in no Liberty file")
+        netlist.cells[instance] = master
+        netlist.pins[instance] = {}
+        for connection in re.finditer(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", match.group(3)):
+            pin, expression = connection.group(1), connection.group(2)
+            if not expression.strip():
+                continue
+            bits = net_bits(expression, widths)
+            pin_info = library[master]["pins"]
+            if len(bits) == 1 and pin in pin_info:
+                netlist.connect(instance, pin, bits[0], pin_info[pin][0])
+            else:
+                for index, bit in enumerate(bits):
+                    name = f"{pin}[{len(bits) - 1 - index}]"
+                    netlist.connect(instance, name, bit, pin_info.get(name, pin_info.get(pin, ("input",)))[0])
+    if re.search(r"^\s*assign\s", text, re.M):
+        raise EcoError(f"{path} has assign statements, which this reader does not follow")
+    return netlist
+
+
+def read_database(block, library):
+    netlist = Netlist()
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if bterm.getIoType() == "INPUT":
+            netlist.inputs[bterm.getName()] = net.getName()
+            netlist.driver[net.getName()] = ("port", bterm.getName())
+        else:
+            netlist.outputs[bterm.getName()] = net.getName()
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        name = inst.getName().replace("\\", "")
+        netlist.cells[name] = master
+        netlist.pins[name] = {}
+        pins = library.get(master, {"pins": {}})["pins"]
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getMTerm().getName()
+            direction = "output" if iterm.isOutputSignal() else "input"
+            if pin in pins:
+                direction = pins[pin][0]
+            netlist.connect(name, pin, net.getName(), direction)
+    return netlist
+
+
+def wire_shapes(wire):
+    """Every segment and via of a routed wire, as (layer or via, box or origin)."""
+    shapes = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    shape = odb.dbShape()
+    path_start = True
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            path_start = True
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            path_start = False
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT) and path_start:
+            # A path's first point ends no segment
+            path_start = False
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT, odb.dbWireDecoder.VIA,
+                        odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.RECT):
+            wire.getShape(decoder.getJunctionId(), shape)
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append(("via", via, tuple(shape.getViaXY())))
+            else:
+                shapes.append(("box", shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+        opcode = decoder.next()
+    return shapes
+
+
+
+# SIMULATION
+def leaf_key(netlist, library, net):
+    source = netlist.driver.get(net)
+    if source is None:
+        return "undriven"
+    if source[0] == "port":
+        return f"port:{source[1]}"
+    instance, pin = source
+    master = netlist.cells[instance]
+    if master not in library or library[master]["sequential"] or master.startswith("fake"):
+        return f"state:{instance}/{pin}"
+    return None
+
+
+class Simulator:
+    def __init__(self, netlist, library, leaves, seed=1):
+        self.seed = seed
+        self.supports = {}
+        self.netlist = netlist
+        self.library = library
+        self.leaves = leaves
+        self.values = {}
+        self.functions = {}
+
+    def leaf_value(self, key):
+        if key not in self.leaves:
+            generator = random.Random(f"{self.seed}:{key}")
+            self.leaves[key] = generator.getrandbits(PATTERN_BITS)
+        return self.leaves[key]
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            expression = self.library[master]["pins"][pin][1]
+            if expression is None:
+                raise EcoError(f"{master}/{pin} has no function")
+            inputs = [name for name, (direction, _) in self.library[master]["pins"].items() if direction == "input"
+                      and re.search(rf"\b{re.escape(name)}\b", expression)]
+            self.functions[key] = (compile_function(expression, inputs), inputs)
+        return self.functions[key]
+
+    def value(self, net):
+        mask = (1 << PATTERN_BITS) - 1
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                self.values[current] = mask if current.endswith("1") else 0
+                stack.pop()
+                continue
+            key = leaf_key(self.netlist, self.library, current)
+            if key == "undriven":
+                self.values[current] = 0
+                stack.pop()
+                continue
+            if key is not None:
+                self.values[current] = self.leaf_value(key)
+                generator = random.Random(f"support:{key}")
+                self.supports[current] = sum(1 << generator.randrange(SUPPORT_BITS) for _ in range(4))
+                stack.pop()
+                continue
+            instance, pin = self.netlist.driver[current]
+            master = self.netlist.cells[instance]
+            function, inputs = self.function(master, pin)
+            nets = [self.netlist.pins[instance].get(name, "const:0") for name in inputs]
+            missing = [name for name in nets if name not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.values[current] = function(mask, *[self.values[name] for name in nets])
+            support = 0
+            for name in nets:
+                support |= self.supports.get(name, 0)
+            self.supports[current] = support
+            stack.pop()
+        return self.values[net]
+
+
+# ECO
+def liberty_paths(patterns):
+    paths = []
+    for pattern in patterns:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            raise EcoError(f"no Liberty file matches {pattern}")
+        paths.extend(found)
+    return paths
+
+
+def find_anchor(block, prefix):
+    # The anchor is named without synthesis's cell suffix ($_SDFFE_PN0P_ and the like)
+    found = [inst for inst in block.getInsts()
+             if inst.getName().replace("\\", "") == prefix or inst.getName().replace("\\", "").startswith(prefix + "$")]
+    if len(found) != 1:
+        raise EcoError(f"{len(found)} instances match the anchor {prefix}")
+    return found[0]
+
+
+def find_inst(block, name):
+    inst = block.findInst(name)
+    if inst is None:
+        inst = block.findInst(re.sub(r"([\[\]])", r"\\\1", name))
+    if inst is None:
+        raise EcoError(f"no instance {name} in the base database")
+    return inst
+
+
+def patch(database, block, library, netlist_path, anchor_name, lines):
+    """Applies the ECO netlist to the block. Returns the new instances, the new registers, the names of the
+    nets whose pins changed and the removed instances."""
+    old = read_database(block, library)
+    new = read_verilog(netlist_path, library)
+
+    def is_register(netlist, instance):
+        master = netlist.cells[instance]
+        return master in library and library[master]["sequential"] and "D" in library[master]["pins"]
+
+    # Registers that synthesis left unnamed (_NNN_) are numbered afresh, so they are paired by the function of
+    # their data input, in rounds, each round renaming the pairs found in the ECO netlist
+    renamed = []
+    while True:
+        old_registers = set(name for name in old.cells if is_register(old, name))
+        new_registers = set(name for name in new.cells if is_register(new, name))
+        old_only = sorted(name for name in old_registers - new_registers if re.fullmatch(r"_\d+_", name))
+        new_only = sorted(name for name in new_registers - old_registers if re.fullmatch(r"_\d+_", name))
+        if not old_only or not new_only:
+            break
+        pairing_leaves = {}
+        old_pairing = Simulator(old, library, pairing_leaves)
+        new_pairing = Simulator(new, library, pairing_leaves)
+        by_data = defaultdict(list)
+        for name in old_only:
+            by_data[old_pairing.value(old.pins[name]["D"])].append(name)
+        pairs = []
+        for name in new_only:
+            found = by_data.get(new_pairing.value(new.pins[name]["D"]), [])
+            if len(found) == 1:
+                pairs.append((name, found[0]))
+        if not pairs:
+            break
+        for new_name, old_name in pairs:
+            if old_name in new.cells:
+                new.rename(old_name, f"{old_name}{PREFIX}_gate")
+            new.rename(new_name, old_name)
+            renamed.append(f"  {new_name} is {old_name}")
+
+    leaves = {}
+    old_simulator = Simulator(old, library, leaves)
+    new_simulator = Simulator(new, library, leaves)
+
+    new_registers = sorted(name for name in new.cells if is_register(new, name))
+    old_registers = set(name for name in old.cells if is_register(old, name))
+    added = [name for name in new_registers if name not in old_registers]
+    removed = sorted(name for name in old_registers if name not in set(new_registers))
+    lines += [f"unnamed registers paired by function: {len(renamed)}", *renamed]
+    changed = []
+    for name in new_registers:
+        if name in old_registers:
+            if new_simulator.value(new.pins[name]["D"]) != old_simulator.value(old.pins[name]["D"]):
+                changed.append(name)
+    lines += [f"registers in the ECO netlist: {len(new_registers)}",
+              f"registers added: {len(added)}", *[f"  {name}" for name in added],
+              f"registers removed: {len(removed)}", *[f"  {name}" for name in removed],
+              f"registers whose next state changed: {len(changed)}", *[f"  {name}" for name in changed]]
+    if removed:
+        raise EcoError(f"registers of release 1.0 are missing from the ECO netlist: {removed[:5]}")
+
+    # Signatures of the old nets, for matching the new cones. A net that is nearly constant on the patterns is
+    # never matched, because a rare difference would not show.
+    mask = (1 << PATTERN_BITS) - 1
+    by_signature = {}
+    for net in sorted(old.driver):
+        source = old.driver[net]
+        if source[0] != "port" and old.cells[source[0]] not in library:
+            continue
+        value = old_simulator.value(net)
+        ones = bin(value).count("1")
+        if MIN_ONES <= ones <= PATTERN_BITS - MIN_ONES:
+            by_signature.setdefault((value, old_simulator.supports.get(net, 0)), net)
+    confirm_leaves = {}
+    old_confirm = Simulator(old, library, confirm_leaves, seed=3)
+    new_confirm = Simulator(new, library, confirm_leaves, seed=3)
+    rejected = []
+
+    def lookup(net, inverted):
+        value = new_simulator.value(net)
+        if inverted:
+            value = ~value & mask
+        candidate = by_signature.get((value, new_simulator.supports.get(net, 0)))
+        if candidate is None:
+            return None
+        confirm = new_confirm.value(net)
+        if inverted:
+            confirm = ~confirm & mask
+        if confirm != old_confirm.value(candidate):
+            rejected.append((net, candidate))
+            return None
+        return candidate
+
+    counter = {"cell": 0, "net": 0}
+    created_cells = []
+    created_nets = {}
+    touched = set()
+
+    def new_net():
+        counter["net"] += 1
+        return odb.dbNet_create(block, f"{PREFIX}_net_{counter['net']}")
+
+    def new_cell(master_name, name=None):
+        master = database.findMaster(master_name)
+        if master is None:
+            raise EcoError(f"no master {master_name}")
+        if name is None:
+            counter["cell"] += 1
+            name = f"{PREFIX}_cell_{counter['cell']}"
+        inst = odb.dbInst_create(block, master, name)
+        created_cells.append(inst)
+        return inst
+
+    def old_net(name):
+        net = block.findNet(name)
+        if net is None:
+            raise EcoError(f"no net {name} in the base database")
+        touched.add(net.getName())
+        return net
+
+    # New registers are scan flops of the netlist's drive and threshold voltage. They take the anchor's clock leaf
+    # and scan enable.
+    anchor = find_anchor(block, anchor_name)
+    register_insts = {}
+    for name in added:
+        match = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", new.cells[name])
+        if not match:
+            raise EcoError(f"added register {name} is a {new.cells[name]}, not a DFFHQN")
+        inst = new_cell(SCAN_FLOP.format(drive=match.group(1), vt=match.group(2)), name)
+        output = new_net()
+        inst.findITerm("QN").connect(output)
+        inst.findITerm("CLK").connect(old_net(anchor.findITerm("CLK").getNet().getName()))
+        inst.findITerm("SE").connect(old_net(anchor.findITerm("SE").getNet().getName()))
+        created_nets[new.pins[name]["QN"]] = output
+        register_insts[name] = inst
+
+    # Cone copy: a net of the ECO netlist maps to an old net of the same function, to its inverse through a new
+    # inverter, or to a copy of its driving gate
+    inverters = {}
+    copies = {}
+
+    def build(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in created_nets:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                high = current.endswith("1")
+                tie = new_cell("TIEHIx1_ASAP7_75t_L" if high else "TIELOx1_ASAP7_75t_L")
+                output = new_net()
+                tie.findITerm("H" if high else "L").connect(output)
+                created_nets[current] = output
+                stack.pop()
+                continue
+            source = new.driver.get(current)
+            if source is None:
+                raise EcoError(f"ECO net {current} has no driver")
+            if source[0] == "port":
+                created_nets[current] = old_net(old.inputs[source[1]])
+                stack.pop()
+                continue
+            instance, pin = source
+            if leaf_key(new, library, current) is not None:
+                if instance not in old.cells:
+                    raise EcoError(f"ECO net {current} comes from {instance}, which the base database lacks")
+                created_nets[current] = old_net(old.pins[instance][pin])
+                stack.pop()
+                continue
+            match = lookup(current, False)
+            if match is not None:
+                created_nets[current] = old_net(match)
+                stack.pop()
+                continue
+            original = lookup(current, True)
+            if original is not None:
+                if original not in inverters:
+                    inverter = new_cell("INVx1_ASAP7_75t_L")
+                    output = new_net()
+                    inverter.findITerm("A").connect(old_net(original))
+                    inverter.findITerm("Y").connect(output)
+                    inverters[original] = output
+                created_nets[current] = inverters[original]
+                stack.pop()
+                continue
+            master = new.cells[instance]
+            inputs = [(name, other) for name, other in new.pins[instance].items()
+                      if library[master]["pins"].get(name, ("input",))[0] == "input"]
+            missing = [other for _, other in inputs if other not in created_nets]
+            if missing:
+                stack.extend(missing)
+                continue
+            if instance not in copies:
+                copy = new_cell(master)
+                for name, other in inputs:
+                    copy.findITerm(name).connect(created_nets[other])
+                copies[instance] = copy
+            output = new_net()
+            copies[instance].findITerm(pin).connect(output)
+            created_nets[current] = output
+            stack.pop()
+        return created_nets[net]
+
+    # Changed registers take their new data net, and the old one is swept if nothing else reads it
+    swept_candidates = []
+    for name in changed:
+        data = find_inst(block, name).findITerm("D")
+        swept_candidates.append(data.getNet())
+        touched.add(data.getNet().getName())
+        target = build(new.pins[name]["D"])
+        data.disconnect()
+        data.connect(target)
+    for name, inst in register_insts.items():
+        inst.findITerm("D").connect(build(new.pins[name]["D"]))
+
+    # Sweep: cells of the old data cones that now drive nothing
+    removed_cells = []
+    queue = [net for net in swept_candidates if net is not None]
+    while queue:
+        net = queue.pop()
+        if any(iterm.isInputSignal() for iterm in net.getITerms()) or net.getBTerms():
+            continue
+        for iterm in [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]:
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master not in library or library[master]["sequential"]:
+                continue
+            if any(other.isOutputSignal() and other.getNet() is not None and other.getNet() != net
+                   for other in inst.getITerms()):
+                continue
+            inputs = [other.getNet() for other in inst.getITerms() if other.isInputSignal() and other.getNet()]
+            removed_cells.append((inst.getName(), master))
+            odb.dbInst_destroy(inst)
+            for input_net in inputs:
+                touched.add(input_net.getName())
+            queue.extend(inputs)
+        if not net.getITerms() and not net.getBTerms():
+            touched.discard(net.getName())
+            odb.dbNet_destroy(net)
+
+    # Every register of the patched block against the ECO netlist, on patterns of another seed
+    patched = read_database(block, library)
+    check_leaves = {}
+    patched_simulator = Simulator(patched, library, check_leaves, seed=4)
+    netlist_simulator = Simulator(new, library, check_leaves, seed=4)
+    differing = [name for name in new_registers
+                 if name not in patched.pins or
+                 patched_simulator.value(patched.pins[name]["D"]) != netlist_simulator.value(new.pins[name]["D"])]
+    if differing:
+        for new_name, net in created_nets.items():
+            if net.getName().startswith(PREFIX):
+                continue
+            a = netlist_simulator.value(new_name)
+            b = patched_simulator.value(net.getName())
+            if a != b:
+                print("mismatch", new_name, net.getName(), bin(a).count("1"), bin(b).count("1"), bin(a ^ b).count("1"))
+        raise EcoError(f"{len(differing)} registers differ from the ECO netlist after the patch: {differing[:5]}")
+    lines += [f"registers equal to the ECO netlist after the patch (seed 4): {len(new_registers)}",
+              f"matches rejected on the second pattern set: {len(rejected)}",
+              f"cells added: {len(created_cells)}",
+              f"  copied gates {len(copies)}, inverters {len(inverters)}, registers {len(register_insts)}, "
+              f"ties {len(created_cells) - len(copies) - len(inverters) - len(register_insts)}",
+              f"cells swept: {len(removed_cells)}", *[f"  {name} ({master})" for name, master in removed_cells]]
+    for inst in created_cells:
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                touched.add(iterm.getNet().getName())
+    return created_cells, [register_insts[name] for name in added], sorted(touched), removed_cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--anchor", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+    library = read_liberty(liberty_paths(arguments.liberty))
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.base)
+    block = database.getChip().getBlock()
+    lines = []
+    patch(database, block, library, arguments.netlist, arguments.anchor, lines)
+    with open(arguments.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    odb.write_db(database, arguments.output)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except EcoError as error:
+        print(f"ECO FAIL: {error}")
+        sys.exit(2)

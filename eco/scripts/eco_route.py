@@ -1,0 +1,183 @@
+import os
+import re
+import resource
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import EcoError, wire_shapes  # noqa: E402
+
+environment = os.environ
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    # A failing command is caught in Tcl and raised here, so that the step stops with the tool's message
+    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
+    if design.evalTclString("set ::eco_status") != "0":
+        raise EcoError(f"{command.strip().splitlines()[0]}: {design.evalTclString('set ::eco_result')}")
+    return design.evalTclString("set ::eco_result")
+
+
+def shape_keys(wire):
+    return sorted((kind, item.getName(), tuple(geometry)) for kind, item, geometry in wire_shapes(wire))
+
+
+def copy_wire(source_net, target_net, target_block):
+    """Re-encodes a wire of the routing session on the same net of the database that keeps every other wire."""
+    target_tech = target_block.getDataBase().getTech()
+    wire = target_net.getWire() or odb.dbWire_create(target_net)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source_net.getWire())
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
+            # A path's non-default rule follows it as a RULE opcode
+            wire_type = decoder.getWireType()
+            start = target_tech.findLayer(decoder.getLayer().getName()) if opcode == odb.dbWireDecoder.PATH \
+                else junctions[decoder.getJunctionValue()]
+            rule = None
+            if decoder.peek() == odb.dbWireDecoder.RULE:
+                decoder.next()
+                rule = target_block.findNonDefaultRule(decoder.getRule().getName())
+            if rule is not None:
+                encoder.newPath(start, wire_type, rule)
+            else:
+                encoder.newPath(start, wire_type)
+        elif opcode == odb.dbWireDecoder.SHORT:
+            layer = target_tech.findLayer(decoder.getLayer().getName())
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            layer = target_tech.findLayer(decoder.getLayer().getName())
+            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(
+                target_tech.findVia(decoder.getTechVia().getName()))
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+            target_via = target_block.findVia(via.getName())
+            if target_via is None:
+                target_via = odb.dbVia_create(target_block, via.getName())
+                if via.hasParams():
+                    target_via.setViaParams(via.getViaParams())
+                else:
+                    for box in via.getBoxes():
+                        odb.dbBox_create(target_via, target_tech.findLayer(box.getTechLayer().getName()),
+                                         box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            junctions[decoder.getJunctionId()] = encoder.addVia(target_via)
+        elif opcode == odb.dbWireDecoder.RECT:
+            junctions[decoder.getJunctionId()] = encoder.addRect(*decoder.getRect())
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(target_block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(target_block.findBTerm(decoder.getBTerm().getName()))
+        elif opcode == odb.dbWireDecoder.RULE:
+            pass
+        else:
+            raise EcoError(f"wire opcode {opcode} of {source_net.getName()} is not copied")
+        opcode = decoder.next()
+    encoder.end()
+
+
+def main():
+    start_seconds = time.time()
+    lines = []
+
+    # ROUTING SESSION
+    # Every net that keeps its wires becomes a special net with its shapes as special wires. The routers then
+    # take those shapes as obstacles and route only the nets of the ECO.
+    # The python mode of openroad leaves the thread count at one
+    tcl("set_thread_count $::env(NUM_CORES)")
+    tcl("source $::env(SCRIPTS_DIR)/load.tcl")
+    tcl(f"load_design {environment['ECO_PLACED']} {environment['ECO_START_SDC']}")
+    block = design.getBlock()
+    with open(environment["ECO_NETS"]) as stream:
+        eco_nets = set(stream.read().split())
+    held = 0
+    convert_seconds = time.time()
+    for net in block.getNets():
+        net.clearGuides()
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getName() in eco_nets:
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        shapes = wire_shapes(wire)
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for kind, item, geometry in shapes:
+            if kind == "via":
+                odb.dbSBox_create(swire, item, geometry[0], geometry[1], "NONE")
+            else:
+                odb.dbSBox_create(swire, item, *geometry, "NONE")
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    lines.append(f"nets held as obstacles: {held} ({time.time() - convert_seconds:.0f} s), nets routed: {len(eco_nets)}")
+    print(lines[-1])
+
+    tcl("""
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+""")
+    with open(os.path.join(environment["REPORTS_DIR"], "eco_route_drc.rpt")) as stream:
+        violations = len(re.findall(r"^\s*violation type:", stream.read(), re.M))
+    lines.append(f"router violations: {violations}")
+    print(lines[-1])
+    if violations:
+        raise EcoError(f"detailed route of the ECO nets left {violations} violations")
+
+    # SPLICE
+    # The new wires go into a fresh copy of the placed database, whose held nets still have their own wires
+    target = odb.dbDatabase.create()
+    odb.read_db(target, os.path.join(environment["RESULTS_DIR"], environment["ECO_PLACED"]))
+    target_block = target.getChip().getBlock()
+    unrouted = []
+    for name in sorted(eco_nets):
+        source_net = block.findNet(name)
+        target_net = target_block.findNet(name)
+        if source_net is None or target_net is None:
+            raise EcoError(f"ECO net {name} is missing")
+        if source_net.getWire() is None:
+            unrouted.append(name)
+            continue
+        copy_wire(source_net, target_net, target_block)
+        if shape_keys(source_net.getWire()) != shape_keys(target_net.getWire()):
+            raise EcoError(f"the copied wire of {name} differs from the routed one")
+    if unrouted:
+        raise EcoError(f"{len(unrouted)} ECO nets have no wire after routing: {unrouted[:5]}")
+    odb.write_db(target, os.path.join(environment["RESULTS_DIR"], environment["ECO_ROUTED"]))
+
+    peak_gb = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1048576
+    lines.append(f"ECO route: {time.time() - start_seconds:.0f} s, peak memory {peak_gb:.1f} GB")
+    print(lines[-1])
+    with open(environment["ECO_REPORT"], "a") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except EcoError as error:
+        print(f"ECO FAIL: {error}")
+        sys.exit(1)
