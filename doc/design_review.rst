@@ -97,3 +97,67 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - The grid goes on to M9: 1.6 um M8 straps every 10 um and 1.6 um M9 straps every 5.556 um, joined to every M7 strap. The chip's bumps land on the M9 straps, each rail on a 50 um grid with VSS 25 um east of VDD and a 10 um landing, as the integration notes state. Signals stay on M1 to M7, and the straps up to M7 are unchanged.
      - sign-off's power and ir checks on the r05 routed database with the mesh of the grid script added: VDD 2.22% (14.0 mV), VSS 2.08% (13.1 mV). Its grid, macros and drc checks pass on that database. A routed pass with the mesh built at the floorplan is not run yet.
+
+Review of the ECO plan (functional ECO 1)
+-----------------------------------------
+
+The ECO plan for the lane group clear was reviewed against the requirements, the plan's section on the change, the specification (section Group clear), the interface specification and release 1.0's flow, checks and clock structure. E1 to E3, from the review of the change itself, are settled in the specification, and the rows below continue their numbering. Cases were worked through the netlist patch, placement, scan, clock hook-up, routing, the new timing paths, the sign-off configuration and the project's checks.
+
+Timing figures below come from OpenSTA with placement-estimated parasitics, at SS in the func mode of the committed constraints. They were read on the placed database of a trial of the ECO stage on release 1.0's final database (316 cells added, 147 swept), and on release 1.0's final database by the same method, which reads +12.5 ps of worst setup slack and no failing endpoint there. The same estimate at FF reads hold misses on release 1.0 that its sign-off does not, so it was used only to compare the two databases, and it shows no new hold miss.
+
+These cases were worked and held:
+
+- Chain polarity. Each ``SDFHx1`` inverts, and the links hold no inverter, so the scan shift simulation's rule (the chain inverts when its length is odd) follows the new length of 452.
+- Shift-mode hold on the nine new links. The worst is +21.7 ps at FF, like release 1.0's own links, 7,810 of whose 7,942 scan inputs are driven straight from a flop.
+- The clock leaf. ``clk_core_leaf_6_8`` (``BUFx12f``) goes from 20 to 29 sinks, its slew from 19 to 26 ps, and the arrival at the ``CONTROL`` flop moves by 3.3 ps.
+- The run copy's fall from the allocator's store. Setup slack is +518.6 ps and hold slack +160.5 ps at SS, and hold is +65.0 ps at FF. Hold from the run copy into the g_alloc flops is +77.1 ps or more at FF.
+- Legalization moved the new cells by 3.7 um at most, and no start cell moved.
+- The three unnamed registers, beside the sequencer, do not feed their own data inputs, so they pair by function. The sweep removes only gates of the old cones of the 28 changed registers.
+- Functional matching took no wrong net. Every equal-function group that the new cones use is one net and its buffered copies. Release 1.0 has three groups with different drivers, and the new cones use none of them.
+
+No routed ECO database exists yet, so the wire copy, extracted timing and the router's result were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E4
+     - Among nets of equal function the match takes the first name in sort order, which is the root of a repair buffer tree. Of the 292 old nets that feed new cells, 35 have buffered copies, and the root was taken each time. ``core_reset`` gets 14 new loads straight on the output of ``u_core_reset_sync.sync_stage2_q`` at the north-west (48.8, 96.9), and its span grows from 17 to 112 um. That flop's output slew goes from 61 to 439 ps against the 320 ps limit, and release 1.0's path from the core reset to ``u_allocator.tap_valid`` goes from +154.2 to -1.0 ps.
+     - high
+     - Among equal nets, take the copy nearest to the register that the cone feeds, and never the output of a reset synchronizer or a clock cell. Add an ECO repair (``repair_design`` and ``repair_timing`` on the new cells and on the nets that gain loads, start cells locked) before routing, and count its buffers in the 400.
+     - proposed: the stage report lists each old net that gains loads with its driver, added length and slew, and the stage stops on a slew over the limit. Sign-off's electrical and slack on the ECO database.
+   * - E5
+     - A new gate starts at the mean of every other pin on every net that it touches, so one large old net outweighs the gate's own cone. The last gate of ``u_allocator.work_enable_q[2]`` (flop at x 196.7) touches ``core_reset``, whose other 16 pins centre on x 106, and starts at x 117.5. That of ``work_pending_count_q[12]`` (x 184.7) starts at x 137.9, and that of ``u_csr.bridge_read_data[24]`` (x 38.5) at x 68.1. Thirty endpoints fail setup (WNS -197.3 ps, TNS -2,586 ps): the allocator load down to -197.3 ps, the ``STATUS`` read path -179.7 ps, the request fall decode into ``group_clear`` -112.8 ps, and the run copy at the run start -34.7 ps. Fourteen new pins exceed the slew limit (up to 475 ps). ``eco_finish.tcl`` only prints slack, so nothing stops the flow before sign-off.
+     - high
+     - Place each copied gate from its own cone and the register that it feeds, weighting that register, and never from all pins of a high-fanout old net. Run the ECO repair of E4 after placement. The stage fails on negative setup or hold slack, or a slew or capacitance over the limit, at SS or FF after extraction.
+     - proposed: the ECO stage's extracted timing at SS and FF, stopping on a miss. Sign-off's slack and electrical on the ECO database.
+   * - E6
+     - The rule that reroutes nets with a wire within 0.1 um of a new cell on M1 to M3 also takes clock nets. On the trial it removed the wires of 37 clock nets, among them the H branches ``clk_core_h_ne_output`` (155 um on M6 and 84 um on M7 under ``trunk_2s``) and ``clk_core_h_nw_output`` (73 and 63 um). Together these feed 14 gate copies and four free-branch roots, with 4,094 flops and 8 bank macros below them. The rule also takes the north-east free-branch root's net, 4 local nets and 29 leaf nets. Run r11's gate output spread is 23.9 ps against 25, so a reroute of the H can break it. The [frozen] clock_tree item compares cells, places and sinks, not wires, so it does not see the change.
+     - high
+     - Rip no clock net and no net with a non-default rule. Hold them as obstacles, and move a new cell whose pins they block. Rip other neighbours only where the router finds a new pin without access, not on a fixed halo. The stage compares every clock net's shapes with release 1.0's and stops on any difference.
+     - proposed: the stage's clock wire comparison, seen to fail once with one clock net rerouted. The clock script on the ECO database (insertion, skew and gate output spread against the specification's limits).
+   * - E7
+     - All nine flops go into chain 11, which grows from 443 to 452 while the other 15 core chains stay at 443. The floorplan check fails when a domain's chains differ by more than one flop, and the plan runs it on the ECO database.
+     - medium
+     - Put one new flop into each of nine core chains at their links nearest the ``CONTROL`` flop, so the chains hold 443 and 444, and write each into the chain list. Shift runs at 100 MHz, so a longer link costs no setup.
+     - proposed: the floorplan check and the scan shift simulation on the ECO database.
+   * - E8
+     - ``files.odb`` and ``files.gds`` of the ECO configuration name ``build/eco1/final/medora_prp.odb`` and ``.gds``. No make target writes them, since the ECO stage writes ``6_final.odb`` and ``6_final.gds`` under ``build/eco1/pnr``. Every layout and timing check of the ECO sign-off fails for a missing file.
+     - high
+     - Name the ECO work area's ``6_final.odb`` and ``6_final.gds``, as ``ECO_ODB`` in ``eco/eco.mk`` does.
+     - proposed: the ECO sign-off run from ``make signoff``, whose layout and timing checks then read the ECO database.
+   * - E9
+     - The ECO configuration as committed has no [frozen] table and no goals, so no start cell moved, at most 400 cells added, and ports, pins, pin order, outline and clock tree unchanged are never checked. A table whose ``except`` lists only fill fails placement on the 147 swept cells and clock_tree on the 9 new flops, which sign-off counts as a removed cell and an added sink.
+     - high
+     - [frozen] from release 1.0's final database, keeping ports, pins, pin_order, outline, placement and clock_tree. ``except`` lists the 9 new flops, the swept cells by name from the stage report, and fill, with the reason. Goals are ``cells_added`` at most 400 and ``cells_moved`` at 0.
+     - proposed: the frozen and goals checks of the ECO sign-off, each seen to fail once on a copy with one start cell moved.
+   * - E10
+     - As committed, ``eco/design.json`` runs release 1.0's twelve bench runs, and ``eco/patches`` holds no bench patch although the plan lists one. No run writes ``CONTROL`` [15:8] while a lane runs. A netlist patch that applies lane 0's clear to lane 1's load therefore passes gatesim on the ECO netlist, a mutant in the request or run-copy logic survives the bench, and only equiv can show either.
+     - medium
+     - A bench patch adds the group clear cases of the interface specification against the patched model. Sign-off allows twelve runs, so runs are combined to make room for them.
+     - proposed: the ECO's bench and gatesim, and a [[fault]] that holds the run copy at 0 and must fail bench.
