@@ -47,33 +47,51 @@ ECO_ANCHOR   := u_csr.run_enable
 ECO_LIBERTY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2* \
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-ECO_STAGE_KEY := $(call key,$(ECO_SRC_KEY) $(SYNTH_KEY) $(FINAL_KEY) $(ECO_ANCHOR),$(wildcard eco/scripts/*))
+# The stage follows the RTL patch and release 1.0's RTL, not the bench, model or cases patches
+ECO_RTL_INPUTS := $(sort $(wildcard eco/patches/*-rtl.patch rtl/*.sv rtl/models/*.sv))
+ECO_STAGE_KEY := $(call key,$(ECO_RTL_INPUTS) $(SYNTH_KEY) $(FINAL_KEY) $(ECO_ANCHOR),$(ECO_RTL_INPUTS) $(addprefix eco/scripts/,eco_netlist.py \
+                 eco_stage.py eco_route.py eco_route.tcl eco_repair.py eco_finish.tcl))
 ECO_VIEWS_KEY := $(call key,$(ECO_STAGE_KEY) $(VIEWS_KEY),/dev/null)
 
 ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_PNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# $(1) is the placed database, $(2) the routed one, $(3) the list of nets to route and $(4) the pass. Every other
+# net is held with its wires (eco/scripts/eco_route.py).
+eco-route = $(foreach step,prepare route splice,$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.$(if $(filter route,$(step)),tcl,py) \
+              RUN_LOG_NAME_STEM=eco_route$(4)_$(step) ECO_ROUTE_STEP=$(step) ECO_PLACED=$(1) ECO_ROUTED=$(2) \
+              ECO_START_SDC=eco_start.sdc ECO_NETS=$(abspath $(ECO_REPORTS)/$(3)) \
+              ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) ECO_SCRATCH_DEF=$(abspath $(ECO_RESULTS)/eco_scratch$(4).def) \
+              ECO_SCRATCH_ROUTED=eco_scratch$(4)_routed.odb &&) true
+
 eco-stage: $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
 eco-gds: eco-stage
 eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
 
-$(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(ECO_STAMPS)/source.$(ECO_SRC_KEY) $(STAMPS)/final.$(FINAL_KEY) \
-                                      $(STAMPS)/gds.$(GDS_KEY)
+$(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds.$(GDS_KEY) \
+                                      | $(ECO_STAMPS)/source.$(ECO_SRC_KEY)
 	rm -f $(ECO_STAMPS)/stage.* $(ECO_STAMPS)/views.*
 	$(MAKE) --no-print-directory synth WORK_HOME=$(ECO_FLOW) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
 	rm -rf $(ECO_PNR) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_stage.py RUN_LOG_NAME_STEM=eco_stage \
-	  ECO_START=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
+	  ECO_START=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_START_SPEF=eco_start.spef ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	  ECO_ANCHOR=$(ECO_ANCHOR) ECO_CHAINS_IN=$(abspath $(SCAN_CHAIN_LIST)) ECO_CHAINS_OUT=$(abspath $(ECO_CHAINS)) \
 	  ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) ECO_NETS=$(abspath $(ECO_REPORTS)/eco_nets.txt) \
-	  ECO_PLACED=eco_placed.odb ECO_LIBERTY="$(ECO_LIBERTY)"
-	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_route \
-	  ECO_PLACED=eco_placed.odb ECO_ROUTED=eco_routed.odb ECO_START_SDC=eco_start.sdc \
-	  ECO_NETS=$(abspath $(ECO_REPORTS)/eco_nets.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt)
+	  ECO_PLACED=eco_placed.odb ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) ECO_LIBERTY="$(ECO_LIBERTY)"
+	$(call eco-route,eco_placed.odb,eco_routed.odb,eco_nets.txt,1)
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_repair.py RUN_LOG_NAME_STEM=eco_repair ECO_ROUTED=eco_routed.odb \
+	  ECO_REPAIRED=eco_repaired.odb ECO_START_SDC=eco_start.sdc ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) \
+	  ECO_NETS=$(abspath $(ECO_REPORTS)/eco_repair_nets.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt)
+	if [ -s $(ECO_REPORTS)/eco_repair_nets.txt ]; then \
+	  $(call eco-route,eco_repaired.odb,eco_repair_routed.odb,eco_repair_nets.txt,2); \
+	else \
+	  cp $(ECO_RESULTS)/eco_repaired.odb $(ECO_RESULTS)/eco_repair_routed.odb; \
+	fi
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
-	  ECO_ROUTED=eco_routed.odb ECO_START_SDC=eco_start.sdc
+	  ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
@@ -83,9 +101,11 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
 	touch $@
 
 # CHECKS OF THE ECO
-# The project's own checks, as on release 1.0, on the ECO's database, chains, views and patched bench
+# The project's own checks, as on release 1.0, on the ECO's database, chains, views and patched bench. The plan
+# stitches the nine new flops into one chain, so that chain may be nine flops longer than the others.
 ECO_CHECKS = $(MAKE) --no-print-directory own-checks CHECK_ODB=$(ECO_ODB) SCAN_CHAIN_LIST=$(ECO_CHAINS) \
-             VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_DIR)/checks BENCH_DIR=$(ECO_SRC)/tb FLOORPLAN_LOG=check_floorplan_eco1
+             VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_DIR)/checks BENCH_DIR=$(ECO_SRC)/tb \
+             FLOORPLAN_LOG=check_floorplan_eco1 SCAN_BALANCE_FLOPS=9
 
 ECO_SIGNOFF_CONFIG := signoff/medora_prp_eco1.toml
 ECO_SIGNOFF_OUT    := build/signoff/eco1

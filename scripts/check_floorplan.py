@@ -338,6 +338,8 @@ def port_loads(net):
 asynchronous = set(setting("ASYNC_INPUTS").split())
 domains = {}
 words = setting("SCAN_CHAINS").split()
+# An ECO that stitches its flops into one chain states how far that chain may outgrow the others
+balance = int(os.environ.get("SCAN_BALANCE_FLOPS") or 1)
 plan = [(words[i], int(words[i + 1])) for i in range(0, len(words), 2)]
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
 for flop in flops:
@@ -387,8 +389,8 @@ for domain, count in plan:
                     domains[source.getName()] != domains[order[-1].getName()]:
                 fail(f"chain {index} ends on the synchronizer first stage {order[-1].getName()}")
         index += 1
-    if lengths and max(lengths) - min(lengths) > 1:
-        fail(f"chains of domain {domain} are not balanced: {lengths}")
+    if lengths and max(lengths) - min(lengths) > balance:
+        fail(f"chains of domain {domain} differ by more than {balance} flops: {lengths}")
     print(f"scan domain {domain}: {len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
 unchained = [flop.getName() for flop in flops if flop.getName() not in chained]
 if unchained:

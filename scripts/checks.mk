@@ -34,11 +34,12 @@ idle-ratio:
 
 # The placement band of the flow settings does not apply to the final database, which holds the clock tree
 # and the repairs.
-FLOORPLAN_LOG ?= check_floorplan_final
+FLOORPLAN_LOG      ?= check_floorplan_final
+SCAN_BALANCE_FLOPS ?= 1
 
 floorplan-check:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=$(FLOORPLAN_LOG) \
-	  FLOORPLAN_ODB=$(abspath $(CHECK_ODB)) UTILIZATION_RANGE_PCT='40 52'
+	  FLOORPLAN_ODB=$(abspath $(CHECK_ODB)) UTILIZATION_RANGE_PCT='40 52' SCAN_BALANCE_FLOPS=$(SCAN_BALANCE_FLOPS)
 
 # Hand-off views read back beside the kit, one session for each corner and mode
 VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) CHECK_ODB=$(CHECK_ODB) CHECK_WORK=$(CHECKS_DIR)/views FLOW_HOME=$(FLOW_HOME) \

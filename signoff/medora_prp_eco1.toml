@@ -12,8 +12,8 @@ eco = "build/eco1"
 # The patched RTL synthesized with release 1.0's settings, and the ECO stage's database and GDS
 [files]
 synth = "$eco/flow/results/asap7/medora_prp/base/1_2_yosys.v"
-odb = "$eco/final/medora_prp.odb"
-gds = "$eco/final/medora_prp.gds"
+odb = "$eco/pnr/results/asap7/medora_prp/base/6_final.odb"
+gds = "$eco/pnr/results/asap7/medora_prp/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -163,3 +163,23 @@ scheme = "qualified"
 from = ["u_csr.bridge_read_data", "u_csr.bridge_read_error"]
 to = ["u_ring_node.response_data_q", "u_ring_node.response_error_q"]
 reason = "held by the core while the acknowledge is high, and taken by the ring side only after the synchronized acknowledge"
+
+# FROZEN
+# Release 1.0's final database, as make rebuilds it, is the start. The ECO keeps its ports, pins, pin order,
+# outline, placement and clock tree.
+[frozen]
+start = "$flow/results/asap7/medora_prp/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the nine flops of the group clear are new sinks of the register file's free-branch leaf, the gates of the old data cones of the changed registers are swept once nothing reads them, while fill, which the check does not count, gives way to the new cells and is placed again"
+# except list: written by eco/scripts/frozen_except.py from the ECO stage's report
+except = ["FILLER_*"]
+# end of except list
+
+# GOALS OF THE ECO
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0

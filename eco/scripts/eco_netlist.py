@@ -250,6 +250,45 @@ def wire_shapes(wire):
 
 
 
+def nets_over_cells(block, cells, skipped, margin):
+    """Signal nets with a wire or via on M1 to M3 within margin of one of the cells. Clock nets keep their wires:
+    the trunk and H run under their non-default rule, and a leaf is routed again only if it gains sinks."""
+    bucket = 2000
+    boxes = {}
+    for inst in cells:
+        box = inst.getBBox()
+        area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+        for bx in range(area[0] // bucket, area[2] // bucket + 1):
+            for by in range(area[1] // bucket, area[3] // bucket + 1):
+                boxes.setdefault((bx, by), []).append(area)
+
+    def near(shape_box):
+        for bx in range(shape_box[0] // bucket, shape_box[2] // bucket + 1):
+            for by in range(shape_box[1] // bucket, shape_box[3] // bucket + 1):
+                for area in boxes.get((bx, by), []):
+                    if shape_box[0] <= area[2] and shape_box[2] >= area[0] and \
+                            shape_box[1] <= area[3] and shape_box[3] >= area[1]:
+                        return True
+        return False
+
+    low_layers = {"M1", "M2", "M3", "V1", "V2"}
+    found = set()
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None or net.getName() in skipped or net.getSigType() == "CLOCK":
+            continue
+        for kind, item, geometry in wire_shapes(net.getWire()):
+            if kind == "via":
+                layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
+                shape_box = (geometry[0], geometry[1], geometry[0], geometry[1])
+            else:
+                layers = {item.getName()}
+                shape_box = geometry
+            if layers & low_layers and near(shape_box):
+                found.add(net.getName())
+                break
+    return found
+
+
 # SIMULATION
 def leaf_key(netlist, library, net):
     source = netlist.driver.get(net)
@@ -360,9 +399,16 @@ def find_inst(block, name):
     return inst
 
 
-def patch(database, block, library, netlist_path, anchor_name, lines):
-    """Applies the ECO netlist to the block. Returns the new instances, the new registers, the names of the
-    nets whose pins changed and the removed instances."""
+TAP_BUFFER = "BUFx2_ASAP7_75t_L"
+DIRECT_SLACK_PS = 40.0
+DIRECT_SLACK_PS_PER_UM = 1.0
+DIRECT_DISTANCE_UM = 80.0
+
+
+def patch(database, block, library, netlist_path, anchor_name, lines, timing=None):
+    """Applies the ECO netlist to the block. timing(net) gives the latest arrival and the worst setup slack, in
+    ps, at the driver of a net of the block. Returns the new instances, the new registers, the names of the nets
+    whose pins changed, the removed instances and the places wanted for taps."""
     old = read_database(block, library)
     new = read_verilog(netlist_path, library)
 
@@ -431,26 +477,44 @@ def patch(database, block, library, netlist_path, anchor_name, lines):
         value = old_simulator.value(net)
         ones = bin(value).count("1")
         if MIN_ONES <= ones <= PATTERN_BITS - MIN_ONES:
-            by_signature.setdefault((value, old_simulator.supports.get(net, 0)), net)
+            by_signature.setdefault((value, old_simulator.supports.get(net, 0)), []).append(net)
     confirm_leaves = {}
     old_confirm = Simulator(old, library, confirm_leaves, seed=3)
     new_confirm = Simulator(new, library, confirm_leaves, seed=3)
     rejected = []
 
-    def lookup(net, inverted):
+    def driver_point(net):
+        drivers = [iterm.getInst().getLocation() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        drivers += [bterm.getBBox().ll() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        points = [(point[0], point[1]) if isinstance(point, (tuple, list)) else (point.x(), point.y())
+                  for point in drivers]
+        return points[0] if points else None
+
+    def estimate(name, target):
+        # Latest arrival at the driver of an equal net in release 1.0's timing, plus a picosecond a micron to
+        # the register being patched
+        point = driver_point(block.findNet(name))
+        arrival, slack = timing(name) if timing else (0.0, float("inf"))
+        if point is None:
+            return float("inf"), slack, float("inf")
+        distance = (abs(point[0] - target[0]) + abs(point[1] - target[1])) / 1000
+        return arrival + distance, slack, distance
+
+    def lookup(net, inverted, target):
         value = new_simulator.value(net)
         if inverted:
             value = ~value & mask
-        candidate = by_signature.get((value, new_simulator.supports.get(net, 0)))
-        if candidate is None:
+        candidates = by_signature.get((value, new_simulator.supports.get(net, 0)))
+        if not candidates:
             return None
         confirm = new_confirm.value(net)
         if inverted:
             confirm = ~confirm & mask
-        if confirm != old_confirm.value(candidate):
-            rejected.append((net, candidate))
+        accepted = [name for name in candidates if old_confirm.value(name) == confirm]
+        rejected.extend((net, name) for name in candidates if name not in accepted)
+        if not accepted:
             return None
-        return candidate
+        return min(accepted, key=lambda name: (estimate(name, target)[0], name))
 
     counter = {"cell": 0, "net": 0}
     created_cells = []
@@ -500,7 +564,7 @@ def patch(database, block, library, netlist_path, anchor_name, lines):
     inverters = {}
     copies = {}
 
-    def build(net):
+    def build(net, target):
         stack = [net]
         while stack:
             current = stack[-1]
@@ -529,20 +593,14 @@ def patch(database, block, library, netlist_path, anchor_name, lines):
                 created_nets[current] = old_net(old.pins[instance][pin])
                 stack.pop()
                 continue
-            match = lookup(current, False)
+            match = lookup(current, False, target)
             if match is not None:
-                created_nets[current] = old_net(match)
+                created_nets[current] = tapped(match, target, False)
                 stack.pop()
                 continue
-            original = lookup(current, True)
+            original = lookup(current, True, target)
             if original is not None:
-                if original not in inverters:
-                    inverter = new_cell("INVx1_ASAP7_75t_L")
-                    output = new_net()
-                    inverter.findITerm("A").connect(old_net(original))
-                    inverter.findITerm("Y").connect(output)
-                    inverters[original] = output
-                created_nets[current] = inverters[original]
+                created_nets[current] = tapped(original, target, True)
                 stack.pop()
                 continue
             master = new.cells[instance]
@@ -563,17 +621,45 @@ def patch(database, block, library, netlist_path, anchor_name, lines):
             stack.pop()
         return created_nets[net]
 
+    # A new load goes on an older net directly only where the net's setup slack covers 40 ps and a picosecond
+    # for each micron from its driver to the register being patched, up to 80 um. Otherwise, and for an
+    # inverse, one new buffer or inverter beside the older net's driver feeds every new load of that net, so
+    # that the older paths see one small load more.
+    taps = {}
+    tap_places = {}
+    tap_notes = []
+
+    def tapped(name, target, inverted):
+        _, slack, distance = estimate(name, target)
+        if not inverted and slack >= DIRECT_SLACK_PS + DIRECT_SLACK_PS_PER_UM * distance and \
+                distance <= DIRECT_DISTANCE_UM:
+            return old_net(name)
+        key = (name, inverted)
+        if key not in taps:
+            cell = new_cell("INVx1_ASAP7_75t_L" if inverted else TAP_BUFFER)
+            output = new_net()
+            cell.findITerm("A").connect(old_net(name))
+            cell.findITerm("Y").connect(output)
+            taps[key] = output
+            tap_places[cell.getName()] = driver_point(block.findNet(name))
+            tap_notes.append(f"  {cell.getName()} on {name}: {'inverse, ' if inverted else ''}slack {slack:.0f} ps, "
+                             f"{distance:.0f} um")
+            if inverted:
+                inverters[name] = output
+        return taps[key]
+
     # Changed registers take their new data net, and the old one is swept if nothing else reads it
     swept_candidates = []
     for name in changed:
-        data = find_inst(block, name).findITerm("D")
+        inst = find_inst(block, name)
+        data = inst.findITerm("D")
         swept_candidates.append(data.getNet())
         touched.add(data.getNet().getName())
-        target = build(new.pins[name]["D"])
+        target = build(new.pins[name]["D"], inst.getLocation())
         data.disconnect()
         data.connect(target)
     for name, inst in register_insts.items():
-        inst.findITerm("D").connect(build(new.pins[name]["D"]))
+        inst.findITerm("D").connect(build(new.pins[name]["D"], anchor.getLocation()))
 
     # Sweep: cells of the old data cones that now drive nothing
     removed_cells = []
@@ -618,16 +704,17 @@ def patch(database, block, library, netlist_path, anchor_name, lines):
                 print("mismatch", new_name, net.getName(), bin(a).count("1"), bin(b).count("1"), bin(a ^ b).count("1"))
         raise EcoError(f"{len(differing)} registers differ from the ECO netlist after the patch: {differing[:5]}")
     lines += [f"registers equal to the ECO netlist after the patch (seed 4): {len(new_registers)}",
-              f"matches rejected on the second pattern set: {len(rejected)}",
+              f"candidate matches rejected on the second pattern set: {len(rejected)}",
               f"cells added: {len(created_cells)}",
-              f"  copied gates {len(copies)}, inverters {len(inverters)}, registers {len(register_insts)}, "
-              f"ties {len(created_cells) - len(copies) - len(inverters) - len(register_insts)}",
-              f"cells swept: {len(removed_cells)}", *[f"  {name} ({master})" for name, master in removed_cells]]
+              f"  copied gates {len(copies)}, inverters {len(inverters)}, tap buffers "
+              f"{len(taps) - len(inverters)}, registers {len(register_insts)}",
+              f"cells swept: {len(removed_cells)}", *[f"  {name} ({master})" for name, master in removed_cells],
+              f"taps: {len(tap_notes)}", *tap_notes]
     for inst in created_cells:
         for iterm in inst.getITerms():
             if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
                 touched.add(iterm.getNet().getName())
-    return created_cells, [register_insts[name] for name in added], sorted(touched), removed_cells
+    return created_cells, [register_insts[name] for name in added], sorted(touched), removed_cells, tap_places
 
 
 def main():

@@ -36,6 +36,8 @@ def copy_wire(source_net, target_net, target_block):
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     junctions = {}
+    shape = odb.dbShape()
+    last_point = (0, 0)
     opcode = decoder.next()
     while opcode != odb.dbWireDecoder.END_DECODE:
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
@@ -59,9 +61,11 @@ def copy_wire(source_net, target_net, target_block):
             encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
         elif opcode == odb.dbWireDecoder.POINT:
             x, y = decoder.getPoint()
+            last_point = (x, y)
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
         elif opcode == odb.dbWireDecoder.POINT_EXT:
             x, y, extension = decoder.getPoint_ext()
+            last_point = (x, y)
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             junctions[decoder.getJunctionId()] = encoder.addTechVia(
@@ -79,7 +83,11 @@ def copy_wire(source_net, target_net, target_block):
                                          box.xMin(), box.yMin(), box.xMax(), box.yMax())
             junctions[decoder.getJunctionId()] = encoder.addVia(target_via)
         elif opcode == odb.dbWireDecoder.RECT:
-            junctions[decoder.getJunctionId()] = encoder.addRect(*decoder.getRect())
+            # The python binding gives no rectangle offsets, so they are taken from the shape and the last point
+            source_net.getWire().getShape(decoder.getJunctionId(), shape)
+            junctions[decoder.getJunctionId()] = encoder.addRect(
+                shape.xMin() - last_point[0], shape.yMin() - last_point[1],
+                shape.xMax() - last_point[0], shape.yMax() - last_point[1])
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             encoder.addITerm(target_block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
@@ -129,23 +137,21 @@ def main():
     lines.append(f"nets held as obstacles: {held} ({time.time() - convert_seconds:.0f} s), nets routed: {len(eco_nets)}")
     print(lines[-1])
 
-    tcl("""
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-""")
-    with open(os.path.join(environment["REPORTS_DIR"], "eco_route_drc.rpt")) as stream:
-        violations = len(re.findall(r"^\s*violation type:", stream.read(), re.M))
-    lines.append(f"router violations: {violations}")
-    print(lines[-1])
-    if violations:
-        raise EcoError(f"detailed route of the ECO nets left {violations} violations")
+    # The routing session reads the design from DEF: detailed routing on the database itself crashed while
+    # writing pin access points back (dbITerm::setAccessPoint).
+    tcl(f"write_def {environment['ECO_SCRATCH_DEF']}")
+    with open(environment["ECO_REPORT"], "a") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def splice():
+    start_seconds = time.time()
+    lines = []
+    source = odb.dbDatabase.create()
+    odb.read_db(source, os.path.join(environment["RESULTS_DIR"], environment["ECO_SCRATCH_ROUTED"]))
+    block = source.getChip().getBlock()
+    with open(environment["ECO_NETS"]) as stream:
+        eco_nets = set(stream.read().split())
 
     # SPLICE
     # The new wires go into a fresh copy of the placed database, whose held nets still have their own wires
@@ -169,7 +175,7 @@ detailed_route {*}$route_args
     odb.write_db(target, os.path.join(environment["RESULTS_DIR"], environment["ECO_ROUTED"]))
 
     peak_gb = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1048576
-    lines.append(f"ECO route: {time.time() - start_seconds:.0f} s, peak memory {peak_gb:.1f} GB")
+    lines.append(f"ECO splice: {time.time() - start_seconds:.0f} s, peak memory {peak_gb:.1f} GB")
     print(lines[-1])
     with open(environment["ECO_REPORT"], "a") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -177,7 +183,10 @@ detailed_route {*}$route_args
 
 if __name__ == "__main__":
     try:
-        main()
+        if environment.get("ECO_ROUTE_STEP") == "splice":
+            splice()
+        else:
+            main()
     except EcoError as error:
         print(f"ECO FAIL: {error}")
         sys.exit(1)

@@ -8,7 +8,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import EcoError, find_anchor, find_inst, liberty_paths, patch, read_liberty, wire_shapes  # noqa: E402
+from eco_netlist import EcoError, find_anchor, find_inst, liberty_paths, nets_over_cells, patch, read_liberty  # noqa: E402
 
 environment = os.environ
 start_seconds = time.time()
@@ -44,12 +44,52 @@ def main():
 
     start_cells = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient(),
                                     inst.getPlacementStatus()) for inst in block.getInsts()}
+    # RELEASE 1.0'S TIMING
+    # Arrival and setup slack at every net's driver, on release 1.0's extracted parasitics, before any edit
+    tcl("read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_START_SPEF)")
+    tcl("read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_START_SPEF)")
+    tcl("report_worst_slack -max -digits 1")
+    timing_file = os.path.join(environment["OBJECTS_DIR"], "eco_driver_timing.txt")
+    tcl(f"""
+set stream [open {timing_file} w]
+foreach object [concat [get_pins -hierarchical -filter "direction == output" *] \
+                  [get_ports -filter "direction == input" *]] {{
+  if {{[catch {{
+    set net [get_nets -quiet -of_objects $object]
+    if {{[llength $net] == 1}} {{
+      puts $stream "[get_full_name $net] [get_property $object arrival_max_rise] \
+        [get_property $object arrival_max_fall] [get_property $object slack_max]"
+    }}
+  }}]}} continue
+}}
+close $stream
+""")
+    driver_timing = {}
+
+    def number(text):
+        try:
+            return float(text)
+        except ValueError:
+            return float("inf") if "INF" in text.upper() else 0.0
+
+    with open(timing_file) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 4:
+                driver_timing[fields[0].replace("\\", "")] = (max(number(fields[1]), number(fields[2])),
+                                                               number(fields[3]))
+    report(lines, f"release 1.0 timing read at {len(driver_timing)} net drivers")
+
+    def timing(name):
+        arrival, slack = driver_timing.get(name.replace("\\", ""), (0.0, float("inf")))
+        return (0.0 if arrival == float("inf") else arrival), slack
+
     tcl("remove_fillers")
 
     # NETLIST PATCH
     library = read_liberty(liberty_paths(environment["ECO_LIBERTY"].split()))
-    created, registers, touched, swept = patch(database, block, library, environment["ECO_NETLIST"],
-                                               environment["ECO_ANCHOR"], lines)
+    created, registers, touched, swept, tap_places = patch(database, block, library, environment["ECO_NETLIST"],
+                                                           environment["ECO_ANCHOR"], lines, timing)
     touched = set(touched)
 
     # SCAN
@@ -116,28 +156,37 @@ def main():
     # then moves only new cells: every start cell is locked.
     anchor_x, anchor_y = anchor.getLocation()
     position = {inst.getName(): (anchor_x, anchor_y) for inst in registers}
+    position.update({name: point for name, point in tap_places.items() if point is not None})
+    fixed_start = set(position)
     created_names = set(inst.getName() for inst in created)
+
+    def pin_points(inst):
+        # The drivers of the gate's inputs and the loads of its output. Other loads of an input net would pull
+        # the gate towards wherever that net goes.
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            wanted = [other for other in net.getITerms() if other.getInst() != inst and
+                      (other.isOutputSignal() if iterm.isInputSignal() else other.isInputSignal())]
+            for other in wanted:
+                name = other.getInst().getName()
+                if name in created_names:
+                    if name in position:
+                        points.append(position[name])
+                else:
+                    points.append(other.getInst().getLocation())
+        return points
+
     for _ in range(20):
         for inst in created:
-            if inst in registers:
+            if inst.getName() in fixed_start:
                 continue
-            points = []
-            for iterm in inst.getITerms():
-                net = iterm.getNet()
-                if net is None or iterm.getSigType() in ("POWER", "GROUND"):
-                    continue
-                for other in net.getITerms():
-                    other_inst = other.getInst()
-                    if other_inst == inst:
-                        continue
-                    name = other_inst.getName()
-                    if name in created_names:
-                        if name in position:
-                            points.append(position[name])
-                    else:
-                        points.append(other_inst.getLocation())
+            points = pin_points(inst)
             if points:
-                position[inst.getName()] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+                position[inst.getName()] = (sum(x for x, _ in points) // len(points),
+                                            sum(y for _, y in points) // len(points))
     for inst in created:
         x, y = position.get(inst.getName(), (anchor_x, anchor_y))
         inst.setLocation(x, y)
@@ -174,45 +223,9 @@ def main():
     # NETS TO ROUTE
     # Nets whose pins changed lose their wires, and so do nets with wires on M1 to M3 over a new cell, which
     # would otherwise block its pins. eco_route.py routes them with every other wire held.
-    margin = int(environment.get("ECO_CLEARANCE_NM", "100"))
-    bucket = 2000
-    boxes = {}
-    for inst in created:
-        box = inst.getBBox()
-        area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-        for bx in range(area[0] // bucket, area[2] // bucket + 1):
-            for by in range(area[1] // bucket, area[3] // bucket + 1):
-                boxes.setdefault((bx, by), []).append(area)
-    low_layers = {"M1", "M2", "M3", "V1", "V2"}
-    neighbours = set()
-    for net in block.getNets():
-        if net.isSpecial() or net.getWire() is None or net.getName() in touched:
-            continue
-        for kind, item, geometry in wire_shapes(net.getWire()):
-            if kind == "via":
-                layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
-                x, y = geometry
-                shape_box = (x, y, x, y)
-            else:
-                layers = {item.getName()}
-                shape_box = geometry
-            if not layers & low_layers:
-                continue
-            found = False
-            for bx in range(shape_box[0] // bucket, shape_box[2] // bucket + 1):
-                for by in range(shape_box[1] // bucket, shape_box[3] // bucket + 1):
-                    for area in boxes.get((bx, by), []):
-                        if shape_box[0] <= area[2] and shape_box[2] >= area[0] and \
-                                shape_box[1] <= area[3] and shape_box[3] >= area[1]:
-                            found = True
-                            break
-                    if found:
-                        break
-                if found:
-                    break
-            if found:
-                neighbours.add(net.getName())
-                break
+    with open(environment["ECO_CELLS"], "w") as stream:
+        stream.write("\n".join(inst.getName() for inst in created) + "\n")
+    neighbours = nets_over_cells(block, created, touched, int(environment.get("ECO_CLEARANCE_NM", "100")))
     report(lines, f"nets over new cells, routed again: {len(neighbours)}")
     touched |= neighbours
     rerouted = []
