@@ -289,6 +289,15 @@ Shift mode:
 - In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` then stays low.
 - Every scan pin, ``clk_scan`` included, has a BUFx4 (RVT) at the pin, so the tester sees one buffer input or output at each.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the lane group clear by functional ECO 1 on release 1.0's routed database (ECO plan, medora-prp functional ECO 1). Ports, pins, pin order, outline, placement of every cell of release 1.0 and the clock tree stay as they were, so the chip's floorplan, pin assignment and clock balancing of release 1.0 stand. The views of release 1.1 come from the ECO's database (``build/eco1/views``) and replace those of release 1.0.
+
+Registers. ``CONTROL`` bits [15:8] are ``group_clear``, write-only and read 0, and ``STATUS`` bits [25:18] show each lane's clear as pending (interface specification, section Group clear). No register index is added, so the block keeps its 24 registers. Software written for release 1.0 that writes 1 to ``CONTROL`` bits [15:8], which release 1.0 ignored, now requests clears, so drivers must write those bits as 0 unless they mean a clear.
+
+Scan. The nine new flops (``u_csr.group_clear[7:0]`` and ``u_sequencer.run_clear``) join chain 11 right after ``u_csr.run_enable``, in that order, so chain 11 holds 452 flops and the other core chains 443. A load of chain 11 takes 452 shifts, and the longest chain is still chain 16 (530). The chain's length is now even, so it passes its data uninverted, where release 1.0's chain 11 inverted it. The test program takes the new order and parity from the netlist view of release 1.1. The other 17 chains are unchanged.
+
 Supply
 ------
 

@@ -93,6 +93,9 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
 	  ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare ECO_ROUTE_STEP=compare \
+	  ECO_START=eco_start.odb ECO_FINAL=6_final.odb ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)"
 	touch $@
 
 $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
@@ -116,5 +119,25 @@ eco-own-checks: eco-views
 eco-test-model: eco-source
 	cd $(ECO_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
 
+# CI runs the lock, design and bench of the ECO configuration. Its coverage and mutants took 26 min on their own
+# beside other work, past CI's 20, so they run in make signoff with the rest of the ECO's sign-off.
 eco-bench: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+# BAD INPUTS
+# The ECO's own checks must each fail once: the wire comparison on a copy with one held net unrouted, and the
+# floorplan check's chain balance at release 1.0's bar of one flop on the ECO database.
+ECO_FAULTS_DIR := $(ECO_DIR)/checks/faults
+
+eco-checks-faults: eco-stage
+	mkdir -p $(ECO_FAULTS_DIR)
+	openroad -python -exit -no_splash eco/scripts/bad_wire.py $(ECO_ODB) $(ECO_RESULTS)/eco_bad_wire.odb \
+	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt
+	! $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare_bad ECO_ROUTE_STEP=compare \
+	  ECO_START=eco_start.odb ECO_FINAL=eco_bad_wire.odb ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/compare.txt) \
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" > $(ECO_FAULTS_DIR)/compare.log 2>&1
+	grep 'nets outside the ECO.s lists changed their wires' $(ECO_FAULTS_DIR)/compare.log
+	! $(MAKE) --no-print-directory floorplan-check CHECK_ODB=$(ECO_ODB) FLOORPLAN_LOG=check_floorplan_eco1_bad \
+	  > $(ECO_FAULTS_DIR)/floorplan.log 2>&1
+	grep 'are not balanced within 1:' $(ECO_FAULTS_DIR)/floorplan.log
+	@echo "eco-checks-faults: every ECO check failed on its bad input"

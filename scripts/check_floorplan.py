@@ -390,7 +390,7 @@ for domain, count in plan:
                 fail(f"chain {index} ends on the synchronizer first stage {order[-1].getName()}")
         index += 1
     if lengths and max(lengths) - min(lengths) > balance:
-        fail(f"chains of domain {domain} differ by more than {balance} flops: {lengths}")
+        fail(f"chains of domain {domain} are not balanced within {balance}: {lengths}")
     print(f"scan domain {domain}: {len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
 unchained = [flop.getName() for flop in flops if flop.getName() not in chained]
 if unchained:

@@ -403,6 +403,7 @@ TAP_BUFFER = "BUFx2_ASAP7_75t_L"
 DIRECT_SLACK_PS = 40.0
 DIRECT_SLACK_PS_PER_UM = 1.0
 DIRECT_DISTANCE_UM = 80.0
+INVERTER_PS = 60.0
 
 
 def patch(database, block, library, netlist_path, anchor_name, lines, timing=None):
@@ -593,12 +594,18 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
                 created_nets[current] = old_net(old.pins[instance][pin])
                 stack.pop()
                 continue
+            # A net equal to an older one and a net equal to an older one's inverse are weighed together. The
+            # inverse pays 60 ps, the new inverter's delay with a margin, so that a new inverter is spent only
+            # where it gains much
             match = lookup(current, False, target)
+            original = lookup(current, True, target)
+            if match is not None and original is not None and \
+                    estimate(original, target)[0] + INVERTER_PS < estimate(match, target)[0]:
+                match = None
             if match is not None:
                 created_nets[current] = tapped(match, target, False)
                 stack.pop()
                 continue
-            original = lookup(current, True, target)
             if original is not None:
                 created_nets[current] = tapped(original, target, True)
                 stack.pop()
@@ -648,9 +655,155 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
                 inverters[name] = output
         return taps[key]
 
+    # RECTIFICATION
+    # Where a changed register's new function is its old one ANDed or ORed with a new register's output (or its
+    # inverse), one gate on a net of the old cone gives it, and the old cone stays. The net taken is the one with
+    # the most setup slack in release 1.0, so that the gate lands off the critical path, and every register that
+    # the net reaches must come out right with the same gate. Registers left over get their cones copied.
+    def cone_nets(root):
+        nets, stack = set(), [root]
+        while stack:
+            net = stack.pop()
+            if net in nets or net.startswith("const:"):
+                continue
+            nets.add(net)
+            if leaf_key(old, library, net) is not None:
+                continue
+            instance, pin = old.driver[net]
+            master = old.cells[instance]
+            stack.extend(other for name, other in old.pins[instance].items()
+                         if library[master]["pins"].get(name, ("input",))[0] == "input")
+        return nets
+
+    def fanout_registers(net):
+        # Registers whose data input the net reaches through logic, and the nets on the way
+        found, seen, stack = set(), set(), [net]
+        output_nets = set(old.outputs.values())
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in output_nets:
+                found.add(f"port {current}")
+            for instance, pin in old.loads.get(current, []):
+                master = old.cells[instance]
+                if master not in library or library[master]["sequential"]:
+                    if pin == "D":
+                        found.add(instance)
+                    elif master.startswith("fake") or library.get(master, {}).get("sequential"):
+                        found.add(f"{instance}/{pin}")
+                    continue
+                for name, (direction, _) in library[master]["pins"].items():
+                    if direction == "output" and name in old.pins[instance]:
+                        stack.append(old.pins[instance][name])
+        return found, seen
+
+    def value_with(simulator, root, net, replacement, downstream):
+        cache = {net: replacement}
+
+        def value(current):
+            if current in cache:
+                return cache[current]
+            if current not in downstream:
+                return simulator.value(current)
+            instance, pin = old.driver[current]
+            function, inputs = simulator.function(old.cells[instance], pin)
+            result = function(mask, *[value(old.pins[instance].get(name, "const:0")) for name in inputs])
+            cache[current] = result
+            return result
+
+        return value(root)
+
+    gates = []
+    for name in added:
+        for inverted in (False, True):
+            gates.append((name, inverted))
+
+    def gate_value(simulator, gate):
+        value = simulator.value(new.pins[gate[0]]["QN"])
+        return ~value & mask if gate[1] else value
+
+    rectified = {}
+    rectify_notes = []
+    for name in changed:
+        if name in rectified:
+            continue
+        old_value = old_simulator.value(old.pins[name]["D"])
+        new_value = new_simulator.value(new.pins[name]["D"])
+        if new_value & ~old_value & mask == 0:
+            kind = "and"
+        elif old_value & ~new_value & mask == 0:
+            kind = "or"
+        else:
+            continue
+        difference = old_value ^ new_value
+        usable = [gate for gate in gates
+                  if (kind == "and" and gate_value(new_simulator, gate) & difference == 0) or
+                  (kind == "or" and gate_value(new_simulator, gate) & difference == difference)]
+        if not usable:
+            continue
+        candidates = sorted(cone_nets(old.pins[name]["D"]), key=lambda net: (-timing(net)[1] if timing else 0, net))
+        for net in candidates:
+            if leaf_key(old, library, net) is not None or old.driver.get(net, ("port",))[0] == "port":
+                continue
+            reached, downstream = fanout_registers(net)
+            if not reached or not reached <= set(changed) - set(rectified):
+                continue
+            for gate in usable:
+                good = True
+                for register in sorted(reached):
+                    root = old.pins[register]["D"]
+                    for old_sim, new_sim in ((old_simulator, new_simulator), (old_confirm, new_confirm)):
+                        value = old_sim.value(net)
+                        gate_bits = gate_value(new_sim, gate)
+                        replaced = value & gate_bits if kind == "and" else value | gate_bits
+                        if value_with(old_sim, root, net, replaced, downstream) != \
+                                new_sim.value(new.pins[register]["D"]):
+                            good = False
+                            break
+                    if not good:
+                        break
+                if good:
+                    for register in reached:
+                        rectified[register] = (net, kind, gate)
+                    rectify_notes.append(f"  {net} {kind.upper()} {'not ' if gate[1] else ''}{gate[0]}/QN for "
+                                         f"{len(reached)} registers, slack {timing(net)[1] if timing else 0:.0f} ps")
+                    break
+            if name in rectified:
+                break
+
+    # One gate for each rectified net, between the net and its loads on the way to the rectified registers
+    rectify_gates = 0
+    for net_name in sorted(set(value[0] for value in rectified.values())):
+        kind, gate = next((value[1], value[2]) for value in rectified.values() if value[0] == net_name)
+        source = created_nets[new.pins[gate[0]]["QN"]]
+        if gate[1]:
+            inverter = new_cell("INVx1_ASAP7_75t_L")
+            inverted = new_net()
+            inverter.findITerm("A").connect(source)
+            inverter.findITerm("Y").connect(inverted)
+            source = inverted
+        cell = new_cell("AND2x2_ASAP7_75t_L" if kind == "and" else "OR2x2_ASAP7_75t_L")
+        output = new_net()
+        net = old_net(net_name)
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        cell.findITerm("A").connect(net)
+        cell.findITerm("B").connect(source)
+        cell.findITerm("Y").connect(output)
+        for iterm in loads:
+            iterm.disconnect()
+            iterm.connect(output)
+            touched.add(output.getName())
+        rectify_gates += 1
+    lines += [f"registers rectified by one gate on their old cone: {len(rectified)}, gates {rectify_gates}",
+              *rectify_notes]
+
     # Changed registers take their new data net, and the old one is swept if nothing else reads it
     swept_candidates = []
     for name in changed:
+        if name in rectified:
+            continue
         inst = find_inst(block, name)
         data = inst.findITerm("D")
         swept_candidates.append(data.getNet())

@@ -86,8 +86,10 @@ def main():
     tcl("global_route -start_incremental")
     tcl("est::set_parasitics_src placement")
     tcl("repair_design -verbose")
-    tcl(f"repair_timing -setup -setup_margin {environment.get('ECO_SETUP_MARGIN_PS', '20')} -verbose")
-    tcl("repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose")
+    # Pin swaps, clones and buffer removal would reconnect don't-touch nets, which stops the repair (ODB-0372)
+    moves = "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal"
+    tcl(f"repair_timing -setup -setup_margin {environment.get('ECO_SETUP_MARGIN_PS', '20')} {moves} -verbose")
+    tcl(f"repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {moves} -verbose")
     lines.append(slack_line("after repair, changed nets estimated"))
     print(lines[-1])
 

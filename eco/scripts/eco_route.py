@@ -181,9 +181,59 @@ def splice():
         stream.write("\n".join(lines) + "\n")
 
 
+def compare():
+    # Every net that no ECO step was to route keeps the wires of release 1.0, and no clock net but the leaf of the
+    # new flops is routed again
+    databases = []
+    for name in (environment["ECO_START"], environment["ECO_FINAL"]):
+        database = odb.dbDatabase.create()
+        odb.read_db(database, os.path.join(environment["RESULTS_DIR"], name))
+        databases.append(database.getChip().getBlock())
+    start, final = databases
+    routed = set()
+    for path in environment["ECO_NETS"].split():
+        with open(path) as stream:
+            routed |= set(stream.read().split())
+    changed = []
+    clock_changed = []
+    removed = 0
+    for net in start.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        other = final.findNet(net.getName())
+        if other is None:
+            removed += 1
+            continue
+        before = shape_keys(net.getWire()) if net.getWire() is not None else []
+        after = shape_keys(other.getWire()) if other is not None and other.getWire() is not None else None
+        if before == after:
+            continue
+        if net.getName() not in routed:
+            changed.append(net.getName())
+        elif net.getSigType() == "CLOCK":
+            clock_changed.append(net.getName())
+    lines = [f"nets of release 1.0 removed with swept gates: {removed}",
+             f"nets of release 1.0 with other wires, outside the ECO's lists: {len(changed)}",
+             f"clock nets routed again: {len(clock_changed)} ({', '.join(clock_changed)})"]
+    print("\n".join(lines))
+    with open(environment["ECO_REPORT"], "a") as stream:
+        stream.write("\n".join(lines) + "\n")
+    if changed:
+        raise EcoError(f"{len(changed)} nets outside the ECO's lists changed their wires: {changed[:5]}")
+    allowed = set()
+    for inst in final.getInsts():
+        if start.findInst(inst.getName()) is None and inst.findITerm("CLK") is not None and \
+                inst.findITerm("CLK").getNet() is not None:
+            allowed.add(inst.findITerm("CLK").getNet().getName())
+    if set(clock_changed) - allowed:
+        raise EcoError(f"clock nets routed again beyond {sorted(allowed)}: {sorted(set(clock_changed) - allowed)}")
+
+
 if __name__ == "__main__":
     try:
-        if environment.get("ECO_ROUTE_STEP") == "splice":
+        if environment.get("ECO_ROUTE_STEP") == "compare":
+            compare()
+        elif environment.get("ECO_ROUTE_STEP") == "splice":
             splice()
         else:
             main()

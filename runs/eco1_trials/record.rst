@@ -1,0 +1,40 @@
+Functional ECO 1: trials of the ECO stage
+=========================================
+
+The ECO stage was built up in trials on release 1.0's final database (run r11's database, which the clean rebuild r12 reproduced byte for byte in netlist, DEF and synthesis). Each trial ran the stage as it stood, from the netlist patch of the same ECO netlist (28 changed registers, 9 new ones). Setup is at SS and hold at FF on the flow's constraints with freshly extracted parasitics, as the ECO's finish step reports them, not sign-off's figures. The final configuration is recorded with the ECO's run of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Stage as tried
+     - Outcome
+     - What followed
+   * - e01
+     - Changed nets unrouted, every other wire kept, detailed routing of the whole block (4 threads)
+     - 25 GB. Iteration 0 at 60% after 21 min with 2,157 violations, stopped. Its memory also ended a rebuild of release 1.0 running beside it (signal 9 in that run's detailed route)
+     - Route only the ECO's nets, with every other net held
+   * - e02
+     - 674 changed nets routed, every other net a special net with its shapes as special wires, in the same session
+     - 8 GB, 1 min an iteration. Violations fell from 3,407 to 143 by iteration 6 and stayed, at new cells whose pins sat under held wires. Stopped
+     - Route again the nets with a wire on M1 to M3 over a new cell (968 more)
+   * - e03
+     - As e02 with those neighbours, 1,642 nets
+     - Detailed routing on one thread (the python mode of openroad ignores ``-threads``), stopped at the time limit after iteration 0 (4,512 violations)
+     - ``set_thread_count`` in the script
+   * - e04
+     - As e03 on 8 threads
+     - 0 violations after 8 iterations, then a crash writing pin access points back (``dbITerm::setAccessPoint``)
+     - Route from DEF in a session of its own, and copy the wires back
+   * - e05
+     - Routing session from DEF, wires spliced opcode by opcode into the placed database, each compared shape by shape
+     - 0 violations in 12 min, 11 GB, splice in 3 s. Setup -292.0 ps at SS with 498 failing endpoints, hold +2.0 ps at FF. The review of the ECO plan (E4 to E6) found the causes: new loads on buffer-tree roots (``core_reset`` slew 439 ps), new gates pulled away by large old nets, and the neighbour rule rerouting clock nets, the H included
+     - Equal nets nearest the register, new gates placed between their inputs' drivers and output's loads, clock nets never rerouted as neighbours
+   * - e06
+     - As e05 with those changes
+     - Setup -178.6 ps with 32 failing endpoints, all on new paths. The worst, the ``STATUS`` read, took ``run_lane[1]`` from the third buffer level of its tree (180 ps of slew behind 24 loads)
+     - Prefer the shallowest copy of a net, and repair the new cells
+   * - e07
+     - Equal nets weighed by buffer depth, a repair step
+     - Setup -221.4 ps before the repair: the new loads on ``run_lane[1]``'s flop slowed release 1.0's paths from it (``u_detector.group_strength``, -88 ps). The repair stopped (RSZ-3006): it had been allowed to buffer older nets whose other loads are don't-touch
+     - Weigh equal nets by release 1.0's arrival and slack, and feed new loads through a tap buffer beside a far or tight driver; repair only the new cells' own nets
