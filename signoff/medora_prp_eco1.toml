@@ -172,7 +172,104 @@ start = "$flow/results/asap7/medora_prp/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the nine flops of the group clear are new sinks of the register file's free-branch leaf, the gates of the old data cones of the changed registers are swept once nothing reads them, while fill, which the check does not count, gives way to the new cells and is placed again"
 # except list: written by eco/scripts/frozen_except.py from the ECO stage's report
-except = ["FILLER_*"]
+except = [
+  # new flops of the group clear, sinks of the free-branch leaf of the register file
+  "u_csr.group_clear[0]$_SDFF_PN0_",
+  "u_csr.group_clear[1]$_SDFF_PN0_",
+  "u_csr.group_clear[2]$_SDFF_PN0_",
+  "u_csr.group_clear[3]$_SDFF_PN0_",
+  "u_csr.group_clear[4]$_SDFF_PN0_",
+  "u_csr.group_clear[5]$_SDFF_PN0_",
+  "u_csr.group_clear[6]$_SDFF_PN0_",
+  "u_csr.group_clear[7]$_SDFF_PN0_",
+  "u_sequencer.run_clear$_SDFFE_PN0P_",
+  # gates of the old data cones of the changed registers, swept once nothing read them
+  "_072712_",
+  "_072711_",
+  "_072710_",
+  "_072709_",
+  "_072708_",
+  "_072707_",
+  "_072706_",
+  "_072719_",
+  "_072718_",
+  "_072717_",
+  "_072716_",
+  "_072715_",
+  "_072714_",
+  "_072713_",
+  "_072731_",
+  "_072730_",
+  "_072729_",
+  "_072728_",
+  "_072727_",
+  "_072721_",
+  "_072737_",
+  "_072736_",
+  "_072735_",
+  "_072734_",
+  "_072733_",
+  "_072732_",
+  "_072745_",
+  "_072744_",
+  "_072743_",
+  "_072741_",
+  "_072740_",
+  "_072739_",
+  "_072738_",
+  "_072752_",
+  "_072751_",
+  "_072750_",
+  "_072749_",
+  "_072748_",
+  "_072747_",
+  "place7217",
+  "_072761_",
+  "_072760_",
+  "_072759_",
+  "_072758_",
+  "_072757_",
+  "_072754_",
+  "_072753_",
+  "_072770_",
+  "_072769_",
+  "_072768_",
+  "_072767_",
+  "_072764_",
+  "_077165_",
+  "_077164_",
+  "_077163_",
+  "_077162_",
+  "_077156_",
+  "_077147_",
+  "_093774_",
+  "_093773_",
+  "_093772_",
+  "_093771_",
+  "_093766_",
+  "_093761_",
+  "_077309_",
+  "_077308_",
+  "_077307_",
+  "_077324_",
+  "_077323_",
+  "_077322_",
+  "_077311_",
+  "_093618_",
+  "_093617_",
+  "_093615_",
+  "_093603_",
+  "_093622_",
+  "_093621_",
+  "_093620_",
+  "_093626_",
+  "_093625_",
+  "_093624_",
+  "_093630_",
+  "_093629_",
+  "_093628_",
+  "_093616_",
+]
 # end of except list
 
 # GOALS OF THE ECO

@@ -767,8 +767,9 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
                 if good:
                     for register in reached:
                         rectified[register] = (net, kind, gate)
-                    rectify_notes.append(f"  {net} {kind.upper()} {'not ' if gate[1] else ''}{gate[0]}/QN for "
-                                         f"{len(reached)} registers, slack {timing(net)[1] if timing else 0:.0f} ps")
+                    rectify_notes.append(f"  {', '.join(sorted(reached))}: {net} {kind.upper()} "
+                                         f"{'not ' if gate[1] else ''}{gate[0]}/QN, slack "
+                                         f"{timing(net)[1] if timing else 0:.0f} ps")
                     break
             if name in rectified:
                 break

@@ -45,22 +45,23 @@ def main():
     start_cells = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient(),
                                     inst.getPlacementStatus()) for inst in block.getInsts()}
     # RELEASE 1.0'S TIMING
-    # Arrival and setup slack at every net's driver, on release 1.0's extracted parasitics, before any edit
+    # Arrival and setup slack at every net's driver pin, on release 1.0's extracted parasitics, before any edit.
+    # A net that an input port drives counts as arriving at 0 with slack to spare.
     tcl("read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_START_SPEF)")
     tcl("read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_START_SPEF)")
     tcl("report_worst_slack -max -digits 1")
     timing_file = os.path.join(environment["OBJECTS_DIR"], "eco_driver_timing.txt")
     tcl(f"""
 set stream [open {timing_file} w]
-foreach object [concat [get_pins -hierarchical -filter "direction == output" *] \
-                  [get_ports -filter "direction == input" *]] {{
-  if {{[catch {{
-    set net [get_nets -quiet -of_objects $object]
-    if {{[llength $net] == 1}} {{
-      puts $stream "[get_full_name $net] [get_property $object arrival_max_rise] \
-        [get_property $object arrival_max_fall] [get_property $object slack_max]"
-    }}
-  }}]}} continue
+proc eco_driver_line {{stream object net}} {{
+  if {{[llength $net] != 1}} return
+  catch {{
+    puts $stream "[get_full_name $net] [get_property $object arrival_max_rise] \\
+      [get_property $object arrival_max_fall] [get_property $object slack_max]"
+  }}
+}}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {{
+  eco_driver_line $stream $pin [get_nets -quiet -of_objects $pin]
 }}
 close $stream
 """)
