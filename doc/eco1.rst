@@ -9,12 +9,12 @@ Flow
 The ECO runs as one make stage (``make eco-stage``) on release 1.0's final database, in a work area of its own (``build/eco1/pnr``), followed by the flow's final report and GDS steps and the views.
 
 1. Synthesis. The patched RTL is synthesized with release 1.0's settings (``make synth`` with the copy's RTL, in ``build/eco1/flow``). This netlist is the ECO configuration's ``files.synth``.
-2. Netlist patch (``eco/scripts/eco_netlist.py``). Registers are matched by name between the ECO netlist and the database. The three registers that synthesis leaves unnamed are renumbered by a new synthesis, so they are paired by the function of their data input. Every net of both netlists is simulated on 16,384 random patterns, with each register output, port and macro output given the same random value in both. A register is new when the database lacks it, and changed when its data input differs. For each new or changed register we walk the fan-in cone of its data input in the ECO netlist. A net whose values equal those of a database net with the same support is taken from the database. One equal to the inverse of such a net gets a new inverter. Any other net gets a copy of its driving gate, and the walk goes on through that gate's inputs. Where several database nets are equal (the branches of a buffer tree), we take the one whose driver has the earliest arrival in release 1.0's timing on its extracted parasitics, plus a picosecond for each micron to the register being patched. A new load goes onto that net directly only if the net's setup slack covers 40 ps and a picosecond a micron, up to 80 um. Otherwise a tap buffer beside the net's driver feeds all new loads of that net, and so does the inverter of an inverse, so that release 1.0's paths see one small load more. A match must also hold on a second, independent set of patterns, and nets that are nearly constant on the patterns are never matched. Once every changed register takes its new data net, the gates of its old cone that drive nothing are swept. The script then simulates every register of the patched database against the ECO netlist on a third set of patterns, and stops on any difference. Sign-off's equiv check proves the same formally.
+2. Netlist patch (``eco/scripts/eco_netlist.py``). Registers are matched by name between the ECO netlist and the database. The three registers that synthesis leaves unnamed are renumbered by a new synthesis, so they are paired by the function of their data input. Every net of both netlists is simulated on 16,384 random patterns, with each register output, port and macro output given the same random value in both. A register is new when the database lacks it, and changed when its data input differs. For each new or changed register we walk the fan-in cone of its data input in the ECO netlist. A net whose values equal those of a database net with the same support is taken from the database. One equal to the inverse of such a net gets a new inverter. Any other net gets a copy of its driving gate, and the walk goes on through that gate's inputs. Where a changed register's new function is its old one ANDed or ORed with a new flop's output, or with a net of the ECO netlist within three gates of one, a single gate on one net of its old cone gives it. We take the net with the most setup slack in release 1.0 whose every reached register comes out right, so the gate lands off the critical path and the old cone stays. Seventeen of the twenty allocator work registers are mended so. Where several database nets are equal (the branches of a buffer tree), we take the one whose driver has the earliest arrival in release 1.0's timing on its extracted parasitics, plus a picosecond for each micron to the register being patched. A new load goes onto that net directly only if the net's setup slack covers 40 ps and a picosecond a micron, up to 80 um. Otherwise a tap buffer beside the net's driver feeds all new loads of that net, and so does the inverter of an inverse, so that release 1.0's paths see one small load more. A match must also hold on a second, independent set of patterns, and nets that are nearly constant on the patterns are never matched. Once every changed register takes its new data net, the gates of its old cone that drive nothing are swept. The script then simulates every register of the patched database against the ECO netlist on a third set of patterns, and stops on any difference. Sign-off's equiv check proves the same formally.
 3. New registers. Each new register becomes the scan flop of its netlist cell's drive and threshold voltage (``SDFHx1``).
 4. Scan. The nine new flops join the chain of ``u_csr.run_enable`` (the ``CONTROL`` flop), right after it, in name order. The link that left that flop, which is either a direct scan input or the first buffer of a buffered link, leaves the last new flop instead. The chain list of the ECO database (``scan_chains.txt`` in the ECO's reports) records the changed chain with its new length.
 5. Clock. The new flops take the clock net of the same flop, ``clk_core_leaf_6_8_output``. This is the free-branch leaf that clocks the register file's ``CONTROL`` and ``WINDOWS`` flops and the sequencer's configuration copies, which lie around x 140 to 165 um, y 72 to 79 um. No clock cell is added, moved or resized.
 6. Placement. Fill is removed. Each new gate starts at the mean position of the drivers of its inputs and the loads of its output, each new flop at the ``CONTROL`` flop, and each tap at the driver that it taps. Every start cell is locked during detailed placement, so only new cells move. The stage stops if any start cell has moved.
-7. Routing. The nets whose pins changed lose their wires. So do signal nets with a wire or via on M1 to M3 within 0.1 um of a new cell, because those would block the new cell's pins. Clock nets never do: only the leaf that gains the new flops is routed again. Every other signal net is then made a special net whose shapes are special wires, and the design is written as DEF. A routing session reads that DEF, and global and detailed routing route only the ECO's nets, around fixed wires. Detailed routing on the database itself reached no violations but crashed while writing pin access points back. The new wires are copied, opcode by opcode, into the placed database, where every other net still has its own wire, and each copy is compared shape by shape with the routed wire.
+7. Routing. The nets whose pins changed lose their wires. So do signal nets with a wire or via on M1 to M3 within 0.1 um of a new cell, because those would block the new cell's pins. Clock nets never do: only the leaf that gains the new flops is routed again. Every other signal net is then made a special net whose shapes are special wires, and the design is written as DEF. A routing session reads that DEF, and global and detailed routing route only the ECO's nets, around fixed wires. Detailed routing on the database itself reached no violations but crashed while writing pin access points back. The router stops after 20 iterations. If violations are left, the held nets beside them join the list and the routing runs again from a new DEF, in up to three rounds. The new wires are copied, opcode by opcode, into the placed database, where every other net still has its own wire, and each copy is compared shape by shape with the routed wire.
 8. Repair. On freshly extracted parasitics, slew, capacitance, setup and hold are repaired with every start cell and every net not driven by a new cell set don't-touch, so that only the ECO's own cells are sized or buffered. Changed nets are estimated from placement and the rest keep their parasitics, as in release 1.0's repair on the routed database. What the repair changed is legalized with the start cells locked and routed by the same method as step 7.
 9. Fill and timing. Fill is placed again and the supplies are connected. Timing is reported on freshly extracted parasitics at both corners.
 10. Final steps. The flow's final report (``6_final.odb``, DEF, netlist and SPEF) and GDS merge run in the ECO's work area, then the views are written as for release 1.0.

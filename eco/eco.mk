@@ -58,11 +58,17 @@ ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-dire
 
 # $(1) is the placed database, $(2) the routed one, $(3) the list of nets to route and $(4) the pass. Every other
 # net is held with its wires (eco/scripts/eco_route.py).
-eco-route = $(foreach step,prepare route splice,$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.$(if $(filter route,$(step)),tcl,py) \
-              RUN_LOG_NAME_STEM=eco_route$(4)_$(step) ECO_ROUTE_STEP=$(step) ECO_PLACED=$(1) ECO_ROUTED=$(2) \
-              ECO_START_SDC=eco_start.sdc ECO_NETS=$(abspath $(ECO_REPORTS)/$(3)) \
-              ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) ECO_SCRATCH_DEF=$(abspath $(ECO_RESULTS)/eco_scratch$(4).def) \
-              ECO_SCRATCH_ROUTED=eco_scratch$(4)_routed.odb &&) true
+eco-route-step = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.$(if $(filter route,$(1)),tcl,py) \
+                 RUN_LOG_NAME_STEM=eco_route$(5)_$(1) ECO_ROUTE_STEP=$(1) ECO_PLACED=$(2) ECO_ROUTED=$(3) \
+                 ECO_START_SDC=eco_start.sdc ECO_NETS=$(abspath $(ECO_REPORTS)/$(4)) \
+                 ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
+                 ECO_SCRATCH_DEF=$(abspath $(ECO_RESULTS)/eco_scratch$(5).def) ECO_SCRATCH_ROUTED=eco_scratch$(5)_routed.odb
+eco-route = for round in 1 2 3; do \
+              $(call eco-route-step,prepare,$(1),$(2),$(3),$(4)) || exit 1; \
+              if $(call eco-route-step,route,$(1),$(2),$(3),$(4)); then break; fi; \
+              test $$round -lt 3 || exit 1; \
+              echo "ECO route: violations left beside held nets, routing again with them"; \
+            done && $(call eco-route-step,splice,$(1),$(2),$(3),$(4))
 
 eco-stage: $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
 eco-gds: eco-stage

@@ -236,12 +236,6 @@ except = [
   "_072768_",
   "_072767_",
   "_072764_",
-  "_077165_",
-  "_077164_",
-  "_077163_",
-  "_077162_",
-  "_077156_",
-  "_077147_",
   "_093774_",
   "_093773_",
   "_093772_",
@@ -255,20 +249,6 @@ except = [
   "_077323_",
   "_077322_",
   "_077311_",
-  "_093618_",
-  "_093617_",
-  "_093615_",
-  "_093603_",
-  "_093622_",
-  "_093621_",
-  "_093620_",
-  "_093626_",
-  "_093625_",
-  "_093624_",
-  "_093630_",
-  "_093629_",
-  "_093628_",
-  "_093616_",
 ]
 # end of except list
 

@@ -715,14 +715,54 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
 
         return value(root)
 
-    gates = []
-    for name in added:
-        for inverted in (False, True):
-            gates.append((name, inverted))
+    # Gates: the output of a new flop or its inverse, and, for a register that no flop output rectifies, nets of
+    # the ECO netlist's cone within three gates of a new flop (built as cones are)
+    def qn_gates():
+        return [("qn", name, inverted) for name in added for inverted in (False, True)]
+
+    def cone_gates(root):
+        depth = {}
+        stack = [root]
+        order = []
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net.startswith("const:"):
+                continue
+            seen.add(net)
+            order.append(net)
+            source = new.driver.get(net)
+            if source is None or source[0] == "port" or leaf_key(new, library, net) is not None:
+                continue
+            master = new.cells[source[0]]
+            stack.extend(other for name, other in new.pins[source[0]].items()
+                         if library[master]["pins"].get(name, ("input",))[0] == "input")
+
+        def level(net, trail=()):
+            if net in depth:
+                return depth[net]
+            source = new.driver.get(net)
+            if source is None or net.startswith("const:") or source[0] == "port":
+                depth[net] = None
+            elif leaf_key(new, library, net) is not None:
+                depth[net] = 0 if source[0] in added else None
+            elif net in trail:
+                depth[net] = None
+            else:
+                master = new.cells[source[0]]
+                levels = [level(other, trail + (net,)) for name, other in new.pins[source[0]].items()
+                          if library[master]["pins"].get(name, ("input",))[0] == "input"]
+                levels = [value for value in levels if value is not None]
+                depth[net] = 1 + min(levels) if levels else None
+            return depth[net]
+
+        found = [net for net in order if level(net) is not None and 1 <= level(net) <= 3]
+        return [("net", net, inverted) for net in sorted(found, key=lambda net: (level(net), net))
+                for inverted in (False, True)]
 
     def gate_value(simulator, gate):
-        value = simulator.value(new.pins[gate[0]]["QN"])
-        return ~value & mask if gate[1] else value
+        value = simulator.value(new.pins[gate[1]]["QN"] if gate[0] == "qn" else gate[1])
+        return ~value & mask if gate[2] else value
 
     rectified = {}
     rectify_notes = []
@@ -738,10 +778,14 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
         else:
             continue
         difference = old_value ^ new_value
-        usable = [gate for gate in gates
-                  if (kind == "and" and gate_value(new_simulator, gate) & difference == 0) or
-                  (kind == "or" and gate_value(new_simulator, gate) & difference == difference)]
-        if not usable:
+
+        def usable(gates):
+            return [gate for gate in gates
+                    if (kind == "and" and gate_value(new_simulator, gate) & difference == 0) or
+                    (kind == "or" and gate_value(new_simulator, gate) & difference == difference)]
+
+        usable_gates = usable(qn_gates()) + usable(cone_gates(new.pins[name]["D"]))
+        if not usable_gates:
             continue
         candidates = sorted(cone_nets(old.pins[name]["D"]), key=lambda net: (-timing(net)[1] if timing else 0, net))
         for net in candidates:
@@ -750,7 +794,7 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
             reached, downstream = fanout_registers(net)
             if not reached or not reached <= set(changed) - set(rectified):
                 continue
-            for gate in usable:
+            for gate in usable_gates:
                 good = True
                 for register in sorted(reached):
                     root = old.pins[register]["D"]
@@ -768,8 +812,8 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
                     for register in reached:
                         rectified[register] = (net, kind, gate)
                     rectify_notes.append(f"  {', '.join(sorted(reached))}: {net} {kind.upper()} "
-                                         f"{'not ' if gate[1] else ''}{gate[0]}/QN, slack "
-                                         f"{timing(net)[1] if timing else 0:.0f} ps")
+                                         f"{'not ' if gate[2] else ''}{gate[1]}{'/QN' if gate[0] == 'qn' else ''}, "
+                                         f"slack {timing(net)[1] if timing else 0:.0f} ps")
                     break
             if name in rectified:
                 break
@@ -777,9 +821,13 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
     # One gate for each rectified net, between the net and its loads on the way to the rectified registers
     rectify_gates = 0
     for net_name in sorted(set(value[0] for value in rectified.values())):
-        kind, gate = next((value[1], value[2]) for value in rectified.values() if value[0] == net_name)
-        source = created_nets[new.pins[gate[0]]["QN"]]
-        if gate[1]:
+        register, (_, kind, gate) = next((register, value) for register, value in sorted(rectified.items())
+                                         if value[0] == net_name)
+        if gate[0] == "qn":
+            source = created_nets[new.pins[gate[1]]["QN"]]
+        else:
+            source = build(gate[1], find_inst(block, register).getLocation())
+        if gate[2]:
             inverter = new_cell("INVx1_ASAP7_75t_L")
             inverted = new_net()
             inverter.findITerm("A").connect(source)

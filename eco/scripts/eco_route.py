@@ -30,7 +30,9 @@ def shape_keys(wire):
 def copy_wire(source_net, target_net, target_block):
     """Re-encodes a wire of the routing session on the same net of the database that keeps every other wire."""
     target_tech = target_block.getDataBase().getTech()
-    wire = target_net.getWire() or odb.dbWire_create(target_net)
+    if target_net.getWire() is not None:
+        odb.dbWire_destroy(target_net.getWire())
+    wire = odb.dbWire_create(target_net)
     decoder = odb.dbWireDecoder()
     decoder.begin(source_net.getWire())
     encoder = odb.dbWireEncoder()
@@ -119,6 +121,9 @@ def main():
     convert_seconds = time.time()
     for net in block.getNets():
         net.clearGuides()
+        if net.getName() in eco_nets and net.getWire() is not None:
+            # A held net that an earlier round named beside a violation is routed afresh
+            odb.dbWire_destroy(net.getWire())
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getName() in eco_nets:
             continue
         wire = net.getWire()
