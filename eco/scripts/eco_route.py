@@ -24,7 +24,8 @@ def tcl(command):
 
 
 def shape_keys(wire):
-    return sorted((kind, item.getName(), tuple(geometry)) for kind, item, geometry in wire_shapes(wire))
+    # A set, since extraction orders a wire again and drops shapes that it lists twice
+    return sorted(set((kind, item.getName(), tuple(geometry)) for kind, item, geometry in wire_shapes(wire)))
 
 
 def copy_wire(source_net, target_net, target_block):
