@@ -24,8 +24,47 @@ def tcl(command):
 
 
 def shape_keys(wire):
-    # A set, since extraction orders a wire again and drops shapes that it lists twice
-    return sorted(set((kind, item.getName(), tuple(geometry)) for kind, item, geometry in wire_shapes(wire)))
+    return sorted((kind, item.getName(), tuple(geometry)) for kind, item, geometry in wire_shapes(wire))
+
+
+def geometry_keys(wire):
+    """The wire's vias and its segments merged along each track, so that two encodings of the same metal compare
+    equal. Extraction orders a wire again, which splits segments at junctions and drops shapes listed twice."""
+    vias = set()
+    lines = {}
+    squares = set()
+    for kind, item, geometry in wire_shapes(wire):
+        if kind == "via":
+            vias.add((item.getName(), tuple(geometry)))
+            continue
+        x1, y1, x2, y2 = geometry
+        layer = item.getName()
+        if x2 - x1 > y2 - y1:
+            lines.setdefault((layer, "h", y1, y2), []).append((x1, x2))
+        elif y2 - y1 > x2 - x1:
+            lines.setdefault((layer, "v", x1, x2), []).append((y1, y2))
+        else:
+            squares.add((layer, x1, y1, x2, y2))
+    merged = set()
+    for (layer, direction, low, high), spans in lines.items():
+        spans.sort()
+        start, end = spans[0]
+        for first, last in spans[1:] + [(None, None)]:
+            if first is not None and first <= end:
+                end = max(end, last)
+                continue
+            merged.add((layer, direction, low, high, start, end))
+            start, end = first, last
+    covered = set()
+    for layer, x1, y1, x2, y2 in squares:
+        for other_layer, direction, low, high, start, end in merged:
+            if other_layer != layer:
+                continue
+            if direction == "h" and low <= y1 and y2 <= high and start <= x1 and x2 <= end or \
+                    direction == "v" and low <= x1 and x2 <= high and start <= y1 and y2 <= end:
+                covered.add((layer, x1, y1, x2, y2))
+                break
+    return sorted(vias), sorted(merged), sorted(squares - covered)
 
 
 def copy_wire(source_net, target_net, target_block):
@@ -210,8 +249,8 @@ def compare():
         if other is None:
             removed += 1
             continue
-        before = shape_keys(net.getWire()) if net.getWire() is not None else []
-        after = shape_keys(other.getWire()) if other is not None and other.getWire() is not None else None
+        before = geometry_keys(net.getWire()) if net.getWire() is not None else None
+        after = geometry_keys(other.getWire()) if other.getWire() is not None else None
         if before == after:
             continue
         if net.getName() not in routed:
