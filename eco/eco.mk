@@ -100,7 +100,8 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	  ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare ECO_ROUTE_STEP=compare \
-	  ECO_START=eco_start.odb ECO_FINAL=6_final.odb ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
+	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired.odb 6_final.odb" \
+	  ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
 	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)"
 	touch $@
 
@@ -140,9 +141,10 @@ eco-checks-faults: eco-stage
 	openroad -python -exit -no_splash eco/scripts/bad_wire.py $(ECO_ODB) $(ECO_RESULTS)/eco_bad_wire.odb \
 	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt
 	! $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare_bad ECO_ROUTE_STEP=compare \
-	  ECO_START=eco_start.odb ECO_FINAL=eco_bad_wire.odb ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/compare.txt) \
+	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired.odb eco_bad_wire.odb" \
+	  ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/compare.txt) \
 	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" > $(ECO_FAULTS_DIR)/compare.log 2>&1
-	grep 'nets outside the ECO.s lists changed their wires' $(ECO_FAULTS_DIR)/compare.log
+	grep 'nets outside the list changed their wires' $(ECO_FAULTS_DIR)/compare.log
 	! $(MAKE) --no-print-directory floorplan-check CHECK_ODB=$(ECO_ODB) FLOORPLAN_LOG=check_floorplan_eco1_bad \
 	  > $(ECO_FAULTS_DIR)/floorplan.log 2>&1
 	grep 'are not balanced within 1:' $(ECO_FAULTS_DIR)/floorplan.log

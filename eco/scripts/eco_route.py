@@ -27,46 +27,6 @@ def shape_keys(wire):
     return sorted((kind, item.getName(), tuple(geometry)) for kind, item, geometry in wire_shapes(wire))
 
 
-def geometry_keys(wire):
-    """The wire's vias and its segments merged along each track, so that two encodings of the same metal compare
-    equal. Extraction orders a wire again, which splits segments at junctions and drops shapes listed twice."""
-    vias = set()
-    lines = {}
-    squares = set()
-    for kind, item, geometry in wire_shapes(wire):
-        if kind == "via":
-            vias.add((item.getName(), tuple(geometry)))
-            continue
-        x1, y1, x2, y2 = geometry
-        layer = item.getName()
-        if x2 - x1 > y2 - y1:
-            lines.setdefault((layer, "h", y1, y2), []).append((x1, x2))
-        elif y2 - y1 > x2 - x1:
-            lines.setdefault((layer, "v", x1, x2), []).append((y1, y2))
-        else:
-            squares.add((layer, x1, y1, x2, y2))
-    merged = set()
-    for (layer, direction, low, high), spans in lines.items():
-        spans.sort()
-        start, end = spans[0]
-        for first, last in spans[1:] + [(None, None)]:
-            if first is not None and first <= end:
-                end = max(end, last)
-                continue
-            merged.add((layer, direction, low, high, start, end))
-            start, end = first, last
-    covered = set()
-    for layer, x1, y1, x2, y2 in squares:
-        for other_layer, direction, low, high, start, end in merged:
-            if other_layer != layer:
-                continue
-            if direction == "h" and low <= y1 and y2 <= high and start <= x1 and x2 <= end or \
-                    direction == "v" and low <= x1 and x2 <= high and start <= y1 and y2 <= end:
-                covered.add((layer, x1, y1, x2, y2))
-                break
-    return sorted(vias), sorted(merged), sorted(squares - covered)
-
-
 def copy_wire(source_net, target_net, target_block):
     """Re-encodes a wire of the routing session on the same net of the database that keeps every other wire."""
     target_tech = target_block.getDataBase().getTech()
@@ -227,51 +187,59 @@ def splice():
 
 
 def compare():
-    # Every net that no ECO step was to route keeps the wires of release 1.0, and no clock net but the leaf of the
-    # new flops is routed again
-    databases = []
-    for name in (environment["ECO_START"], environment["ECO_FINAL"]):
-        database = odb.dbDatabase.create()
-        odb.read_db(database, os.path.join(environment["RESULTS_DIR"], name))
-        databases.append(database.getChip().getBlock())
-    start, final = databases
-    routed = set()
-    for path in environment["ECO_NETS"].split():
-        with open(path) as stream:
-            routed |= set(stream.read().split())
-    changed = []
-    clock_changed = []
-    removed = 0
-    for net in start.getNets():
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        other = final.findNet(net.getName())
-        if other is None:
-            removed += 1
-            continue
-        before = geometry_keys(net.getWire()) if net.getWire() is not None else None
-        after = geometry_keys(other.getWire()) if other.getWire() is not None else None
-        if before == after:
-            continue
-        if net.getName() not in routed:
-            changed.append(net.getName())
-        elif net.getSigType() == "CLOCK":
-            clock_changed.append(net.getName())
-    lines = [f"nets of release 1.0 removed with swept gates: {removed}",
-             f"nets of release 1.0 with other wires, outside the ECO's lists: {len(changed)}",
-             f"clock nets routed again: {len(clock_changed)} ({', '.join(clock_changed)})"]
+    # Each routing pass may change only the wires of its own list. The first pass is checked from release 1.0's
+    # database to its splice, the second from the repaired database to the final one: the repair session's
+    # extraction orders every wire again, so wires are compared within one encoding. No clock net but the leaf
+    # of the new flops may be routed again.
+    pairs = environment["ECO_PAIRS"].split()
+    lists = environment["ECO_NETS"].split()
+    lines = []
+    failures = []
+    for index in range(0, len(pairs), 2):
+        databases = []
+        for name in pairs[index:index + 2]:
+            database = odb.dbDatabase.create()
+            odb.read_db(database, os.path.join(environment["RESULTS_DIR"], name))
+            databases.append(database.getChip().getBlock())
+        start, final = databases
+        with open(lists[index // 2]) as stream:
+            routed = set(stream.read().split())
+        changed = []
+        clock_changed = []
+        removed = 0
+        for net in start.getNets():
+            if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            other = final.findNet(net.getName())
+            if other is None:
+                removed += 1
+                continue
+            before = shape_keys(net.getWire()) if net.getWire() is not None else None
+            after = shape_keys(other.getWire()) if other.getWire() is not None else None
+            if before == after:
+                continue
+            if net.getName() not in routed:
+                changed.append(net.getName())
+            elif net.getSigType() == "CLOCK":
+                clock_changed.append(net.getName())
+        allowed = set()
+        for inst in final.getInsts():
+            if start.findInst(inst.getName()) is None and inst.findITerm("CLK") is not None and \
+                    inst.findITerm("CLK").getNet() is not None:
+                allowed.add(inst.findITerm("CLK").getNet().getName())
+        label = f"{pairs[index]} to {pairs[index + 1]}"
+        lines += [f"{label}: nets removed {removed}, nets with other wires outside the list {len(changed)}, "
+                  f"clock nets routed again {len(clock_changed)} ({', '.join(clock_changed)})"]
+        if changed:
+            failures.append(f"{label}: {len(changed)} nets outside the list changed their wires: {changed[:5]}")
+        if set(clock_changed) - allowed:
+            failures.append(f"{label}: clock nets routed again beyond the new flops' leaf: "
+                            f"{sorted(set(clock_changed) - allowed)}")
     print("\n".join(lines))
     with open(environment["ECO_REPORT"], "a") as stream:
         stream.write("\n".join(lines) + "\n")
-    if changed:
-        raise EcoError(f"{len(changed)} nets outside the ECO's lists changed their wires: {changed[:5]}")
-    allowed = set()
-    for inst in final.getInsts():
-        if start.findInst(inst.getName()) is None and inst.findITerm("CLK") is not None and \
-                inst.findITerm("CLK").getNet() is not None:
-            allowed.add(inst.findITerm("CLK").getNet().getName())
-    if set(clock_changed) - allowed:
-        raise EcoError(f"clock nets routed again beyond {sorted(allowed)}: {sorted(set(clock_changed) - allowed)}")
+    if failures:
+        raise EcoError("; ".join(failures))
 
 
 if __name__ == "__main__":
