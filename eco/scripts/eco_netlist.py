@@ -552,7 +552,9 @@ def patch(database, block, library, netlist_path, anchor_name, lines, timing=Non
         match = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", new.cells[name])
         if not match:
             raise EcoError(f"added register {name} is a {new.cells[name]}, not a DFFHQN")
-        inst = new_cell(SCAN_FLOP.format(drive=match.group(1), vt=match.group(2)), name)
+        # Brackets in a register's name are escaped in the database, as the flow's netlist reader stores them
+        inst = new_cell(SCAN_FLOP.format(drive=match.group(1), vt=match.group(2)),
+                        name.replace("[", "\\[").replace("]", "\\]"))
         output = new_net()
         inst.findITerm("QN").connect(output)
         inst.findITerm("CLK").connect(old_net(anchor.findITerm("CLK").getNet().getName()))
