@@ -10,7 +10,7 @@ The ECO runs as one make stage (``make eco-stage``) on release 1.0's final datab
 
 1. Synthesis. The patched RTL is synthesized with release 1.0's settings (``make synth`` with the copy's RTL, in ``build/eco1/flow``). This netlist is the ECO configuration's ``files.synth``.
 2. Netlist patch (``eco/scripts/eco_netlist.py``). Registers are matched by name between the ECO netlist and the database. The three registers that synthesis leaves unnamed are renumbered by a new synthesis, so they are paired by the function of their data input. Every net of both netlists is simulated on 16,384 random patterns, with each register output, port and macro output given the same random value in both. A register is new when the database lacks it, and changed when its data input differs. For each new or changed register we walk the fan-in cone of its data input in the ECO netlist. A net whose values equal those of a database net with the same support is taken from the database. One equal to the inverse of such a net gets a new inverter. Any other net gets a copy of its driving gate, and the walk goes on through that gate's inputs. Where a changed register's new function is its old one ANDed or ORed with a new flop's output, or with a net of the ECO netlist within three gates of one, a single gate on one net of its old cone gives it. We take the net with the most setup slack in release 1.0 whose every reached register comes out right, so the gate lands off the critical path and the old cone stays. Seventeen of the twenty allocator work registers are mended so. Where several database nets are equal (the branches of a buffer tree), we take the one whose driver has the earliest arrival in release 1.0's timing on its extracted parasitics, plus a picosecond for each micron to the register being patched. A new load goes onto that net directly only if the net's setup slack covers 40 ps and a picosecond a micron, up to 80 um. Otherwise a tap buffer beside the net's driver feeds all new loads of that net, and so does the inverter of an inverse, so that release 1.0's paths see one small load more. A match must also hold on a second, independent set of patterns, and nets that are nearly constant on the patterns are never matched. Once every changed register takes its new data net, the gates of its old cone that drive nothing are swept. The script then simulates every register of the patched database against the ECO netlist on a third set of patterns, and stops on any difference. Sign-off's equiv check proves the same formally.
-3. New registers. Each new register becomes the scan flop of its netlist cell's drive and threshold voltage (``SDFHx1``).
+3. New registers. Each new register becomes the scan flop of its netlist cell's drive and threshold voltage (``SDFHx1``), named as in the ECO netlist with its brackets escaped, as the flow's netlist reader stores every other register.
 4. Scan. The nine new flops join the chain of ``u_csr.run_enable`` (the ``CONTROL`` flop), right after it, in name order. The link that left that flop, which is either a direct scan input or the first buffer of a buffered link, leaves the last new flop instead. The chain list of the ECO database (``scan_chains.txt`` in the ECO's reports) records the changed chain with its new length.
 5. Clock. The new flops take the clock net of the same flop, ``clk_core_leaf_6_8_output``. This is the free-branch leaf that clocks the register file's ``CONTROL`` and ``WINDOWS`` flops and the sequencer's configuration copies, which lie around x 140 to 165 um, y 72 to 79 um. No clock cell is added, moved or resized.
 6. Placement. Fill is removed. Each new gate starts at the mean position of the drivers of its inputs and the loads of its output, each new flop at the ``CONTROL`` flop, and each tap at the driver that it taps. Every start cell is locked during detailed placement, so only new cells move. The stage stops if any start cell has moved.
@@ -18,7 +18,7 @@ The ECO runs as one make stage (``make eco-stage``) on release 1.0's final datab
 8. Repair. On freshly extracted parasitics, slew, capacitance, setup and hold are repaired with every start cell and every net not driven by a new cell set don't-touch, so that only the ECO's own cells are sized or buffered. Changed nets are estimated from placement and the rest keep their parasitics, as in release 1.0's repair on the routed database. What the repair changed is legalized with the start cells locked and routed by the same method as step 7.
 9. Fill and timing. Fill is placed again and the supplies are connected. Timing is reported on freshly extracted parasitics at both corners.
 10. Final steps. The flow's final report (``6_final.odb``, DEF, netlist and SPEF) and GDS merge run in the ECO's work area, then the views are written as for release 1.0.
-11. Wire check. Every net of release 1.0 that no list of the stage names must have its wires of release 1.0 in the final database, and no clock net but the leaf of the new flops may be routed again. The stage stops otherwise.
+11. Wire check. Each step may change only the wires of its own list: the first routing pass from release 1.0's database to its splice, the repair to the repaired database, and the second pass from there to the final one. No clock net but the leaf of the new flops may be routed again. The stage stops otherwise. The repair reads parasitics extracted in a session of its own, because extraction orders every wire of its database again, and on run r12, where the repair extracted in its own session, 1,590 wire ends of release 1.0 lost their extension on the way to GDS.
 
 Checks
 ------

@@ -50,7 +50,7 @@ ECO_LIBERTY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2* \
 # The stage follows the RTL patch and release 1.0's RTL, not the bench, model or cases patches
 ECO_RTL_INPUTS := $(sort $(wildcard eco/patches/*-rtl.patch rtl/*.sv rtl/models/*.sv))
 ECO_STAGE_KEY := $(call key,$(ECO_RTL_INPUTS) $(SYNTH_KEY) $(FINAL_KEY) $(ECO_ANCHOR),$(ECO_RTL_INPUTS) $(addprefix eco/scripts/,eco_netlist.py \
-                 eco_stage.py eco_route.py eco_route.tcl eco_repair.py eco_finish.tcl))
+                 eco_stage.py eco_route.py eco_route.tcl eco_extract.tcl eco_repair.py eco_finish.tcl))
 ECO_VIEWS_KEY := $(call key,$(ECO_STAGE_KEY) $(VIEWS_KEY),/dev/null)
 
 ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -88,7 +88,10 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	  ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) ECO_NETS=$(abspath $(ECO_REPORTS)/eco_nets.txt) \
 	  ECO_PLACED=eco_placed.odb ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) ECO_LIBERTY="$(ECO_LIBERTY)"
 	$(call eco-route,eco_placed.odb,eco_routed.odb,eco_nets.txt,1)
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_ROUTED=eco_routed.odb \
+	  ECO_START_SDC=eco_start.sdc ECO_SPEF=$(abspath $(ECO_RESULTS)/eco_routed.spef)
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_repair.py RUN_LOG_NAME_STEM=eco_repair ECO_ROUTED=eco_routed.odb \
+	  ECO_SPEF=$(abspath $(ECO_RESULTS)/eco_routed.spef) \
 	  ECO_REPAIRED=eco_repaired.odb ECO_START_SDC=eco_start.sdc ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) \
 	  ECO_NETS=$(abspath $(ECO_REPORTS)/eco_repair_nets.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt)
 	if [ -s $(ECO_REPORTS)/eco_repair_nets.txt ]; then \
@@ -100,9 +103,9 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	  ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare ECO_ROUTE_STEP=compare \
-	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired.odb 6_final.odb" \
+	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb 6_final.odb" \
 	  ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
-	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)"
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)"
 	touch $@
 
 $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)

@@ -50,12 +50,10 @@ def main():
     block = design.getBlock()
 
     # TIMING ON EXTRACTED PARASITICS
-    # Each corner reads the SPEF on its own, as in the route repair of release 1.0
-    tcl("define_process_corner -ext_model_index 0 X")
-    tcl("extract_parasitics -ext_model_file $::env(RCX_RULES)")
-    tcl("write_spef $::env(OBJECTS_DIR)/eco_repair_before.spef")
+    # The SPEF comes from a session of its own (eco_extract.tcl), and each corner reads it on its own, as in the
+    # route repair of release 1.0
     for corner in environment["CORNERS"].split():
-        tcl(f"read_spef -corner {corner} $::env(OBJECTS_DIR)/eco_repair_before.spef")
+        tcl(f"read_spef -corner {corner} $::env(ECO_SPEF)")
     lines.append(slack_line("before repair"))
     print(lines[-1])
 

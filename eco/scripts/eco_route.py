@@ -187,10 +187,9 @@ def splice():
 
 
 def compare():
-    # Each routing pass may change only the wires of its own list. The first pass is checked from release 1.0's
-    # database to its splice, the second from the repaired database to the final one: the repair session's
-    # extraction orders every wire again, so wires are compared within one encoding. No clock net but the leaf
-    # of the new flops may be routed again.
+    # Each step may change only the wires of its own list: the first routing pass from release 1.0's database to
+    # its splice, the repair to the repaired database, and the second pass from there to the final one. No clock
+    # net but the leaf of the new flops may be routed again.
     pairs = environment["ECO_PAIRS"].split()
     lists = environment["ECO_NETS"].split()
     lines = []
