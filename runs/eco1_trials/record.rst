@@ -38,3 +38,11 @@ The ECO stage was built up in trials on release 1.0's final database (run r11's 
      - Equal nets weighed by buffer depth, a repair step
      - Setup -221.4 ps before the repair: the new loads on ``run_lane[1]``'s flop slowed release 1.0's paths from it (``u_detector.group_strength``, -88 ps). The repair stopped (RSZ-3006): it had been allowed to buffer older nets whose other loads are don't-touch
      - Weigh equal nets by release 1.0's arrival and slack, and feed new loads through a tap buffer beside a far or tight driver; repair only the new cells' own nets
+   * - e08
+     - Equal nets weighed by release 1.0's arrival at the driver and distance, tap buffers beside far or tight drivers, inverse matches weighed with a new inverter's delay, a repair that cannot touch older nets
+     - 344 cells added. Setup -245.4 ps before the repair, now on the allocator's evaluation path: the copied cone put three new gates after ``_081684_``, which release 1.0 already reaches at 1,037 ps. The repair stopped on a pin swap of a don't-touch net (ODB-0372); run again without pin swaps, clones or buffer removal, it reached -105.5 ps on estimated parasitics, stopped before its second routing pass
+     - Keep the old cone of a changed register and mend it with one gate off its critical path
+   * - e09
+     - Rectification by one AND with the run copy's output on the old cone's net with the most slack (12 of the 20 allocator work registers)
+     - 267 cells added, 85 swept. Setup -177.2 ps before the repair, worst now the request fall into ``group_clear``, behind the start lane's adder (918 ps in release 1.0). After the repair -38.0 ps on estimated parasitics, worst ``work_pending_count_q[12]``, one of the eight registers left to cone copies. The second routing pass sat at 44, then 9 violations in the router's stubborn iterations, and was stopped when a run of record beside it ran out of memory
+     - Gates from the ECO netlist's own cone too (17 of 20 registers), the router bounded to 20 iterations with further rounds that free the held nets beside what is left, and never two detailed routes beside a sign-off run

@@ -45,6 +45,25 @@ Open: nothing in `signoff/pending`. Weaknesses that stay, with their causes, are
 
 Release 1.0 is the hand-off of run r11, and it is signed off: sign-off and its release bars both read SIGNOFF PASS on its database. Its commit of record is fbd80fb, from which r11 was built. The commits after it, up to this release, change only documents and run records (the run's record, its figures in `runs/signoff.csv` and this README), so the flow at any of them builds the same database. To rebuild it, run `make signoff` from a clean checkout (1 h 55 min on 8 threads with sign-off and the own checks, and 29.6 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
 
+## Release 1.1: lane group clear (functional ECO 1)
+
+Release 1.1 adds the lane group clear: `CONTROL` bits [15:8] request a clear of a lane's groups, bound to that lane's next run, and `STATUS` bits [25:18] show each clear as pending until the store that applies it (specification and interface specification, sections Group clear). It is made as an ECO on release 1.0's routed database: the RTL, bench, model and cases changes are patches in `eco/patches`, applied by `make eco-source` to a copy under `build/eco1/src`, and `eco/design.json` describes the patched copy. Nothing under `rtl/`, `tb/` or `sdc/` changes, so release 1.0 rebuilds exactly. The ECO plan is `doc/eco1.rst`, its review E4 to E10 is in `doc/design_review.rst`, and the changed register map and scan chain are in the integration notes (section Release 1.1).
+
+`make eco-stage` synthesizes the patched RTL with release 1.0's settings, patches release 1.0's final database (cones copied from the ECO netlist by functional matching, or one gate on an old cone where that mends a register), sweeps dead gates, places the new cells with every start cell locked, stitches the nine new scan flops after the `CONTROL` flop in chain 11, hangs them on its free-branch leaf, routes only the changed nets around the held wires of release 1.0, repairs only the new cells, fills, and checks that no other wire changed. `make eco-views` writes release 1.1's views into `build/eco1/views`. Sign-off of the ECO is `signoff run signoff/medora_prp_eco1.toml`, with the same locked limits, a [frozen] table against release 1.0's final database and the ECO's goals (at most 400 cells added, no start cell moved). The trials that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
+
+Release 1.1 is **not signed off**. Run r12 built it from release 1.0's rebuilt database and ran its sign-off and own checks (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); that part of the run was resumed after a fix of the stage's wire check, so it is not a clean run. Its misses stand in `signoff/pending`:
+
+- Setup: -54.5 ps at SS on 10 endpoints (217.5 ps in all), on the three allocator work registers that keep copied cones (`work_pending_count_q[12]`, `[13]`, `[15]`) and on the request fall into `group_clear`, which follows the start lane's adder. Three attempts are recorded (trials e08 and e09, and r12), each a different fix: timing-aware matching with tap buffers, rectification of a changed register by one gate off its critical path with a repair of the new cells, and rectification by gates from the ECO netlist's own cone with a second routing pass.
+- Parasitics, power and IR: the nine new flops carry plain brackets in their names where every other register has escaped ones, so the extracted parasitics do not fit their nets (19 nets) and the power run stops. Fixed in 4008bcb, which names them as the flow does, after r12's database was built.
+- Routing, DRC and the GDS's wires: the repair extracted in its own session, which orders every wire of the database again. Wire ends of release 1.0 then lost their extension on the way to DEF and GDS (1,590 shapes missing from the GDS, corner spacing, V1 enclosure and minimum area on M2 to M7). Fixed in f8c19ce, where the repair reads parasitics from a session that writes no database.
+- Data slew: 5 pins over on the scan enable net that feeds the new flops, whose parasitics are among those cut by the names.
+
+What passed on r12's ECO database: lock, design, bench, coverage, equiv, placement, size, structure, grid, crossings, macros, corners, clocks, constrained, exceptions, sdc, and frozen with its goals (246 cells added by the patch and 6 by the repair, 65 swept, no start cell moved). Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops, now uninverted), four-state, clock script (clk_core 313.0 ps insertion, 72.0 ps skew, 23.1 ps gate spread), idle ratio 14.24%, SLVT share 6.90%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back.
+
+E10_TRIAL
+
+Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. The other machine took 3 h 37 min for it; here r11 took 1 h 55 min and r12 1 h 11 min for the stages and about 45 min for its sign-off and own checks, so a clean rebuild of release 1.0 takes about 2 to 3.6 hours and 30 GB.
+
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off), Yosys with `read_slang`, Verilator, Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), GNU make and Python 3. Only SIGNOFF PASS from `signoff run signoff/medora_prp.toml` counts as signed off.
@@ -55,11 +74,11 @@ The test command is:
 
     make ci
 
-It runs the model's tests, the unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its CI and floorplan checks, and `signoff run --early` on the placed database. `.ci/run` installs what is missing and calls it.
+It runs the model's tests, the unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the patched model's tests and `signoff run signoff/medora_prp_eco1.toml --only lock,design,bench` on the ECO's patched copy, the flow through detailed placement with its CI and floorplan checks, and `signoff run --early` on the placed database. The ECO's coverage and mutants took 26 minutes on their own, past CI's 20, so they run in `make signoff` with the rest of the ECO's sign-off. `.ci/run` installs what is missing and calls it.
 
 Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs slew, setup and hold at both corners, legalizes what changed and routes the signal nets again.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. It takes about two hours on 8 threads, half of it in detailed routing and the routed-database repair, and runs outside CI. Detailed routing and the repair need about 29 GB of memory.
+`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side, while it builds the ECO (`make eco-views`); it then runs `signoff run signoff/medora_prp_eco1.toml` and the own checks on the ECO's database. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. It takes about two hours on 8 threads, half of it in detailed routing and the routed-database repair, and runs outside CI. Detailed routing and the repair need about 29 GB of memory.
 
 ## Hand-off views
 
