@@ -143,10 +143,10 @@ eco-checks-faults: eco-stage
 	mkdir -p $(ECO_FAULTS_DIR)
 	openroad -python -exit -no_splash eco/scripts/bad_wire.py $(ECO_ODB) $(ECO_RESULTS)/eco_bad_wire.odb \
 	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt
-	! $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare_bad ECO_ROUTE_STEP=compare \
+	! ( $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare_bad ECO_ROUTE_STEP=compare \
 	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired.odb eco_bad_wire.odb" \
 	  ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/compare.txt) \
-	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" > $(ECO_FAULTS_DIR)/compare.log 2>&1
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" ) > $(ECO_FAULTS_DIR)/compare.log 2>&1
 	grep 'nets outside the list changed their wires' $(ECO_FAULTS_DIR)/compare.log
 	! $(MAKE) --no-print-directory floorplan-check CHECK_ODB=$(ECO_ODB) FLOORPLAN_LOG=check_floorplan_eco1_bad \
 	  > $(ECO_FAULTS_DIR)/floorplan.log 2>&1

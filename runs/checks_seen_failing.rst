@@ -111,3 +111,12 @@ Hand-off view read-back
      - 2240 of 2240 functional arcs apart, worst 209.80 ps (clk_core max_clock_tree_path 382.31 ps in the view, 280.80 ps at FF) (exit 1)
    * - SS Liberty cut after 100,000 bytes
      - cannot read 'timing_type :' (exit 2)
+   * - ``eco/scripts/eco_netlist.py``, the check of every register against the ECO netlist after the patch
+     - the patch with functional matching on one set of patterns, before a second set confirmed each match
+     - 2 registers differ from the ECO netlist after the patch: work_pending_count_q[13] and [14]
+   * - ``eco/scripts/eco_route.py``, the wire check of the ECO stage
+     - a copy of trial e10's final database with the wire of one held net taken off (``make eco-checks-faults``)
+     - eco_repaired.odb to eco_bad_wire.odb: 1 nets outside the list changed their wires: ['_000000_']
+   * - ``scripts/check_floorplan.py``, chain balance
+     - trial e10's ECO database at release 1.0's bar of one flop (``make eco-checks-faults``)
+     - chains of domain core are not balanced within 1: [443, ..., 452, ...]

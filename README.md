@@ -4,7 +4,7 @@ medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation e
 
 ![Routed layout, run r11](runs/r11_signed_off/routed.png)
 
-The design is **signed off**. Run r11 (commit fbd80fb) built it at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
+Release 1.0 is **signed off**, and release 1.1 (functional ECO 1, the lane group clear) is not (section Release 1.1). Run r11 (commit fbd80fb) built release 1.0 at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
 
 ## Targets
 
@@ -39,7 +39,9 @@ Closed:
 - Closure at the fixed outline: the clock scripts build two-level clk_core local trees below the trunk and gates (clock trials c16 to c21), which brought clk_core from 380.1 ps of insertion and 96.2 ps of skew on r09 to 312.9 ps and 72.3 ps, and the routed-database repair puts a repeater on a short net that sizing leaves over the slew limit, which mended the last data pins (r10).
 - The project's own checks on r11's database: scan shift simulation, four-state simulation, SLVT share, utilization, clock script, idle ratio, floorplan check and the read-back of the views pass.
 
-Open: nothing in `signoff/pending`. Weaknesses that stay, with their causes, are listed in the run record of r11: shift-mode hold passes by 3.7 ps at SS on a crossing into a synchronizer, and the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see.
+Closed for release 1.1: the specification, interface specification and model with the group clear, the RTL, model, cases and bench patches in `eco/patches`, the ECO plan and its review, and the ECO stage with its sign-off configuration. The ECO's bench, coverage, mutants, gatesim, equiv, rtl, frozen and goals pass on run r12.
+
+Open: release 1.1's sign-off misses, listed in `signoff/pending` with their causes (section Release 1.1). Release 1.0 has nothing open. Weaknesses that stay, with their causes, are listed in the run record of r11: shift-mode hold passes by 3.7 ps at SS on a crossing into a synchronizer, and the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see.
 
 ## Release
 
@@ -54,13 +56,31 @@ Release 1.1 adds the lane group clear: `CONTROL` bits [15:8] request a clear of 
 Release 1.1 is **not signed off**. Run r12 built it from release 1.0's rebuilt database and ran its sign-off and own checks (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); that part of the run was resumed after a fix of the stage's wire check, so it is not a clean run. Its misses stand in `signoff/pending`:
 
 - Setup: -54.5 ps at SS on 10 endpoints (217.5 ps in all), on the three allocator work registers that keep copied cones (`work_pending_count_q[12]`, `[13]`, `[15]`) and on the request fall into `group_clear`, which follows the start lane's adder. Three attempts are recorded (trials e08 and e09, and r12), each a different fix: timing-aware matching with tap buffers, rectification of a changed register by one gate off its critical path with a repair of the new cells, and rectification by gates from the ECO netlist's own cone with a second routing pass.
-- Parasitics, power and IR: the nine new flops carry plain brackets in their names where every other register has escaped ones, so the extracted parasitics do not fit their nets (19 nets) and the power run stops. Fixed in 4008bcb, which names them as the flow does, after r12's database was built.
-- Routing, DRC and the GDS's wires: the repair extracted in its own session, which orders every wire of the database again. Wire ends of release 1.0 then lost their extension on the way to DEF and GDS (1,590 shapes missing from the GDS, corner spacing, V1 enclosure and minimum area on M2 to M7). Fixed in f8c19ce, where the repair reads parasitics from a session that writes no database.
-- Data slew: 5 pins over on the scan enable net that feeds the new flops, whose parasitics are among those cut by the names.
+- Parasitics, power and IR: the nine new flops carry plain brackets in their names where every other register has escaped ones, so the extracted parasitics do not fit their nets (19 nets) and the power run stops. Fixed in 4008bcb; trial e10, built with the fixes, passes parasitics.
+- Routing, DRC and LVS: on r12 the repair extracted in its own session, which orders every wire of the database again, and wire ends of release 1.0 lost their extension on the way to DEF and GDS (1,590 shapes missing from the GDS, 19,486 rule hits). Fixed in f8c19ce. Trial e10 then showed a second cause that the new encoding had hidden: the splice copies each router patch (RECT) with offsets taken from `dbWire.getShape`, which gives a RECT no layer or place, so the patches land at the origin (6,633 shapes missing from the GDS, corner spacing hits around the new cells). This is open: the patches must be copied from the routing session's DEF or by the database's own wire copy.
+- Data slew: 5 pins over (460 ps at SS) on the scan enable net of the `CONTROL` flop, which the nine new flops load and which also feeds the chain-end gates. The repair may not buffer an older net, so the new flops' scan enable needs a tap buffer of its own.
 
 What passed on r12's ECO database: lock, design, bench, coverage, equiv, placement, size, structure, grid, crossings, macros, corners, clocks, constrained, exceptions, sdc, and frozen with its goals (246 cells added by the patch and 6 by the repair, 65 swept, no start cell moved). Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops, now uninverted), four-state, clock script (clk_core 313.0 ps insertion, 72.0 ps skew, 23.1 ps gate spread), idle ratio 14.24%, SLVT share 6.90%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back.
 
-E10_TRIAL
+Targets of the ECO's database on run r12, from sign-off and the own checks on it:
+
+| Target | Specification or goal | Measured on r12's ECO database | Status |
+|---|---|---|---|
+| Setup, both modes, SS with 5% OCV | met | func -54.5 ps (10 endpoints), shift +6.21 ns | missed |
+| Hold, both modes, SS and FF | met | func +7.7 ps at FF, shift +4.0 ps at SS | met |
+| Clock insertion, skew, gate spread, pin slew | 350 ps, 80 ps, 25 ps, 60 ps | clk_core 313.0 ps, 72.0 ps, 23.1 ps (clock script), pin slew 30.1 ps at TT (sign-off) | met |
+| Data slew, capacitance and fanout | Liberty limits | 5 pins over slew (460 ps at SS), on the scan enable net that the new flops load | missed |
+| Idle power over full load, TT | at most 18% | 14.24% (own check) | met |
+| SLVT share | at most 32% | 6.90% (own check) | met |
+| Utilization | about 46% | 45.72% (sign-off), 45.10% (own check) | met |
+| Routing, DRC, LVS | clean | failed on wire ends that the repair's extraction encoded again, and on router patches that the splice puts at the origin (trial e10) | missed |
+| Static IR drop at SS | at most 3% per rail | not measured: the power run stopped on the new flops' names | missed |
+| Cells added (ECO goal) | at most 400 | 252 (246 by the patch, 6 by the repair), 65 removed | met |
+| Start cells moved (ECO goal) | 0 | 0 | met |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged | frozen check passes, with the nine new flops and the swept gates excepted | met |
+| Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (lines 99.8%, branches 99.6%, mutants 93.3%, control 90%) | met |
+
+Trial e10 ran the stage again with the fixes of 4008bcb and f8c19ce and judged the layout checks only (record: [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst)): its wire check reads no net changed outside the stage's lists at any step, and parasitics, frozen and placement pass, while setup (-53.6 ps), slew, routing, DRC and LVS stay open as above. No full run of the ECO has been made since.
 
 Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. The other machine took 3 h 37 min for it; here r11 took 1 h 55 min and r12 1 h 11 min for the stages and about 45 min for its sign-off and own checks, so a clean rebuild of release 1.0 takes about 2 to 3.6 hours and 30 GB.
 
