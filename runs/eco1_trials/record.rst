@@ -48,5 +48,5 @@ The ECO stage was built up in trials on release 1.0's final database (run r11's 
      - Gates from the ECO netlist's own cone too (17 of 20 registers), the router bounded to 20 iterations with further rounds that free the held nets beside what is left, and never two detailed routes beside a sign-off run
    * - e10
      - After run r12: new flops named with escaped brackets, the repair reading parasitics from a session of its own, the wire check over the repair step (f8c19ce), on release 1.0's rebuilt database, with sign-off of the layout checks only
-     - Wire check 0, 0 and 0 nets changed outside the lists. Parasitics now pass, and so do frozen and placement. Setup -53.6 ps (13 endpoints), the same 5 slew pins (434 ps at SS) on the scan enable net that the new flops load. LVS and DRC: 6,633 shapes of the database missing from the GDS, all at the origin, and 43 and 121 corner spacing hits on M2 and M3 around the new cells; routing's corner spacing 188 on M2, 490 on M3, 80 on M4. The splice copies a router patch (RECT) with offsets taken from ``dbWire.getShape``, which gives a RECT no layer and no place, so every patch lands at the origin; on r12 the repair's new encoding of the wires had hidden this
+     - Wire check 0, 0 and 0 nets changed outside the lists, 1,443 nets routed again. Parasitics, power (105.4 mW) and IR (2.43%) now pass, and so do frozen and placement (252 cells added, 65 removed, none moved). Setup -53.6 ps (13 endpoints), the same 5 slew pins (434 ps at SS) on the scan enable net that the new flops load. LVS and DRC: 6,633 shapes of the database missing from the GDS, all at the origin, and 43 and 121 corner spacing hits on M2 and M3 around the new cells; routing's corner spacing 188 on M2, 490 on M3, 80 on M4. The splice copies a router patch (RECT) with offsets taken from ``dbWire.getShape``, which gives a RECT no layer and no place, so every patch lands at the origin; on r12 the repair's new encoding of the wires had hidden this
      - Copy patches from the routing session's DEF, or copy wires in C++, and give the new flops' scan enable its own buffer

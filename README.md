@@ -56,7 +56,7 @@ Release 1.1 adds the lane group clear: `CONTROL` bits [15:8] request a clear of 
 Release 1.1 is **not signed off**. Run r12 built it from release 1.0's rebuilt database and ran its sign-off and own checks (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); that part of the run was resumed after a fix of the stage's wire check, so it is not a clean run. Its misses stand in `signoff/pending`:
 
 - Setup: -54.5 ps at SS on 10 endpoints (217.5 ps in all), on the three allocator work registers that keep copied cones (`work_pending_count_q[12]`, `[13]`, `[15]`) and on the request fall into `group_clear`, which follows the start lane's adder. Three attempts are recorded (trials e08 and e09, and r12), each a different fix: timing-aware matching with tap buffers, rectification of a changed register by one gate off its critical path with a repair of the new cells, and rectification by gates from the ECO netlist's own cone with a second routing pass.
-- Parasitics, power and IR: the nine new flops carry plain brackets in their names where every other register has escaped ones, so the extracted parasitics do not fit their nets (19 nets) and the power run stops. Fixed in 4008bcb; trial e10, built with the fixes, passes parasitics.
+- Parasitics, power and IR: the nine new flops carry plain brackets in their names where every other register has escaped ones, so the extracted parasitics do not fit their nets (19 nets) and the power run stops. Fixed in 4008bcb; trial e10, built with the fixes, passes parasitics, power (105.4 mW) and IR (2.43%).
 - Routing, DRC and LVS: on r12 the repair extracted in its own session, which orders every wire of the database again, and wire ends of release 1.0 lost their extension on the way to DEF and GDS (1,590 shapes missing from the GDS, 19,486 rule hits). Fixed in f8c19ce. Trial e10 then showed a second cause that the new encoding had hidden: the splice copies each router patch (RECT) with offsets taken from `dbWire.getShape`, which gives a RECT no layer or place, so the patches land at the origin (6,633 shapes missing from the GDS, corner spacing hits around the new cells). This is open: the patches must be copied from the routing session's DEF or by the database's own wire copy.
 - Data slew: 5 pins over (460 ps at SS) on the scan enable net of the `CONTROL` flop, which the nine new flops load and which also feeds the chain-end gates. The repair may not buffer an older net, so the new flops' scan enable needs a tap buffer of its own.
 
@@ -74,13 +74,13 @@ Targets of the ECO's database on run r12, from sign-off and the own checks on it
 | SLVT share | at most 32% | 6.90% (own check) | met |
 | Utilization | about 46% | 45.72% (sign-off), 45.10% (own check) | met |
 | Routing, DRC, LVS | clean | failed on wire ends that the repair's extraction encoded again, and on router patches that the splice puts at the origin (trial e10) | missed |
-| Static IR drop at SS | at most 3% per rail | not measured: the power run stopped on the new flops' names | missed |
+| Static IR drop at SS | at most 3% per rail | not measured on r12 (the power run stopped on the new flops' names); 2.43% on trial e10 | met on e10 |
 | Cells added (ECO goal) | at most 400 | 252 (246 by the patch, 6 by the repair), 65 removed | met |
 | Start cells moved (ECO goal) | 0 | 0 | met |
 | Ports, pins, pin order, outline, placement, clock tree | unchanged | frozen check passes, with the nine new flops and the swept gates excepted | met |
 | Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (lines 99.8%, branches 99.6%, mutants 93.3%, control 90%) | met |
 
-Trial e10 ran the stage again with the fixes of 4008bcb and f8c19ce and judged the layout checks only (record: [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst)): its wire check reads no net changed outside the stage's lists at any step, and parasitics, frozen and placement pass, while setup (-53.6 ps), slew, routing, DRC and LVS stay open as above. No full run of the ECO has been made since.
+Trial e10 ran the stage again with the fixes of 4008bcb and f8c19ce and judged the layout checks only (record: [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst)): its wire check reads no net changed outside the stage's lists at any step, and 1,443 nets were routed again. Parasitics, power, IR, frozen and placement pass, with 252 cells added, 65 removed and none moved, while setup (-53.6 ps), slew, routing, DRC and LVS stay open as above. No full run of the ECO has been made since.
 
 Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. The other machine took 3 h 37 min for it; here r11 took 1 h 55 min and r12 1 h 11 min for the stages and about 45 min for its sign-off and own checks, so a clean rebuild of release 1.0 takes about 2 to 3.6 hours and 30 GB.
 
