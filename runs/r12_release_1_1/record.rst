@@ -1,7 +1,7 @@
 Run r12: release 1.0 rebuilt and functional ECO 1 (release 1.1)
 ================================================================
 
-Run r12 rebuilt release 1.0 from a clean checkout and made functional ECO 1 on its final database. Release 1.0 is signed off again with run r11's figures. The ECO's database misses sign-off on setup, data slew, parasitics and the GDS's wires, so release 1.1 is not signed off. Its misses and their causes are below and in ``signoff/pending``.
+Run r12 rebuilt release 1.0 from a clean checkout and made functional ECO 1 on its final database. The picture (eco_routed.png, by scripts/layout_picture.py) is the ECO's final database of run r12; it matches release 1.0's but for the new cells around the CSR and the allocator. Release 1.0 is signed off again with run r11's figures. The ECO's database misses sign-off on setup, data slew, parasitics and the GDS's wires, so release 1.1 is not signed off. Its misses and their causes are below and in ``signoff/pending``.
 
 What ran
 --------
