@@ -70,6 +70,27 @@ eco-route = for round in 1 2 3; do \
               echo "ECO route: violations left beside held nets, routing again with them"; \
             done && $(call eco-route-step,splice,$(1),$(2),$(3),$(4))
 
+# A repair pass: extraction of the routed database $(1) in a session of its own, repair of the new cells into $(2)
+# with the list $(3) of nets to route again, and their routing into $(4) (round tag $(5)). The second pass repairs
+# on the wires of the first: the first pass's estimate of its changed nets came out 35 ps better than sign-off's
+# figure on trial e10.
+eco-repair-pass = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract$(5) \
+                    ECO_ROUTED=$(1) ECO_START_SDC=eco_start.sdc ECO_SPEF=$(abspath $(ECO_RESULTS)/$(1:.odb=.spef)) && \
+                  $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_repair.py RUN_LOG_NAME_STEM=eco_repair$(5) ECO_REPAIR_PASS=$(5) \
+                    ECO_ROUTED=$(1) ECO_SPEF=$(abspath $(ECO_RESULTS)/$(1:.odb=.spef)) ECO_REPAIRED=$(2) \
+                    ECO_START_SDC=eco_start.sdc ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) \
+                    ECO_NETS=$(abspath $(ECO_REPORTS)/$(3)) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) && \
+                  if [ -s $(ECO_REPORTS)/$(3) ]; then \
+                    $(call eco-route,$(2),$(4),$(3),$(5)); \
+                  else \
+                    cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(4); \
+                  fi
+
+# Each step may change only the wires of its own list
+ECO_COMPARE_PAIRS := eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb \
+                     eco_repair_routed.odb eco_repair_routed.odb eco_repaired2.odb eco_repaired2.odb 6_final.odb
+ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt eco_repair2_nets.txt eco_repair2_nets.txt
+
 eco-stage: $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
 eco-gds: eco-stage
 eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
@@ -88,24 +109,14 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	  ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) ECO_NETS=$(abspath $(ECO_REPORTS)/eco_nets.txt) \
 	  ECO_PLACED=eco_placed.odb ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) ECO_LIBERTY="$(ECO_LIBERTY)"
 	$(call eco-route,eco_placed.odb,eco_routed.odb,eco_nets.txt,1)
-	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_ROUTED=eco_routed.odb \
-	  ECO_START_SDC=eco_start.sdc ECO_SPEF=$(abspath $(ECO_RESULTS)/eco_routed.spef)
-	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_repair.py RUN_LOG_NAME_STEM=eco_repair ECO_ROUTED=eco_routed.odb \
-	  ECO_SPEF=$(abspath $(ECO_RESULTS)/eco_routed.spef) \
-	  ECO_REPAIRED=eco_repaired.odb ECO_START_SDC=eco_start.sdc ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) \
-	  ECO_NETS=$(abspath $(ECO_REPORTS)/eco_repair_nets.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt)
-	if [ -s $(ECO_REPORTS)/eco_repair_nets.txt ]; then \
-	  $(call eco-route,eco_repaired.odb,eco_repair_routed.odb,eco_repair_nets.txt,2); \
-	else \
-	  cp $(ECO_RESULTS)/eco_repaired.odb $(ECO_RESULTS)/eco_repair_routed.odb; \
-	fi
+	$(call eco-repair-pass,eco_routed.odb,eco_repaired.odb,eco_repair_nets.txt,eco_repair_routed.odb,2)
+	$(call eco-repair-pass,eco_repair_routed.odb,eco_repaired2.odb,eco_repair2_nets.txt,eco_repair2_routed.odb,3)
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
-	  ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc
+	  ECO_ROUTED=eco_repair2_routed.odb ECO_START_SDC=eco_start.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare ECO_ROUTE_STEP=compare \
-	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb 6_final.odb" \
-	  ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
-	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)"
+	  ECO_PAIRS="$(ECO_COMPARE_PAIRS)" ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
+	  ECO_NETS="$(addprefix $(abspath $(ECO_REPORTS))/,$(ECO_COMPARE_LISTS))"
 	touch $@
 
 $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
@@ -135,19 +146,20 @@ eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
 
 # BAD INPUTS
-# The ECO's own checks must each fail once: the wire comparison on a copy with one held net unrouted, and the
-# floorplan check's chain balance at release 1.0's bar of one flop on the ECO database.
+# The ECO's own checks must each fail once: the wire comparison on a copy with one held net unrouted and one
+# empty patch, and the floorplan check's chain balance at release 1.0's bar of one flop on the ECO database.
 ECO_FAULTS_DIR := $(ECO_DIR)/checks/faults
 
 eco-checks-faults: eco-stage
 	mkdir -p $(ECO_FAULTS_DIR)
 	openroad -python -exit -no_splash eco/scripts/bad_wire.py $(ECO_ODB) $(ECO_RESULTS)/eco_bad_wire.odb \
-	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt
+	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt $(ECO_REPORTS)/eco_repair2_nets.txt
 	! ( $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare_bad ECO_ROUTE_STEP=compare \
-	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired.odb eco_bad_wire.odb" \
+	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired2.odb eco_bad_wire.odb" \
 	  ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/compare.txt) \
-	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" ) > $(ECO_FAULTS_DIR)/compare.log 2>&1
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair2_nets.txt)" ) > $(ECO_FAULTS_DIR)/compare.log 2>&1
 	grep 'nets outside the list changed their wires' $(ECO_FAULTS_DIR)/compare.log
+	grep 'wire boxes empty or outside the die, on nets .*eco_bad_patch' $(ECO_FAULTS_DIR)/compare.log
 	! $(MAKE) --no-print-directory floorplan-check CHECK_ODB=$(ECO_ODB) FLOORPLAN_LOG=check_floorplan_eco1_bad \
 	  > $(ECO_FAULTS_DIR)/floorplan.log 2>&1
 	grep 'are not balanced within 1:' $(ECO_FAULTS_DIR)/floorplan.log

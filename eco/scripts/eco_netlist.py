@@ -221,15 +221,28 @@ def read_database(block, library):
     return netlist
 
 
+def rect_offsets(wire, decoder):
+    """The offsets of a RECT (a patch) from the last point, read from the wire's own data: the python binding's
+    getRect gives no values back, and dbWire.getShape gives a patch neither layer nor place."""
+    index = decoder.getJunctionId()
+    if wire.getOpcode(index) & 0x1f != 14:
+        raise EcoError(f"wire of {wire.getNet().getName()}: opcode {wire.getOpcode(index)} at {index} is no RECT")
+    return tuple(wire.getData(index + offset) for offset in range(4))
+
+
 def wire_shapes(wire):
-    """Every segment and via of a routed wire, as (layer or via, box or origin)."""
+    """Every segment, via and patch of a routed wire, as (layer or via, box or origin)."""
     shapes = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     shape = odb.dbShape()
     path_start = True
+    last_point = None
     opcode = decoder.next()
     while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            last_point = tuple(decoder.getPoint()) if opcode == odb.dbWireDecoder.POINT \
+                else tuple(decoder.getPoint_ext()[:2])
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
             path_start = True
         elif opcode == odb.dbWireDecoder.JUNCTION:
@@ -237,22 +250,50 @@ def wire_shapes(wire):
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT) and path_start:
             # A path's first point ends no segment
             path_start = False
+        elif opcode == odb.dbWireDecoder.RECT:
+            layer = decoder.getLayer()
+            if layer is None or last_point is None:
+                raise EcoError(f"wire of {wire.getNet().getName()}: a patch without layer or point")
+            x1, y1, x2, y2 = rect_offsets(wire, decoder)
+            shapes.append(("box", layer, (last_point[0] + x1, last_point[1] + y1,
+                                          last_point[0] + x2, last_point[1] + y2)))
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT, odb.dbWireDecoder.VIA,
-                        odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.RECT):
+                        odb.dbWireDecoder.TECH_VIA):
             wire.getShape(decoder.getJunctionId(), shape)
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
                 shapes.append(("via", via, tuple(shape.getViaXY())))
             else:
+                if shape.getTechLayer() is None:
+                    raise EcoError(f"wire of {wire.getNet().getName()}: a segment without layer")
                 shapes.append(("box", shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
         opcode = decoder.next()
     return shapes
 
 
+NEIGHBOUR_LAYERS = ("M1", "M2")
+LONG_NET_UM = 40.0
 
-def nets_over_cells(block, cells, skipped, margin):
-    """Signal nets with a wire or via on M1 to M3 within margin of one of the cells. Clock nets keep their wires:
-    the trunk and H run under their non-default rule, and a leaf is routed again only if it gains sinks."""
+
+def pin_spread_um(net):
+    points = [iterm.getInst().getLocation() for iterm in net.getITerms()]
+    points += [bterm.getBBox().ll() for bterm in net.getBTerms()]
+    points = [(point[0], point[1]) if isinstance(point, (list, tuple)) else (point.x(), point.y())
+              for point in points]
+    if not points:
+        return 0.0
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return (max(xs) - min(xs) + max(ys) - min(ys)) / 1000
+
+
+def nets_over_cells(block, cells, skipped, margin, layers=NEIGHBOUR_LAYERS, long_net_um=LONG_NET_UM):
+    """Signal nets with a wire, or a via that lands on one of the given layers, within margin of one of the
+    cells: a cell's pins lie on M1 and are reached over V1 and M2, while a wire on M3 over it leaves them free.
+    A net whose pins spread over more than long_net_um is taken only where it lies on M1 there: routed again,
+    such a net comes back with other layers and slower edges (the scan enable trunk on run r12, 239 ps of slew
+    at its far load on release 1.0 and 460 ps after). Where a held net still blocks a new pin, the router's
+    violation names it and the next round routes it (eco_route.tcl). Clock nets keep their wires: the trunk and
+    H run under their non-default rule, and a leaf is routed again only if it gains sinks."""
     bucket = 2000
     boxes = {}
     for inst in cells:
@@ -271,19 +312,20 @@ def nets_over_cells(block, cells, skipped, margin):
                         return True
         return False
 
-    low_layers = {"M1", "M2", "M3", "V1", "V2"}
+    low_layers = set(layers)
     found = set()
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None or net.getName() in skipped or net.getSigType() == "CLOCK":
             continue
+        wanted = {"M1"} if pin_spread_um(net) > long_net_um else low_layers
         for kind, item, geometry in wire_shapes(net.getWire()):
             if kind == "via":
-                layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
+                shape_layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
                 shape_box = (geometry[0], geometry[1], geometry[0], geometry[1])
             else:
-                layers = {item.getName()}
+                shape_layers = {item.getName()}
                 shape_box = geometry
-            if layers & low_layers and near(shape_box):
+            if shape_layers & wanted and near(shape_box):
                 found.add(net.getName())
                 break
     return found

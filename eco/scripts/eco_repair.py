@@ -41,7 +41,7 @@ def slack_line(label):
 
 def main():
     start_seconds = time.time()
-    lines = []
+    lines = [f"repair on {environment['ECO_ROUTED']}, ahead of routing pass {environment.get('ECO_REPAIR_PASS', '2')}"]
     tcl("set_thread_count $::env(NUM_CORES)")
     tcl("source $::env(SCRIPTS_DIR)/load.tcl")
     tcl(f"load_design {environment['ECO_ROUTED']} {environment['ECO_START_SDC']}")

@@ -8,7 +8,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import EcoError, wire_shapes  # noqa: E402
+from eco_netlist import EcoError, rect_offsets, wire_shapes  # noqa: E402
 
 environment = os.environ
 tech = Tech()
@@ -27,6 +27,20 @@ def shape_keys(wire):
     return sorted((kind, item.getName(), tuple(geometry)) for kind, item, geometry in wire_shapes(wire))
 
 
+def misplaced_shapes(block):
+    """Wire boxes that are empty or lie outside the die: a patch copied without its place lands there."""
+    die = block.getDieArea()
+    found = []
+    for net in block.getNets():
+        if net.getWire() is None:
+            continue
+        for kind, item, box in wire_shapes(net.getWire()):
+            if kind == "box" and (box[0] >= box[2] or box[1] >= box[3] or box[0] < die.xMin() or
+                                  box[1] < die.yMin() or box[2] > die.xMax() or box[3] > die.yMax()):
+                found.append(net.getName())
+    return found
+
+
 def copy_wire(source_net, target_net, target_block):
     """Re-encodes a wire of the routing session on the same net of the database that keeps every other wire."""
     target_tech = target_block.getDataBase().getTech()
@@ -38,8 +52,6 @@ def copy_wire(source_net, target_net, target_block):
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     junctions = {}
-    shape = odb.dbShape()
-    last_point = (0, 0)
     opcode = decoder.next()
     while opcode != odb.dbWireDecoder.END_DECODE:
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
@@ -63,11 +75,9 @@ def copy_wire(source_net, target_net, target_block):
             encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
         elif opcode == odb.dbWireDecoder.POINT:
             x, y = decoder.getPoint()
-            last_point = (x, y)
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
         elif opcode == odb.dbWireDecoder.POINT_EXT:
             x, y, extension = decoder.getPoint_ext()
-            last_point = (x, y)
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             junctions[decoder.getJunctionId()] = encoder.addTechVia(
@@ -85,11 +95,7 @@ def copy_wire(source_net, target_net, target_block):
                                          box.xMin(), box.yMin(), box.xMax(), box.yMax())
             junctions[decoder.getJunctionId()] = encoder.addVia(target_via)
         elif opcode == odb.dbWireDecoder.RECT:
-            # The python binding gives no rectangle offsets, so they are taken from the shape and the last point
-            source_net.getWire().getShape(decoder.getJunctionId(), shape)
-            junctions[decoder.getJunctionId()] = encoder.addRect(
-                shape.xMin() - last_point[0], shape.yMin() - last_point[1],
-                shape.xMax() - last_point[0], shape.yMax() - last_point[1])
+            junctions[decoder.getJunctionId()] = encoder.addRect(*rect_offsets(source_net.getWire(), decoder))
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             encoder.addITerm(target_block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
@@ -201,6 +207,10 @@ def compare():
             odb.read_db(database, os.path.join(environment["RESULTS_DIR"], name))
             databases.append(database.getChip().getBlock())
         start, final = databases
+        misplaced = misplaced_shapes(final)
+        if misplaced:
+            failures.append(f"{pairs[index + 1]}: {len(misplaced)} wire boxes empty or outside the die, on nets "
+                            f"{sorted(set(misplaced))[:5]}")
         with open(lists[index // 2]) as stream:
             routed = set(stream.read().split())
         changed = []
@@ -227,7 +237,8 @@ def compare():
                     inst.findITerm("CLK").getNet() is not None:
                 allowed.add(inst.findITerm("CLK").getNet().getName())
         label = f"{pairs[index]} to {pairs[index + 1]}"
-        lines += [f"{label}: nets removed {removed}, nets with other wires outside the list {len(changed)}, "
+        lines += [f"{label}: wire boxes empty or outside the die {len(misplaced)}, nets removed {removed}, "
+                  f"nets with other wires outside the list {len(changed)}, "
                   f"clock nets routed again {len(clock_changed)} ({', '.join(clock_changed)})"]
         if changed:
             failures.append(f"{label}: {len(changed)} nets outside the list changed their wires: {changed[:5]}")
