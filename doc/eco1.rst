@@ -14,11 +14,11 @@ The ECO runs as one make stage (``make eco-stage``) on release 1.0's final datab
 4. Scan. The nine new flops join the chain of ``u_csr.run_enable`` (the ``CONTROL`` flop), right after it, in name order. The link that left that flop, which is either a direct scan input or the first buffer of a buffered link, leaves the last new flop instead. The chain list of the ECO database (``scan_chains.txt`` in the ECO's reports) records the changed chain with its new length.
 5. Clock. The new flops take the clock net of the same flop, ``clk_core_leaf_6_8_output``. This is the free-branch leaf that clocks the register file's ``CONTROL`` and ``WINDOWS`` flops and the sequencer's configuration copies, which lie around x 140 to 165 um, y 72 to 79 um. No clock cell is added, moved or resized.
 6. Placement. Fill is removed. Each new gate starts at the mean position of the drivers of its inputs and the loads of its output, each new flop at the ``CONTROL`` flop, and each tap at the driver that it taps. Every start cell is locked during detailed placement, so only new cells move. The stage stops if any start cell has moved.
-7. Routing. The nets whose pins changed lose their wires. So do signal nets with a wire on M1 or M2, or a via that lands on them, within 0.1 um of a new cell, because those would block the new cell's pins, which lie on M1 and are reached over V1 and M2. A wire on M3 over a new cell leaves its pins free and stays. A net whose pins spread over more than 40 um is taken only where it lies on M1 there: routed again, such a net comes back on other layers with slower edges (on run r12 the scan enable trunk to the chain-end gates went from 239 ps of slew at its far load to 460 ps). Clock nets never do: only the leaf that gains the new flops is routed again. Every other signal net is then made a special net whose shapes, patches (RECT) included, are special wires, and the design is written as DEF. A routing session reads that DEF, and global and detailed routing route only the ECO's nets, around fixed wires. Detailed routing on the database itself reached no violations but crashed while writing pin access points back. The router stops after 20 iterations. If violations are left, the held nets beside them join the list and the routing runs again from a new DEF, in up to three rounds. The new wires are copied, opcode by opcode, into the placed database, where every other net still has its own wire, and each copy is compared shape by shape with the routed wire. A patch's offsets are read from the wire's own data: the python binding's ``getRect`` gives no values back and ``dbWire.getShape`` gives a patch neither layer nor place, which put 6,633 patches at the origin on trial e10.
-8. Repair, in two passes. On freshly extracted parasitics, slew, capacitance, setup and hold are repaired with every start cell and every net not driven by a new cell set don't-touch, so that only the ECO's own cells are sized or buffered. Changed nets are estimated from placement and the rest keep their parasitics, as in release 1.0's repair on the routed database. What the repair changed is legalized with the start cells locked and routed by the same method as step 7. The second pass repeats this on the wires and parasitics of the first: on trial e10 the single pass estimated -18.1 ps where sign-off read -53.6 ps.
+7. Routing. The nets whose pins changed lose their wires. So do signal nets with a wire on M1 or M2, or a via that lands on them, within 0.1 um of a new cell, because those would block the new cell's pins, which lie on M1 and are reached over V1 and M2. A wire on M3 over a new cell leaves its pins free and stays. A net whose pins spread over more than 40 um is taken only where it lies on M1 over the new cell itself, since a via on the pin of an old cell beside it blocks nothing: routed again, such a net comes back on other layers with slower edges (on run r12 the scan enable trunk to the chain-end gates went from 239 ps of slew at its far load to 460 ps, and on trial e11 to 423 ps, when a repeater of the repair stood beside its driver). Clock nets never do: only the leaf that gains the new flops is routed again. Every other signal net is then made a special net whose shapes, patches (RECT) included, are special wires, and the design is written as DEF. A routing session reads that DEF, and global and detailed routing route only the ECO's nets, around fixed wires. Detailed routing on the database itself reached no violations but crashed while writing pin access points back. The router stops after 20 iterations. If violations are left, the held nets beside them join the list and the routing runs again from a new DEF, in up to three rounds. The new wires are copied, opcode by opcode, into the placed database, where every other net still has its own wire, and each copy is compared shape by shape with the routed wire. A patch's offsets are read from the wire's own data: the python binding's ``getRect`` gives no values back and ``dbWire.getShape`` gives a patch neither layer nor place, which put 6,633 patches at the origin on trial e10.
+8. Repair. On freshly extracted parasitics, slew, capacitance, setup and hold are repaired with every start cell and every net not driven by a new cell set don't-touch, so that only the ECO's own cells are sized or buffered. Changed nets are estimated from placement and the rest keep their parasitics, as in release 1.0's repair on the routed database. What the repair changed is legalized with the start cells locked and routed by the same method as step 7. A second pass on the wires and parasitics of the first (trial e11) found no move that mended anything, since what still fails lies on start cells, and was taken out.
 9. Fill and timing. Fill is placed again and the supplies are connected. Timing is reported on freshly extracted parasitics at both corners.
 10. Final steps. The flow's final report (``6_final.odb``, DEF, netlist and SPEF) and GDS merge run in the ECO's work area, then the views are written as for release 1.0.
-11. Wire check. Each step may change only the wires of its own list: the first routing pass from release 1.0's database to its splice, each repair to its repaired database, and each later routing pass from there to the next. No clock net but the leaf of the new flops may be routed again, and no wire box may be empty or lie outside the die. The stage stops otherwise. The repair reads parasitics extracted in a session of its own, because extraction orders every wire of its database again, and on run r12, where the repair extracted in the session that wrote its database, 1,590 wire ends of release 1.0 lost their extension on the way to GDS.
+11. Wire check. Each step may change only the wires of its own list: the first routing pass from release 1.0's database to its splice, the repair to the repaired database, and the second pass from there to the final one. No clock net but the leaf of the new flops may be routed again, and no wire box may be empty or lie outside the die. The stage stops otherwise. The repair reads parasitics extracted in a session of its own, because extraction orders every wire of its database again, and on run r12, where the repair extracted in the session that wrote its database, 1,590 wire ends of release 1.0 lost their extension on the way to GDS.
 
 Checks
 ------

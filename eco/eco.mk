@@ -57,23 +57,24 @@ ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-dire
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_PNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # $(1) is the placed database, $(2) the routed one, $(3) the list of nets to route and $(4) the pass. Every other
-# net is held with its wires (eco/scripts/eco_route.py).
+# net is held with its wires (eco/scripts/eco_route.py). After the splice the router's own check reads the spliced
+# database, where the held nets are regular again, and reports the markers that release 1.0 does not have.
 eco-route-step = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.$(if $(filter route,$(1)),tcl,py) \
                  RUN_LOG_NAME_STEM=eco_route$(5)_$(1) ECO_ROUTE_STEP=$(1) ECO_PLACED=$(2) ECO_ROUTED=$(3) \
-                 ECO_START_SDC=eco_start.sdc ECO_NETS=$(abspath $(ECO_REPORTS)/$(4)) \
-                 ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
+                 ECO_START=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_NETS=$(abspath $(ECO_REPORTS)/$(4)) \
+                 ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) ECO_DRC_BASELINE=$(abspath $(ECO_REPORTS)/eco_check_start.rpt) \
                  ECO_SCRATCH_DEF=$(abspath $(ECO_RESULTS)/eco_scratch$(5).def) ECO_SCRATCH_ROUTED=eco_scratch$(5)_routed.odb
 eco-route = for round in 1 2 3; do \
               $(call eco-route-step,prepare,$(1),$(2),$(3),$(4)) || exit 1; \
               if $(call eco-route-step,route,$(1),$(2),$(3),$(4)); then break; fi; \
               test $$round -lt 3 || exit 1; \
               echo "ECO route: violations left beside held nets, routing again with them"; \
-            done && $(call eco-route-step,splice,$(1),$(2),$(3),$(4))
+            done && $(call eco-route-step,splice,$(1),$(2),$(3),$(4)) && \
+            $(call eco-route-step,check,$(1),$(2),$(3),$(4)) ECO_ROUND_TAG=$(4)
 
-# A repair pass: extraction of the routed database $(1) in a session of its own, repair of the new cells into $(2)
-# with the list $(3) of nets to route again, and their routing into $(4) (round tag $(5)). The second pass repairs
-# on the wires of the first: the first pass's estimate of its changed nets came out 35 ps better than sign-off's
-# figure on trial e10.
+# The repair pass: extraction of the routed database $(1) in a session of its own, repair of the new cells into
+# $(2) with the list $(3) of nets to route again, and their routing into $(4) (round tag $(5)). A second pass on
+# the wires of the first (trial e11) found no move that mended anything: what fails lies on start cells.
 eco-repair-pass = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract$(5) \
                     ECO_ROUTED=$(1) ECO_START_SDC=eco_start.sdc ECO_SPEF=$(abspath $(ECO_RESULTS)/$(1:.odb=.spef)) && \
                   $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_repair.py RUN_LOG_NAME_STEM=eco_repair$(5) ECO_REPAIR_PASS=$(5) \
@@ -87,9 +88,8 @@ eco-repair-pass = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG
                   fi
 
 # Each step may change only the wires of its own list
-ECO_COMPARE_PAIRS := eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb \
-                     eco_repair_routed.odb eco_repair_routed.odb eco_repaired2.odb eco_repaired2.odb 6_final.odb
-ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt eco_repair2_nets.txt eco_repair2_nets.txt
+ECO_COMPARE_PAIRS := eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb 6_final.odb
+ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt
 
 eco-stage: $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
 eco-gds: eco-stage
@@ -103,6 +103,7 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
+	$(call eco-route-step,baseline,,,eco_nets.txt,0)
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_stage.py RUN_LOG_NAME_STEM=eco_stage \
 	  ECO_START=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_START_SPEF=eco_start.spef ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	  ECO_ANCHOR=$(ECO_ANCHOR) ECO_CHAINS_IN=$(abspath $(SCAN_CHAIN_LIST)) ECO_CHAINS_OUT=$(abspath $(ECO_CHAINS)) \
@@ -110,9 +111,8 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	  ECO_PLACED=eco_placed.odb ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) ECO_LIBERTY="$(ECO_LIBERTY)"
 	$(call eco-route,eco_placed.odb,eco_routed.odb,eco_nets.txt,1)
 	$(call eco-repair-pass,eco_routed.odb,eco_repaired.odb,eco_repair_nets.txt,eco_repair_routed.odb,2)
-	$(call eco-repair-pass,eco_repair_routed.odb,eco_repaired2.odb,eco_repair2_nets.txt,eco_repair2_routed.odb,3)
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
-	  ECO_ROUTED=eco_repair2_routed.odb ECO_START_SDC=eco_start.sdc
+	  ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare ECO_ROUTE_STEP=compare \
 	  ECO_PAIRS="$(ECO_COMPARE_PAIRS)" ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
@@ -153,11 +153,11 @@ ECO_FAULTS_DIR := $(ECO_DIR)/checks/faults
 eco-checks-faults: eco-stage
 	mkdir -p $(ECO_FAULTS_DIR)
 	openroad -python -exit -no_splash eco/scripts/bad_wire.py $(ECO_ODB) $(ECO_RESULTS)/eco_bad_wire.odb \
-	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt $(ECO_REPORTS)/eco_repair2_nets.txt
+	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt
 	! ( $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare_bad ECO_ROUTE_STEP=compare \
-	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired2.odb eco_bad_wire.odb" \
+	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired.odb eco_bad_wire.odb" \
 	  ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/compare.txt) \
-	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair2_nets.txt)" ) > $(ECO_FAULTS_DIR)/compare.log 2>&1
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" ) > $(ECO_FAULTS_DIR)/compare.log 2>&1
 	grep 'nets outside the list changed their wires' $(ECO_FAULTS_DIR)/compare.log
 	grep 'wire boxes empty or outside the die, on nets .*eco_bad_patch' $(ECO_FAULTS_DIR)/compare.log
 	! $(MAKE) --no-print-directory floorplan-check CHECK_ODB=$(ECO_ODB) FLOORPLAN_LOG=check_floorplan_eco1_bad \

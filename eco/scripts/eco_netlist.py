@@ -289,26 +289,27 @@ def pin_spread_um(net):
 def nets_over_cells(block, cells, skipped, margin, layers=NEIGHBOUR_LAYERS, long_net_um=LONG_NET_UM):
     """Signal nets with a wire, or a via that lands on one of the given layers, within margin of one of the
     cells: a cell's pins lie on M1 and are reached over V1 and M2, while a wire on M3 over it leaves them free.
-    A net whose pins spread over more than long_net_um is taken only where it lies on M1 there: routed again,
-    such a net comes back with other layers and slower edges (the scan enable trunk on run r12, 239 ps of slew
-    at its far load on release 1.0 and 460 ps after). Where a held net still blocks a new pin, the router's
+    A net whose pins spread over more than long_net_um is taken only where its metal overlaps the cell itself
+    (flops have M2 inside; a via on the pin of an old cell beside it blocks nothing): routed again, such a net
+    comes back with other layers and slower edges (the scan enable trunk on run r12, 239 ps of slew at its far
+    load on release 1.0 and 460 ps after). Where a held net still blocks a new pin, the router's
     violation names it and the next round routes it (eco_route.tcl). Clock nets keep their wires: the trunk and
     H run under their non-default rule, and a leaf is routed again only if it gains sinks."""
     bucket = 2000
     boxes = {}
     for inst in cells:
         box = inst.getBBox()
-        area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-        for bx in range(area[0] // bucket, area[2] // bucket + 1):
-            for by in range(area[1] // bucket, area[3] // bucket + 1):
+        area = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        for bx in range((area[0] - margin) // bucket, (area[2] + margin) // bucket + 1):
+            for by in range((area[1] - margin) // bucket, (area[3] + margin) // bucket + 1):
                 boxes.setdefault((bx, by), []).append(area)
 
-    def near(shape_box):
+    def near(shape_box, reach):
         for bx in range(shape_box[0] // bucket, shape_box[2] // bucket + 1):
             for by in range(shape_box[1] // bucket, shape_box[3] // bucket + 1):
                 for area in boxes.get((bx, by), []):
-                    if shape_box[0] <= area[2] and shape_box[2] >= area[0] and \
-                            shape_box[1] <= area[3] and shape_box[3] >= area[1]:
+                    if shape_box[0] <= area[2] + reach and shape_box[2] >= area[0] - reach and \
+                            shape_box[1] <= area[3] + reach and shape_box[3] >= area[1] - reach:
                         return True
         return False
 
@@ -317,15 +318,17 @@ def nets_over_cells(block, cells, skipped, margin, layers=NEIGHBOUR_LAYERS, long
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None or net.getName() in skipped or net.getSigType() == "CLOCK":
             continue
-        wanted = {"M1"} if pin_spread_um(net) > long_net_um else low_layers
+        reach = 0 if pin_spread_um(net) > long_net_um else margin
         for kind, item, geometry in wire_shapes(net.getWire()):
             if kind == "via":
-                shape_layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
-                shape_box = (geometry[0], geometry[1], geometry[0], geometry[1])
+                # A via counts by its metal on the given layers
+                shape_boxes = [(geometry[0] + box.xMin(), geometry[1] + box.yMin(),
+                                geometry[0] + box.xMax(), geometry[1] + box.yMax())
+                               for box in item.getBoxes()
+                               if box.getTechLayer() is not None and box.getTechLayer().getName() in low_layers]
             else:
-                shape_layers = {item.getName()}
-                shape_box = geometry
-            if shape_layers & wanted and near(shape_box):
+                shape_boxes = [geometry] if item.getName() in low_layers else []
+            if any(near(shape_box, reach) for shape_box in shape_boxes):
                 found.add(net.getName())
                 break
     return found

@@ -192,6 +192,71 @@ def splice():
         stream.write("\n".join(lines) + "\n")
 
 
+def drc_markers(path):
+    """The router's own check: (type, layer, box) of each marker and the nets it names."""
+    markers = []
+    with open(path) as stream:
+        text = stream.read()
+    pattern = re.compile(r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) "
+                         r"on Layer (\S+)")
+    for match in pattern.finditer(text):
+        kind, sources, x1, y1, x2, y2, layer = match.groups()
+        nets = [item[4:] for item in sources.split() if item.startswith("net:")]
+        markers.append(((kind, layer, x1, y1, x2, y2), nets))
+    if text.count("violation type:") != len(markers):
+        raise EcoError(f"{path}: {text.count('violation type:')} markers, {len(markers)} read")
+    return markers
+
+
+def run_check(database_name, report):
+    """Runs the router's check over the whole die of one database, in this session."""
+    tcl("set_thread_count $::env(NUM_CORES)")
+    tcl(f"read_db {os.path.join(environment['RESULTS_DIR'], database_name)}")
+    die = design.getBlock().getDieArea()
+    if os.path.exists(report):
+        os.remove(report)
+    tcl(f"drt::check_drc -box {{{die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}}} -output_file {report}")
+    if not os.path.exists(report):
+        raise EcoError(f"the router's check wrote no report on {database_name}")
+
+
+def baseline():
+    run_check(environment["ECO_START"], environment["ECO_DRC_BASELINE"])
+
+
+def check():
+    """The router's own check of the spliced database, where every net is a regular net again. In the routing
+    session the held nets are special, and the router checks no corner spacing against special shapes: trial e11
+    left 130 corner spacing hits of sign-off's deck on M2 and M3 between new wires and held ones, which the router's
+    check finds on the spliced database and not in the routing session. Markers that release 1.0's database also
+    has are left aside (the check reads 910 there, where sign-off's deck reads none). The count is reported, and
+    sign-off judges the layout: a round that routed the held nets beside the markers again would meet other held
+    wires with the same blind spot (406 new markers named 511 held nets on trial e11)."""
+    lines = []
+    baseline = set(key for key, _ in drc_markers(environment["ECO_DRC_BASELINE"]))
+    report = os.path.join(environment["REPORTS_DIR"], f"eco_check{environment['ECO_ROUND_TAG']}.rpt")
+    run_check(environment["ECO_ROUTED"], report)
+    block = design.getBlock()
+    markers = drc_markers(report)
+    new = [(key, nets) for key, nets in markers if key not in baseline]
+    with open(environment["ECO_NETS"]) as stream:
+        listed = set(stream.read().split())
+    held = set()
+    kinds = {}
+    for key, nets in new:
+        kinds[key[0]] = kinds.get(key[0], 0) + 1
+        for name in nets:
+            net = block.findNet(name)
+            if net is not None and name not in listed and not net.isSpecial() and net.getSigType() == "SIGNAL":
+                held.add(name)
+    lines.append(f"router's check of {environment['ECO_ROUTED']}: {len(markers)} markers, {len(new)} not on "
+                 f"release 1.0 ({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items())) or 'none'}), "
+                 f"held nets named {len(held)}")
+    print("\n".join(lines))
+    with open(environment["ECO_REPORT"], "a") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
 def compare():
     # Each step may change only the wires of its own list: the first routing pass from release 1.0's database to
     # its splice, the repair to the repaired database, and the second pass from there to the final one. No clock
@@ -256,6 +321,10 @@ if __name__ == "__main__":
     try:
         if environment.get("ECO_ROUTE_STEP") == "compare":
             compare()
+        elif environment.get("ECO_ROUTE_STEP") == "check":
+            check()
+        elif environment.get("ECO_ROUTE_STEP") == "baseline":
+            baseline()
         elif environment.get("ECO_ROUTE_STEP") == "splice":
             splice()
         else:
