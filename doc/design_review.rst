@@ -139,7 +139,7 @@ No routed ECO database exists yet, so the wire copy, extracted timing and the ro
    * - E6
      - The rule that reroutes nets with a wire within 0.1 um of a new cell on M1 to M3 also takes clock nets. On the trial it removed the wires of 37 clock nets, among them the H branches ``clk_core_h_ne_output`` (155 um on M6 and 84 um on M7 under ``trunk_2s``) and ``clk_core_h_nw_output`` (73 and 63 um). Together these feed 14 gate copies and four free-branch roots, with 4,094 flops and 8 bank macros below them. The rule also takes the north-east free-branch root's net, 4 local nets and 29 leaf nets. Run r11's gate output spread is 23.9 ps against 25, so a reroute of the H can break it. The [frozen] clock_tree item compares cells, places and sinks, not wires, so it does not see the change.
      - high
-     - Taken in part. Clock nets are never routed again as neighbours, and the stage's wire check compares every net of release 1.0 outside its lists with release 1.0's wires and stops on any clock net routed again other than the new flops' leaf. Neighbours are still taken on a fixed halo of 0.1 um on M1 to M3, and those left blocking after a round are added from the router's violations.
+     - Taken in part. Clock nets are never routed again as neighbours, and the stage's wire check compares every net of release 1.0 outside its lists with release 1.0's wires and stops on any clock net routed again other than the new flops' leaf. Neighbours are taken on a fixed halo of 0.1 um on M1 and M2 (M3 since 017ee1e no more, as it blocks no pin), nets whose pins spread over 40 um only where their metal overlaps a new cell (195f8cf, after the scan enable trunk came back from a reroute at 460 ps of slew on run r12), and those left blocking after a round are added from the router's violations. The routing session holds the other nets as special wires, against which the router checks no corner spacing; the router's own check of each splice reports what that leaves (trial e11).
      - the wire check of run r12, seen to fail on a copy with one held net's wire taken off (make eco-checks-faults), and the clock script on the ECO database of run r12
    * - E7
      - All nine flops go into chain 11, which grows from 443 to 452 while the other 15 core chains stay at 443. The floorplan check fails when a domain's chains differ by more than one flop, and the plan runs it on the ECO database.

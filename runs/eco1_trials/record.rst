@@ -50,3 +50,7 @@ The ECO stage was built up in trials on release 1.0's final database (run r11's 
      - After run r12: new flops named with escaped brackets, the repair reading parasitics from a session of its own, the wire check over the repair step (f8c19ce), on release 1.0's rebuilt database, with sign-off of the layout checks only
      - Wire check 0, 0 and 0 nets changed outside the lists, 1,443 nets routed again. Parasitics, power (105.4 mW) and IR (2.43%) now pass, and so do frozen and placement (252 cells added, 65 removed, none moved). Setup -53.6 ps (13 endpoints), the same 5 slew pins (434 ps at SS) on the scan enable net that the new flops load. LVS and DRC: 6,633 shapes of the database missing from the GDS, all at the origin, and 43 and 121 corner spacing hits on M2 and M3 around the new cells; routing's corner spacing 188 on M2, 490 on M3, 80 on M4. The splice copies a router patch (RECT) with offsets taken from ``dbWire.getShape``, which gives a RECT no layer and no place, so every patch lands at the origin; on r12 the repair's new encoding of the wires had hidden this
      - Copy patches from the routing session's DEF, or copy wires in C++, and give the new flops' scan enable its own buffer
+   * - e11
+     - Commit 017ee1e: patches (RECT) copied and held with offsets read from the wire's data; neighbours taken on M1 and M2 (vias that land there) within 0.1 um of a new cell, and nets whose pins spread over 40 um only where on M1; a second repair pass on the first pass's wires; sign-off of the layout checks, the clock check and the goals only
+     - Wire check 0 at every step and no wire box empty or outside the die; 252 cells added, 65 removed, none moved. Placement, parasitics, frozen, clocks, power (105.4 mW) and IR pass. LVS no longer misses shapes, but finds 2 shorts: two long held nets (``net6821``, ``net9209``) run on M2 across new flops, which have M2 inside. Sign-off's deck: corner spacing 42 on M2 and 88 on M3; routing's corner spacing 106 on M2, 227 on M3. The router's own check finds these on the spliced database, where every net is regular, and none in the routing session, where the held nets are special: it checks no corner spacing against special shapes. Slew: the same 5 pins (423 ps), since a repeater of the repair stood beside the scan enable trunk's driver and had the trunk routed again. Setup -67.5 ps (11 endpoints); the second repair pass resized 9 cells and mended nothing, as what fails lies on start cells (``_077275_``, an INVx1 at 184 ps of slew feeding ``work_pending_count_q[12]``'s new gate)
+     - Long nets taken only where their metal (M1 or M2) overlaps a new cell; the second repair pass taken out; the router's check of each splice reported in the stage (195f8cf). A round that routes again the held nets named by the check's new markers would have taken 511 more nets, against the same blind spot at the next ring of held wires, and was not run
