@@ -18,7 +18,7 @@ The ECO runs as one make stage (``make eco-stage``) on release 1.0's final datab
 8. Repair. On freshly extracted parasitics, slew, capacitance, setup and hold are repaired with every start cell and every net not driven by a new cell set don't-touch, so that only the ECO's own cells are sized or buffered. Changed nets are estimated from placement and the rest keep their parasitics, as in release 1.0's repair on the routed database. What the repair changed is legalized with the start cells locked and routed by the same method as step 7. A second pass on the wires and parasitics of the first (trial e11) found no move that mended anything, since what still fails lies on start cells, and was taken out.
 9. Fill and timing. Fill is placed again and the supplies are connected. Timing is reported on freshly extracted parasitics at both corners.
 10. Final steps. The flow's final report (``6_final.odb``, DEF, netlist and SPEF) and GDS merge run in the ECO's work area, then the views are written as for release 1.0.
-11. Wire check. Each step may change only the wires of its own list: the first routing pass from release 1.0's database to its splice, the repair to the repaired database, and the second pass from there to the final one. No clock net but the leaf of the new flops may be routed again, and no wire box may be empty or lie outside the die. The stage stops otherwise. After each splice the router's own check reads the spliced database, where every net is regular again, and the stage report gives the markers that release 1.0's database does not have. The routing session holds the other nets as special wires, and the router checks no corner spacing against special shapes, so corner spacing between new and held wires shows only there and in sign-off. The repair reads parasitics extracted in a session of its own, because extraction orders every wire of its database again, and on run r12, where the repair extracted in the session that wrote its database, 1,590 wire ends of release 1.0 lost their extension on the way to GDS.
+11. Wire check. Each step may change only the wires of its own list: the first routing pass from release 1.0's database to its splice, the repair to the repaired database, and the second pass from there to the final one. No clock net but the leaf of the new flops may be routed again, and no wire box may be empty or lie outside the die. The stage stops otherwise. The routing session holds the other nets as special wires, and the router checks no corner spacing against special shapes, so corner spacing between new and held wires shows only in sign-off and in the router's own check of the final database, where every net is regular again (``make eco-router-check``, a diagnosis outside the stage: over the whole die it takes 40 GB, and run beside sign-off it was killed for memory on run r13's first attempt). The repair reads parasitics extracted in a session of its own, because extraction orders every wire of its database again, and on run r12, where the repair extracted in the session that wrote its database, 1,590 wire ends of release 1.0 lost their extension on the way to GDS.
 
 Checks
 ------

@@ -9,7 +9,7 @@ ECO_COPIED  := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh model
 ECO_SRC_KEY := $(call key,$(ECO_PATCHES) $(ECO_COPIED),$(ECO_PATCHES) $(ECO_COPIED))
 ECO_STAMPS  := $(ECO_DIR)/stamps
 
-.PHONY: eco-source eco-synth eco-stage eco-gds eco-views eco-own-checks eco-bench eco-test-model
+.PHONY: eco-source eco-synth eco-stage eco-gds eco-views eco-own-checks eco-bench eco-test-model eco-router-check
 
 eco-source: $(ECO_STAMPS)/source.$(ECO_SRC_KEY)
 
@@ -57,8 +57,7 @@ ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-dire
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_PNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # $(1) is the placed database, $(2) the routed one, $(3) the list of nets to route and $(4) the pass. Every other
-# net is held with its wires (eco/scripts/eco_route.py). After the splice the router's own check reads the spliced
-# database, where the held nets are regular again, and reports the markers that release 1.0 does not have.
+# net is held with its wires (eco/scripts/eco_route.py).
 eco-route-step = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.$(if $(filter route,$(1)),tcl,py) \
                  RUN_LOG_NAME_STEM=eco_route$(5)_$(1) ECO_ROUTE_STEP=$(1) ECO_PLACED=$(2) ECO_ROUTED=$(3) \
                  ECO_START=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_NETS=$(abspath $(ECO_REPORTS)/$(4)) \
@@ -69,8 +68,7 @@ eco-route = for round in 1 2 3; do \
               if $(call eco-route-step,route,$(1),$(2),$(3),$(4)); then break; fi; \
               test $$round -lt 3 || exit 1; \
               echo "ECO route: violations left beside held nets, routing again with them"; \
-            done && $(call eco-route-step,splice,$(1),$(2),$(3),$(4)) && \
-            $(call eco-route-step,check,$(1),$(2),$(3),$(4)) ECO_ROUND_TAG=$(4)
+            done && $(call eco-route-step,splice,$(1),$(2),$(3),$(4))
 
 # The repair pass: extraction of the routed database $(1) in a session of its own, repair of the new cells into
 # $(2) with the list $(3) of nets to route again, and their routing into $(4) (round tag $(5)). A second pass on
@@ -91,6 +89,13 @@ eco-repair-pass = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG
 ECO_COMPARE_PAIRS := eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb 6_final.odb
 ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt
 
+# The router's own check of the ECO's final database, where every net is regular, against release 1.0's: in the
+# routing session the held nets are special, and the router checks no corner spacing against special shapes. A
+# diagnosis, not a step of the stage: over the whole die it takes 40 GB and 2 min a database.
+eco-router-check: eco-stage
+	$(call eco-route-step,baseline,,,eco_repair_nets.txt,0)
+	$(call eco-route-step,check,,6_final.odb,eco_repair_nets.txt,final) ECO_ROUND_TAG=_final
+
 eco-stage: $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY)
 eco-gds: eco-stage
 eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
@@ -103,7 +108,6 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
-	$(call eco-route-step,baseline,,,eco_nets.txt,0)
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_stage.py RUN_LOG_NAME_STEM=eco_stage \
 	  ECO_START=eco_start.odb ECO_START_SDC=eco_start.sdc ECO_START_SPEF=eco_start.spef ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	  ECO_ANCHOR=$(ECO_ANCHOR) ECO_CHAINS_IN=$(abspath $(SCAN_CHAIN_LIST)) ECO_CHAINS_OUT=$(abspath $(ECO_CHAINS)) \
