@@ -117,6 +117,9 @@ Hand-off view read-back
    * - ``eco/scripts/eco_route.py``, the wire check of the ECO stage
      - a copy of trial e10's final database with the wire of one held net taken off (``make eco-checks-faults``)
      - eco_repaired.odb to eco_bad_wire.odb: 1 nets outside the list changed their wires: ['_000000_']
+   * - ``eco/scripts/eco_route.py``, the wire check's search for empty or misplaced wire boxes
+     - the same copy made from run r13's ECO database, with a new net ``eco_bad_patch`` whose one patch (RECT) has no size and lies at the origin, as the splice made them before 017ee1e (``make eco-checks-faults``); trial e10's spliced database, read by the same search, had 6,325 such boxes
+     - eco_bad_wire.odb: 1 wire boxes empty or outside the die, on nets ['eco_bad_patch']
    * - ``scripts/check_floorplan.py``, chain balance
      - trial e10's ECO database at release 1.0's bar of one flop (``make eco-checks-faults``)
      - chains of domain core are not balanced within 1: [443, ..., 452, ...]
