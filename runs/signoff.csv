@@ -25,16 +25,17 @@ medora_prp_eco1,bench_lag_columns,6
 medora_prp_eco1,bench_load_from_ns,1025
 medora_prp_eco1,bench_load_to_ns,41130
 medora_prp_eco1,bench_window_cycles,45164
-medora_prp_eco1,cell_area_um2,9706.81
+medora_prp_eco1,cell_area_um2,9706.74
 medora_prp_eco1,core_area_um2,32737
 medora_prp_eco1,die_area_um2,33570.9
 medora_prp_eco1,excepted_endpoints,170
 medora_prp_eco1,exceptions,23
-medora_prp_eco1,hold_slack_ns,0.004003
+medora_prp_eco1,hold_slack_ns,0.003596
 medora_prp_eco1,max_delays_ns,16.0935
 medora_prp_eco1,period_ns,0.8888
-medora_prp_eco1,setup_slack_ns,-0.054454
+medora_prp_eco1,power_mw,105.425
+medora_prp_eco1,setup_slack_ns,-0.055881
 medora_prp_eco1,synth_cells,65719
 medora_prp_eco1,timed_endpoints,33938
 medora_prp_eco1,window_throughput,270984
-medora_prp_eco1,wire_length_um,535011
+medora_prp_eco1,wire_length_um,537283

@@ -4,7 +4,7 @@ medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation e
 
 ![Routed layout, run r11](runs/r11_signed_off/routed.png)
 
-Release 1.0 is **signed off**, and release 1.1 (functional ECO 1, the lane group clear) is not (section Release 1.1). Run r11 (commit fbd80fb) built release 1.0 at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
+Release 1.0 is **signed off**, and release 1.1 (functional ECO 1, the lane group clear) is not: on run r13 it misses setup by 55.9 ps and routing and DRC on corner spacing (section Release 1.1). Run r11 (commit fbd80fb) built release 1.0 at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
 
 ## Targets
 
@@ -39,7 +39,7 @@ Closed:
 - Closure at the fixed outline: the clock scripts build two-level clk_core local trees below the trunk and gates (clock trials c16 to c21), which brought clk_core from 380.1 ps of insertion and 96.2 ps of skew on r09 to 312.9 ps and 72.3 ps, and the routed-database repair puts a repeater on a short net that sizing leaves over the slew limit, which mended the last data pins (r10).
 - The project's own checks on r11's database: scan shift simulation, four-state simulation, SLVT share, utilization, clock script, idle ratio, floorplan check and the read-back of the views pass.
 
-Closed for release 1.1: the specification, interface specification and model with the group clear, the RTL, model, cases and bench patches in `eco/patches`, the ECO plan and its review, and the ECO stage with its sign-off configuration. The ECO's bench, coverage, mutants, gatesim, equiv, rtl, frozen and goals pass on run r12.
+Closed for release 1.1: the specification, interface specification and model with the group clear, the RTL, model, cases and bench patches in `eco/patches`, the ECO plan and its review, and the ECO stage with its sign-off configuration. The ECO's bench, coverage, mutants, gatesim, equiv, rtl, frozen, goals, electrical, LVS, power and IR pass on run r13.
 
 Open: release 1.1's sign-off misses, listed in `signoff/pending` with their causes (section Release 1.1). Release 1.0 has nothing open. Weaknesses that stay, with their causes, are listed in the run record of r11: shift-mode hold passes by 3.7 ps at SS on a crossing into a synchronizer, and the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see.
 
@@ -53,36 +53,36 @@ Release 1.1 adds the lane group clear: `CONTROL` bits [15:8] request a clear of 
 
 `make eco-stage` synthesizes the patched RTL with release 1.0's settings, patches release 1.0's final database (cones copied from the ECO netlist by functional matching, or one gate on an old cone where that mends a register), sweeps dead gates, places the new cells with every start cell locked, stitches the nine new scan flops after the `CONTROL` flop in chain 11, hangs them on its free-branch leaf, routes only the changed nets around the held wires of release 1.0, repairs only the new cells, fills, and checks that no other wire changed. `make eco-views` writes release 1.1's views into `build/eco1/views`. Sign-off of the ECO is `signoff run signoff/medora_prp_eco1.toml`, with the same locked limits, a [frozen] table against release 1.0's final database and the ECO's goals (at most 400 cells added, no start cell moved). The trials that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
 
-Release 1.1 is **not signed off**. Run r12 built it from release 1.0's rebuilt database and ran its sign-off and own checks (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); that part of the run was resumed after a fix of the stage's wire check, so it is not a clean run. Its misses stand in `signoff/pending`:
+Release 1.1 is **not signed off**. Its run of record is r13 (record: [runs/r13_release_1_1/record.rst](runs/r13_release_1_1/record.rst)): a clean clone of 876bd63 built release 1.0, moved to 767344d (which changes only `eco/` scripts and documents, so release 1.0's stages were kept) and ran `make signoff`; the ECO's sign-off then ran again on the same database at d134e05, once the pending rows of the checks that had come to pass were removed. Verdicts on r13: release 1.0 **SIGNOFF PASS** (28 passed) with r11's figures and every own check passing; release 1.1 **SIGNOFF OPEN** (not signed off) with 26 checks passing and three open under `signoff/pending`, and every own check passing. The open items:
 
-- Setup: -54.5 ps at SS on 10 endpoints (217.5 ps in all), on the three allocator work registers that keep copied cones (`work_pending_count_q[12]`, `[13]`, `[15]`) and on the request fall into `group_clear`, which follows the start lane's adder. Three attempts are recorded (trials e08 and e09, and r12), each a different fix: timing-aware matching with tap buffers, rectification of a changed register by one gate off its critical path with a repair of the new cells, and rectification by gates from the ECO netlist's own cone with a second routing pass.
-- Parasitics, power and IR: the nine new flops carry plain brackets in their names where every other register has escaped ones, so the extracted parasitics do not fit their nets (19 nets) and the power run stops. Fixed in 4008bcb; trial e10, built with the fixes, passes parasitics, power (105.4 mW) and IR (2.43%).
-- Routing, DRC and LVS: on r12 the repair extracted in its own session, which orders every wire of the database again, and wire ends of release 1.0 lost their extension on the way to DEF and GDS (1,590 shapes missing from the GDS, 19,486 rule hits). Fixed in f8c19ce. Trial e10 then showed a second cause that the new encoding had hidden: the splice copies each router patch (RECT) with offsets taken from `dbWire.getShape`, which gives a RECT no layer or place, so the patches land at the origin (6,633 shapes missing from the GDS, corner spacing hits around the new cells). This is open: the patches must be copied from the routing session's DEF or by the database's own wire copy.
-- Data slew: 5 pins over (460 ps at SS) on the scan enable net of the `CONTROL` flop, which the nine new flops load and which also feeds the chain-end gates. The repair may not buffer an older net, so the new flops' scan enable needs a tap buffer of its own.
+- Setup: -55.9 ps at SS on 12 endpoints (291.5 ps in all). The worst is `work_pending_count_q[12]`, one of the allocator work registers that keep copied cones, whose new last gate loads an old INVx1 (`_077275_`, 174 ps of slew), then the request fall into `group_clear[1]` to `[3]` (to -39.9 ps) behind the start lane's adder. Four attempts are recorded (trials e08, e09 and e11, run r12): timing-aware matching with tap buffers, rectification of a changed register by one gate with a repair of the new cells, rectification from the ECO netlist's own cone with a second routing pass, and a second repair pass on routed wires. What still fails lies on start cells, which the ECO does not size.
+- Routing and DRC: corner spacing between new wires and held ones (sign-off's deck: M2.S.6 43, M3.S.6 92; routing: 114 on M2, 235 on M3, 4 on M4, 1 on M6). The routing session holds every other net as special wires, and the router checks no corner spacing against special shapes; its own check of the spliced database, where every net is regular, finds them (trial e11, `make eco-router-check`). The earlier causes of these rows are fixed: the repair's new encoding of every wire (r12, f8c19ce), router patches placed at the origin (e10, 017ee1e), and held long wires over new flops (e11, 195f8cf).
 
-What passed on r12's ECO database: lock, design, bench, coverage, equiv, placement, size, structure, grid, crossings, macros, corners, clocks, constrained, exceptions, sdc, and frozen with its goals (246 cells added by the patch and 6 by the repair, 65 swept, no start cell moved). Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops, now uninverted), four-state, clock script (clk_core 313.0 ps insertion, 72.0 ps skew, 23.1 ps gate spread), idle ratio 14.24%, SLVT share 6.90%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back.
+What passes on r13's ECO database: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, frozen and goals (252 cells added, 65 removed, none moved), placement, size, structure, grid, crossings, macros, corners, clocks, parasitics, power, IR, electrical (no pin over the slew limit, where r12 had 5 at 460 ps), LVS, sdc, constrained and exceptions. Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops), four-state, clock script (clk_core 312.2 ps insertion, 71.7 ps skew, 23.1 ps gate spread), idle ratio 14.24%, SLVT share 6.90%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back. The figures are in `runs/signoff.csv` under `medora_prp_eco1`.
 
-Targets of the ECO's database on run r12, from sign-off and the own checks on it:
+Targets of the ECO's database on run r13, from sign-off and the own checks on it:
 
-| Target | Specification or goal | Measured on r12's ECO database | Status |
+| Target | Specification or goal | Measured on r13's ECO database | Status |
 |---|---|---|---|
-| Setup, both modes, SS with 5% OCV | met | func -54.5 ps (10 endpoints), shift +6.21 ns | missed |
-| Hold, both modes, SS and FF | met | func +7.7 ps at FF, shift +4.0 ps at SS | met |
-| Clock insertion, skew, gate spread, pin slew | 350 ps, 80 ps, 25 ps, 60 ps | clk_core 313.0 ps, 72.0 ps, 23.1 ps (clock script), pin slew 30.1 ps at TT (sign-off) | met |
-| Data slew, capacitance and fanout | Liberty limits | 5 pins over slew (460 ps at SS), on the scan enable net that the new flops load | missed |
+| Setup, both modes, SS with 5% OCV | met | func -55.9 ps (12 endpoints), shift +6.21 ns | missed |
+| Hold, both modes, SS and FF | met | func +8.8 ps at FF, shift +3.6 ps at SS | met |
+| Clock insertion, skew, gate spread, pin slew | 350 ps, 80 ps, 25 ps, 60 ps | clk_core 312.2 ps, 71.7 ps, 23.1 ps (clock script), pin slew 30.1 ps at TT (sign-off) | met |
+| Data slew, capacitance and fanout | Liberty limits | no pin over at any corner | met |
 | Idle power over full load, TT | at most 18% | 14.24% (own check) | met |
 | SLVT share | at most 32% | 6.90% (own check) | met |
-| Utilization | about 46% | 45.72% (sign-off), 45.10% (own check) | met |
-| Routing, DRC, LVS | clean | failed on wire ends that the repair's extraction encoded again, and on router patches that the splice puts at the origin (trial e10) | missed |
-| Static IR drop at SS | at most 3% per rail | not measured on r12 (the power run stopped on the new flops' names); 2.43% on trial e10 | met on e10 |
+| Utilization | about 46% | 45.7% (floorplan check), 45.10% (own check) | met |
+| Routing and DRC | clean | corner spacing between new and held wires: routing 114 (M2), 235 (M3), 4 (M4), 1 (M6); deck M2.S.6 43, M3.S.6 92 | missed |
+| LVS | clean | passes | met |
+| Static IR drop at SS | at most 3% per rail | VDD 2.43%, VSS 2.31% | met |
+| Power at TT | reported | 105.4 mW | reported |
 | Cells added (ECO goal) | at most 400 | 252 (246 by the patch, 6 by the repair), 65 removed | met |
 | Start cells moved (ECO goal) | 0 | 0 | met |
 | Ports, pins, pin order, outline, placement, clock tree | unchanged | frozen check passes, with the nine new flops and the swept gates excepted | met |
 | Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (lines 99.8%, branches 99.6%, mutants 93.3%, control 90%) | met |
 
-Trial e10 ran the stage again with the fixes of 4008bcb and f8c19ce and judged the layout checks only (record: [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst)): its wire check reads no net changed outside the stage's lists at any step, and 1,443 nets were routed again. Parasitics, power, IR, frozen and placement pass, with 252 cells added, 65 removed and none moved, while setup (-53.6 ps), slew, routing, DRC and LVS stay open as above. No full run of the ECO has been made since.
+Run r12 built the ECO before these fixes (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); the trials e01 to e11 that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
 
-Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. The other machine took 3 h 37 min for it; here r11 took 1 h 55 min and r12 1 h 11 min for the stages and about 45 min for its sign-off and own checks, so a clean rebuild of release 1.0 takes about 2 to 3.6 hours and 30 GB.
+Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. A clean `make signoff` of both releases took 2 h 55 min here on run r13 (1 h 29 min for release 1.0's stages, 1 h 25 min for sign-off, the ECO and the own checks) and 29.8 GB at most; r11 took 1 h 55 min for release 1.0 alone, and another machine took 3 h 37 min for it. A clean rebuild of release 1.0 therefore takes about 2 to 3.6 hours and 30 GB, and the ECO adds about 1 h 25 min.
 
 ## Tools
 
@@ -98,7 +98,7 @@ It runs the model's tests, the unit tests, `signoff run --only lock,design,bench
 
 Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs slew, setup and hold at both corners, legalizes what changed and routes the signal nets again.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side, while it builds the ECO (`make eco-views`); it then runs `signoff run signoff/medora_prp_eco1.toml` and the own checks on the ECO's database. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. It takes about two hours on 8 threads, half of it in detailed routing and the routed-database repair, and runs outside CI. Detailed routing and the repair need about 29 GB of memory.
+`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side, while it builds the ECO (`make eco-views`); it then runs `signoff run signoff/medora_prp_eco1.toml` and the own checks on the ECO's database. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. From a clean checkout it took 2 h 55 min on 8 threads on run r13 (release 1.0's stages 1 h 29 min, the rest 1 h 25 min), and runs outside CI. Detailed routing and the repair need about 29 GB of memory.
 
 ## Hand-off views
 
