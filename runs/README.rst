@@ -188,7 +188,7 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 70,243 placed (1.0), 70,430 (ECO)
      - 9,688 (1.0), 9,706.7 (ECO)
 
-The trials of functional ECO 1's stage, e01 to e11, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
+The trials of functional ECO 1's stage, e01 to e12, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
 
 The clock structure trials c0 to c7 (from r05's placed database), c8 to c23 (from the placed database of the fixed outline) and c25 (from r10's placement), to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
 

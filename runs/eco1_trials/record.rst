@@ -54,3 +54,7 @@ The ECO stage was built up in trials on release 1.0's final database (run r11's 
      - Commit 017ee1e: patches (RECT) copied and held with offsets read from the wire's data; neighbours taken on M1 and M2 (vias that land there) within 0.1 um of a new cell, and nets whose pins spread over 40 um only where on M1; a second repair pass on the first pass's wires; sign-off of the layout checks, the clock check and the goals only
      - Wire check 0 at every step and no wire box empty or outside the die; 252 cells added, 65 removed, none moved. Placement, parasitics, frozen, clocks, power (105.4 mW) and IR pass. LVS no longer misses shapes, but finds 2 shorts: two long held nets (``net6821``, ``net9209``) run on M2 across new flops, which have M2 inside. Sign-off's deck: corner spacing 42 on M2 and 88 on M3; routing's corner spacing 106 on M2, 227 on M3. The router's own check finds these on the spliced database, where every net is regular, and none in the routing session, where the held nets are special: it checks no corner spacing against special shapes. Slew: the same 5 pins (423 ps), since a repeater of the repair stood beside the scan enable trunk's driver and had the trunk routed again. Setup -67.5 ps (11 endpoints); the second repair pass resized 9 cells and mended nothing, as what fails lies on start cells (``_077275_``, an INVx1 at 184 ps of slew feeding ``work_pending_count_q[12]``'s new gate)
      - Long nets taken only where their metal (M1 or M2) overlaps a new cell; the second repair pass taken out; the router's check of each splice reported in the stage (195f8cf). A round that routes again the held nets named by the check's new markers would have taken 511 more nets, against the same blind spot at the next ring of held wires, and was not run
+   * - e12
+     - After run r13, on 767344d with one change to the routing session: each held shape on M2 to M4, vias' metal included, got two more special boxes that widen its ends by 2 nm across the layer's direction over 20 nm and 2 nm beyond, so that the router, which keeps 18 nm from special shapes but checks no corner spacing against them, would hold new corners 20 nm from held ones (3,764,540 such boxes)
+     - The first routing pass ended its 20 iterations with 2,990 violations (run r13: 17), 1,643 of them metal spacing and 1,187 end-of-line keep-out between new nets and the widened ends of held ones, 137 shorts. The guards close the track beside every held line end, where new wires must reach pins, so the router cannot mend them. Stopped after the first pass; no layout or sign-off figures
+     - Taken out again. Corner spacing between new and held wires stays open in ``signoff/pending`` after two attempts on this cause (trial e11 with run r13: neighbours on M1 and M2 and held patches, which halved it; e12: widened held ends), which followed three fixed causes of the same rows (r12, e10, e11). Rounds that route again the held nets that the router's check names on the spliced database were weighed and not run: on e11 the check named 511 held nets, and the next ring of held wires meets the same blind spot

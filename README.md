@@ -56,7 +56,7 @@ Release 1.1 adds the lane group clear: `CONTROL` bits [15:8] request a clear of 
 Release 1.1 is **not signed off**. Its run of record is r13 (record: [runs/r13_release_1_1/record.rst](runs/r13_release_1_1/record.rst)): a clean clone of 876bd63 built release 1.0, moved to 767344d (which changes only `eco/` scripts and documents, so release 1.0's stages were kept) and ran `make signoff`; the ECO's sign-off then ran again on the same database at d134e05, once the pending rows of the checks that had come to pass were removed. Verdicts on r13: release 1.0 **SIGNOFF PASS** (28 passed) with r11's figures and every own check passing; release 1.1 **SIGNOFF OPEN** (not signed off) with 26 checks passing and three open under `signoff/pending`, and every own check passing. The open items:
 
 - Setup: -55.9 ps at SS on 12 endpoints (291.5 ps in all). The worst is `work_pending_count_q[12]`, one of the allocator work registers that keep copied cones, whose new last gate loads an old INVx1 (`_077275_`, 174 ps of slew), then the request fall into `group_clear[1]` to `[3]` (to -39.9 ps) behind the start lane's adder. Four attempts are recorded (trials e08, e09 and e11, run r12): timing-aware matching with tap buffers, rectification of a changed register by one gate with a repair of the new cells, rectification from the ECO netlist's own cone with a second routing pass, and a second repair pass on routed wires. What still fails lies on start cells, which the ECO does not size.
-- Routing and DRC: corner spacing between new wires and held ones (sign-off's deck: M2.S.6 43, M3.S.6 92; routing: 114 on M2, 235 on M3, 4 on M4, 1 on M6). The routing session holds every other net as special wires, and the router checks no corner spacing against special shapes; its own check of the spliced database, where every net is regular, finds them (trial e11, `make eco-router-check`). The earlier causes of these rows are fixed: the repair's new encoding of every wire (r12, f8c19ce), router patches placed at the origin (e10, 017ee1e), and held long wires over new flops (e11, 195f8cf).
+- Routing and DRC: corner spacing between new wires and held ones (sign-off's deck: M2.S.6 43, M3.S.6 92; routing: 114 on M2, 235 on M3, 4 on M4, 1 on M6). The routing session holds every other net as special wires, and the router checks no corner spacing against special shapes; its own check of the spliced database, where every net is regular, finds them (trial e11, `make eco-router-check`). Widening the held line ends in the routing session, so that the router would keep new corners away from them, left 2,990 violations after the first pass and was taken out (trial e12). The earlier causes of these rows are fixed: the repair's new encoding of every wire (r12, f8c19ce), router patches placed at the origin (e10, 017ee1e), and held long wires over new flops (e11, 195f8cf).
 
 What passes on r13's ECO database: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, frozen and goals (252 cells added, 65 removed, none moved), placement, size, structure, grid, crossings, macros, corners, clocks, parasitics, power, IR, electrical (no pin over the slew limit, where r12 had 5 at 460 ps), LVS, sdc, constrained and exceptions. Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops), four-state, clock script (clk_core 312.2 ps insertion, 71.7 ps skew, 23.1 ps gate spread), idle ratio 14.24%, SLVT share 6.90%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back. The figures are in `runs/signoff.csv` under `medora_prp_eco1`.
 
@@ -80,7 +80,7 @@ Targets of the ECO's database on run r13, from sign-off and the own checks on it
 | Ports, pins, pin order, outline, placement, clock tree | unchanged | frozen check passes, with the nine new flops and the swept gates excepted | met |
 | Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (lines 99.8%, branches 99.6%, mutants 93.3%, control 90%) | met |
 
-Run r12 built the ECO before these fixes (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); the trials e01 to e11 that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
+Run r12 built the ECO before these fixes (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); the trials e01 to e12 that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
 
 Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. A clean `make signoff` of both releases took 2 h 55 min here on run r13 (1 h 29 min for release 1.0's stages, 1 h 25 min for sign-off, the ECO and the own checks) and 29.8 GB at most; r11 took 1 h 55 min for release 1.0 alone, and another machine took 3 h 37 min for it. A clean rebuild of release 1.0 therefore takes about 2 to 3.6 hours and 30 GB, and the ECO adds about 1 h 25 min.
 
