@@ -50,7 +50,7 @@ ECO_LIBERTY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2* \
 # The stage follows the RTL patch and release 1.0's RTL, not the bench, model or cases patches
 ECO_RTL_INPUTS := $(sort $(wildcard eco/patches/*-rtl.patch rtl/*.sv rtl/models/*.sv))
 ECO_STAGE_KEY := $(call key,$(ECO_RTL_INPUTS) $(SYNTH_KEY) $(FINAL_KEY) $(ECO_ANCHOR),$(ECO_RTL_INPUTS) $(addprefix eco/scripts/,eco_netlist.py \
-                 eco_stage.py eco_route.py eco_route.tcl eco_extract.tcl eco_repair.py eco_finish.tcl))
+                 eco_stage.py eco_route.py eco_route.tcl eco_extract.tcl eco_repair.py eco_corner.py eco_finish.tcl))
 ECO_VIEWS_KEY := $(call key,$(ECO_STAGE_KEY) $(VIEWS_KEY),/dev/null)
 
 ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -85,9 +85,21 @@ eco-repair-pass = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG
                     cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(4); \
                   fi
 
+# Corner spacing against held wires, which the routing sessions cannot see (eco/scripts/eco_corner.py): rounds of
+# line-end extensions on the ECO's nets, each checked by the router in a session of its own
+ECO_CORNER_ROUNDS := 1 2
+eco-corner-step = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_corner.py RUN_LOG_NAME_STEM=eco_corner_$(1)$(2) \
+                  ECO_CORNER_STEP=$(1) ECO_CORNER_ROUND=$(2) ECO_ROUTED=eco_repair_routed.odb ECO_CORNERED=eco_cornered.odb \
+                  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" \
+                  ECO_CORNER_NETS=$(abspath $(ECO_REPORTS)/eco_corner_nets.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
+                  ECO_CORNER_MARKERS=$(abspath $(ECO_REPORTS)/eco_corner_markers.tsv) \
+                  ECO_CORNER_PLAN=$(abspath $(ECO_REPORTS)/eco_corner_plan.tsv) \
+                  ECO_CORNER_REFUSED=$(abspath $(ECO_REPORTS)/eco_corner_refused.tsv)
+
 # Each step may change only the wires of its own list
-ECO_COMPARE_PAIRS := eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb 6_final.odb
-ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt
+ECO_COMPARE_PAIRS := eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb eco_repair_routed.odb \
+                     eco_repair_routed.odb 6_final.odb
+ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt eco_corner_nets.txt
 
 # The router's own check of the ECO's final database, where every net is regular, against release 1.0's: in the
 # routing session the held nets are special, and the router checks no corner spacing against special shapes. A
@@ -115,8 +127,9 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	  ECO_PLACED=eco_placed.odb ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) ECO_LIBERTY="$(ECO_LIBERTY)"
 	$(call eco-route,eco_placed.odb,eco_routed.odb,eco_nets.txt,1)
 	$(call eco-repair-pass,eco_routed.odb,eco_repaired.odb,eco_repair_nets.txt,eco_repair_routed.odb,2)
+	$(foreach round,$(ECO_CORNER_ROUNDS),$(call eco-corner-step,mend,$(round)) && $(call eco-corner-step,verify,$(round)) && ) true
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
-	  ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc
+	  ECO_ROUTED=eco_cornered.odb ECO_START_SDC=eco_start.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare ECO_ROUTE_STEP=compare \
 	  ECO_PAIRS="$(ECO_COMPARE_PAIRS)" ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
@@ -151,7 +164,8 @@ eco-bench: eco-source
 
 # BAD INPUTS
 # The ECO's own checks must each fail once: the wire comparison on a copy with one held net unrouted and one
-# empty patch, and the floorplan check's chain balance at release 1.0's bar of one flop on the ECO database.
+# empty patch, the floorplan check's chain balance at release 1.0's bar of one flop on the ECO database, and the
+# corner step's verification on a copy with one extension laid over a held wire, which it must take back.
 ECO_FAULTS_DIR := $(ECO_DIR)/checks/faults
 
 eco-checks-faults: eco-stage
@@ -159,12 +173,27 @@ eco-checks-faults: eco-stage
 	openroad -python -exit -no_splash eco/scripts/bad_wire.py $(ECO_ODB) $(ECO_RESULTS)/eco_bad_wire.odb \
 	  $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt
 	! ( $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_route.py RUN_LOG_NAME_STEM=eco_compare_bad ECO_ROUTE_STEP=compare \
-	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repaired.odb eco_bad_wire.odb" \
+	  ECO_PAIRS="eco_start.odb eco_routed.odb eco_repair_routed.odb eco_bad_wire.odb" \
 	  ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/compare.txt) \
-	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" ) > $(ECO_FAULTS_DIR)/compare.log 2>&1
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_corner_nets.txt)" ) > $(ECO_FAULTS_DIR)/compare.log 2>&1
 	grep 'nets outside the list changed their wires' $(ECO_FAULTS_DIR)/compare.log
 	grep 'wire boxes empty or outside the die, on nets .*eco_bad_patch' $(ECO_FAULTS_DIR)/compare.log
 	! $(MAKE) --no-print-directory floorplan-check CHECK_ODB=$(ECO_ODB) FLOORPLAN_LOG=check_floorplan_eco1_bad \
 	  > $(ECO_FAULTS_DIR)/floorplan.log 2>&1
 	grep 'are not balanced within 1:' $(ECO_FAULTS_DIR)/floorplan.log
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/bad_corner.py RUN_LOG_NAME_STEM=eco_corner_bad ECO_CORNER_ROUND=9 \
+	  ECO_ROUTED=eco_repair_routed.odb ECO_CORNER_SOURCE=eco_cornered.odb ECO_CORNERED=eco_bad_corner.odb \
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" \
+	  ECO_CORNER_SOURCE_PLAN=$(abspath $(ECO_REPORTS)/eco_corner_plan.tsv) \
+	  ECO_CORNER_SOURCE_MARKERS=$(abspath $(ECO_REPORTS)/eco_corner_markers.tsv) \
+	  ECO_CORNER_PLAN=$(abspath $(ECO_FAULTS_DIR)/corner_plan.tsv) ECO_CORNER_MARKERS=$(abspath $(ECO_FAULTS_DIR)/corner_markers.tsv) \
+	  > $(ECO_FAULTS_DIR)/corner_bad.log 2>&1
+	rm -f $(ECO_FAULTS_DIR)/corner.txt $(ECO_FAULTS_DIR)/corner_refused.tsv
+	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_corner.py RUN_LOG_NAME_STEM=eco_corner_verify_bad ECO_CORNER_STEP=verify \
+	  ECO_CORNER_ROUND=9 ECO_ROUTED=eco_repair_routed.odb ECO_CORNERED=eco_bad_corner.odb \
+	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" \
+	  ECO_CORNER_NETS=$(abspath $(ECO_FAULTS_DIR)/corner_nets.txt) ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/corner.txt) \
+	  ECO_CORNER_PLAN=$(abspath $(ECO_FAULTS_DIR)/corner_plan.tsv) ECO_CORNER_MARKERS=$(abspath $(ECO_FAULTS_DIR)/corner_markers.tsv) \
+	  ECO_CORNER_REFUSED=$(abspath $(ECO_FAULTS_DIR)/corner_refused.tsv) > $(ECO_FAULTS_DIR)/corner_verify.log 2>&1
+	grep 'markers not on the round.s start, 1 extensions beside them taken back' $(ECO_FAULTS_DIR)/corner.txt
 	@echo "eco-checks-faults: every ECO check failed on its bad input"
