@@ -195,5 +195,6 @@ eco-checks-faults: eco-stage
 	  ECO_CORNER_NETS=$(abspath $(ECO_FAULTS_DIR)/corner_nets.txt) ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/corner.txt) \
 	  ECO_CORNER_PLAN=$(abspath $(ECO_FAULTS_DIR)/corner_plan.tsv) ECO_CORNER_MARKERS=$(abspath $(ECO_FAULTS_DIR)/corner_markers.tsv) \
 	  ECO_CORNER_REFUSED=$(abspath $(ECO_FAULTS_DIR)/corner_refused.tsv) > $(ECO_FAULTS_DIR)/corner_verify.log 2>&1
-	grep 'markers not on the round.s start, 1 extensions beside them taken back' $(ECO_FAULTS_DIR)/corner.txt
+	grep 'markers not on the round.s start (and [0-9]* end-of-line keep-out, not judged), 1 extensions beside them taken back' \
+	  $(ECO_FAULTS_DIR)/corner.txt
 	@echo "eco-checks-faults: every ECO check failed on its bad input"

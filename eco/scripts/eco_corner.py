@@ -32,6 +32,10 @@ EXTEND_PAST = 3
 # Overlap of the extended end past the other line end, in nm: the largest that keeps every other shape clear
 OVERLAPS = (10, 6, 3)
 TILE_NM = 20000
+# Marker kinds that take no extension back: the router's check reads end-of-line keep-out on about 300 of release
+# 1.0's own line ends in the ECO's area (run r13's database), where neither sign-off's routing check nor its deck
+# finds anything, and on 51 line ends of the ECO's nets before any extension, none of which sign-off found either
+NOT_JUDGED = ("Lef58EolKeepOut",)
 
 
 def metal_boxes(net, layers):
@@ -426,7 +430,8 @@ def verify():
     extensions = read_extensions(environment["ECO_CORNER_PLAN"])
     report_stem = os.path.join(environment["REPORTS_DIR"], "eco_corner_verify")
     after = check_tiles(tiles, TILE_NM, report_stem, block.getDieArea())
-    new = {key: nets for key, nets in after.items() if key not in before}
+    new = {key: nets for key, nets in after.items() if key not in before and key[0] not in NOT_JUDGED}
+    not_judged = [key for key in after if key not in before and key[0] in NOT_JUDGED]
     scale = block.getDbUnitsPerMicron()
     taken_back = []
     for name, layer, extension, made in extensions:
@@ -459,11 +464,13 @@ def verify():
             if key[0] == "Corner Spacing" and any(name in eco for name in nets)}
     peak_gb = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1048576
     lines = [f"corner round {round_number} checked: {len(after)} markers, on ECO nets: {summary(after, eco)}; "
-             f"{len(new)} markers not on the round's start, {len(taken_back)} extensions beside them taken back "
+             f"{len(new)} markers not on the round's start (and {len(not_judged)} end-of-line keep-out, not judged), "
+             f"{len(taken_back)} extensions beside them taken back "
              f"({', '.join(sorted(set(name for name, _, _, _ in taken_back))) or 'none'}); extensions kept "
              f"{len(kept)} on {len(every)} nets; corner spacing markers on ECO nets {len(left)} before the "
              f"extensions taken back"]
     lines += [f"  new: {key[0]} {key[1]} {' and '.join(nets)} at {key[2]} {key[3]}" for key, nets in sorted(new.items())[:20]]
+    lines += [f"  not judged: {key[0]} {key[1]} {' and '.join(after[key])} at {key[2]} {key[3]}" for key in sorted(not_judged)[:20]]
     lines.append(f"corner round {round_number} checked: {time.time() - start_seconds:.0f} s, peak memory {peak_gb:.1f} GB")
     report(lines)
 
