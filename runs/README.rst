@@ -187,8 +187,30 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0 (1.0), corner spacing (ECO)
      - 70,243 placed (1.0), 70,430 (ECO)
      - 9,688 (1.0), 9,706.7 (ECO)
+   * - `r14 <r14_release_1_1/record.rst>`_
+     - 876bd63 (release 1.0, kept from r13), f5d5011 (ECO) and 303bd98 (ECO sign-off again)
+     - 6
+     - functional ECO 1 with the corner step, full sign-off of both
+     - +16.0 (1.0), -55.9 (ECO)
+     - 0 (1.0), -291.5 (ECO)
+     - +9.5 (1.0), +8.8 (ECO)
+     - 0
+     - 0 (1.0); ECO: deck 0, routing 1 corner marker
+     - 70,243 placed (1.0), 70,430 (ECO)
+     - 9,688 (1.0), 9,706.7 (ECO)
+   * - `r15 <r15_release_1_1/record.rst>`_
+     - 876bd63 (release 1.0, kept from r13), 31c708f (ECO) and 819bbce (ECO sign-off again)
+     - 6
+     - functional ECO 1 with the corner step's keep-out rule, full sign-off of both
+     - +16.0 (1.0), -55.9 (ECO)
+     - 0 (1.0), -291.5 (ECO)
+     - +9.5 (1.0), +8.8 (ECO)
+     - 0
+     - 0 (1.0), 0 (ECO: routing check and deck)
+     - 70,243 placed (1.0), 70,430 (ECO)
+     - 9,688 (1.0), 9,706.7 (ECO)
 
-The trials of functional ECO 1's stage, e01 to e12, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
+The trials of functional ECO 1's stage, e01 to e15, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
 
 The clock structure trials c0 to c7 (from r05's placed database), c8 to c23 (from the placed database of the fixed outline) and c25 (from r10's placement), to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
 

@@ -123,3 +123,6 @@ Hand-off view read-back
    * - ``scripts/check_floorplan.py``, chain balance
      - trial e10's ECO database at release 1.0's bar of one flop (``make eco-checks-faults``)
      - chains of domain core are not balanced within 1: [443, ..., 452, ...]
+   * - ``eco/scripts/eco_corner.py``, the corner step's verification in a session of its own
+     - a copy of run r14's cornered database in which the ECO net ``_000253_`` gets an extension of a later round laid over the held wire of ``_023016_`` on M3 (``eco/scripts/bad_corner.py``, ``make eco-checks-faults``); again on run r15's, after 31c708f stopped end-of-line keep-out markers from taking extensions back
+     - r14: 2 markers not on the round's start, 1 extensions beside them taken back (_000253_); new: Min Area M3 _000253_, Short M3 _000253_ and _023016_ at 192.3480 71.3470. r15: 1 markers not on the round's start (and 3 end-of-line keep-out, not judged), 1 extensions beside them taken back (_000253_); new: Short M3 _000253_ and _023016_ at 192.3480 71.0460

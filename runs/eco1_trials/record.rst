@@ -58,3 +58,15 @@ The ECO stage was built up in trials on release 1.0's final database (run r11's 
      - After run r13, on 767344d with one change to the routing session: each held shape on M2 to M4, vias' metal included, got two more special boxes that widen its ends by 2 nm across the layer's direction over 20 nm and 2 nm beyond, so that the router, which keeps 18 nm from special shapes but checks no corner spacing against them, would hold new corners 20 nm from held ones (3,764,540 such boxes)
      - The first routing pass ended its 20 iterations with 2,990 violations (run r13: 17), 1,643 of them metal spacing and 1,187 end-of-line keep-out between new nets and the widened ends of held ones, 137 shorts. The guards close the track beside every held line end, where new wires must reach pins, so the router cannot mend them. Stopped after the first pass; no layout or sign-off figures
      - Taken out again. Corner spacing between new and held wires stays open in ``signoff/pending`` after two attempts on this cause (trial e11 with run r13: neighbours on M1 and M2 and held patches, which halved it; e12: widened held ends), which followed three fixed causes of the same rows (r12, e10, e11). Rounds that route again the held nets that the router's check names on the spliced database were weighed and not run: on e11 the check named 511 held nets, and the next ring of held wires meets the same blind spot
+   * - e13
+     - After run r13, on a copy of r13's database after its repair pass (its scripts at d134e05): a routing session in which the held nets within 0.1 um of an ECO net's metal (9,795) stay regular nets with their wires and no guides, the ECO's nets are routed again from scratch and every other net is special as before
+     - 17 GB. Iteration 0 ended with 7,671 violations (r13: 4,688) and iteration 19 with 3,952, almost all between neighbours (1,889 end-of-line keep-out on M2, 394 shorts on M2 to M4): the router rips up and reroutes regular nets that have no guides, and they come back across other wires. Nothing spliced
+     - Mend the corners after routing instead, on the ECO's side only
+   * - e14
+     - The corner step (``eco/scripts/eco_corner.py``, commit f5d5011) on the same database: the router's check in 20 um tiles over the ECO's metal, line ends of ECO nets drawn past the held line ends that they face diagonally, each round checked again in a session of its own (the router keeps the design that its first check read: checked in the same session, the first attempt showed no change at all)
+     - Before: 879 markers in 37 tiles, 360 corner spacing on ECO nets (117 on M2, 238 on M3, 4 on M4, 1 on M6). Round 1: 346 line ends extended on 239 nets; 3 new markers (end-of-line keep-out, minimum width), 2 extensions beside them taken back; 6 corner markers left on ECO nets. Round 2: 2 more extensions, 1 taken back. After: 348 extensions on 238 nets kept, 8 corner markers on ECO nets. Six of them lie where both nets' metal already runs side by side and the check takes a via's metal apart from its wire; none of the six is in r13's sign-off routing list. Two are in it (``_001873_`` with ``_037633_`` on M2 and ``_017858_`` with ``net9235`` on M3), where every extension gained an end-of-line keep-out marker. Each check about 2 minutes and 5 GB
+     - Into the ECO stage after the repair pass, with the wire check over its step and a bad input for its verification (``make eco-checks-faults``). Run r14 repeated these figures: sign-off's deck found no corner hit, and sign-off's routing check one marker, ``_001873_`` with ``_037633_``
+   * - e15
+     - After run r14, on the same database as e13 and e14: the corner step's verification no longer takes an extension back for an end-of-line keep-out marker, which the router's check reads on about 300 of release 1.0's own line ends in the ECO's area and on 51 of the ECO's before any extension, where sign-off found none (commit 31c708f)
+     - Round 1: 349 line ends extended; 1 new marker judged (minimum width on ``net9235``), its extension taken back, 2 end-of-line keep-out markers not judged. Round 2: 1 more extension, no new marker. After: 349 extensions on 239 nets, 6 corner markers on ECO nets, all where both nets' metal already runs side by side, none of them in sign-off's routing list of run r13 or r14. ``_001873_`` with ``_037633_``, the one marker of run r14, is mended
+     - Run r15 repeated these figures in the ECO stage, and sign-off's routing check and deck pass on its database

@@ -4,7 +4,7 @@ medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation e
 
 ![Routed layout, run r11](runs/r11_signed_off/routed.png)
 
-Release 1.0 is **signed off**, and release 1.1 (functional ECO 1, the lane group clear) is not: on run r13 it misses setup by 55.9 ps and routing and DRC on corner spacing (section Release 1.1). Run r11 (commit fbd80fb) built release 1.0 at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
+Release 1.0 is **signed off**, and release 1.1 (functional ECO 1, the lane group clear) is not: on run r15 it misses setup by 55.9 ps, and every other check of sign-off and every own check passes (section Release 1.1). Run r11 (commit fbd80fb) built release 1.0 at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
 
 ## Targets
 
@@ -39,9 +39,9 @@ Closed:
 - Closure at the fixed outline: the clock scripts build two-level clk_core local trees below the trunk and gates (clock trials c16 to c21), which brought clk_core from 380.1 ps of insertion and 96.2 ps of skew on r09 to 312.9 ps and 72.3 ps, and the routed-database repair puts a repeater on a short net that sizing leaves over the slew limit, which mended the last data pins (r10).
 - The project's own checks on r11's database: scan shift simulation, four-state simulation, SLVT share, utilization, clock script, idle ratio, floorplan check and the read-back of the views pass.
 
-Closed for release 1.1: the specification, interface specification and model with the group clear, the RTL, model, cases and bench patches in `eco/patches`, the ECO plan and its review, and the ECO stage with its sign-off configuration. The ECO's bench, coverage, mutants, gatesim, equiv, rtl, frozen, goals, electrical, LVS, power and IR pass on run r13.
+Closed for release 1.1: the specification, interface specification and model with the group clear, the RTL, model, cases and bench patches in `eco/patches`, the ECO plan and its review, and the ECO stage with its sign-off configuration. The ECO's bench, coverage, mutants, gatesim, equiv, rtl, frozen, goals, electrical, routing, DRC, LVS, power and IR pass on run r15.
 
-Open: release 1.1's sign-off misses, listed in `signoff/pending` with their causes (section Release 1.1). Release 1.0 has nothing open. Weaknesses that stay, with their causes, are listed in the run record of r11: shift-mode hold passes by 3.7 ps at SS on a crossing into a synchronizer, and the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see.
+Open: release 1.1's setup miss (-55.9 ps), listed in `signoff/pending` with its cause and attempts (section Release 1.1). Release 1.0 has nothing open. Weaknesses that stay, with their causes, are listed in the run record of r11: shift-mode hold passes by 3.7 ps at SS on a crossing into a synchronizer, and the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see.
 
 ## Release
 
@@ -51,18 +51,21 @@ Release 1.0 is the hand-off of run r11, and it is signed off: sign-off and its r
 
 Release 1.1 adds the lane group clear: `CONTROL` bits [15:8] request a clear of a lane's groups, bound to that lane's next run, and `STATUS` bits [25:18] show each clear as pending until the store that applies it (specification and interface specification, sections Group clear). It is made as an ECO on release 1.0's routed database: the RTL, bench, model and cases changes are patches in `eco/patches`, applied by `make eco-source` to a copy under `build/eco1/src`, and `eco/design.json` describes the patched copy. Nothing under `rtl/`, `tb/` or `sdc/` changes, so release 1.0 rebuilds exactly. The ECO plan is `doc/eco1.rst`, its review E4 to E10 is in `doc/design_review.rst`, and the changed register map and scan chain are in the integration notes (section Release 1.1).
 
-`make eco-stage` synthesizes the patched RTL with release 1.0's settings, patches release 1.0's final database (cones copied from the ECO netlist by functional matching, or one gate on an old cone where that mends a register), sweeps dead gates, places the new cells with every start cell locked, stitches the nine new scan flops after the `CONTROL` flop in chain 11, hangs them on its free-branch leaf, routes only the changed nets around the held wires of release 1.0, repairs only the new cells, fills, and checks that no other wire changed. `make eco-views` writes release 1.1's views into `build/eco1/views`. Sign-off of the ECO is `signoff run signoff/medora_prp_eco1.toml`, with the same locked limits, a [frozen] table against release 1.0's final database and the ECO's goals (at most 400 cells added, no start cell moved). The trials that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
+`make eco-stage` synthesizes the patched RTL with release 1.0's settings, patches release 1.0's final database (cones copied from the ECO netlist by functional matching, or one gate on an old cone where that mends a register), sweeps dead gates, places the new cells with every start cell locked, stitches the nine new scan flops after the `CONTROL` flop in chain 11, hangs them on its free-branch leaf, routes only the changed nets around the held wires of release 1.0, repairs only the new cells, draws new line ends past the held ones that they face where the router's own check finds corner spacing, fills, and checks that no other wire changed. `make eco-views` writes release 1.1's views into `build/eco1/views`. Sign-off of the ECO is `signoff run signoff/medora_prp_eco1.toml`, with the same locked limits, a [frozen] table against release 1.0's final database and the ECO's goals (at most 400 cells added, no start cell moved). The trials that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
 
-Release 1.1 is **not signed off**. Its run of record is r13 (record: [runs/r13_release_1_1/record.rst](runs/r13_release_1_1/record.rst)): a clean clone of 876bd63 built release 1.0, moved to 767344d (which changes only `eco/` scripts and documents, so release 1.0's stages were kept) and ran `make signoff`; the ECO's sign-off then ran again on the same database at d134e05, once the pending rows of the checks that had come to pass were removed. Verdicts on r13: release 1.0 **SIGNOFF PASS** (28 passed) with r11's figures and every own check passing; release 1.1 **SIGNOFF OPEN** (not signed off) with 26 checks passing and three open under `signoff/pending`, and every own check passing. The open items:
+Release 1.1 is **not signed off**: setup misses by 55.9 ps on the ECO's database, and nothing else fails. Its run of record is r15 (record: [runs/r15_release_1_1/record.rst](runs/r15_release_1_1/record.rst)): a copy of run r13's clone and build folder, whose release 1.0 was built from a clean clone of 876bd63, moved to 31c708f (which changes only `eco/` scripts and documents, so release 1.0's stages were kept) and ran `make signoff`; the ECO's sign-off then ran again on the same database at 819bbce, once the routing row, which no longer failed, was removed from `signoff/pending`. Verdicts on r15: release 1.0 **SIGNOFF PASS** (28 passed) with r11's figures and every own check passing; release 1.1 **SIGNOFF OPEN** (not signed off) with STEP2_PASSED checks passing and setup open under `signoff/pending`, and every own check passing.
+
+The open item:
 
 - Setup: -55.9 ps at SS on 12 endpoints (291.5 ps in all). The worst is `work_pending_count_q[12]`, one of the allocator work registers that keep copied cones, whose new last gate loads an old INVx1 (`_077275_`, 174 ps of slew), then the request fall into `group_clear[1]` to `[3]` (to -39.9 ps) behind the start lane's adder. Four attempts are recorded (trials e08, e09 and e11, run r12): timing-aware matching with tap buffers, rectification of a changed register by one gate with a repair of the new cells, rectification from the ECO netlist's own cone with a second routing pass, and a second repair pass on routed wires. What still fails lies on start cells, which the ECO does not size.
-- Routing and DRC: corner spacing between new wires and held ones (sign-off's deck: M2.S.6 43, M3.S.6 92; routing: 114 on M2, 235 on M3, 4 on M4, 1 on M6). The routing session holds every other net as special wires, and the router checks no corner spacing against special shapes; its own check of the spliced database, where every net is regular, finds them (trial e11, `make eco-router-check`). Widening the held line ends in the routing session, so that the router would keep new corners away from them, left 2,990 violations after the first pass and was taken out (trial e12). The earlier causes of these rows are fixed: the repair's new encoding of every wire (r12, f8c19ce), router patches placed at the origin (e10, 017ee1e), and held long wires over new flops (e11, 195f8cf).
 
-What passes on r13's ECO database: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, frozen and goals (252 cells added, 65 removed, none moved), placement, size, structure, grid, crossings, macros, corners, clocks, parasitics, power, IR, electrical (no pin over the slew limit, where r12 had 5 at 460 ps), LVS, sdc, constrained and exceptions. Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops), four-state, clock script (clk_core 312.2 ps insertion, 71.7 ps skew, 23.1 ps gate spread), idle ratio 14.24%, SLVT share 6.90%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back. The figures are in `runs/signoff.csv` under `medora_prp_eco1`.
+Routing and DRC, open on runs r12 to r14, pass on r15. The routing sessions hold every other net as special wires, and the router keeps no corner-to-corner spacing against special shapes, which left 354 corner markers in sign-off's routing check and 135 hits of the deck's corner rules on run r13. The corner step (`eco/scripts/eco_corner.py`) runs the router's own check over the ECO's metal in 20 um tiles, where every net is regular, and draws each ECO line end that faces a held one diagonally past it, so that the two run side by side; each round is checked again in a session of its own, and an extension beside a new marker is taken back. On run r14 it left the deck no hit and the routing check one marker, whose extension had been taken back for an end-of-line keep-out marker of the router's check, a rule that the check reads on about 300 of release 1.0's own line ends where sign-off finds nothing; with that rule no longer taking extensions back, run r15 leaves none. The attempts before it are in the trials e11 to e13 ([runs/eco1_trials/record.rst](runs/eco1_trials/record.rst)).
 
-Targets of the ECO's database on run r13, from sign-off and the own checks on it:
+What passes on r15's ECO database: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, frozen and goals (252 cells added, 65 removed, none moved), placement, size, structure, grid, crossings, macros, corners, clocks, parasitics, power, IR, electrical, routing, DRC, LVS, sdc, constrained and exceptions. Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops), four-state, clock script (clk_core 312.2 ps insertion, 71.7 ps skew, 23.1 ps gate spread), idle ratio 14.24%, SLVT share 6.90%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back. The figures are in `runs/signoff.csv` under `medora_prp_eco1`.
 
-| Target | Specification or goal | Measured on r13's ECO database | Status |
+Targets of the ECO's database on run r15, from sign-off and the own checks on it:
+
+| Target | Specification or goal | Measured on r15's ECO database | Status |
 |---|---|---|---|
 | Setup, both modes, SS with 5% OCV | met | func -55.9 ps (12 endpoints), shift +6.21 ns | missed |
 | Hold, both modes, SS and FF | met | func +8.8 ps at FF, shift +3.6 ps at SS | met |
@@ -71,7 +74,7 @@ Targets of the ECO's database on run r13, from sign-off and the own checks on it
 | Idle power over full load, TT | at most 18% | 14.24% (own check) | met |
 | SLVT share | at most 32% | 6.90% (own check) | met |
 | Utilization | about 46% | 45.7% (floorplan check), 45.10% (own check) | met |
-| Routing and DRC | clean | corner spacing between new and held wires: routing 114 (M2), 235 (M3), 4 (M4), 1 (M6); deck M2.S.6 43, M3.S.6 92 | missed |
+| Routing and DRC | clean | routing check and deck pass (run r13: 354 corner markers, 135 deck hits) | met |
 | LVS | clean | passes | met |
 | Static IR drop at SS | at most 3% per rail | VDD 2.43%, VSS 2.31% | met |
 | Power at TT | reported | 105.4 mW | reported |
@@ -80,9 +83,9 @@ Targets of the ECO's database on run r13, from sign-off and the own checks on it
 | Ports, pins, pin order, outline, placement, clock tree | unchanged | frozen check passes, with the nine new flops and the swept gates excepted | met |
 | Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (lines 99.8%, branches 99.6%, mutants 93.3%, control 90%) | met |
 
-Run r12 built the ECO before these fixes (record: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst)); the trials e01 to e12 that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
+Runs r12, r13 and r14 built the ECO before these fixes (records: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst), [runs/r13_release_1_1/record.rst](runs/r13_release_1_1/record.rst), [runs/r14_release_1_1/record.rst](runs/r14_release_1_1/record.rst)); the trials e01 to e15 that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
 
-Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. A clean `make signoff` of both releases took 2 h 55 min here on run r13 (1 h 29 min for release 1.0's stages, 1 h 25 min for sign-off, the ECO and the own checks) and 29.8 GB at most; r11 took 1 h 55 min for release 1.0 alone, and another machine took 3 h 37 min for it. A clean rebuild of release 1.0 therefore takes about 2 to 3.6 hours and 30 GB, and the ECO adds about 1 h 25 min.
+Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. A clean `make signoff` of both releases took 2 h 55 min here on run r13 (1 h 29 min for release 1.0's stages, 1 h 25 min for sign-off, the ECO and the own checks) and 29.8 GB at most; r11 took 1 h 55 min for release 1.0 alone, and another machine took 3 h 37 min for it. A clean rebuild of release 1.0 therefore takes about 2 to 3.6 hours and 30 GB, and the ECO adds about 1 h 25 min; the corner step, added after r13, takes about 9 minutes of it (run r14's `make signoff` with release 1.0's stages kept: 1 h 34 min, 13.0 GB).
 
 ## Tools
 
