@@ -25,3 +25,5 @@ Checks
 ------
 
 Sign-off runs ``signoff/medora_prp_eco1.toml`` on the ECO database. Its ``[frozen]`` table compares against release 1.0's final database and keeps ports, pins, pin order, outline, placement and clock tree. The new flops and the swept gates are listed under ``except``; fill is not counted by the check. Its goals are at most 400 cells added and no start cell moved. Every project check of release 1.0 runs on the ECO database too: scan shift through every chain (the changed chain at its new length), the four-state simulation, the clock script, the idle ratio (with the patched bench), the SLVT share, utilization, the floorplan check and the views' read-back. Because the nine flops go into one chain, the floorplan check allows the ECO's core chains to differ by nine flops (452 against 443), where release 1.0's differ by at most one. Shift takes nine cycles more a pattern. ``make signoff`` builds release 1.0 and then the ECO, and runs sign-off and the checks on both.
+
+The stage's own checks are each seen to fail on a bad input by ``make eco-checks-faults`` (runs r14 and r15, ``runs/checks_seen_failing.rst``): the wire check on a copy with one held net's wire taken off, its search for empty or misplaced boxes on a patch without size at the origin, the floorplan check's chain balance at release 1.0's bar of one flop, and the corner step's verification on a copy with one extension laid over a held wire.
