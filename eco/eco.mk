@@ -44,13 +44,16 @@ ECO_ODB      := $(ECO_RESULTS)/6_final.odb
 ECO_CHAINS   := $(ECO_REPORTS)/scan_chains.txt
 ECO_VIEWS    := $(ECO_DIR)/views
 ECO_ANCHOR   := u_csr.run_enable
+# Setup slack the timing step aims at on the ECO's own timing at the slow corner, in ps
+ECO_TIMING_TARGET_PS := 10
 ECO_LIBERTY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2* \
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 # The stage follows the RTL patch and release 1.0's RTL, not the bench, model or cases patches
 ECO_RTL_INPUTS := $(sort $(wildcard eco/patches/*-rtl.patch rtl/*.sv rtl/models/*.sv))
-ECO_STAGE_KEY := $(call key,$(ECO_RTL_INPUTS) $(SYNTH_KEY) $(FINAL_KEY) $(ECO_ANCHOR),$(ECO_RTL_INPUTS) $(addprefix eco/scripts/,eco_netlist.py \
-                 eco_stage.py eco_route.py eco_route.tcl eco_extract.tcl eco_repair.py eco_corner.py eco_finish.tcl))
+ECO_STAGE_KEY := $(call key,$(ECO_RTL_INPUTS) $(SYNTH_KEY) $(FINAL_KEY) $(ECO_ANCHOR) $(ECO_TIMING_TARGET_PS),$(ECO_RTL_INPUTS) $(addprefix eco/scripts/,eco_netlist.py \
+                 eco_stage.py eco_route.py eco_route.tcl eco_extract.tcl eco_repair.py eco_timing.py eco_corner.py \
+                 eco_finish.tcl))
 ECO_VIEWS_KEY := $(call key,$(ECO_STAGE_KEY) $(VIEWS_KEY),/dev/null)
 
 ORFS_ECO = mkdir -p $(ECO_PNR) && flock $(ECO_PNR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -85,11 +88,25 @@ eco-repair-pass = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG
                     cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(4); \
                   fi
 
+# The timing step (eco/scripts/eco_timing.py): start cells on the paths that fail at the slow corner after the
+# repair pass, given a faster threshold voltage in the same footprint. Its parasitics come from a session of its
+# own, as for the repair. It writes no wire, so the stage's wire comparison holds it to an empty list.
+eco-timing-step = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_timing \
+                    ECO_ROUTED=eco_repair_routed.odb ECO_START_SDC=eco_start.sdc \
+                    ECO_SPEF=$(abspath $(ECO_RESULTS)/eco_repair_routed.spef) && \
+                  $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_timing.py RUN_LOG_NAME_STEM=eco_timing \
+                    ECO_ROUTED=eco_repair_routed.odb ECO_SPEF=$(abspath $(ECO_RESULTS)/eco_repair_routed.spef) \
+                    ECO_TIMED=eco_timed.odb ECO_START_SDC=eco_start.sdc ECO_TIMING_TARGET_PS=$(ECO_TIMING_TARGET_PS) \
+                    ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
+                    ECO_TIMING_CELLS=$(abspath $(ECO_REPORTS)/eco_timing_cells.tsv) \
+                    ECO_TIMING_PATHS=$(abspath $(ECO_REPORTS)/eco_timing_paths.txt) && \
+                  : > $(ECO_REPORTS)/eco_timing_nets.txt
+
 # Corner spacing against held wires, which the routing sessions cannot see (eco/scripts/eco_corner.py): rounds of
 # line-end extensions on the ECO's nets, each checked by the router in a session of its own
 ECO_CORNER_ROUNDS := 1 2
 eco-corner-step = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_corner.py RUN_LOG_NAME_STEM=eco_corner_$(1)$(2) \
-                  ECO_CORNER_STEP=$(1) ECO_CORNER_ROUND=$(2) ECO_ROUTED=eco_repair_routed.odb ECO_CORNERED=eco_cornered.odb \
+                  ECO_CORNER_STEP=$(1) ECO_CORNER_ROUND=$(2) ECO_ROUTED=eco_timed.odb ECO_CORNERED=eco_cornered.odb \
                   ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" \
                   ECO_CORNER_NETS=$(abspath $(ECO_REPORTS)/eco_corner_nets.txt) ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_stage.txt) \
                   ECO_CORNER_MARKERS=$(abspath $(ECO_REPORTS)/eco_corner_markers.tsv) \
@@ -98,8 +115,8 @@ eco-corner-step = $(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_corner.py RUN_LOG_N
 
 # Each step may change only the wires of its own list
 ECO_COMPARE_PAIRS := eco_start.odb eco_routed.odb eco_routed.odb eco_repaired.odb eco_repaired.odb eco_repair_routed.odb \
-                     eco_repair_routed.odb 6_final.odb
-ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt eco_corner_nets.txt
+                     eco_repair_routed.odb eco_timed.odb eco_timed.odb 6_final.odb
+ECO_COMPARE_LISTS := eco_nets.txt eco_repair_nets.txt eco_repair_nets.txt eco_timing_nets.txt eco_corner_nets.txt
 
 # The router's own check of the ECO's final database, where every net is regular, against release 1.0's: in the
 # routing session the held nets are special, and the router checks no corner spacing against special shapes. A
@@ -127,6 +144,7 @@ $(ECO_STAMPS)/stage.$(ECO_STAGE_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds
 	  ECO_PLACED=eco_placed.odb ECO_CELLS=$(abspath $(ECO_REPORTS)/eco_cells.txt) ECO_LIBERTY="$(ECO_LIBERTY)"
 	$(call eco-route,eco_placed.odb,eco_routed.odb,eco_nets.txt,1)
 	$(call eco-repair-pass,eco_routed.odb,eco_repaired.odb,eco_repair_nets.txt,eco_repair_routed.odb,2)
+	$(eco-timing-step)
 	$(foreach round,$(ECO_CORNER_ROUNDS),$(call eco-corner-step,mend,$(round)) && $(call eco-corner-step,verify,$(round)) && ) true
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
 	  ECO_ROUTED=eco_cornered.odb ECO_START_SDC=eco_start.sdc
@@ -165,7 +183,9 @@ eco-bench: eco-source
 # BAD INPUTS
 # The ECO's own checks must each fail once: the wire comparison on a copy with one held net unrouted and one
 # empty patch, the floorplan check's chain balance at release 1.0's bar of one flop on the ECO database, and the
-# corner step's verification on a copy with one extension laid over a held wire, which it must take back.
+# corner step's verification on a copy with one extension laid over a held wire, which it must take back, and the
+# timing step's footprint comparison on a copy of the kit's SL views with one pin rectangle moved, which it must
+# refuse as a twin.
 ECO_FAULTS_DIR := $(ECO_DIR)/checks/faults
 
 eco-checks-faults: eco-stage
@@ -182,7 +202,7 @@ eco-checks-faults: eco-stage
 	  > $(ECO_FAULTS_DIR)/floorplan.log 2>&1
 	grep 'are not balanced within 1:' $(ECO_FAULTS_DIR)/floorplan.log
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/bad_corner.py RUN_LOG_NAME_STEM=eco_corner_bad ECO_CORNER_ROUND=9 \
-	  ECO_ROUTED=eco_repair_routed.odb ECO_CORNER_SOURCE=eco_cornered.odb ECO_CORNERED=eco_bad_corner.odb \
+	  ECO_ROUTED=eco_timed.odb ECO_CORNER_SOURCE=eco_cornered.odb ECO_CORNERED=eco_bad_corner.odb \
 	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" \
 	  ECO_CORNER_SOURCE_PLAN=$(abspath $(ECO_REPORTS)/eco_corner_plan.tsv) \
 	  ECO_CORNER_SOURCE_MARKERS=$(abspath $(ECO_REPORTS)/eco_corner_markers.tsv) \
@@ -190,11 +210,14 @@ eco-checks-faults: eco-stage
 	  > $(ECO_FAULTS_DIR)/corner_bad.log 2>&1
 	rm -f $(ECO_FAULTS_DIR)/corner.txt $(ECO_FAULTS_DIR)/corner_refused.tsv
 	$(ORFS_ECO) run RUN_SCRIPT=eco/scripts/eco_corner.py RUN_LOG_NAME_STEM=eco_corner_verify_bad ECO_CORNER_STEP=verify \
-	  ECO_CORNER_ROUND=9 ECO_ROUTED=eco_repair_routed.odb ECO_CORNERED=eco_bad_corner.odb \
+	  ECO_CORNER_ROUND=9 ECO_ROUTED=eco_timed.odb ECO_CORNERED=eco_bad_corner.odb \
 	  ECO_NETS="$(abspath $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_repair_nets.txt)" \
 	  ECO_CORNER_NETS=$(abspath $(ECO_FAULTS_DIR)/corner_nets.txt) ECO_REPORT=$(abspath $(ECO_FAULTS_DIR)/corner.txt) \
 	  ECO_CORNER_PLAN=$(abspath $(ECO_FAULTS_DIR)/corner_plan.tsv) ECO_CORNER_MARKERS=$(abspath $(ECO_FAULTS_DIR)/corner_markers.tsv) \
 	  ECO_CORNER_REFUSED=$(abspath $(ECO_FAULTS_DIR)/corner_refused.tsv) > $(ECO_FAULTS_DIR)/corner_verify.log 2>&1
 	grep 'markers not on the round.s start (and [0-9]* end-of-line keep-out, not judged), 1 extensions beside them taken back' \
 	  $(ECO_FAULTS_DIR)/corner.txt
+	! openroad -python -exit -no_splash eco/scripts/bad_footprint.py $(ECO_FAULTS_DIR) > $(ECO_FAULTS_DIR)/footprint.log 2>&1
+	grep "twins of NAND2x2_ASAP7_75t_R: \['NAND2x2_ASAP7_75t_SL'\]" $(ECO_FAULTS_DIR)/footprint.log
+	grep 'not a twin: NAND2x1_ASAP7_75t_SL, footprint differs from NAND2x1_ASAP7_75t_R' $(ECO_FAULTS_DIR)/footprint.log
 	@echo "eco-checks-faults: every ECO check failed on its bad input"

@@ -260,3 +260,9 @@ max = 400
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The timing step sizes start cells in place on the paths that fail after the repair pass (eco/scripts/eco_timing.py):
+# its analysis of the ECO's own timing plans 11 (the stage's report lists each with its endpoint)
+[[goal]]
+figure = "cells_resized"
+max = 11
