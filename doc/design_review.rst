@@ -130,34 +130,34 @@ No routed ECO database exists yet, so the wire copy, extracted timing and the ro
      - Among nets of equal function the match takes the first name in sort order, which is the root of a repair buffer tree. Of the 292 old nets that feed new cells, 35 have buffered copies, and the root was taken each time. ``core_reset`` gets 14 new loads straight on the output of ``u_core_reset_sync.sync_stage2_q`` at the north-west (48.8, 96.9), and its span grows from 17 to 112 um. That flop's output slew goes from 61 to 439 ps against the 320 ps limit, and release 1.0's path from the core reset to ``u_allocator.tap_valid`` goes from +154.2 to -1.0 ps.
      - high
      - Taken in another form. Among equal nets the stage takes the one whose driver has the earliest arrival in release 1.0's extracted timing, plus a picosecond a micron to the register. A new load goes on an older net only if that net's slack covers 40 ps and a picosecond a micron, up to 80 um; otherwise one tap buffer beside the driver feeds the new loads, so ``core_reset`` now gets one small load at the synchronizer. The ECO repair sizes and buffers the new cells only, with every start cell and older net don't-touch.
-     - the stage report of runs r12 to r15 (each tap with its slack and distance), sign-off's electrical and slack on the ECO database of runs r12 to r15, and trials e06 to e09 (runs/eco1_trials)
+     - the stage report of runs r12 to r15 and r17 (each tap with its slack and distance), sign-off's electrical and slack on the ECO database of runs r12 to r15 and r17, and trials e06 to e09 (runs/eco1_trials)
    * - E5
      - A new gate starts at the mean of every other pin on every net that it touches, so one large old net outweighs the gate's own cone. The last gate of ``u_allocator.work_enable_q[2]`` (flop at x 196.7) touches ``core_reset``, whose other 16 pins centre on x 106, and starts at x 117.5. That of ``work_pending_count_q[12]`` (x 184.7) starts at x 137.9, and that of ``u_csr.bridge_read_data[24]`` (x 38.5) at x 68.1. Thirty endpoints fail setup (WNS -197.3 ps, TNS -2,586 ps): the allocator load down to -197.3 ps, the ``STATUS`` read path -179.7 ps, the request fall decode into ``group_clear`` -112.8 ps, and the run copy at the run start -34.7 ps. Fourteen new pins exceed the slew limit (up to 475 ps). ``eco_finish.tcl`` only prints slack, so nothing stops the flow before sign-off.
      - high
      - Taken. A new gate starts between the drivers of its inputs and the loads of its output. Seventeen of the twenty allocator work registers keep their old cone and get one AND gate on its net with the most slack (rectification), the ECO repair runs on extracted parasitics after the first routing pass, and what it changes is routed in a second pass. The stage reports timing on fresh extraction, and sign-off, not the stage, judges it.
-     - the ECO stage's timing reports and sign-off's slack and electrical on the ECO database of runs r12 to r15; the trials e05 to e09 give the figures before each fix
+     - the ECO stage's timing reports and sign-off's slack and electrical on the ECO database of runs r12 to r15 and r17; the trials e05 to e09 give the figures before each fix
    * - E6
      - The rule that reroutes nets with a wire within 0.1 um of a new cell on M1 to M3 also takes clock nets. On the trial it removed the wires of 37 clock nets, among them the H branches ``clk_core_h_ne_output`` (155 um on M6 and 84 um on M7 under ``trunk_2s``) and ``clk_core_h_nw_output`` (73 and 63 um). Together these feed 14 gate copies and four free-branch roots, with 4,094 flops and 8 bank macros below them. The rule also takes the north-east free-branch root's net, 4 local nets and 29 leaf nets. Run r11's gate output spread is 23.9 ps against 25, so a reroute of the H can break it. The [frozen] clock_tree item compares cells, places and sinks, not wires, so it does not see the change.
      - high
      - Taken in part. Clock nets are never routed again as neighbours, and the stage's wire check compares every net of release 1.0 outside its lists with release 1.0's wires and stops on any clock net routed again other than the new flops' leaf. Neighbours are taken on a fixed halo of 0.1 um on M1 and M2 (M3 since 017ee1e no more, as it blocks no pin), nets whose pins spread over 40 um only where their metal overlaps a new cell (195f8cf, after the scan enable trunk came back from a reroute at 460 ps of slew on run r12), and those left blocking after a round are added from the router's violations. The routing session holds the other nets as special wires, against which the router checks no corner spacing; the corner step after the repair pass finds what that leaves with the router's own check, where every net is regular, and draws the ECO's line ends past the held ones that they face (trials e11 to e15, runs r14 and r15).
-     - the wire check of runs r12 to r15, seen to fail on a copy with one held net's wire taken off (make eco-checks-faults), the corner step's verification, seen to fail on a copy with an extension laid over a held wire, sign-off's routing and DRC checks of runs r14 and r15, and the clock script on the ECO database of runs r12 to r15
+     - the wire check of runs r12 to r15 and r17, seen to fail on a copy with one held net's wire taken off (make eco-checks-faults), the corner step's verification, seen to fail on a copy with an extension laid over a held wire, sign-off's routing and DRC checks of runs r14 and r15, and the clock script on the ECO database of runs r12 to r15 and r17
    * - E7
      - All nine flops go into chain 11, which grows from 443 to 452 while the other 15 core chains stay at 443. The floorplan check fails when a domain's chains differ by more than one flop, and the plan runs it on the ECO database.
      - medium
      - Not taken. The change is to stitch the nine flops into the nearest core chain, so chain 11 grows to 452. The floorplan check takes the allowed spread of a domain's chains as a setting, one flop for release 1.0 and nine for the ECO, and shift takes nine more cycles a pattern.
-     - the floorplan check and the scan shift simulation on the ECO database of runs r12 to r15, and the floorplan check at release 1.0's bar on that database, which fails as it should (make eco-checks-faults)
+     - the floorplan check and the scan shift simulation on the ECO database of runs r12 to r15 and r17, and the floorplan check at release 1.0's bar on that database, which fails as it should (make eco-checks-faults)
    * - E8
      - ``files.odb`` and ``files.gds`` of the ECO configuration name ``build/eco1/final/medora_prp.odb`` and ``.gds``. No make target writes them, since the ECO stage writes ``6_final.odb`` and ``6_final.gds`` under ``build/eco1/pnr``. Every layout and timing check of the ECO sign-off fails for a missing file.
      - high
      - Taken. ``files.odb`` and ``files.gds`` name ``6_final.odb`` and ``6_final.gds`` of the ECO's work area.
-     - the ECO sign-off of runs r12 to r15
+     - the ECO sign-off of runs r12 to r15 and r17
    * - E9
      - The ECO configuration as committed has no [frozen] table and no goals, so no start cell moved, at most 400 cells added, and ports, pins, pin order, outline and clock tree unchanged are never checked. A table whose ``except`` lists only fill fails placement on the 147 swept cells and clock_tree on the 9 new flops, which sign-off counts as a removed cell and an added sink.
      - high
-     - Taken. The [frozen] table keeps ports, pins, pin_order, outline, placement and clock_tree against release 1.0's final database. Its except list (the nine flops and the swept gates by name) is written from the stage report by ``eco/scripts/frozen_except.py``. Fill is not listed, because the check does not count it. The goals are ``cells_added`` at most 400 and ``cells_moved`` at 0.
-     - the frozen and goals checks of the ECO sign-off of runs r12 to r15. A trial run of the frozen check with fill alone under except failed on the swept gates and new flops, and on the unmatched fill entry
+     - Taken. The [frozen] table keeps ports, pins, pin_order, outline, placement and clock_tree against release 1.0's final database. Its except list (the nine flops and the swept gates by name) is written from the stage report by ``eco/scripts/frozen_except.py``. Fill is not listed, because the check does not count it. The goals are ``cells_added`` at most 400 and ``cells_moved`` at 0, and since the timing step (after run r15) ``cells_resized`` at most 11, the count that its analysis plans: sign-off counts a start cell whose master changed in place as resized, which the placement keep allows.
+     - the frozen and goals checks of the ECO sign-off of runs r12 to r15 and r17. A trial run of the frozen check with fill alone under except failed on the swept gates and new flops, and on the unmatched fill entry
    * - E10
      - As committed, ``eco/design.json`` runs release 1.0's twelve bench runs, and ``eco/patches`` holds no bench patch although the plan lists one. No run writes ``CONTROL`` [15:8] while a lane runs. A netlist patch that applies lane 0's clear to lane 1's load therefore passes gatesim on the ECO netlist, a mutant in the request or run-copy logic survives the bench, and only equiv can show either.
      - medium
      - Taken. The bench patch (``eco/patches/40-tb.patch``) adds the group clear tests against the patched model's cases, and joins release 1.0's tests two to a run so that twelve runs hold all of them.
-     - the ECO's bench, coverage, mutants and gatesim in the ECO sign-off of runs r12 to r15, and the ECO bench in CI
+     - the ECO's bench, coverage, mutants and gatesim in the ECO sign-off of runs r12 to r15 and r17, and the ECO bench in CI

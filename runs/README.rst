@@ -209,8 +209,30 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0 (1.0), 0 (ECO: routing check and deck)
      - 70,243 placed (1.0), 70,430 (ECO)
      - 9,688 (1.0), 9,706.7 (ECO)
+   * - r16
+     - e5850ec
+     - 6
+     - stopped after 1 h 36 min, during release 1.0's sign-off and the ECO stage's first routing pass beside it: its commit still listed the slack row that trial e17 showed no longer failing, so the run was started again as r17 from the commit without it. Release 1.0's stages had reached GDS and views in 1 h 32 min. No record of its own
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - `r17 <r17_release_1_1/record.rst>`_
+     - aaf4218, from a clean clone with an empty build folder
+     - 6
+     - release 1.0 and functional ECO 1 with the timing step, full sign-off of both
+     - +16.0 (1.0), +12.5 (ECO)
+     - 0 (1.0), 0 (ECO)
+     - +9.5 (1.0), +8.8 (ECO)
+     - 0
+     - 0 (1.0), 0 (ECO: routing check and deck)
+     - 70,243 placed (1.0), 70,430 (ECO)
+     - 9,688 (1.0), 9,706.7 (ECO)
 
-The trials of functional ECO 1's stage, e01 to e15, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
+The trials of functional ECO 1's stage, e01 to e17, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
 
 The clock structure trials c0 to c7 (from r05's placed database), c8 to c23 (from the placed database of the fixed outline) and c25 (from r10's placement), to the tree stage and global route, are recorded in `clock_trials <clock_trials/record.rst>`_.
 

@@ -126,3 +126,6 @@ Hand-off view read-back
    * - ``eco/scripts/eco_corner.py``, the corner step's verification in a session of its own
      - a copy of run r14's cornered database in which the ECO net ``_000253_`` gets an extension of a later round laid over the held wire of ``_023016_`` on M3 (``eco/scripts/bad_corner.py``, ``make eco-checks-faults``); again on run r15's, after 31c708f stopped end-of-line keep-out markers from taking extensions back
      - r14: 2 markers not on the round's start, 1 extensions beside them taken back (_000253_); new: Min Area M3 _000253_, Short M3 _000253_ and _023016_ at 192.3480 71.3470. r15: 1 markers not on the round's start (and 3 end-of-line keep-out, not judged), 1 extensions beside them taken back (_000253_); new: Short M3 _000253_ and _023016_ at 192.3480 71.0460
+   * - ``eco/scripts/eco_timing.py``, the timing step's footprint comparison of a cell and its threshold-voltage twin
+     - a copy of the kit's SL cell views in which pin A's first rectangle of ``NAND2x1_ASAP7_75t_SL`` is moved right by 36 nm (``eco/scripts/bad_footprint.py``, ``make eco-checks-faults``), read beside the kit's R views; the kit's own ``NAND2x2_ASAP7_75t_SL`` in the same copy is the control, and must still be taken. Run by hand on trial e17's build folder with the commands of that make target, then by ``make eco-checks-faults`` on run r17's ECO database
+     - twins of NAND2x2_ASAP7_75t_R: ['NAND2x2_ASAP7_75t_SL']; twins of NAND2x1_ASAP7_75t_R: []; not a twin: NAND2x1_ASAP7_75t_SL, footprint differs from NAND2x1_ASAP7_75t_R (exit 1)

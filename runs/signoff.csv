@@ -33,8 +33,8 @@ medora_prp_eco1,exceptions,23
 medora_prp_eco1,hold_slack_ns,0.003596
 medora_prp_eco1,max_delays_ns,16.0935
 medora_prp_eco1,period_ns,0.8888
-medora_prp_eco1,power_mw,105.425
-medora_prp_eco1,setup_slack_ns,-0.055881
+medora_prp_eco1,power_mw,105.426
+medora_prp_eco1,setup_slack_ns,0.012471
 medora_prp_eco1,synth_cells,65719
 medora_prp_eco1,timed_endpoints,33938
 medora_prp_eco1,window_throughput,270984

@@ -70,3 +70,11 @@ The ECO stage was built up in trials on release 1.0's final database (run r11's 
      - After run r14, on the same database as e13 and e14: the corner step's verification no longer takes an extension back for an end-of-line keep-out marker, which the router's check reads on about 300 of release 1.0's own line ends in the ECO's area and on 51 of the ECO's before any extension, where sign-off found none (commit 31c708f)
      - Round 1: 349 line ends extended; 1 new marker judged (minimum width on ``net9235``), its extension taken back, 2 end-of-line keep-out markers not judged. Round 2: 1 more extension, no new marker. After: 349 extensions on 239 nets, 6 corner markers on ECO nets, all where both nets' metal already runs side by side, none of them in sign-off's routing list of run r13 or r14. ``_001873_`` with ``_037633_``, the one marker of run r14, is mended
      - Run r15 repeated these figures in the ECO stage, and sign-off's routing check and deck pass on its database
+   * - e16
+     - After run r15, on a copy of r15's build folder (its repair pass's routed database, ``eco_repair_routed.odb``, extracted in a session of its own): the timing step (``eco/scripts/eco_timing.py``) run by hand four times while it was written. Each run took 31 to 41 s on 4 threads
+     - Runs 1 and 2 stopped at once (``path pin u_allocator.work_pending_count_q[12]$_SDFFE_PN0P_/D has no instance in the database``): STA prints a flat name's bus brackets plain and the database keeps them escaped, and the first mend unescaped them the wrong way. Run 3 swapped nothing in 0 trials: STA gives a path's pins from its end back, so the only candidate was the clock mux before the launching register, and the footprint comparison refused every twin, whose implant layers (RVTN, SLVTN) differ by name only. Run 4, with pins taken from the start, the data part after the last register output, and implant layers compared by their boxes: the ECO's own timing read -55.9 ps at SS before (sign-off read -55.9 ps on r15's final database), 13 endpoints under the 10 ps target, 12 of them failing; 194 trials, 12 cells swapped from R to SL (11 start cells, 1 new cell), none refused for hold; +12.5 ps after, hold at FF +8.8 ps before and after, 4,859 to 4,871 SLVT cells of 70,430
+     - Into the ECO stage after the repair pass (commit e5850ec), with the wire check over its step (an empty list), the goal ``cells_resized`` at most 11 and a bad input for its footprint comparison
+   * - e17
+     - The ECO stage with the timing step (commit e5850ec's scripts, but for the order of the step's report lines), ``make eco-views`` on 6 threads in a copy of r15's build folder without its sign-off, so release 1.0's stages were kept by content; then ``signoff run signoff/medora_prp_eco1.toml`` into a folder of its own. Run r16 ran beside it
+     - Stage and views 1 h 14 min; the timing step repeated e16's run 4 exactly (37 s), and the corner step and the wire check repeated r15 (timing step to its database: 0 nets changed). Sign-off 22 min 16 s, 9.5 GB: SIGNOFF FAIL, 28 passed, failed only slack, because nothing failed under its pending row any more, and record, because setup moved from -55.9 to +12.5 ps. Setup +12.5 ps at SS (``candidate_q[6]`` to ``work_pending_count_q[12]``; ``next_lane_q[1]`` to ``group_clear[2]`` +15.8 ps), hold +8.8 ps at FF in func and +3.6 ps at SS in shift as on r15, 11 cells resized, 252 added, 65 removed, none moved, frozen passes, power 105.43 mW (105.42 on r15), leakage 2.990 mW at TT (2.989)
+     - Slack row taken out of ``signoff/pending`` (aaf4218), and the run of record started from a clean clone of that commit (run r17)
