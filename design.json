@@ -49,17 +49,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=r1",
-      "+test=extreme",
-      "+test=registers",
-      "+test=r3",
+      "+test=idle,registers,ring_reset:2",
+      "+test=r1,extreme",
+      "+test=r3,core_reset:3",
       "+test=r4",
       "+test=allocation",
-      "+test=ring_reset +seed=2",
-      "+test=core_reset +seed=3",
-      "+test=rx_reset +seed=4",
-      "+test=resets +seed=5"
+      "+test=rx_reset:4,resets:5",
+      "+test=clear_lane,clear_two_lanes",
+      "+test=clear_all_lanes",
+      "+test=clear_runs",
+      "+test=clear_resets"
     ]
   },
   "spec": "doc/specification.rst",

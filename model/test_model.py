@@ -438,6 +438,188 @@ class ProfilerTest(unittest.TestCase):
         self.assertEqual(taps, [taps[2]] * 3)
 
 
+# GROUP CLEAR
+
+def four_groups():
+    state = lane_from_reset([(100, 50), (600, 40), (1100, 30), (1600, 20)])
+    state.groups[3].pending_start = 1700
+    state.groups[3].pending_count = 1
+    return state
+
+
+def peak_totals(peaks):
+    totals = [0] * model.LAGS
+    for lag, magnitude in peaks.items():
+        totals[lag] = magnitude
+    return [model.Correlation(8, totals, [], False)]
+
+
+class GroupClearTest(unittest.TestCase):
+    def test_clear_places_from_nothing(self):
+        state = four_groups()
+        peaks = [(300, 90), (310, 80), (1605, 70)]
+        trace = []
+        cleared = model.allocate(state, peaks, [10 ** 9] * 4, 0x18, 2, trace, clear=True)
+        fresh = model.allocate(model.LaneState(), peaks, [0] * 4, 0x18, 2)
+        self.assertEqual(trace, [(300, "placed 0"), (310, "conflict touched"), (1605, "placed 1")])
+        self.assertEqual(cleared.enables(), fresh.enables())
+        self.assertEqual(starts(cleared)[:2], starts(fresh)[:2])
+        self.assertEqual(starts(cleared), [297, 1602, 1097, 1597])
+        self.assertEqual(counts(cleared), [0, 0, 0, 0])
+        self.assertEqual(cleared.tap_assignment(), 0x3 << 44 | 1597 << 33 | 1097 << 22 | 1602 << 11 | 297)
+
+        # The same peaks without the clear only start a count
+        kept = model.allocate(state, peaks, [50, 40, 30, 20], 0x18, 2)
+        self.assertEqual(starts(kept), [97, 597, 1097, 1597])
+        self.assertEqual(kept.enables(), 0xF)
+
+    def test_clear_without_peaks(self):
+        state = four_groups()
+        cleared = model.allocate(state, [], [1, 2, 3, 4], 0x18, 2, clear=True)
+        self.assertEqual(cleared.enables(), 0)
+        self.assertEqual(cleared.group_state_register(), 0)
+        self.assertEqual(cleared.pending_starts(), 0)
+        self.assertEqual(starts(cleared), [97, 597, 1097, 1597])
+        self.assertEqual(cleared.groups[3].pending_start, 1700)
+        self.assertEqual(state.enables(), 0xF)
+
+    def test_clear_under_random_states(self):
+        rng = random.Random(17)
+        state = model.LaneState()
+        for _ in range(500):
+            peaks = []
+            for _ in range(int(rng.random() * 8)):
+                lag = int(rng.random() * 2048)
+                if all(abs(lag - other) > 1 for other, _ in peaks):
+                    peaks.append((lag, 1 + int(rng.random() * 5000)))
+            peaks.sort(key=lambda peak: (-peak[1], peak[0]))
+            strengths = [int(rng.random() * 5000) for _ in range(4)]
+            count = int(rng.random() * 4)
+            margin = int(rng.random() * 64)
+            if rng.random() < 0.2:
+                cleared = model.allocate(state, peaks, strengths, margin, count, clear=True)
+                fresh = model.allocate(model.LaneState(), peaks, [0] * 4, margin, count)
+                self.assertEqual(cleared.enables(), fresh.enables())
+                self.assertEqual(counts(cleared), [0, 0, 0, 0])
+                for index, g in enumerate(cleared.groups):
+                    expected = fresh.groups[index].start if g.enable else state.groups[index].start
+                    self.assertEqual(g.start, expected)
+                state = cleared
+            else:
+                state = model.allocate(state, peaks, strengths, margin, count)
+
+    def test_run_lanes(self):
+        self.assertEqual(model.run_lanes(0x42, 5), [1, 6, 1, 6, 1])
+        self.assertEqual(model.run_lanes(0x80, 2), [7, 7])
+        self.assertEqual(model.run_lanes(0xFF, 10), list(range(8)) + [0, 1])
+
+    def test_write_during_own_run_waits(self):
+        profiler = model.Profiler()
+        profiler.run_correlated(2, peak_totals({100: 500, 900: 400}))
+        profiler.start_run(2)
+        profiler.write_control(0x401)
+        self.assertEqual(profiler.clears_pending(), 0x04)
+        result = profiler.finish_run(peak_totals({300: 500}))
+        self.assertFalse(result.cleared)
+        self.assertEqual(result.state.enables(), 0x7)
+        self.assertEqual(profiler.clears_pending(), 0x04)
+        result = profiler.run_correlated(2, peak_totals({300: 500}))
+        self.assertTrue(result.cleared)
+        self.assertEqual(result.tap_assignment(), 0x1 << 44 | 297 << 22 | 897 << 11 | 297)
+        self.assertEqual(profiler.clears_pending(), 0)
+
+    def test_write_in_start_cycle(self):
+        profiler = model.Profiler()
+        profiler.start_run(0, control=0x101)
+        self.assertFalse(profiler.run_clear)
+        self.assertEqual(profiler.clears_pending(), 0x01)
+        profiler.finish_run(peak_totals({100: 500}))
+        self.assertTrue(profiler.run_correlated(0, peak_totals({100: 500})).cleared)
+
+        # With a request already held, both runs clear
+        profiler.write_control(0x101)
+        profiler.start_run(0, control=0x101)
+        self.assertTrue(profiler.finish_run(peak_totals({100: 500})).cleared)
+        self.assertTrue(profiler.run_correlated(0, peak_totals({100: 500})).cleared)
+        self.assertFalse(profiler.run_correlated(0, peak_totals({100: 500})).cleared)
+
+    def test_status_falls_with_the_store(self):
+        profiler = model.Profiler()
+        profiler.run_correlated(5, peak_totals({100: 500, 900: 400}))
+        profiler.write_control(0x2001)
+        self.assertEqual(profiler.clears_pending(), 0x20)
+        profiler.start_run(5)
+        self.assertEqual(profiler.clear_requests, 0)
+        self.assertEqual(profiler.clears_pending(), 0x20)
+        self.assertEqual(profiler.lanes[5].enables(), 0x3)
+        profiler.finish_run(peak_totals({1500: 500}))
+        self.assertEqual(profiler.clears_pending(), 0)
+        self.assertEqual(profiler.lanes[5].enables(), 0x1)
+        self.assertEqual(profiler.lanes[5].group_lags_registers(), (1497 | 897 << 16, 0))
+
+    def test_read_modify_write_never_requests_again(self):
+        profiler = model.Profiler()
+        profiler.run_correlated(0, peak_totals({100: 500}))
+        profiler.write_control(0x101)
+        value = profiler.read_control()
+        self.assertEqual(value, 0x1)
+
+        # Lane 0's clear is taken between the read and the write
+        profiler.start_run(0)
+        profiler.write_control(value | 0x800)
+        self.assertEqual(profiler.clear_requests, 0x08)
+        self.assertTrue(profiler.finish_run(peak_totals({400: 500})).cleared)
+        self.assertFalse(profiler.run_correlated(0, peak_totals({400: 500})).cleared)
+        self.assertEqual(profiler.clears_pending(), 0x08)
+
+    def test_other_lane_and_lane_not_enabled(self):
+        profiler = model.Profiler()
+        for lane in model.run_lanes(0x05, 2):
+            profiler.run_correlated(lane, peak_totals({100 + 200 * lane: 500}))
+        profiler.start_run(0)
+        profiler.write_control(0x2401)
+        self.assertFalse(profiler.finish_run(peak_totals({700: 500})).cleared)
+        self.assertEqual(profiler.lanes[0].enables(), 0x3)
+        self.assertTrue(profiler.run_correlated(2, peak_totals({700: 500})).cleared)
+        self.assertEqual(profiler.lanes[2].tap_assignment(), 0x1 << 44 | 697)
+        for lane in model.run_lanes(0x05, 4):
+            self.assertFalse(profiler.run_correlated(lane, peak_totals({700: 500})).cleared)
+        self.assertEqual(profiler.clears_pending(), 0x20)
+
+    def test_run_enable_cleared_holds_requests(self):
+        profiler = model.Profiler()
+        profiler.write_control(0x0300)
+        self.assertEqual(profiler.read_control(), 0)
+        profiler.write_control(0x0000)
+        profiler.write_control(0x0001)
+        self.assertEqual(profiler.clears_pending(), 0x03)
+
+    def test_all_lanes_at_once(self):
+        profiler = model.Profiler()
+        lanes = model.run_lanes(0xFF, 16)
+        cleared = []
+        for index, lane in enumerate(lanes):
+            profiler.start_run(lane)
+            if index == 3:
+                profiler.write_control(0xFF01)
+                self.assertEqual(profiler.clears_pending(), 0xFF)
+            cleared.append(profiler.finish_run(peak_totals({100: 500})).cleared)
+        self.assertEqual(cleared, [False] * 4 + [True] * 4 + [True] * 4 + [False] * 4)
+        self.assertEqual(profiler.clears_pending(), 0)
+
+    def test_core_reset_drops_requests(self):
+        profiler = model.Profiler()
+        profiler.run_correlated(1, peak_totals({100: 500}))
+        profiler.write_control(0x0301)
+        profiler.start_run(1)
+        profiler.core_reset()
+        self.assertEqual(profiler.clears_pending(), 0)
+        self.assertEqual(profiler.read_control(), 0)
+        self.assertEqual(profiler.lanes[1].enables(), 0)
+        self.assertFalse(profiler.run_correlated(0, peak_totals({100: 500})).cleared)
+        self.assertFalse(profiler.run_correlated(1, peak_totals({100: 500})).cleared)
+
+
 # GENERATED CASES
 
 class GeneratedCasesTest(unittest.TestCase):

@@ -22,17 +22,20 @@ module prp_csr #(
   output logic [7:0]         floor_multiple,
   output logic [11:0]        hysteresis,
   output logic [2:0]         group_select,
+  output logic [7:0]         group_clear,
 
   // Sequencer status and events
   input  logic               run_active,
   input  logic               assignment_pending,
   input  logic [2:0]         run_lane,
+  input  logic               run_clear,
   input  logic [2:0]         phase,
   input  logic [8:0]         windows_done,
   input  logic               rx_ready,
   input  logic               run_done,
   input  logic               capture_failed,
   input  logic               saturated,
+  input  logic [7:0]         group_clear_taken,
 
   // Detector results
   input  logic [41:0]        floor_sum,
@@ -273,12 +276,29 @@ module prp_csr #(
     end
   end
 
+  // Group clear requests
+  // A request set by a write in the cycle that its lane's run starts stays
+  // set, so it waits for the next run of that lane.
+  logic [7:0] group_clear_q;
+  logic [7:0] group_clear_set;
+
+  assign group_clear_set = (register_write && access_address_q == ADDRESS_CONTROL) ? access_data_q[15:8] : 8'h00;
+
+  always_ff @(posedge clock) begin
+    if (core_reset) begin
+      group_clear_q <= 8'h00;
+    end else begin
+      group_clear_q <= (group_clear_q & ~group_clear_taken) | group_clear_set;
+    end
+  end
+
   assign run_enable = control_q;
   assign lane_enable = lane_enable_q;
   assign windows = windows_q;
   assign floor_multiple = floor_multiple_q;
   assign hysteresis = hysteresis_q;
   assign group_select = group_select_q;
+  assign group_clear = group_clear_q;
   assign bank_read_lag = bank_address_q;
 
   // READ SELECT
@@ -292,8 +312,10 @@ module prp_csr #(
   logic [41:0] selected_floor_q;
   logic [7:0]  selected_peak_count_q;
   logic        peak_present;
+  logic [7:0]  clear_pending;
 
   assign peak_present = {1'b0, peak_select_q} < peak_count;
+  assign clear_pending = group_clear_q | ({7'h00, run_clear} << run_lane);
 
   always_ff @(posedge clock) begin
     if (access_state_q == ACCESS_DECODE) begin
@@ -316,7 +338,7 @@ module prp_csr #(
       ADDRESS_WINDOWS: read_value = {24'h0, windows_q};
       ADDRESS_FLOOR_MULTIPLE: read_value = {24'h0, floor_multiple_q};
       ADDRESS_HYSTERESIS: read_value = {20'h0, hysteresis_q};
-      ADDRESS_STATUS: read_value = {14'h0, rx_ready, windows_done, phase, run_lane, assignment_pending, run_active};
+      ADDRESS_STATUS: read_value = {6'h0, clear_pending, rx_ready, windows_done, phase, run_lane, assignment_pending, run_active};
       ADDRESS_RUN_COUNT: read_value = run_count_q;
       ADDRESS_CAPTURE_FAILS: read_value = capture_fails_q;
       ADDRESS_EVENTS: read_value = {30'h0, events_q};

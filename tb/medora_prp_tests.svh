@@ -298,6 +298,11 @@ task automatic test_registers();
     write(RW_INDEX[i], RW_RESET[i]);
   end
 
+  // CLEAR REQUESTS
+  // The ones written to CONTROL above requested a clear of every lane. The
+  // bits read 0 in CONTROL, writes of 0 left the requests, and no run started.
+  expect_field(REG_STATUS, pending_bits(8'hFF), 32'h03FC_0001, "pending clears after CONTROL was written with ones");
+
   // READ-ONLY REGISTERS
   for (int i = 0; i < 13; i++) begin
     read(RO_INDEX[i], previous);
@@ -1173,6 +1178,1018 @@ task automatic test_resets();
   check_value("peaks with a floor multiple of 0", bench_peaks, 16);
 endtask
 
+// LANE GROUP CLEAR
+localparam int PHASE_IDLE      = 0;
+localparam int PHASE_CAPTURE   = 1;
+localparam int PHASE_CORRELATE = 2;
+localparam int PHASE_DETECT    = 3;
+localparam int PHASE_ALLOCATE  = 4;
+localparam int PHASE_WAIT      = 5;
+
+typedef struct {
+  logic [47:0] tap;
+  logic [31:0] lags_lo;
+  logic [31:0] lags_hi;
+  logic [31:0] state;
+} groups_t;
+
+function automatic logic [31:0] clear_bits(input logic [7:0] lanes);
+  return {16'd0, lanes, 8'd0};
+endfunction
+
+function automatic logic [31:0] pending_bits(input logic [7:0] lanes);
+  return {6'd0, lanes, 18'd0};
+endfunction
+
+function automatic groups_t lane_groups(input int lane);
+  return '{tap: tap_value(lane), lags_lo: group_lags_lo_value(lane), lags_hi: group_lags_hi_value(lane),
+           state: group_state_value(lane)};
+endfunction
+
+// Evaluates the bench's copy of a lane on the totals of a case run, with or
+// without a clear, and also gives the groups of the other choice.
+function automatic void evaluate(input int lane, input int bank_run, input logic [7:0] multiple,
+                                 input logic [11:0] hysteresis, input bit cleared,
+                                 output groups_t chosen, output groups_t other);
+  detect_from_case(bank_run, 1, multiple);
+  save_lane(lane);
+  if (!cleared)
+    clear_lane(lane);
+  allocate(lane, hysteresis);
+  other = lane_groups(lane);
+  restore_lane(lane);
+  if (cleared)
+    clear_lane(lane);
+  allocate(lane, hysteresis);
+  chosen = lane_groups(lane);
+endfunction
+
+task automatic check_lane_groups(input int lane, input groups_t expected, input string what);
+  check_groups(lane, expected.lags_lo, expected.lags_hi, expected.state, what);
+endtask
+
+task automatic check_transfer(input int index, input int lane, input groups_t expected, input string what);
+  if (tap.transfers.size() <= index) begin
+    fail($sformatf("%s: assignment %0d missing", what, index));
+    return;
+  end
+  check_value({what, ": tap_assign"}, tap.transfers[index].assign_value, expected.tap);
+  check_value({what, ": tap_lane"}, tap.transfers[index].lane, lane);
+endtask
+
+// Polls STATUS until its phase is the one given, and returns the last value.
+task automatic wait_phase(input int phase, input real timeout_ns, input string what, output logic [31:0] status);
+  realtime limit;
+  limit = $realtime + timeout_ns;
+  read(REG_STATUS, status);
+  while (int'(status[7:5]) != phase && $realtime < limit) begin
+    #(200.0);
+    read(REG_STATUS, status);
+  end
+  if (int'(status[7:5]) != phase)
+    fail($sformatf("%s: STATUS 0x%08h never showed phase %0d", what, status, phase));
+endtask
+
+// Writes CONTROL between two reads of STATUS that show the same phase and
+// lane, so that the write lands in that phase. The pending bits of the lanes
+// in `lanes` must read 0 before the write when `fresh` is set, and 1 after.
+task automatic clear_in_phase(input logic [7:0] lanes, input int run_lane, input int phase, input bit fresh,
+                              input string what);
+  logic [31:0] ahead;
+  logic [31:0] behind;
+  read(REG_STATUS, ahead);
+  write(REG_CONTROL, 32'h1 | clear_bits(lanes));
+  read(REG_STATUS, behind);
+  check_value($sformatf("%s: phase before the write", what), ahead[7:5], phase);
+  check_value($sformatf("%s: phase after the write", what), behind[7:5], phase);
+  check_value($sformatf("%s: lane before the write", what), ahead[4:2], run_lane);
+  if (fresh)
+    check_value($sformatf("%s: pending clears before the write", what), ahead[25:18] & lanes, 8'h00);
+  check_value($sformatf("%s: pending clears after the write", what), behind[25:18] & lanes, lanes);
+endtask
+
+// POLLING THROUGH A STORE
+// Reads of STATUS alternate with reads of GROUP_LAGS_LO and GROUP_STATE of
+// one lane, five idle ring cycles apart. Each read shows the lane's state
+// before the store of its evaluation or after it, and a single switch must
+// explain every read: the pending bit and the group registers change at the
+// same edge. A read that the node refuses as busy carries no value and is
+// left out.
+typedef struct {
+  int          index;
+  logic [31:0] value;
+  bit          answered;
+  longint      address_edge;       // core edges up to the ring edge of the address byte
+} poll_read_t;
+
+typedef struct {
+  bit      pending_before;
+  bit      pending_after;
+  groups_t groups_before;
+  groups_t groups_after;
+} store_view_t;
+
+poll_read_t polls[$];
+
+function automatic int poll_index(input int position);
+  if (position % 2 == 0)
+    return REG_STATUS;
+  return (position % 4 == 1) ? REG_GROUP_LAGS_LO : REG_GROUP_STATE;
+endfunction
+
+// Posts the reads from ring edge `first_edge` (0 for now) until `count` are
+// sent, or while `until_offers` assignments have not been offered and for
+// `count` more after that when `until_offers` is above 0. GROUP_SELECT must
+// already hold the lane.
+task automatic post_polls(input longint first_edge, input int count, input int until_offers);
+  longint starts[$];
+  logic [31:0] fillers[$];
+  longint start;
+  logic [31:0] filler;
+  answer_t answer;
+  logic [31:0] value;
+  int position;
+  int extra;
+  polls.delete();
+  position = 0;
+  extra    = 0;
+  while ((until_offers > 0) ? (tap.offers < until_offers || extra < count) : (position < count)) begin
+    if (until_offers > 0 && tap.offers >= until_offers)
+      extra++;
+    filler = $urandom;
+    ring.post(CMD_READ, ring.node, 8'(poll_index(position)), filler, 5, position == 0 ? first_edge - 2 : 0, start);
+    starts.push_back(start);
+    fillers.push_back(filler);
+    position++;
+  end
+  foreach (starts[i]) begin
+    ring.collect(starts[i], CMD_READ, ring.node, 8'(poll_index(i)), fillers[i], answer, value);
+    if (answer == ANSWER_NONE)
+      fail($sformatf("poll read %0d passed unanswered", i));
+    polls.push_back('{index: poll_index(i), value: value, answered: answer == ANSWER_ACK,
+                      address_edge: core_edges_by(ring_edge_at(starts[i] + 2))});
+  end
+endtask
+
+function automatic bit poll_matches(input poll_read_t poll, input int lane, input bit pending, input groups_t groups);
+  case (poll.index)
+    REG_STATUS:        return poll.value[18 + lane] == pending;
+    REG_GROUP_LAGS_LO: return poll.value == groups.lags_lo;
+    default:           return poll.value == groups.state;
+  endcase
+endfunction
+
+// Checks the polls against the view of the store and returns 1 when reads on
+// both sides of it were seen, so that the polls bracket the store.
+function automatic bit check_polls(input int lane, input store_view_t view, input string what);
+  int last_not_after;
+  int first_not_before;
+  int busy;
+  bit before_seen;
+  bit after_seen;
+  bit before_match;
+  bit after_match;
+  last_not_after   = -1;
+  first_not_before = polls.size();
+  busy = 0;
+  before_seen = 0;
+  after_seen  = 0;
+  foreach (polls[i]) begin
+    if (!polls[i].answered) begin
+      busy++;
+      continue;
+    end
+    before_match = poll_matches(polls[i], lane, view.pending_before, view.groups_before);
+    after_match  = poll_matches(polls[i], lane, view.pending_after, view.groups_after);
+    if (!before_match && !after_match)
+      fail($sformatf("%s: poll read %0d of register %0d is 0x%08h, neither before nor after the store",
+                     what, i, polls[i].index, polls[i].value));
+    if (!after_match)
+      last_not_after = i;
+    if (!before_match && first_not_before == polls.size())
+      first_not_before = i;
+    before_seen |= before_match && !after_match;
+    after_seen  |= after_match && !before_match;
+  end
+  if (last_not_after > first_not_before)
+    fail($sformatf("%s: poll read %0d shows the state after the store, and the later read %0d the state before it",
+                   what, first_not_before, last_not_after));
+  if (busy > polls.size() / 4)
+    fail($sformatf("%s: %0d of %0d poll reads were refused as busy", what, busy, polls.size()));
+  return before_seen && after_seen;
+endfunction
+
+// Reads of stores that apply a clear, from several runs, placed by their
+// address byte against the edge of each run's offer. The runs polled so all
+// evaluate sixteen peaks, so each store lies at the same distance from its
+// offer, and the reads of all of them are judged together: no read of STATUS
+// with the bit at 0 may come ahead of a read that shows the old groups, and no
+// read showing the new groups ahead of one with the bit at 1. Two registers
+// may be sampled up to STORE_SLACK cycles apart within their packets.
+localparam int STORE_SLACK = 10;
+
+typedef struct {
+  int offset;
+  bit status;
+  bit after;
+} store_read_t;
+
+store_read_t store_reads[$];
+
+function automatic void keep_store_reads(input int lane, input store_view_t view, input longint offer_edge);
+  bit before_match;
+  bit after_match;
+  foreach (polls[i]) begin
+    if (!polls[i].answered)
+      continue;
+    before_match = poll_matches(polls[i], lane, view.pending_before, view.groups_before);
+    after_match  = poll_matches(polls[i], lane, view.pending_after, view.groups_after);
+    if (before_match != after_match)
+      store_reads.push_back('{offset: int'(polls[i].address_edge - offer_edge), status: polls[i].index == REG_STATUS,
+                              after: after_match});
+  end
+endfunction
+
+function automatic string store_register(input store_read_t read);
+  if (read.status)
+    return "STATUS";
+  return "a group register";
+endfunction
+
+function automatic void check_store_reads(input string what);
+  foreach (store_reads[i])
+    foreach (store_reads[j])
+      if (store_reads[i].status != store_reads[j].status && store_reads[i].after && !store_reads[j].after
+          && store_reads[j].offset - store_reads[i].offset >= STORE_SLACK)
+        fail($sformatf("%s: %s read %0d cycles ahead of the offer shows the store, %s read %0d ahead does not",
+                       what, store_register(store_reads[i]), -store_reads[i].offset, store_register(store_reads[j]),
+                       -store_reads[j].offset));
+endfunction
+
+// GROUP CLEAR CASES OF THE MODEL
+// Each case runs from core reset over the lanes of its header, one window a
+// run, with a clear written during run r-1 wherever clears.hex names one for
+// run r. Every assignment, the lane's group registers after each run and the
+// pending bits during each run are compared with the case. The bench's own
+// allocation must give the case's blocks, and a cleared run's block must
+// differ from the same run without the clear.
+function automatic int case_lane(input int run);
+  return int'(case_result(run, 23));
+endfunction
+
+bit case_lane_cleared [8];        // a run of the lane has applied a clear
+
+// Evaluates a run of the case on the bench's copy of its lane and compares
+// the result with the case's block, with and without the clear.
+function automatic groups_t expect_case_run(input int run, input string what);
+  int lane;
+  bit cleared;
+  groups_t chosen;
+  groups_t other;
+  lane    = case_lane(run);
+  cleared = case_clears[run][8];
+  evaluate(lane, run, 8'(case_header(HEAD_MULTIPLE)), 12'(case_header(HEAD_HYSTERESIS)), cleared, chosen, other);
+  check_value({what, ": bench allocation against the case"}, chosen.tap, case_result(run, RESULT_TAP));
+  check_value({what, ": bench group state against the case"}, chosen.state, case_result(run, RESULT_GROUP_STATE));
+  check_value({what, ": bench group starts against the case"}, {chosen.lags_hi, chosen.lags_lo},
+              {case_result(run, RESULT_LAGS_HI)[31:0], case_result(run, RESULT_LAGS_LO)[31:0]});
+  if (cleared && !case_lane_cleared[lane]) begin
+    check_value({what, ": bench allocation without the clear against the case"}, other.tap,
+                case_uncleared_result(run, RESULT_TAP));
+    check_value({what, ": bench group state without the clear against the case"}, other.state,
+                case_uncleared_result(run, RESULT_GROUP_STATE));
+    check({case_result(run, RESULT_TAP), case_result(run, RESULT_GROUP_STATE)}
+          != {case_uncleared_result(run, RESULT_TAP), case_uncleared_result(run, RESULT_GROUP_STATE)},
+          {what, ": the case does not tell the clear apart"});
+  end
+  case_lane_cleared[lane] |= cleared;
+  return chosen;
+endfunction
+
+task automatic check_case_results(input int run, input int transfer, input groups_t expected, input string what);
+  check_transfer(transfer, case_lane(run), expected, what);
+  check_lane_groups(case_lane(run), expected, what);
+endtask
+
+// Reads STATUS during a run of the case and compares the lane and the pending bits.
+task automatic check_case_status(input int run, input logic [7:0] pending, input string what);
+  logic [31:0] status;
+  read(REG_STATUS, status);
+  check_value({what, ": lane in STATUS"}, status[4:2], case_lane(run));
+  check_value({what, ": pending clears in STATUS"}, status[25:18], pending);
+endtask
+
+task automatic start_clear_case(input string name, input int node);
+  load_clear_case(name);
+  power_up();
+  ring.enumerate(8'(node));
+  read_capability();
+  check_value($sformatf("%s: windows per run", name), case_header(HEAD_WINDOW_REG), 0);
+  for (int run = 0; run < case_runs; run++)
+    dsp.plans.push_back('{window: run, start_delay: 3, gap_word: -1, gap_length: 0, extra_words: 0});
+  program_run(8'(case_header(HEAD_LANES)), 1, 8'(case_header(HEAD_MULTIPLE)), 12'(case_header(HEAD_HYSTERESIS)));
+  clear_groups();
+  case_lane_cleared = '{default: 0};
+endtask
+
+// Runs of a case as the case writes them, from `first` to `last`, with
+// run_enable cleared during the last one when `stop` is set.
+task automatic run_case_runs(input int first, input int last, input bit stop, input string name);
+  groups_t expected;
+  string what;
+  for (int run = first; run <= last; run++) begin
+    what = $sformatf("%s run %0d", name, run);
+    wait_requests(run + 1, 80000.0, what);
+    check_case_status(run, case_clears[run][23:16], what);
+    if (run + 1 < case_runs && case_clears[run + 1][7:0] != 0 && !(stop && run == last))
+      write(REG_CONTROL, 32'h1 | clear_bits(case_clears[run + 1][7:0]));
+    if (stop && run == last)
+      write(REG_CONTROL, 0);
+    expected = expect_case_run(run, what);
+    wait_transfers(run + 1, 80000.0, what);
+    check_case_results(run, run, expected, what);
+  end
+endtask
+
+// clear_lane: the clear of lane 3 is written while the sequencer is idle after
+// run 1, whose assignment waits at the port. Its run 2 is polled through the
+// store.
+task automatic test_clear_lane();
+  logic [31:0] status;
+  store_view_t view;
+  groups_t expected [4];
+  longint release_edge;
+  int lane;
+
+  start_clear_case("clear_lane", 7);
+  lane = 3;
+  check_value("clear_lane: lanes", case_header(HEAD_LANES), 8'h08);
+  check_value("clear_lane: clear before run 2", case_clears[2][8:0], 9'h108);
+  tap.mode = READY_HIGH;
+  write(REG_CONTROL, 1);
+  run_case_runs(0, 0, 1, "clear_lane");
+
+  // RUN 1, THEN IDLE WITH ITS ASSIGNMENT WAITING
+  write(REG_CONTROL, 1);
+  wait_requests(2, 80000.0, "clear_lane run 1");
+  check_case_status(1, 8'h00, "clear_lane run 1");
+  tap.mode = READY_LOW;
+  write(REG_CONTROL, 0);
+  expected[1] = expect_case_run(1, "clear_lane run 1");
+  wait_offers(2, 80000.0, "clear_lane run 1");
+  wait_stopped(10000.0, "clear_lane run 1");
+  check_lane_groups(lane, expected[1], "clear_lane run 1");
+  check_value("clear_lane run 1: tap_assign waiting", tap_assign, expected[1].tap);
+  check_value("clear_lane run 1: tap_valid waiting", tap_valid, 1'b1);
+  write(REG_CONTROL, clear_bits(8'h08));
+  read(REG_STATUS, status);
+  check_value("clear_lane: STATUS with the clear written while idle", status & 32'h03FF_00FF,
+              pending_bits(8'h08) | 32'h0002_0002 | (lane << 2));
+  expect_register(REG_CONTROL, 0, "clear_lane: CONTROL with a clear pending");
+  core_cycles(3000);
+  expect_field(REG_STATUS, pending_bits(8'h08) | 32'h2, 32'h03FC_0003, "clear_lane: STATUS 3000 cycles later");
+  check_value("clear_lane run 1: tap_assign still waiting", tap_assign, expected[1].tap);
+  check_value("clear_lane: transfers while tap_ready is low", tap.transfers.size(), 1);
+
+  // RUN 2 APPLIES THE CLEAR
+  // It waits in phase 5 for run 1's assignment, which the bench takes at a
+  // known edge, and STATUS and the group registers are polled to the offer.
+  write(REG_CONTROL, 1);
+  wait_requests(3, 80000.0, "clear_lane run 2");
+  check_case_status(2, case_clears[2][23:16], "clear_lane run 2");
+  write(REG_CONTROL, 0);
+  wait_phase(PHASE_WAIT, 80000.0, "clear_lane run 2", status);
+  write(REG_GROUP_SELECT, lane);
+  view.pending_before = 1;
+  view.pending_after  = case_clears[2][24 + lane];
+  view.groups_before  = lane_groups(lane);
+  expected[2] = expect_case_run(2, "clear_lane run 2");
+  view.groups_after = expected[2];
+  release_edge = core.cycle + 40;
+  tap.release_edge = release_edge;
+  post_polls(0, 6, 3);
+  check(check_polls(lane, view, "clear_lane run 2"), "clear_lane run 2: the polls do not bracket the store");
+  tap.mode = READY_HIGH;
+  wait_transfers(3, 20000.0, "clear_lane run 2");
+  check_value("clear_lane: run 1 taken at the release", tap.transfers[1].cycle, release_edge);
+  check_transfer(1, lane, expected[1], "clear_lane run 1");
+  check_case_results(2, 2, expected[2], "clear_lane run 2");
+
+  // RUN 3 IS NOT CLEARED AGAIN
+  write(REG_CONTROL, 1);
+  run_case_runs(3, 3, 1, "clear_lane");
+  wait_stopped(10000.0, "clear_lane");
+  check_case_status(3, case_clears[3][31:24], "clear_lane after run 3");
+  expect_register(REG_RUN_COUNT, 4, "clear_lane: RUN_COUNT");
+endtask
+
+// clear_two_lanes: the clear of lanes 1 and 3 is written during run 3 of lane
+// 6. While run 4 applies lane 1's clear, CONTROL is read, and after its store
+// the value read is written back with the clear of lane 3, which must not
+// request lane 1 again. Lane 3 is then enabled alone and its run applies the
+// clear that waited for it.
+task automatic test_clear_two_lanes();
+  logic [31:0] control;
+  groups_t expected [7];
+  groups_t other;
+
+  start_clear_case("clear_two_lanes", 9);
+  check_value("clear_two_lanes: lanes", case_header(HEAD_LANES), 8'h42);
+  check_value("clear_two_lanes: clear before run 4", case_clears[4][8:0], 9'h10A);
+  tap.mode = READY_RANDOM;
+  write(REG_CONTROL, 1);
+  run_case_runs(0, 3, 0, "clear_two_lanes");
+
+  // RUN 4 AND THE READ-MODIFY-WRITE
+  wait_requests(5, 80000.0, "clear_two_lanes run 4");
+  check_case_status(4, case_clears[4][23:16], "clear_two_lanes run 4");
+  read(REG_CONTROL, control);
+  check_value("clear_two_lanes: CONTROL read with clears pending", control, 32'h1);
+  expected[4] = expect_case_run(4, "clear_two_lanes run 4");
+  wait_transfers(5, 80000.0, "clear_two_lanes run 4");
+  check_case_results(4, 4, expected[4], "clear_two_lanes run 4");
+  write(REG_CONTROL, control | clear_bits(8'h08));
+  check_case_status(5, case_clears[5][23:16], "clear_two_lanes run 5 after the read-modify-write");
+
+  // LANE 3, NOT ENABLED UNTIL NOW
+  // Run 6 is lane 3's first, so its groups come from nothing with or without
+  // the clear, and only STATUS shows the clear applied.
+  write(REG_LANE_ENABLE, 8'h08);
+  core.lane_mask = 8'h4A;
+  dsp.plans.push_back('{window: 0, start_delay: 3, gap_word: -1, gap_length: 0, extra_words: 0});
+  expected[5] = expect_case_run(5, "clear_two_lanes run 5");
+  wait_transfers(6, 80000.0, "clear_two_lanes run 5");
+  check_case_results(5, 5, expected[5], "clear_two_lanes run 5");
+  wait_requests(7, 80000.0, "clear_two_lanes run 6");
+  check_value("clear_two_lanes: lane of run 6", core.rise_lanes[6], 3);
+  expect_field(REG_STATUS, pending_bits(8'h08) | 32'h0000_000C, 32'h03FC_001C, "clear_two_lanes run 6: STATUS");
+  write(REG_CONTROL, 0);
+  evaluate(3, 0, 8'(case_header(HEAD_MULTIPLE)), 12'(case_header(HEAD_HYSTERESIS)), 1, expected[6], other);
+  check_value("clear_two_lanes run 6: first groups of lane 3 with and without the clear", expected[6].tap, other.tap);
+  wait_transfers(7, 80000.0, "clear_two_lanes run 6");
+  wait_stopped(10000.0, "clear_two_lanes run 6");
+  check_transfer(6, 3, expected[6], "clear_two_lanes run 6");
+  check_lane_groups(3, expected[6], "clear_two_lanes run 6");
+  expect_field(REG_STATUS, 32'h0, 32'h03FC_0000, "clear_two_lanes after run 6: STATUS");
+  check_lane_groups(1, expected[4], "clear_two_lanes: lane 1 after lane 3's run");
+  check_lane_groups(6, expected[5], "clear_two_lanes: lane 6 after lane 3's run");
+endtask
+
+// clear_all_lanes: round one places four groups on every lane, the clear of
+// all eight is written during run 7, and each run of round two applies its
+// lane's clear, so the pending bits fall one lane at a time. Lane 7 was
+// running at the write and is cleared only in run 15.
+task automatic test_clear_all_lanes();
+  logic [31:0] status;
+  start_clear_case("clear_all_lanes", 11);
+  check_value("clear_all_lanes: lanes", case_header(HEAD_LANES), 8'hFF);
+  check_value("clear_all_lanes: runs", case_runs, 16);
+  check_value("clear_all_lanes: clear before run 8", case_clears[8][8:0], 9'h1FF);
+  tap.mode = READY_PULSE;
+  write(REG_CONTROL, 1);
+  run_case_runs(0, 15, 1, "clear_all_lanes");
+  wait_stopped(10000.0, "clear_all_lanes");
+  read(REG_STATUS, status);
+  check_value("clear_all_lanes: pending clears after run 15", status[25:18], case_clears[15][31:24]);
+  for (int lane = 0; lane < 8; lane++)
+    check_lane_groups(lane, lane_groups(lane), $sformatf("clear_all_lanes: lane %0d at the end", lane));
+endtask
+
+// CLEAR IN EACH PHASE AND IN THE START CYCLE
+// Lanes 2 and 5 take turns with tap_ready low, so that every run waits in
+// phase 5 until the bench takes the assignment before it, and offers its own
+// a fixed number of cycles after that edge. Lane 2 gets a clear in each phase
+// of one of its runs: that run must ignore it and the next must apply it. The
+// offer of each lane 2 run fixes the edge at which the next lane 5 run starts,
+// and a clear of lane 5 is written a chosen number of core cycles before it.
+// A search over that lead finds the first write that waits for the following
+// run, which lands in the start cycle, and the write one cycle earlier, which
+// the run applies. Both are repeated with no clear pending. Lane 5 then
+// leaves LANE_ENABLE and lane 2 runs on alone. Runs without a write near
+// their offer are polled through their stores.
+localparam int CLEAR_PHASE_LANE = 2;
+localparam int CLEAR_START_LANE = 5;
+localparam int CLEAR_ROUNDS     = 11;                 // runs of lane 2: one to place groups, then five pairs
+localparam int CLEAR_MAX_RUNS   = 24;
+localparam int CLEAR_PHASES [5] = '{PHASE_CAPTURE, PHASE_CORRELATE, PHASE_DETECT, PHASE_WAIT, PHASE_ALLOCATE};
+localparam logic [7:0]  CLEAR_MULTIPLE   = 8'h10;     // sixteen peaks, the longest allocation
+localparam logic [11:0] CLEAR_HYSTERESIS = 12'h318;
+localparam int CLEAR_GUESS = 12;                      // first lead tried, in core cycles ahead of the offer
+
+// Search state: the largest lead known to wait for the following run and the
+// smallest known to be applied by the run that starts, each also seen with
+// no request pending, and the step of the search while one side is unknown.
+bit  start_late_known;
+bit  start_early_known;
+int  start_late;
+int  start_early;
+bit  start_late_fresh;
+bit  start_early_fresh;
+int  start_step;
+
+function automatic bit start_converged();
+  return start_late_known && start_early_known && start_early - start_late == 1;
+endfunction
+
+function automatic bit start_found();
+  return start_converged() && start_late_fresh && start_early_fresh;
+endfunction
+
+function automatic int next_lead();
+  if (!start_late_known && !start_early_known)
+    return CLEAR_GUESS;
+  if (!start_late_known)
+    return start_early - start_step;
+  if (!start_early_known)
+    return start_late + start_step;
+  if (start_early - start_late > 1)
+    return (start_late + start_early) / 2;
+  if (!start_late_fresh)
+    return start_late;
+  return start_early;
+endfunction
+
+// Window of a run: 0 is the workload case, 1 the r1_tail case. Lane 2 takes
+// the same window for the two runs of a phase and the other one for the next
+// pair, so that each of its runs tells a clear apart.
+function automatic int clear_window(input int lane, input int round);
+  if (lane == CLEAR_START_LANE)
+    return round % 2 == 0 ? 1 : 0;
+  if (round == 0)
+    return 0;
+  return ((round - 1) / 2) % 2 == 0 ? 1 : 0;
+endfunction
+
+function automatic longint core_edge_of(input longint ring_edge_number);
+  return core_edges_by(ring_edge_at(ring_edge_number));
+endfunction
+
+task automatic post_clear_write(input int lane, input longint last_edge, input string what);
+  answer_t answer;
+  logic [31:0] value;
+  longint start;
+  ring.post(CMD_WRITE, ring.node, 8'(REG_CONTROL), 32'h1 | clear_bits(8'(1 << lane)), 1, last_edge - 6, start);
+  ring.collect(start, CMD_WRITE, ring.node, 8'(REG_CONTROL), 32'h1 | clear_bits(8'(1 << lane)), answer, value);
+  check(answer == ANSWER_ACK, {what, ": clear not acknowledged"});
+endtask
+
+task automatic test_clear_runs();
+  logic [31:0] status;
+  groups_t expected [CLEAR_MAX_RUNS];
+  int lanes [CLEAR_MAX_RUNS];
+  groups_t other;
+  groups_t groups_ahead;
+  store_view_t view;
+  longint release_edge;
+  longint write_edge;
+  longint trial_edge;
+  longint trial_core;                 // core edges up to the ring edge of the write's last byte
+  longint poll_edge;
+  longint offer_edge;
+  int lead;
+  int delay [2];
+  int rounds [2];
+  bit trial;                          // a clear of lane 5 meets the start of the next run
+  bit trial_run;                      // that clear met the start of this run
+  bit trial_fresh;
+  bit pending_start;                  // lane 5 holds a request as its next run starts
+  bit start_enabled;
+  bit late;
+  bit cleared;
+  bit polled;
+  int lane;
+  int next_lane;
+  int round;
+  int phase;
+  int window;
+  int runs;
+  int stores_polled;
+  int spread;
+  int poll_shift;
+  string what;
+
+  load_case("workload");
+  void'(append_case("r1_tail"));
+  spread            = 0;
+  start_late_known  = 0;
+  start_early_known = 0;
+  start_late_fresh  = 0;
+  start_early_fresh = 0;
+  start_step        = 1;
+  pending_start     = 0;
+  start_enabled     = 1;
+  stores_polled     = 0;
+  trial             = 0;
+  store_reads.delete();
+  delay  = '{0, 0};
+  rounds = '{0, 0};
+  dsp.plans.push_back('{window: clear_window(CLEAR_PHASE_LANE, 0), start_delay: 3, gap_word: -1, gap_length: 0,
+                        extra_words: 0});
+
+  power_up();
+  ring.enumerate(8'd13);
+  read_capability();
+  tap.mode = READY_LOW;
+  program_run(8'((1 << CLEAR_PHASE_LANE) | (1 << CLEAR_START_LANE)), 1, CLEAR_MULTIPLE, CLEAR_HYSTERESIS);
+  write(REG_CONTROL, 1);
+
+  lane = CLEAR_PHASE_LANE;
+  runs = 0;
+  while (lane != CLEAR_PHASE_LANE || rounds[0] < CLEAR_ROUNDS) begin
+    if (runs == CLEAR_MAX_RUNS) begin
+      fail("clear runs: too many runs");
+      break;
+    end
+    round  = rounds[lane == CLEAR_START_LANE];
+    window = clear_window(lane, round);
+    phase  = (lane == CLEAR_PHASE_LANE && round % 2 == 1) ? CLEAR_PHASES[round / 2] : -1;
+    what   = $sformatf("clear run %0d, lane %0d", runs, lane);
+    lanes[runs] = lane;
+    trial_run = trial;
+    trial     = 0;
+
+    // The next run's lane and window, and lane 5 out once the search is done
+    if (lane == CLEAR_PHASE_LANE && start_enabled && start_found()) begin
+      write(REG_LANE_ENABLE, 8'(1 << CLEAR_PHASE_LANE));
+      start_enabled = 0;
+    end
+    next_lane = (start_enabled && lane == CLEAR_PHASE_LANE) ? CLEAR_START_LANE : CLEAR_PHASE_LANE;
+    dsp.plans.push_back('{window: clear_window(next_lane, rounds[next_lane == CLEAR_START_LANE] + (next_lane == lane)),
+                          start_delay: (next_lane == CLEAR_PHASE_LANE && rounds[0] + (next_lane == lane) == 1) ? 800 : 3,
+                          gap_word: -1, gap_length: 0, extra_words: 0});
+
+    // CAPTURE AND CORRELATION
+    wait_requests(runs + 1, 80000.0, what);
+    check_value({what, ": cap_lane"}, core.rise_lanes[runs], lane);
+    if (lane == CLEAR_PHASE_LANE && round == CLEAR_ROUNDS - 1)
+      write(REG_CONTROL, 0);
+    if (phase == PHASE_CAPTURE)
+      clear_in_phase(8'(1 << lane), lane, PHASE_CAPTURE, 1, what);
+    if (phase == PHASE_CORRELATE) begin
+      wait_falls(runs + 1, 20000.0, what);
+      clear_in_phase(8'(1 << lane), lane, PHASE_CORRELATE, 1, what);
+    end
+
+    // RELEASE
+    // The first run has no assignment before it and does not wait.
+    trial_edge = 0;
+    polls.delete();
+    if (runs > 0) begin
+      wait_phase(PHASE_WAIT, 80000.0, what, status);
+      check_value({what, ": lane waiting"}, status[4:2], lane);
+      if (phase == PHASE_WAIT)
+        clear_in_phase(8'(1 << lane), lane, PHASE_WAIT, 1, what);
+      if (next_lane == CLEAR_START_LANE && phase != PHASE_ALLOCATE && delay[window] > 0 && !start_found()
+          && !(pending_start && start_converged())) begin
+        // The write's last byte goes on a settled ring edge well ahead, and the
+        // release is placed so that the offer comes `lead` cycles after it.
+        lead         = next_lead();
+        trial        = 1;
+        trial_edge   = settled_ring_edge(ring.cycle + 40 + delay[window] / 4);
+        trial_core   = core_edge_of(trial_edge);
+        release_edge = trial_core + lead - delay[window];
+      end else begin
+        release_edge = core.cycle + 40;
+      end
+      if (release_edge <= core.cycle + 10)
+        fail($sformatf("%s: release edge %0d has passed", what, release_edge));
+      tap.release_edge = release_edge;
+
+      // DETECTION AND ALLOCATION
+      if (phase == PHASE_DETECT) begin
+        while (core.cycle < release_edge + 1200)
+          @(posedge clk_core);
+        clear_in_phase(8'(1 << lane), lane, PHASE_DETECT, 1, what);
+      end
+      if (phase == PHASE_ALLOCATE) begin
+        // About forty cycles ahead of the start cycle, by the lead that lands
+        // in it. Any ring edge will do, as a cycle more or less is of no account.
+        check(start_found(), {what, ": the start cycle is not known for the write in allocation"});
+        write_edge = ring.cycle + (release_edge + delay[window] - start_late - 40 - core.cycle) * 4 / 18;
+        while (core_edge_of(write_edge) + start_late + 40 > release_edge + delay[window])
+          write_edge--;
+        while (core_edge_of(write_edge + 1) + start_late + 40 <= release_edge + delay[window])
+          write_edge++;
+        post_clear_write(lane, write_edge, {what, ", in allocation"});
+      end
+      if (trial_edge > 0)
+        post_clear_write(CLEAR_START_LANE, trial_edge, {what, ", ahead of the offer"});
+      // Polls of the runs known to apply a clear start 22 cycles later each
+      // time, so that over five of them the reads of STATUS cover every
+      // place against the store.
+      if (trial_edge == 0 && phase != PHASE_ALLOCATE && delay[window] > 0) begin
+        if ((lane == CLEAR_PHASE_LANE && round >= 2 && round % 2 == 0) || (lane == CLEAR_START_LANE && pending_start
+                                                                            && !trial_run)) begin
+          poll_shift = 22 * (spread % 5);
+          spread++;
+        end else begin
+          poll_shift = 11;
+        end
+        write(REG_GROUP_SELECT, lane);
+        poll_edge = ring.cycle + (release_edge + delay[window] - 400 + poll_shift - core.cycle) * 4 / 18;
+        post_polls(poll_edge, 14, 0);
+      end
+    end
+
+    // OFFER
+    wait_offers(runs + 1, 80000.0, what);
+    offer_edge = tap.offer_edges[runs];
+    if (runs > 0) begin
+      if (delay[window] > 0 && offer_edge - release_edge != delay[window])
+        $display("NOTE %s: offer %0d cycles after the release, %0d before", what, offer_edge - release_edge, delay[window]);
+      delay[window] = int'(offer_edge - release_edge);
+    end
+    if (trial)
+      lead = int'(offer_edge - trial_core);
+
+    // RESULT OF THE RUN
+    // STATUS is read in the next run. Lane 2's bit is its request, and lane
+    // 5's shows whether a clear of lane 5 waits or was applied.
+    read(REG_STATUS, status);
+    groups_ahead = lane_groups(lane);
+    late = 0;
+    if (lane == CLEAR_PHASE_LANE) begin
+      cleared = round >= 2 && round % 2 == 0;
+      check_value({what, ": lane 2 pending after the store"}, status[18 + CLEAR_PHASE_LANE], phase >= 0);
+      check_value({what, ": lane 5 pending"}, status[18 + CLEAR_START_LANE], trial || pending_start);
+    end else begin
+      late = status[18 + CLEAR_START_LANE];
+      check_value({what, ": lane 2 pending as its run starts"}, status[18 + CLEAR_PHASE_LANE], rounds[0] % 2 == 0);
+      if (!trial_run && late)
+        fail({what, ": lane 5 pending with no clear written"});
+      cleared = pending_start || (trial_run && !late);
+      if (trial_run) begin
+        if (late)
+          $display("NOTE %s: a clear written %0d core cycles ahead of the offer waits for the next run", what, lead);
+        else
+          $display("NOTE %s: a clear written %0d core cycles ahead of the offer is applied by this run", what, lead);
+        trial_fresh = !pending_start;
+        if (late && start_early_known && lead >= start_early)
+          fail($sformatf("%s: a clear %0d cycles ahead waits, one %0d ahead was applied", what, lead, start_early));
+        if (!late && start_late_known && lead <= start_late)
+          fail($sformatf("%s: a clear %0d cycles ahead was applied, one %0d ahead waits", what, lead, start_late));
+        if (late && !start_early_known)
+          start_step *= 2;
+        if (!late && !start_late_known)
+          start_step *= 2;
+        if (late && (!start_late_known || lead >= start_late)) begin
+          start_late_fresh = (start_late_known && lead == start_late && start_late_fresh) || trial_fresh;
+          start_late_known = 1;
+          start_late = lead;
+        end
+        if (!late && (!start_early_known || lead <= start_early)) begin
+          start_early_fresh = (start_early_known && lead == start_early && start_early_fresh) || trial_fresh;
+          start_early_known = 1;
+          start_early = lead;
+        end
+      end
+      pending_start = late;
+    end
+    evaluate(lane, window, CLEAR_MULTIPLE, CLEAR_HYSTERESIS, cleared, expected[runs], other);
+    if (runs == 0)
+      check_value({what, ": bench allocation against the workload case"}, expected[runs].tap, case_result(0, RESULT_TAP));
+    if (lane == CLEAR_PHASE_LANE && round > 0)
+      check(expected[runs].tap != other.tap || expected[runs].state != other.state,
+            {what, ": the run does not tell a clear apart"});
+    check_value({what, ": tap_assign offered"}, tap_assign, expected[runs].tap);
+    check_value({what, ": tap_lane offered"}, tap_lane, lane);
+    check_lane_groups(lane, expected[runs], what);
+    if (polls.size() > 0) begin
+      view.pending_before = cleared || late || phase >= 0;
+      view.pending_after  = late || phase >= 0;
+      view.groups_before  = groups_ahead;
+      view.groups_after   = expected[runs];
+      polled = check_polls(lane, view, what);
+      if (cleared && !view.pending_after) begin
+        check(polled, {what, ": the polls do not bracket the store"});
+        keep_store_reads(lane, view, offer_edge);
+        stores_polled++;
+      end
+    end
+    rounds[lane == CLEAR_START_LANE]++;
+    runs++;
+    lane = next_lane;
+  end
+
+  // END
+  tap.mode = READY_HIGH;
+  wait_transfers(runs, 20000.0, "clear runs");
+  wait_stopped(10000.0, "clear runs");
+  for (int run = 0; run < runs; run++)
+    check_transfer(run, lanes[run], expected[run], $sformatf("clear run %0d", run));
+  expect_register(REG_RUN_COUNT, runs, "clear runs: RUN_COUNT");
+  expect_field(REG_STATUS, pending_bits(8'(pending_start << CLEAR_START_LANE)), 32'h03FC_0000,
+               "clear runs: pending clears at the end");
+  check(start_found(), $sformatf("clear runs: start cycle not found (waits at %0d, applied at %0d)", start_late, start_early));
+  $display("NOTE clear runs: %0d runs, a clear %0d cycles ahead of the offer lands in the start cycle, %0d stores polled",
+           runs, start_late, stores_polled);
+  check(stores_polled >= 3, "clear runs: fewer than three cleared stores polled");
+  check_store_reads("clear runs");
+endtask
+
+// CLEAR AND RESETS
+// A core reset drops every request and the run copy, whenever it meets the
+// write. A ring reset leaves them, and a CONTROL write that it cuts is made
+// whole or not at all. An rx reset leaves them, and the run that captures its
+// window again keeps its run copy. Writes in the first cycle after the core
+// and the ring reset end act as the interface specification says.
+task automatic clear_write_at(input logic [31:0] value, input longint planned, output longint start);
+  ring.post(CMD_WRITE, ring.node, 8'(REG_CONTROL), value, 1, planned, start);
+endtask
+
+task automatic test_clear_resets();
+  answer_t answer;
+  logic [31:0] value;
+  logic [31:0] status;
+  logic [31:0] control;
+  logic [7:0] returned[$];
+  longint planned;
+  longint start;
+  longint exit_edge;
+  realtime fall;
+  groups_t expected;
+  groups_t other;
+  bit answered;
+  int lane;
+  int rises;
+  int falls;
+  int requests;
+  longint word0;
+
+  load_case("workload");
+  void'(append_case("r1_tail"));
+  power_up();
+  ring.enumerate(8'd5);
+  read_capability();
+
+  // CORE RESET SWEPT OVER A CONTROL WRITE
+  // The pin falls from two ring cycles before the write's last byte to about
+  // ten ring cycles after it, two core cycles a step.
+  for (int step = 0; step < 24; step++) begin
+    value = clear_bits(8'($urandom) | 8'h01);
+    ring_cycles(4);
+    planned = ring.cycle + 6;
+    fork
+      clear_write_at(value, planned, start);
+      begin
+        ring_after(planned + 4);
+        repeat (2 * step + 1) @(negedge clk_core);
+        rst_core_n = 0;
+        fall = $realtime;
+      end
+    join
+    ring.collect(start, CMD_WRITE, ring.node, 8'(REG_CONTROL), value, answer, control);
+    check(answer != ANSWER_NONE, $sformatf("CONTROL write with a core reset %0d core cycles in passed unanswered", 2 * step + 1));
+    while ($realtime - fall < RESET_NS)
+      @(negedge clk_core);
+    rst_core_n = 1;
+    ring_cycles(8);
+    expect_register(REG_STATUS, 32'h0002_0000, $sformatf("STATUS after a core reset %0d core cycles into a clear", 2 * step + 1));
+    expect_register(REG_CONTROL, 0, "CONTROL after a core reset in a clear");
+  end
+
+  // CORE RESET WITH A RUN COPY
+  // The reset cuts the burst, so the DSP model may see cap_req fall early.
+  lane = 4;
+  dsp.strict = 0;
+  program_run(8'(1 << lane), 1, 8'h40, 12'h218);
+  write(REG_CONTROL, 32'h1 | clear_bits(8'h90));
+  wait_requests(1, 20000.0, "run before a core reset");
+  expect_field(REG_STATUS, pending_bits(8'h90) | 32'h0002_0021 | (lane << 2), 32'h03FF_00FF,
+               "STATUS with a run copy before a core reset");
+  pulse_reset(CORE, RESET_NS);
+  ring_cycles(8);
+  expect_register(REG_STATUS, 32'h0002_0000, "STATUS after a core reset with a run copy");
+  dsp.strict = 1;
+
+  // CONTROL WRITE AS THE CORE LEAVES RESET
+  // The pin rises so that the core leaves reset within a few core cycles of
+  // the write's address byte. The write is refused, or taken whole.
+  for (int step = 0; step < 10; step++) begin
+    value = clear_bits(8'(1 << (step % 8)));
+    set_reset_pin(CORE, 0);
+    ring_cycles(20);
+    @(posedge clk_ring);
+    planned = ring.cycle + 3;
+    fork
+      clear_write_at(value, planned, start);
+      begin
+        #(5.0 * RING_PERIOD_NS - real'(step) * core_period_ns);
+        @(negedge clk_core);
+        rst_core_n = 1;
+      end
+    join
+    ring.collect(start, CMD_WRITE, ring.node, 8'(REG_CONTROL), value, answer, control);
+    check(answer != ANSWER_NONE, "CONTROL write as the core leaves reset passed unanswered");
+    ring_cycles(8);
+    read(REG_STATUS, status);
+    check_value($sformatf("pending clears after a write answered %s as the core leaves reset", answer.name()),
+                status[25:18], answer == ANSWER_ACK ? value[15:8] : 8'h00);
+    expect_register(REG_CONTROL, 0, "CONTROL after a clear as the core leaves reset");
+  end
+  pulse_reset(CORE, RESET_NS);
+  ring_cycles(8);
+
+  // RING RESET SWEPT OVER A CONTROL WRITE
+  // A write whose acknowledge left the node was made, and one that was not
+  // answered was made whole or not at all.
+  for (int edge_offset = 0; edge_offset < 18; edge_offset++) begin
+    value = clear_bits(8'($urandom) | 8'h01) | 32'($urandom % 2);
+    ring_cycles(10);
+    planned = ring.cycle + 4;
+    fork
+      clear_write_at(value, planned, start);
+      begin
+        ring_after(planned + edge_offset);
+        rst_ring_n = 0;
+        fall = $realtime;
+      end
+    join
+    ring.receive(start, 7, returned);
+    while ($realtime - fall < RESET_NS)
+      @(negedge clk_ring);
+    rst_ring_n = 1;
+    answered = ring.out_frame_log[int'((start + 14) % ring.DEPTH)] === 1'b1 && returned[2][7];
+    ring.numbered = 0;
+    ring_cycles(4);
+    ring.enumerate(8'd5);
+    read(REG_STATUS, status);
+    read(REG_CONTROL, control);
+    if (answered || status[25:18] != 0)
+      check_value($sformatf("CONTROL and pending clears after a write cut by a ring reset %0d edges in", edge_offset),
+                  {control, 24'd0, status[25:18]}, {value[0] ? 32'h1 : 32'h0, 24'd0, value[15:8]});
+    else
+      check_value($sformatf("CONTROL after a write not made before a ring reset %0d edges in", edge_offset), control, 0);
+    pulse_reset(CORE, RESET_NS);
+    ring_cycles(8);
+  end
+
+  // CONTROL WRITE AT THE FIRST EDGE OUT OF A RING RESET
+  // The node has no number, so the write passes unchanged. A request written
+  // before the ring reset stays.
+  write(REG_CONTROL, clear_bits(8'h04));
+  ring_reset_now(exit_edge);
+  ring.post(CMD_WRITE, 8'd5, 8'(REG_CONTROL), clear_bits(8'h40), 1, exit_edge, start);
+  ring.collect(start, CMD_WRITE, 8'd5, 8'(REG_CONTROL), clear_bits(8'h40), answer, value);
+  check(answer == ANSWER_NONE, "CONTROL write at the first edge after a ring reset was answered");
+  ring.enumerate(8'd5);
+  expect_field(REG_STATUS, pending_bits(8'h04), 32'h03FC_0000, "pending clears after a ring reset");
+  write(REG_CONTROL, clear_bits(8'h40));
+  expect_field(REG_STATUS, pending_bits(8'h44), 32'h03FC_0000, "pending clears written after a ring reset");
+  pulse_reset(CORE, RESET_NS);
+  ring_cycles(8);
+  expect_register(REG_STATUS, 32'h0002_0000, "STATUS after the ring reset tests");
+
+  // RX RESET IN A CLEARED RUN
+  // Lane 4 places groups on the workload window. Its clear is written while
+  // the sequencer is idle, and an rx reset cuts the burst of the next run,
+  // which captures the r1_tail window again and still applies the clear.
+  dsp.plans.push_back('{window: 0, start_delay: 3, gap_word: -1, gap_length: 0, extra_words: 0});
+  dsp.plans.push_back('{window: 1, start_delay: 80, gap_word: -1, gap_length: 0, extra_words: 0});
+  dsp.plans.push_back('{window: 1, start_delay: 3, gap_word: -1, gap_length: 0, extra_words: 0});
+  tap.mode = READY_HIGH;
+  rises = core.rises;
+  falls = core.falls;
+  program_run(8'(1 << lane), 1, 8'h40, 12'h218);
+  write(REG_CONTROL, 1);
+  wait_requests(rises + 1, 20000.0, "lane 4 before the clear");
+  write(REG_CONTROL, 0);
+  evaluate(lane, 0, 8'h40, 12'h218, 0, expected, other);
+  wait_transfers(1, 80000.0, "lane 4 before the clear");
+  wait_stopped(10000.0, "lane 4 before the clear");
+  check_transfer(0, lane, expected, "lane 4 before the clear");
+
+  write(REG_CONTROL, clear_bits(8'(1 << lane)));
+  pulse_reset(RX, RESET_NS);
+  ring_cycles(10);
+  expect_field(REG_STATUS, 32'h0042_0000, 32'h03FE_0001, "STATUS with a clear pending after an rx reset");
+  dsp.strict = 0;
+  requests = dsp.requests;
+  write(REG_CONTROL, 1);
+  while (dsp.requests <= requests)
+    @(negedge clk_rx);
+  word0 = dsp.burst_start + 80;
+  write(REG_CONTROL, 0);
+  rx_after(word0 + 57);
+  rst_rx_n = 0;
+  fall = $realtime;
+  while ($realtime - fall < RESET_NS)
+    @(negedge clk_rx);
+  rst_rx_n = 1;
+  dsp.junk_edge  = rx_cycle + 3;
+  dsp.junk_count = 1;
+  wait_requests(rises + 3, 5000.0, "capture after an rx reset in a cleared run");
+  expect_field(REG_STATUS, 32'h0042_0011, 32'h03FE_001D, "STATUS after an rx reset in a cleared run");
+  evaluate(lane, 1, 8'h40, 12'h218, 1, expected, other);
+  check(expected.tap != other.tap, "the run after the rx reset does not tell a clear apart");
+  wait_transfers(2, 80000.0, "cleared run with an rx reset");
+  wait_stopped(10000.0, "cleared run with an rx reset");
+  check_transfer(1, lane, expected, "cleared run with an rx reset");
+  check_lane_groups(lane, expected, "cleared run with an rx reset");
+  expect_field(REG_STATUS, 32'h0, 32'h03FC_0000, "pending clears after the run with an rx reset");
+  expect_register(REG_CAPTURE_FAILS, 1, "CAPTURE_FAILS after an rx reset in a cleared run");
+endtask
+
 // DISPATCH
 function automatic real watchdog_limit(input string name);
   case (name)
@@ -1183,6 +2200,11 @@ function automatic real watchdog_limit(input string name);
     "extreme":     return 300000.0;
     "r4":          return 600000.0;
     "allocation":  return 900000.0;
+    "clear_lane":      return 400000.0;
+    "clear_two_lanes": return 600000.0;
+    "clear_all_lanes": return 1100000.0;
+    "clear_runs":      return 1400000.0;
+    "clear_resets":    return 300000.0;
     default:       return 200000.0;
   endcase
 endfunction
@@ -1201,6 +2223,11 @@ task automatic run_test(input string name);
     "core_reset":  test_core_reset();
     "rx_reset":    test_rx_reset();
     "resets":      test_resets();
+    "clear_lane":      test_clear_lane();
+    "clear_two_lanes": test_clear_two_lanes();
+    "clear_all_lanes": test_clear_all_lanes();
+    "clear_runs":      test_clear_runs();
+    "clear_resets":    test_clear_resets();
     default:       fail({"unknown test ", name});
   endcase
 endtask
