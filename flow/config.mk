@@ -135,6 +135,10 @@ export SKIP_REPORT_METRICS    = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 30
 
+# The routed-database repair sets hold 3 ps beyond the block's margin in both modes, because it routes every
+# signal net again afterwards (run r11 lost 0.5 ps in functional mode at FF there).
+export ROUTE_HOLD_MARGIN      = 13
+
 # FINISH
 # The fakeregfile views have no layout.
 export GDS_ALLOW_EMPTY        = fake.*

@@ -37,7 +37,7 @@ module prp_csr #(
   input  logic               saturated,
   input  logic [7:0]         group_clear_taken,
 
-  // Detector results
+  // Detector working results, copied at run_done
   input  logic [41:0]        floor_sum,
   input  logic [4:0]         peak_count,
   input  logic [2:0]         peak_lane,
@@ -301,9 +301,36 @@ module prp_csr #(
   assign group_clear = group_clear_q;
   assign bank_read_lag = bank_address_q;
 
+  // RESULTS OF THE LAST EVALUATION
+  // The detector clears and refills its working results during detection, and
+  // the allocator reads them there. The registers read a copy, loaded in the
+  // cycle in which RUN_COUNT counts, so that every read returns one evaluation
+  // and a read of RUN_COUNT after the others shows whether they changed.
+  logic [41:0]       result_floor_q;
+  logic [4:0]        result_count_q;
+  logic [2:0]        result_lane_q;
+  logic [15:0][10:0] result_lag_q;
+  logic [15:0][31:0] result_magnitude_q;
+
+  always_ff @(posedge clock) begin
+    if (core_reset) begin
+      result_floor_q <= 42'h0;
+      result_count_q <= 5'd0;
+      result_lane_q <= 3'd0;
+      result_lag_q <= '0;
+      result_magnitude_q <= '0;
+    end else if (run_done) begin
+      result_floor_q <= floor_sum;
+      result_count_q <= peak_count;
+      result_lane_q <= peak_lane;
+      result_lag_q <= peak_lag;
+      result_magnitude_q <= peak_magnitude;
+    end
+  end
+
   // READ SELECT
   // The peak and group views are taken one cycle ahead of the read mux, so
-  // the wide selects from the detector and the allocator end in a register.
+  // the wide selects from the result copy and the allocator end in a register.
   logic [10:0] selected_lag_q;
   logic [31:0] selected_magnitude_q;
   logic [3:0]  selected_enable_q;
@@ -314,18 +341,18 @@ module prp_csr #(
   logic        peak_present;
   logic [7:0]  clear_pending;
 
-  assign peak_present = {1'b0, peak_select_q} < peak_count;
+  assign peak_present = {1'b0, peak_select_q} < result_count_q;
   assign clear_pending = group_clear_q | ({7'h00, run_clear} << run_lane);
 
   always_ff @(posedge clock) begin
     if (access_state_q == ACCESS_DECODE) begin
-      selected_lag_q <= peak_present ? peak_lag[peak_select_q] : 11'h000;
-      selected_magnitude_q <= peak_present ? peak_magnitude[peak_select_q] : 32'h0;
+      selected_lag_q <= peak_present ? result_lag_q[peak_select_q] : 11'h000;
+      selected_magnitude_q <= peak_present ? result_magnitude_q[peak_select_q] : 32'h0;
       selected_enable_q <= view_enable;
       selected_start_q <= view_start;
       selected_count_q <= view_count;
-      selected_floor_q <= floor_sum;
-      selected_peak_count_q <= {peak_lane, peak_count};
+      selected_floor_q <= result_floor_q;
+      selected_peak_count_q <= {result_lane_q, result_count_q};
     end
   end
 

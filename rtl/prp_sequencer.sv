@@ -404,6 +404,8 @@ module prp_sequencer #(
   end
 
   // STATUS
+  // Phase 5 shows only while an assignment waits for tap_ready. Without one,
+  // STATE_DETECT_WAIT lasts one cycle and shows detection.
   always_comb begin
     case (state_q)
       STATE_IDLE: phase = PHASE_IDLE;
@@ -417,7 +419,7 @@ module prp_sequencer #(
       STATE_CORRELATE: phase = PHASE_CORRELATE;
       STATE_CORRELATE_END: phase = PHASE_CORRELATE;
       STATE_ACCUMULATE_WAIT: phase = PHASE_CORRELATE;
-      STATE_DETECT_WAIT: phase = PHASE_WAIT;
+      STATE_DETECT_WAIT: phase = assignment_pending ? PHASE_WAIT : PHASE_DETECT;
       STATE_DETECT_OPEN: phase = PHASE_DETECT;
       STATE_DETECT: phase = PHASE_DETECT;
       default: phase = PHASE_ALLOCATE;

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_shift.tcl]
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 
@@ -15,26 +16,6 @@ proc clock_buffer {master_name name x y net loads} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-proc is_tree_cell {inst} {
-  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
-}
-
-# Clock pins of flops and macros below a net, through the tree's buffers and inverters
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_tree_cell $inst]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet]] }
-    } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
 }
 
 proc late_arrival {iterm} {
@@ -521,25 +502,8 @@ foreach {mux name} {u_core_clock_mux core u_ring_clock_mux ring u_rx_clock_mux r
 # chain of delay buffers beside their muxes holds their clk_scan back until their mean sink arrival matches the
 # core's. clk_scan is timed here under a probe clock of its own. A chain buffer can add more than the step,
 # so each round inserts only two thirds of what the gap asks for.
-set_case_analysis 1 [get_ports scan_mode]
-unset_case_analysis [get_ports clk_scan]
-create_clock -name clk_scan_probe -period 10000 [get_ports clk_scan]
-set_propagated_clock [get_clocks clk_scan_probe]
+open_shift_probe
 estimate_parasitics -placement
-proc mean_arrival {muxes property} {
-  set sum 0.0
-  set count 0
-  foreach mux $muxes {
-    foreach sink [clock_sinks [[[[ord::get_db_block] findInst $mux.u_select] findITerm Y] getNet]] {
-      set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-      set value [get_property $pin $property]
-      if {$value eq "" || ![string is double $value] || abs($value) > 1e9} continue
-      set sum [expr {$sum + $value}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
 set scan_count 0
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set core_mean [mean_arrival u_core_clock_mux arrival_max_rise]
@@ -565,32 +529,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # SHIFT MODE HOLD
-# The flow repairs hold in functional mode only. Shift paths between domains and at the ports are repaired here
-# under the probe clock, which is kept apart from the functional clocks. The shift SDC counts every port delay
-# from the mean clock arrival at the registers, and the probe session gives it as a number, the mean early
-# arrival, with the shift SDC's minimum of 0 ps.
-set all_muxes {u_core_clock_mux u_rx_clock_mux u_ring_clock_mux}
-set early_mean [mean_arrival $all_muxes arrival_min_rise]
-puts [format "Shift mode mean early arrival %.1f ps" $early_mean]
-set_clock_groups -name shift_probe -asynchronous -group [get_clocks clk_scan_probe] \
-  -group [get_clocks {clk_core clk_rx clk_ring}]
-set_clock_uncertainty -hold $::env(CLOCK_SHIFT_HOLD_UNCERTAINTY_PS) [get_clocks clk_scan_probe]
-set shift_inputs [get_ports -quiet {scan_in[*] cap_data[*] cap_valid tap_ready ring_in_data[*] ring_in_frame}]
-set shift_outputs [get_ports -quiet {scan_out[*] cap_req cap_lane[*] tap_assign[*] tap_lane[*] tap_valid \
-  ring_out_data[*] ring_out_frame}]
-unset_case_analysis [get_ports {scan_in[*]}]
-set_input_delay -add_delay -clock clk_scan_probe -min $early_mean $shift_inputs
-set_output_delay -add_delay -clock clk_scan_probe -min [expr {-$early_mean}] $shift_outputs
-report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-report_worst_slack -min -digits 1
-unset_input_delay -clock clk_scan_probe $shift_inputs
-unset_output_delay -clock clk_scan_probe $shift_outputs
-unset_clock_groups -asynchronous -name shift_probe
-delete_clock [get_clocks clk_scan_probe]
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports clk_scan]
-set_case_analysis 0 [get_ports {scan_in[*]}]
+repair_shift_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_shift.tcl]
 load_design 5_route_unrepaired.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -61,12 +62,21 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Setup is repaired 50 ps beyond zero, because every signal net is routed again below, and runs r07 and r08
-# lost 33 and 37 ps there. Slew and capacitance are repaired again last with 20% to spare, as the timing repair
+# lost 33 and 37 ps there. Hold is repaired to ROUTE_HOLD_MARGIN in both modes, a little beyond the block's
+# hold margin, for the same reason. Slew and capacitance are repaired again last with 20% to spare, as the timing repair
 # can load a net past its limit and the new routes differ from the estimate. On run r08 the re-route took pins
 # from below the limit to 5% over it.
 repair_design_helper
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+
+# SHIFT MODE HOLD
+# Routing moves the shift-mode hold that the tree stage repaired on placement parasitics (run r11 ended at 3.7 ps
+# at SS on a crossing into a synchronizer), so it is repaired again here with the functional margin.
+open_shift_probe
+repair_shift_hold $::env(ROUTE_HOLD_MARGIN)
+report_corners "after hold repair in both modes, changed nets estimated"
+
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # SLEW ON EXTRACTED PARASITICS
@@ -183,6 +193,8 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 # CHECK ON FRESH PARASITICS
 extract_corners $::env(OBJECTS_DIR)/route_repair_after.spef
 report_corners "after repair and routing"
+open_shift_probe
+repair_shift_hold 0 1
 report_design_area
 
 set stream [open /proc/self/status]
