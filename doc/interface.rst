@@ -5,7 +5,7 @@ medora-prp profiles one receive lane at a time. The core requests a capture of 1
 
 Every output is driven by a register. Every input is registered at the pin, except ``tap_ready`` and ``cap_valid`` (see below).
 
-This is release 1.1. It adds the lane group clear to release 1.0: ``CONTROL`` bits [15:8], ``STATUS`` bits [25:18] and the rules of section Group clear. The ports, their timing and every other register field are those of release 1.0.
+This is release 1.2. Release 1.1 added the lane group clear: ``CONTROL`` bits [15:8], ``STATUS`` bits [25:18] and the rules of section Group clear. In release 1.2 the result registers hold their values until the offer, and ``STATUS`` shows phase 5 only while an assignment waits. The ports and their timing are those of release 1.0.
 
 Ports
 -----
@@ -185,7 +185,7 @@ Handshake
 
 #. The core raises its internal arm level and waits until the rx domain returns its armed level. Only then does it raise ``cap_req`` with ``cap_lane``.
 #. After ``cap_req`` rises, the DSP sends one burst: 128 words for lane ``cap_lane`` on consecutive ``clk_rx`` cycles, with ``cap_valid`` high on exactly those cycles. The delay from ``cap_req`` to the first word is free.
-#. The rx domain writes word w into row w of the capture macros. Once row 127 is written it raises its done level, and the core then lowers ``cap_req``.
+#. The rx domain writes word w into row w of the capture macros. Once row 127 is written it raises its done level, and the core then lowers ``cap_req``. ``cap_req`` falls within 60 ``clk_core`` cycles after word 127, a gap or the fall of ``rst_rx_n``.
 #. ``cap_valid`` stays low after the burst until the next rise of ``cap_req``.
 
 Failed capture
@@ -193,7 +193,7 @@ Failed capture
 
 The window must hold 128 consecutive words. If ``cap_valid`` is low in any cycle between word 0 and word 127, the rx domain stores nothing more and raises its fail level. The core then lowers ``cap_req``, adds one to ``CAPTURE_FAILS``, sets ``EVENTS.capture_fail`` and requests the same window again. A window with a gap is never correlated.
 
-A capture is also abandoned when the core sees the rx domain enter reset while it waits. It is counted in the same way and requested again once the rx domain is out of reset.
+A capture is also abandoned when the core sees the rx domain enter reset while ``cap_req`` is high. It is counted in the same way and requested again once the rx domain is out of reset. An rx reset before ``cap_req`` rises only delays the request and is not counted. The window is requested again within 4,000 ``clk_core`` cycles after the rx domain is out of reset.
 
 Ending a burst
 ~~~~~~~~~~~~~~
@@ -233,7 +233,7 @@ A packet is exactly seven bytes with ``ring_in_frame`` high. Two packets are sep
    * - 3 to 6
      - data, least significant byte first
 
-Every byte, with its frame bit, leaves the node exactly 12 ``clk_ring`` cycles after it arrived: a byte sampled at ``ring_in_data`` at edge t is driven on ``ring_out_data`` from edge t+12. The node changes only the bytes listed below, and only in a packet that it acts on.
+Every byte, with its frame bit, leaves the node exactly 12 ``clk_ring`` cycles after it arrived: a byte sampled at ``ring_in_data`` at edge t is driven on ``ring_out_data`` from edge t+12. Data with ``ring_in_frame`` low is not forwarded, and ``ring_out_data`` is 0 while ``ring_out_frame`` is low. The node changes only the bytes listed below, and only in a packet that it acts on.
 
 The node acts only on a complete packet: a frame whose start it saw, seven bytes long. A shorter or longer frame passes unchanged and has no effect. Other command codes pass unchanged.
 
@@ -248,17 +248,17 @@ Read and write
 A node matches a read or write packet when it has been enumerated and byte 1 equals its number.
 
 - Read. The node requests the register when the address byte arrives, and replaces data bytes 3 to 6 with the register value. It sets the acknowledge bit when the value came back from the core before the address byte leaves, and the error bit otherwise. With the error bit set, the data bytes pass unchanged.
-- Write. The write is posted. Once the complete packet has arrived, the node hands the address and data to the core. The acknowledge bit means that the node matched, the core domain was out of reset and the bridge took the write. The data bytes pass unchanged.
+- Write. The write is posted. It takes effect within 6 ``clk_ring`` cycles after its last byte is sampled. Once the complete packet has arrived, the node hands the address and data to the core. The acknowledge bit means that the node matched, the core domain was out of reset and the bridge took the write. The data bytes pass unchanged.
 - A packet gets the error bit, and no access is made, when the register address is 24 or above (or bit 5 is set), when the node has not yet seen the core domain out of reset, or when the bridge is still busy with the previous access. A read of ``BANK_DATA`` during a run also gets the error bit.
 
-No packet ever returns a value fetched for an earlier packet. To avoid busy errors, the address bytes of two packets to the same node must be at least 16 ``clk_ring`` cycles apart, which leaves nine idle cycles between seven-byte packets. Packets to other nodes need only the one idle cycle.
+No packet ever returns a value fetched for an earlier packet. To avoid busy errors, the address bytes of two packets to the same node must be at least 16 ``clk_ring`` cycles apart, which leaves nine idle cycles between seven-byte packets. Packets to other nodes need only the one idle cycle. A packet whose address byte arrives 12 ``clk_ring`` cycles plus 4 ``clk_core`` cycles or more after the core domain leaves reset is answered as usual.
 
 Registers
 ---------
 
 All registers are 32 bits wide and live in the core domain. Bits not listed read 0 and ignore writes. A write to a read-only register is acknowledged and has no effect. An event in the same cycle as a write of 1 to its ``EVENTS`` bit leaves the bit set.
 
-The result registers (``FLOOR_SUM_LO``, ``FLOOR_SUM_HI``, ``PEAK_COUNT`` and the peak list) change together at the end of detection, and the group state changes at the end of allocation. Two reads can therefore see two evaluations if one ends between them. Software that needs one evaluation reads while ``STATUS`` shows phase 0 or 1, or checks that ``RUN_COUNT`` did not change across its reads.
+The result registers (``FLOOR_SUM_LO``, ``FLOOR_SUM_HI``, ``PEAK_COUNT`` and the peak list) change together when the run's assignment is offered, in the cycle in which ``RUN_COUNT`` counts, and the group state changes at the store at the end of allocation, just before the offer. Every read returns the values of one evaluation, but two reads can see two evaluations if an offer falls between them. Software that needs one evaluation reads while ``STATUS`` shows phase 0 or 1, or reads ``RUN_COUNT`` before and after its other reads and repeats them if it changed. With the packet spacing of section Read and write, equal counts mean that every read in between returned the evaluation that the count numbers.
 
 The configuration registers (``LANE_ENABLE``, ``WINDOWS``, ``FLOOR_MULTIPLE`` and ``HYSTERESIS``) may be written at any time. The sequencer copies them when a run starts, so a write during a run takes effect from the next run.
 
@@ -309,7 +309,7 @@ The configuration registers (``LANE_ENABLE``, ``WINDOWS``, ``FLOOR_MULTIPLE`` an
      - ``STATUS``
      - RO
      - 0
-     - [0] run active; [1] assignment pending; [4:2] lane of the current or last run; [7:5] phase (0 idle, 1 capture, 2 correlate, 3 detect, 4 allocate, 5 wait for ``tap_ready``); [16:8] windows completed in the current run; [17] rx domain out of reset; [25:18] group clear pending, bit 18+L for lane L, new in release 1.1
+     - [0] run active; [1] assignment pending; [4:2] lane of the current or last run; [7:5] phase (0 idle, 1 capture, 2 correlate, 3 detect, 4 allocate, 5 wait for ``tap_ready``, shown only while an assignment is pending); [16:8] windows of the current run added into the banks so far, 0 while the sequencer is idle; [17] rx domain out of reset, falling within 4 ``clk_rx`` cycles plus 5 ``clk_core`` cycles after ``rst_rx_n`` falls and rising within 5 ``clk_rx`` cycles plus 5 ``clk_core`` cycles after the rx domain leaves reset; [25:18] group clear pending, bit 18+L for lane L, new in release 1.1
    * - 8
      - ``RUN_COUNT``
      - RO
@@ -413,7 +413,7 @@ Let a[k] be the magnitude of the bank total of lag k.
 - The floor sum is S = a[64] + a[65] + ... + a[2047].
 - Lag k is a local maximum when a[k] > a[k-1] and a[k] >= a[k+1]. Lag 0 is a local maximum when a[0] >= a[1], and lag 2047 when a[2047] > a[2046].
 - A local maximum is kept when 31744 * a[k] > M * S, where M is the raw 8-bit ``FLOOR_MULTIPLE``. This is 1984 * a[k] > (M/16) * S.
-- The peak list holds the 16 largest kept maxima, by magnitude, ties to the lower lag. Fewer may be found.
+- The peak list holds the 16 largest kept maxima, in decreasing magnitude from entry 0 (``PEAK_SELECT`` = 0), ties to the lower lag first. Fewer may be found.
 - The strength of a placed group is the largest a[k] over its eight lags in this evaluation, taken before any group moves.
 
 Allocation
@@ -430,14 +430,16 @@ For each evaluation of a lane, every group starts untouched, and the peaks are t
 #. If X is not empty and any group in X is touched, next peak. Otherwise T is the weakest group of X (ties to the lowest number), and the candidate must beat every group in X.
 #. If the candidate does not beat as required, next peak.
 #. T is marked touched. If its pending count is above 0 and its pending start equals c, the count rises by one (up to 15). Otherwise the pending start becomes c and the count 1.
-#. When the count reaches N, T moves to start c and its count is cleared. Every other group of X is disabled and its count cleared. It is placed again by step 3 once a peak allows it.
+#. When the count is N or more, T moves to start c and its count is cleared. Every other group of X is disabled and its count cleared. It is placed again by step 3 once a peak allows it.
 
 After the last peak, every untouched group's pending count is cleared. Enabled groups therefore always start at least 16 lags apart.
 
 Sequencing
 ~~~~~~~~~~
 
-While ``run_enable`` is set and ``LANE_ENABLE`` is not zero, runs go round the enabled lanes in increasing order, wrapping from lane 7 to lane 0. A run captures, correlates and accumulates W windows, then detects, allocates and offers the assignment. The window time, from ``cap_req`` falling to its next rise within a run, is at most 34,000 ``clk_core`` cycles at 8 lag columns, and at most 272,000 / C cycles at 6 or 7.
+While ``run_enable`` is set and ``LANE_ENABLE`` is not zero, runs go round the enabled lanes in increasing order, wrapping from lane 7 to lane 0. After the sequencer stops, the round goes on from the lane after the last run's lane. After a core reset it starts at lane 0. A run captures, correlates and accumulates W windows, then detects, allocates and offers the assignment. The window time, from ``cap_req`` falling to its next rise within a run, is at most 34,000 ``clk_core`` cycles at 8 lag columns, and at most 272,000 / C cycles at 6 or 7. The limit holds for windows in which the rx domain stays out of reset. Otherwise the window takes longer by the time that the core waits for the rx domain.
+
+While ``run_enable`` is set and a lane is enabled, the next run's ``cap_req`` rises within 1,500 ``clk_core`` cycles after an offer. A run offers its assignment within 272,000 / C + 9,000 ``clk_core`` cycles after ``cap_req`` falls for its last window, or after the previous assignment is taken if that is later.
 
 Group clear
 ~~~~~~~~~~~
@@ -477,7 +479,7 @@ The table gives the outcome wherever a clear meets another event. Phases are tho
    * - core reset during or after the write
      - The core reset drops every request and the run copy, and disables every group. A write that the reset interrupts is dropped, or made and then dropped, with the same result. ``STATUS`` bits [25:18] read 0 after the reset.
    * - ring reset during the write
-     - The ring reset does not touch the requests or the run copy. A ``CONTROL`` write that it interrupts is made whole or not at all. Nothing is written if the packet was not complete, or if the core had not seen the bridge request before the ring reset lowered it. Otherwise the core takes the held address and data, which the ring reset does not clear, and makes the write. A write whose packet came back acknowledged was made. When the answer is lost, software reads ``STATUS`` after the node is enumerated again: bit 18+L at 1 shows that the clear was taken. The bit stays at 1 for at least one window time after the write, because a whole run of lane L must start after it.
+     - The ring reset does not touch the requests or the run copy. A ``CONTROL`` write that it interrupts is made whole or not at all. Nothing is written if the packet was not complete, or if the core had not seen the bridge request before the ring reset lowered it. Otherwise the core takes the held address and data, which the ring reset does not clear, and makes the write. A write whose packet came back acknowledged was made. When the answer is lost, software reads ``STATUS`` after the node is enumerated again: bit 18+L at 1 shows that the clear was taken when the bit read 0 before the write. Otherwise the bit can show an earlier clear that the current run applies, so software writes the clear again, which at most clears the lane's groups once more. The bit stays at 1 for at least one window time after the write, because a whole run of lane L must start after it.
    * - access in the first cycle after the core reset ends
      - Requests, run copy and ``run_enable`` are 0. A packet whose address byte arrives before the node has seen the core out of reset gets the error bit and requests nothing. The first write that the core takes sets requests like any other. No run starts until ``run_enable`` is set. The lanes have no groups after the reset, so a clear applied by a lane's first run changes only ``STATUS``.
    * - access in the first cycle after the ring reset ends
@@ -519,4 +521,4 @@ A bridge access in flight when the core domain enters reset is dropped. The ring
 
 After the ring reset ends, ``ring_out_frame`` stays low until ``ring_in_frame`` has been seen low, so the end of a packet that was passing at the reset is not forwarded.
 
-A domain leaves reset at the third rising edge of its clock after its reset pin rises, and its ports take transfers from that edge on. A ring packet whose first byte arrives before then is dropped whole. A ring packet whose address byte arrives before the node has seen the core out of reset gets the error bit.
+A domain leaves reset at the third rising edge of its clock after its reset pin rises, and its ports take transfers from that edge on. A ring packet whose first byte arrives before then is dropped whole. A ring packet whose first byte arrives at that edge is taken, because the frame low at the edge before counts as seen. A ring packet whose address byte arrives before the node has seen the core out of reset gets the error bit.

@@ -5,7 +5,7 @@ medora-prp measures the pulse response of one receive lane at a time. It capture
 
 We harden the block in ASAP7 as one flat level, ``medora_prp``, with the core clock at 1.125 GHz. It holds 16 macros and about 70,000 placed cells as built (70,243 on run r11), against the first estimate of 50,000. The size is the measured one at 6 lag columns: nothing was cut or padded to meet the estimate. A partition would add abstracts, flat timing and a split IR budget for no gain in run time, so every level in the flow and in sign-off is this one.
 
-Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. This is release 1.1, which adds the lane group clear to release 1.0 (section Group clear). Its new register fields are ``CONTROL`` bits [15:8] and ``STATUS`` bits [25:18]. Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
+Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. This is release 1.2. It holds the lane group clear of release 1.1 (section Group clear), whose register fields are ``CONTROL`` bits [15:8] and ``STATUS`` bits [25:18], and the result registers read a copy of the detector's results (section Detection and allocation). Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
 
 Units
 -----
@@ -244,16 +244,17 @@ The detector sweeps the banks twice for the lane of the run. The first sweep sum
 - Group strength is the current evaluation's largest a[k] over the group's eight lags. The detector collects it in its second sweep, with one 32-bit maximum for each of the lane's four groups, cleared at the start of the sweep. The group starts do not change during detection, because the allocator runs after it. A group that is placed or moved in an evaluation is marked touched, and the move rule never asks for a touched group's strength, so no strength is needed after a move.
 - The allocator follows the interface specification (section Allocation). A candidate that conflicts with more than one group must beat every group in conflict. The weakest of them moves, and the others are disabled and placed again later (steps 5 and 8). Two weak groups on either side of a strong echo therefore cannot keep it out.
 - The allocator state of eight lanes is kept in flip-flops (about 1,000).
+- The detector clears its floor sum and peak list at the start of detection and refills them during its sweeps, and the allocator reads them there. The result registers read a copy in ``prp_csr`` instead (738 flip-flops: the floor sum, the count and lane, and 16 lags and magnitudes), loaded in the cycle in which the assignment is offered and ``RUN_COUNT`` counts. Every read then returns one evaluation, and a read of ``RUN_COUNT`` after the others shows whether an offer fell between them (interface specification, section Registers).
 
 Group clear
 -----------
 
-When a lane retrains, its groups no longer describe its channel, and the hysteresis keeps the old taps for several evaluations. Release 1.1 lets firmware restart one lane's allocation from no groups, without a core reset and without touching the other lanes (interface specification, section Group clear). Release 1.0 is on its way to the chip, so the change is a functional ECO on release 1.0's signed-off routed database. The frozen RTL, testbench and constraints stay as they are, and make applies the change from ``eco/`` to a copy.
+When a lane retrains, its groups no longer describe its channel, and the hysteresis keeps the old taps for several evaluations. The group clear lets firmware restart one lane's allocation from no groups, without a core reset and without touching the other lanes (interface specification, section Group clear).
 
 .. list-table::
    :header-rows: 1
 
-   * - Field, new in release 1.1
+   * - Field
      - Function
    * - ``CONTROL`` [15:8] ``group_clear``
      - write 1 to bit 8+L to request a clear of lane L. Write-only, reads 0.
@@ -268,7 +269,7 @@ When a lane retrains, its groups no longer describe its channel, and the hystere
 - ``CONTROL`` bits [15:8] read 0. If they read the requests back, a read-modify-write of ``CONTROL`` would request a clear again whenever the pending clear was applied between its read and its write, and no write could withdraw the stray request.
 - A core reset drops every request and the run copy. The ring and rx resets leave them.
 
-The change adds 9 scan flip-flops (eight requests and the run copy), the write decode, the load gating and the read path. The new flops hang on the free-branch leaf of the register file and are stitched into the nearest core scan chain. No gate enable changes, and the trunk and the gates keep their places. The ECO is signed off with its own configuration under the same locked limits, and its own targets are at most 400 cells added, ports, pins, pin order and outline unchanged, and the clock tree unchanged apart from the new flops.
+The clear adds 9 flip-flops (eight requests and the run copy), the write decode, the load gating and the read path. The new flops are clocked from the free branch beside the register file, and no gate enable changes.
 
 Capture
 -------
@@ -639,7 +640,7 @@ A load of the longest chain takes about 7 us at 100 MHz.
 Verification
 ------------
 
-The specification and a bit-exact reference model in Python come before the RTL. The model covers correlation, banks, detection and allocation at C = 6, 7 and 8, and in release 1.1 the group clear requests, the run copy and the ``STATUS`` bits. The self-checking top-level testbench is written from the specification by someone other than the RTL's author, and compares bank totals, peak lists and tap assignments with the model. Its runs:
+The specification and a bit-exact reference model in Python come before the RTL. The model covers correlation, banks, detection and allocation at C = 6, 7 and 8, the group clear requests, the run copy and the ``STATUS`` bits. The self-checking top-level testbench is written from the specification by someone other than the RTL's author, and compares bank totals, peak lists and tap assignments with the model. Its runs:
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +671,7 @@ The specification and a bit-exact reference model in Python come before the RTL.
      - each reset alone in mid-traffic, at the minimum length, alone and together, from a random state and in each cycle of a transfer between clocks, an access in the first cycle after each reset ends, an rx reset in mid-burst, a core reset in each cycle of a register read
    * - registers
      - every register's reset value and access, RW1C, writes to read-only registers, addresses above 23, bank reads during a run
-   * - group clear (release 1.1)
+   * - group clear
      - the model's group clear cases, each checked against the same runs without the clear. A clear in the start cycle of the lane's run and in each of its phases, while it waits on ``tap_ready``, of another lane, of a lane not enabled, with ``run_enable`` cleared and for all eight lanes. A read-modify-write of ``CONTROL`` with a clear applied between the read and the write, ``STATUS`` and the group registers polled through the cleared allocation, a core or ring reset during the write, and a write in the first cycle after each reset ends.
 
 Unit tests check the aligner and correlator mapping at C = 6, 7 and 8, and the allocator over a sequence of evaluations, against the model. Mutants run from the first landing whose testbench passes, and survivors get better tests. Coverage runs from RTL freeze on. Our own scripts add a scan shift simulation through every chain and a short four-state simulation (Icarus) in which no control output is unknown after reset.
