@@ -65,8 +65,8 @@ package prp_tb_pkg;
   // REFERENCE MODEL CASES
   // A case of tests/cases holds the capture words, the bank totals after each
   // run, and a header of eight words followed by 32 words for each run. The
-  // bench runs from the project root on the patched copy of the cases.
-  localparam string CASE_ROOT = "build/eco1/src/tests/cases/";
+  // bench runs from the project root.
+  localparam string CASE_ROOT = "tests/cases/";
   localparam int MAX_WINDOWS = 16;
   localparam int MAX_RUNS    = 16;
   localparam int LAGS        = 2048;
