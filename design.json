@@ -58,7 +58,8 @@
       "+test=clear_lane,clear_two_lanes",
       "+test=clear_all_lanes",
       "+test=clear_runs",
-      "+test=clear_resets"
+      "+test=clear_resets",
+      "+test=result_reads,status_phase"
     ]
   },
   "spec": "doc/specification.rst",

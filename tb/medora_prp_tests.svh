@@ -2190,6 +2190,392 @@ task automatic test_clear_resets();
   expect_register(REG_CAPTURE_FAILS, 1, "CAPTURE_FAILS after an rx reset in a cleared run");
 endtask
 
+// RESULT REGISTERS ACROSS AN OFFER
+// Lanes 1 and 6 take turns on the workload and r1_tail windows with a floor
+// multiple of 0, so that every evaluation keeps sixteen peaks and differs from
+// the one before it in each result register. From late in the correlation of
+// runs 1 to 3 until past their offers, RUN_COUNT and the result registers are
+// read back to back at the minimum spacing. A result read ahead of the offer
+// must show the last evaluation and one from the offer on the new one, and
+// between two reads of RUN_COUNT that agree, every result read must show the
+// evaluation that RUN_COUNT numbers. The reads start 21 ring cycles later in
+// each run, so that they meet the offer at other places.
+localparam int RESULT_RUNS        = 4;
+localparam int RESULT_LANES [2]   = '{1, 6};
+localparam int RESULT_ENTRIES [3] = '{15, 0, 8};       // PEAK_SELECT during the reads of runs 1 to 3
+localparam int STREAM_READS       = 90;
+localparam int STREAM_LEAD        = 6000;             // core cycles from the first read to the offer
+localparam int STREAM_SHIFT       = 21;               // ring cycles
+localparam int SAMPLE_DELAY       = 16;               // core cycles from a read's address byte to its sample, at most
+localparam int STREAM_PATTERN [6] = '{REG_RUN_COUNT, REG_FLOOR_SUM_LO, REG_PEAK_COUNT,
+                                      REG_RUN_COUNT, REG_PEAK_LAG, REG_PEAK_MAG};
+
+typedef struct {
+  logic [41:0]       floor;
+  int                peaks;
+  int                lane;
+  logic [15:0][10:0] lags;
+  logic [15:0][31:0] magnitudes;
+} evaluation_t;
+
+poll_read_t stream[$];
+
+// The evaluation of the last detect_from_case on a lane
+function automatic evaluation_t detected(input int lane);
+  evaluation_t evaluation;
+  evaluation.floor = bench_floor[41:0];
+  evaluation.peaks = bench_peaks;
+  evaluation.lane  = lane;
+  for (int i = 0; i < 16; i++) begin
+    evaluation.lags[i]       = i < bench_peaks ? 11'(bench_peak_lag[i]) : 11'd0;
+    evaluation.magnitudes[i] = i < bench_peaks ? bench_peak_mag[i] : 32'd0;
+  end
+  return evaluation;
+endfunction
+
+function automatic logic [31:0] result_value(input evaluation_t evaluation, input int index, input int entry);
+  case (index)
+    REG_FLOOR_SUM_LO: return evaluation.floor[31:0];
+    REG_PEAK_COUNT:   return 32'(evaluation.peaks) | 32'(evaluation.lane << 8);
+    REG_PEAK_LAG:     return {21'd0, evaluation.lags[entry]};
+    default:          return evaluation.magnitudes[entry];
+  endcase
+endfunction
+
+function automatic string register_name(input int index);
+  case (index)
+    REG_RUN_COUNT:    return "RUN_COUNT";
+    REG_FLOOR_SUM_LO: return "FLOOR_SUM_LO";
+    REG_PEAK_COUNT:   return "PEAK_COUNT";
+    REG_PEAK_LAG:     return "PEAK_LAG";
+    REG_PEAK_MAG:     return "PEAK_MAG";
+    default:          return $sformatf("register %0d", index);
+  endcase
+endfunction
+
+function automatic string placement(input longint address_edge, input longint offer_edge);
+  if (address_edge < offer_edge)
+    return $sformatf("%0d core cycles ahead of the offer", offer_edge - address_edge);
+  return $sformatf("%0d core cycles after the offer", address_edge - offer_edge);
+endfunction
+
+// Phase 5 means that an assignment waits for tap_ready.
+function automatic void check_wait_phase(input logic [31:0] status, input string what);
+  if (int'(status[7:5]) == PHASE_WAIT && !status[1])
+    fail($sformatf("%s: STATUS 0x%08h shows phase 5 with no assignment pending", what, status));
+endfunction
+
+// Reads the registers in the order given, with their address bytes exactly
+// 16 ring cycles apart from ring edge `first_edge` on.
+task automatic read_stream(input longint first_edge, input int indices[$]);
+  longint starts[$];
+  logic [31:0] fillers[$];
+  longint start;
+  logic [31:0] filler;
+  answer_t answer;
+  logic [31:0] value;
+  stream.delete();
+  foreach (indices[i]) begin
+    filler = $urandom;
+    ring.post(CMD_READ, ring.node, 8'(indices[i]), filler, 1, first_edge - 2 + 16 * i, start);
+    starts.push_back(start);
+    fillers.push_back(filler);
+  end
+  foreach (starts[i]) begin
+    ring.collect(starts[i], CMD_READ, ring.node, 8'(indices[i]), fillers[i], answer, value);
+    stream.push_back('{index: indices[i], value: value, answered: answer == ANSWER_ACK,
+                       address_edge: core_edge_of(starts[i] + 2)});
+  end
+endtask
+
+// Judges the reads of run `run` against its offer. RUN_COUNT reads `run`
+// before the offer and `run` + 1 after it, and the evaluation it numbers is
+// `earlier` or `later`.
+task automatic check_stream(input int run, input longint offer_edge, input evaluation_t earlier,
+                            input evaluation_t later, input int entry, input string what);
+  int between[$];
+  logic [31:0] count;
+  logic [31:0] expected;
+  bit count_seen;
+  int held [2];
+  bit ahead;
+  bit behind;
+  longint last_ahead;
+  longint first_behind;
+
+  // DOCUMENTED CHECK
+  count_seen = 0;
+  held = '{0, 0};
+  foreach (stream[i]) begin
+    if (!stream[i].answered || stream[i].index == REG_STATUS)
+      continue;
+    if (stream[i].index != REG_RUN_COUNT) begin
+      between.push_back(i);
+      continue;
+    end
+    if (count_seen && stream[i].value == count && (count == run || count == run + 1)) begin
+      held[count == run + 1]++;
+      foreach (between[k]) begin
+        if (count == run)
+          expected = result_value(earlier, stream[between[k]].index, entry);
+        else
+          expected = result_value(later, stream[between[k]].index, entry);
+        if (stream[between[k]].value !== expected)
+          fail($sformatf("%s: RUN_COUNT reads %0d before and after, but %s between them, %s, is 0x%08h where evaluation %0d has 0x%08h",
+                         what, count, register_name(stream[between[k]].index),
+                         placement(stream[between[k]].address_edge, offer_edge), stream[between[k]].value, count, expected));
+      end
+    end
+    count_seen = 1;
+    count = stream[i].value;
+    between.delete();
+  end
+  check(held[0] > 0 && held[1] > 0,
+        $sformatf("%s: RUN_COUNT read the same across %0d checks before the offer and %0d after it", what, held[0], held[1]));
+
+  // EACH READ AGAINST THE OFFER
+  ahead  = 0;
+  behind = 0;
+  foreach (stream[i]) begin
+    if (!stream[i].answered) begin
+      fail($sformatf("%s: read %0d of %s at the minimum spacing was refused as busy", what, i, register_name(stream[i].index)));
+      continue;
+    end
+    if (stream[i].index == REG_STATUS)
+      continue;
+    if (stream[i].address_edge + SAMPLE_DELAY < offer_edge) begin
+      ahead = 1;
+      expected = stream[i].index == REG_RUN_COUNT ? 32'(run) : result_value(earlier, stream[i].index, entry);
+    end else if (stream[i].address_edge >= offer_edge) begin
+      behind = 1;
+      expected = stream[i].index == REG_RUN_COUNT ? 32'(run + 1) : result_value(later, stream[i].index, entry);
+    end else begin
+      continue;
+    end
+    if (stream[i].value !== expected)
+      fail($sformatf("%s: %s read %s is 0x%08h, expected 0x%08h of evaluation %0d", what, register_name(stream[i].index),
+                     placement(stream[i].address_edge, offer_edge), stream[i].value, expected,
+                     stream[i].address_edge < offer_edge ? run : run + 1));
+  end
+  check(ahead && behind, $sformatf("%s: the reads do not reach from before the offer to after it", what));
+
+  last_ahead   = -1;
+  first_behind = -1;
+  foreach (stream[i])
+    if (stream[i].answered && stream[i].index == REG_RUN_COUNT) begin
+      if (stream[i].address_edge < offer_edge)
+        last_ahead = offer_edge - stream[i].address_edge;
+      else if (first_behind < 0)
+        first_behind = stream[i].address_edge - offer_edge;
+    end
+  $display("NOTE %s: RUN_COUNT read the same across %0d checks before the offer and %0d after, and was read %0d core cycles before the offer and %0d after",
+           what, held[0], held[1], last_ahead, first_behind);
+endtask
+
+task automatic test_result_reads();
+  evaluation_t evaluations [RESULT_RUNS];
+  int indices[$];
+  longint predicted;
+  longint first_edge;
+  longint offer_edge;
+  int offer_delay;
+  int lane;
+  string what;
+
+  load_case("workload");
+  void'(append_case("r1_tail"));
+  for (int run = 0; run < RESULT_RUNS; run++) begin
+    detect_from_case(run % 2, 1, 8'h00);
+    check_value($sformatf("result reads: peaks of window %0d with a floor multiple of 0", run % 2), bench_peaks, 16);
+    evaluations[run] = detected(RESULT_LANES[run % 2]);
+    dsp.plans.push_back('{window: run % 2, start_delay: 3, gap_word: -1, gap_length: 0, extra_words: 0});
+  end
+  check(evaluations[0].floor != evaluations[1].floor, "result reads: the two windows have the same floor sum");
+
+  power_up();
+  ring.enumerate(8'd15);
+  read_capability();
+  tap.mode = READY_HIGH;
+  program_run(8'((1 << RESULT_LANES[0]) | (1 << RESULT_LANES[1])), 1, 8'h00, 12'h218);
+  write(REG_CONTROL, 1);
+
+  // RUN 0
+  // Its offer's distance from cap_req falling places the reads of later runs.
+  wait_offers(1, 80000.0, "result reads run 0");
+  offer_delay = int'(tap.offer_edges[0] - core.fall_edges[0]);
+  check_value("result reads: lane of run 0", core.rise_lanes[0], RESULT_LANES[0]);
+  check_detection(0, RESULT_LANES[0], 1, 0, "result reads run 0");
+
+  // RUNS 1 TO 3
+  for (int run = 1; run < RESULT_RUNS; run++) begin
+    what = $sformatf("result reads run %0d", run);
+    lane = RESULT_LANES[run % 2];
+    wait_requests(run + 1, 80000.0, what);
+    check_value({what, ": cap_lane"}, core.rise_lanes[run], lane);
+    if (run == RESULT_RUNS - 1)
+      write(REG_CONTROL, 0);
+    write(REG_PEAK_SELECT, RESULT_ENTRIES[run - 1]);
+    wait_falls(run + 1, 20000.0, what);
+
+    predicted  = core.fall_edges[run] + offer_delay;
+    first_edge = ring.cycle + longint'(real'(predicted - STREAM_LEAD - core.cycle) * core_edge_period / RING_PERIOD_NS)
+                 + STREAM_SHIFT * (run - 1);
+    indices.delete();
+    indices.push_back(REG_STATUS);
+    while (indices.size() < STREAM_READS)
+      indices.push_back(STREAM_PATTERN[(indices.size() - 1) % 6]);
+    read_stream(first_edge, indices);
+
+    wait_offers(run + 1, 20000.0, what);
+    offer_edge = tap.offer_edges[run];
+    if (offer_edge != predicted)
+      $display("NOTE %s: offer %0d core cycles after cap_req fell, %0d in run 0", what,
+               offer_edge - core.fall_edges[run], offer_delay);
+
+    // The first read shows that the reads start before detection.
+    if (stream[0].answered) begin
+      check_wait_phase(stream[0].value, what);
+      check_value({what, ": phase at the first read"}, stream[0].value[7:5], PHASE_CORRELATE);
+      check_value({what, ": lane at the first read"}, stream[0].value[4:2], lane);
+    end
+    check_stream(run, offer_edge, evaluations[run - 1], evaluations[run], RESULT_ENTRIES[run - 1], what);
+  end
+
+  wait_stopped(20000.0, "result reads");
+  expect_register(REG_RUN_COUNT, RESULT_RUNS, "result reads: RUN_COUNT");
+  check_detection((RESULT_RUNS - 1) % 2, RESULT_LANES[(RESULT_RUNS - 1) % 2], 1, 0, "result reads after the last run");
+  $display("NOTE result reads: offer %0d core cycles after cap_req fell", offer_delay);
+endtask
+
+// STATUS IN THE CYCLE AFTER A TRANSFER
+// Lane 5 runs alone with tap_ready low, so that each run after the first
+// waits in phase 5 for the assignment of the run before it, which the bench
+// takes at an edge of its choice. From that edge on no assignment waits, and
+// STATUS must not show phase 5. A read of STATUS goes on a settled ring edge,
+// and the transfer a chosen number of core cycles after its address byte. A
+// search over that lead, one run at a time, finds the last transfer that the
+// read sees and the first that it misses. The read then falls on the first
+// cycle without the assignment, and it must show detection.
+localparam int WAIT_LANE     = 5;
+localparam int WAIT_GUESS    = 8;       // first lead tried, in core cycles after the address byte
+localparam int WAIT_MAX_RUNS = 10;
+
+// Polls STATUS until it shows phase 5, checking the meaning of phase 5 on every read.
+task automatic wait_for_wait(input string what);
+  logic [31:0] status;
+  realtime limit;
+  limit = $realtime + 80000.0;
+  read(REG_STATUS, status);
+  check_wait_phase(status, what);
+  while (int'(status[7:5]) != PHASE_WAIT && $realtime < limit) begin
+    #(200.0);
+    read(REG_STATUS, status);
+    check_wait_phase(status, what);
+  end
+  if (int'(status[7:5]) != PHASE_WAIT)
+    fail($sformatf("%s: STATUS 0x%08h never showed phase 5", what, status));
+endtask
+
+task automatic test_status_phase();
+  answer_t answer;
+  logic [31:0] status;
+  logic [31:0] filler;
+  longint read_edge;
+  longint address_edge;
+  longint release_edge;
+  longint start;
+  bit seen_known;                     // a lead whose transfer the read sees
+  bit missed_known;                   // a lead whose transfer the read misses
+  int seen;
+  int missed;
+  int step;
+  int lead;
+  int run;
+  string what;
+
+  load_case("workload");
+  power_up();
+  ring.enumerate(8'd19);
+  read_capability();
+  tap.mode = READY_LOW;
+  program_run(8'(1 << WAIT_LANE), 1, 8'h40, 12'h218);
+  write(REG_CONTROL, 1);
+  wait_offers(1, 80000.0, "status phase run 0");
+
+  seen_known   = 0;
+  missed_known = 0;
+  seen   = 0;
+  missed = 0;
+  step   = 1;
+  run    = 1;
+  while (!(seen_known && missed_known && missed - seen == 1)) begin
+    if (run == WAIT_MAX_RUNS) begin
+      fail($sformatf("status phase: lead not found in %0d runs (seen at %0d, missed at %0d)", run, seen, missed));
+      break;
+    end
+    what = $sformatf("status phase run %0d", run);
+    wait_for_wait(what);
+
+    // TRANSFER AGAINST THE READ
+    if (!seen_known && !missed_known) begin
+      lead = WAIT_GUESS;
+    end else if (!missed_known) begin
+      lead = seen + step;
+      step *= 2;
+    end else if (!seen_known) begin
+      lead = missed - step;
+      step *= 2;
+    end else begin
+      lead = (seen + missed) / 2;
+    end
+    read_edge    = settled_ring_edge(ring.cycle + 20);
+    address_edge = core_edge_of(read_edge);
+    release_edge = address_edge + lead;
+    if (release_edge <= core.cycle + 4)
+      fail($sformatf("%s: release edge %0d has passed", what, release_edge));
+    tap.release_edge = release_edge;
+    filler = $urandom;
+    ring.post(CMD_READ, ring.node, 8'(REG_STATUS), filler, 1, read_edge - 2, start);
+    ring.collect(start, CMD_READ, ring.node, 8'(REG_STATUS), filler, answer, status);
+    check(answer == ANSWER_ACK, $sformatf("%s: STATUS read answered %s", what, answer.name()));
+    wait_transfers(run, 2000.0, what);
+    check_value({what, ": edge of the transfer"}, tap.transfers[run - 1].cycle, release_edge);
+
+    // PHASE SEEN
+    check_value({what, ": STATUS without phase and pending bit"}, status & 32'h0003_FF1D, 32'h0002_0101 | (WAIT_LANE << 2));
+    if (status[1]) begin
+      check_value($sformatf("%s: phase with the transfer %0d core cycles after the address byte still pending", what, lead),
+                  status[7:5], PHASE_WAIT);
+      if (seen_known && lead <= seen)
+        fail($sformatf("%s: the read misses a transfer %0d core cycles after its address byte but saw one %0d after", what,
+                       lead, seen));
+      if (!missed_known || lead < missed)
+        missed = lead;
+      missed_known = 1;
+    end else begin
+      if (int'(status[7:5]) != PHASE_DETECT)
+        fail($sformatf("%s: STATUS 0x%08h with the transfer %0d core cycles after its address byte shows phase %0d and no assignment pending, expected phase 3",
+                       what, status, lead, status[7:5]));
+      if (missed_known && lead >= missed)
+        fail($sformatf("%s: the read sees a transfer %0d core cycles after its address byte but missed one %0d after", what,
+                       lead, missed));
+      if (!seen_known || lead > seen)
+        seen = lead;
+      seen_known = 1;
+    end
+    if (seen_known && missed_known && missed - seen == 1)
+      write(REG_CONTROL, 0);
+    run++;
+  end
+
+  tap.mode = READY_HIGH;
+  wait_transfers(run, 80000.0, "status phase last run");
+  wait_stopped(10000.0, "status phase");
+  expect_register(REG_RUN_COUNT, run, "status phase: RUN_COUNT");
+  $display("NOTE status phase: the last transfer that a STATUS read sees is %0d core cycles after its address byte, found in %0d runs",
+           seen, run);
+endtask
+
 // DISPATCH
 function automatic real watchdog_limit(input string name);
   case (name)
@@ -2205,6 +2591,8 @@ function automatic real watchdog_limit(input string name);
     "clear_all_lanes": return 1100000.0;
     "clear_runs":      return 1400000.0;
     "clear_resets":    return 300000.0;
+    "result_reads":    return 400000.0;
+    "status_phase":    return 700000.0;
     default:       return 200000.0;
   endcase
 endfunction
@@ -2228,6 +2616,8 @@ task automatic run_test(input string name);
     "clear_all_lanes": test_clear_all_lanes();
     "clear_runs":      test_clear_runs();
     "clear_resets":    test_clear_resets();
+    "result_reads":    test_result_reads();
+    "status_phase":    test_status_phase();
     default:       fail({"unknown test ", name});
   endcase
 endtask
