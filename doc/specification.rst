@@ -671,6 +671,10 @@ The specification and a bit-exact reference model in Python come before the RTL.
      - each reset alone in mid-traffic, at the minimum length, alone and together, from a random state and in each cycle of a transfer between clocks, an access in the first cycle after each reset ends, an rx reset in mid-burst, a core reset in each cycle of a register read
    * - registers
      - every register's reset value and access, RW1C, writes to read-only registers, addresses above 23, bank reads during a run
+   * - result_reads
+     - ``RUN_COUNT`` and the result registers read at the minimum packet spacing from late in a run's correlation until past its offer, on two lanes with 16 peaks each. A result read ahead of the offer shows the last evaluation and one from the offer on the new one, and between two equal reads of ``RUN_COUNT`` every result read shows the evaluation that it numbers.
+   * - status_phase
+     - the transfer of a waiting assignment moved against a ``STATUS`` read until the read falls in the first cycle without a pending assignment, which must show phase 3. No read shows phase 5 without the pending bit.
    * - group clear
      - the model's group clear cases, each checked against the same runs without the clear. A clear in the start cycle of the lane's run and in each of its phases, while it waits on ``tap_ready``, of another lane, of a lane not enabled, with ``run_enable`` cleared and for all eight lanes. A read-modify-write of ``CONTROL`` with a clear applied between the read and the write, ``STATUS`` and the group registers polled through the cleared allocation, a core or ring reset during the write, and a write in the first cycle after each reset ends.
 
