@@ -62,21 +62,11 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Setup is repaired 50 ps beyond zero, because every signal net is routed again below, and runs r07 and r08
-# lost 33 and 37 ps there. Hold is repaired to ROUTE_HOLD_MARGIN in both modes, a little beyond the block's
-# hold margin, for the same reason. Slew and capacitance are repaired again last with 20% to spare, as the timing repair
-# can load a net past its limit and the new routes differ from the estimate. On run r08 the re-route took pins
-# from below the limit to 5% over it.
+# lost 33 and 37 ps there. Slew and capacitance are repaired again with 20% to spare, as the timing repair can
+# load a net past its limit and the new routes differ from the estimate. On run r08 the re-route took pins from
+# below the limit to 5% over it.
 repair_design_helper
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
-
-# SHIFT MODE HOLD
-# Routing moves the shift-mode hold that the tree stage repaired on placement parasitics (run r11 ended at 3.7 ps
-# at SS on a crossing into a synchronizer), so it is repaired again here with the functional margin.
-open_shift_probe
-repair_shift_hold $::env(ROUTE_HOLD_MARGIN)
-report_corners "after hold repair in both modes, changed nets estimated"
-
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # SLEW ON EXTRACTED PARASITICS
@@ -87,6 +77,18 @@ set_max_transition [expr {0.85 * 320}] [current_design]
 size_slew_drivers $block 3
 puts "Slew repeaters: [insert_slew_repeaters $block]"
 set_max_transition 320 [current_design]
+report_corners "after setup and slew repair, changed nets estimated"
+
+# HOLD IN BOTH MODES
+# Hold is repaired last, to ROUTE_HOLD_MARGIN, since the slew repair's faster drivers took fast-corner hold from
+# 13.0 to 5.7 ps when it ran after the hold repair (run r18's first repair). Routing moves the shift-mode hold that the tree stage repaired
+# on placement parasitics (run r11 ended at 3.7 ps at SS on a crossing into a synchronizer), so shift mode is
+# repaired here too, under the tree stage's probe clock. A last design repair mends any pin that a hold buffer
+# loads past its limit.
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+open_shift_probe
+repair_shift_hold $::env(ROUTE_HOLD_MARGIN)
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 report_corners "after repair, changed nets estimated"
 
 # LEGALIZATION OF CHANGED CELLS
