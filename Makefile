@@ -95,7 +95,7 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-CI_STEPS := test-model test-unit bench flow-place early
+CI_STEPS := test-model test-unit bench release-test-model release-bench release-flow-place release-early
 
 # Every step runs, so that one failure does not hide the next
 ci:
@@ -126,3 +126,4 @@ report-stage:
 # LATER STAGES AND OWN CHECKS
 -include flow/stages.mk
 -include scripts/checks.mk
+-include release/release.mk

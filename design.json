@@ -49,17 +49,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle,registers,ring_reset:2",
-      "+test=r1,extreme",
-      "+test=r3,core_reset:3",
+      "+test=idle",
+      "+test=r1",
+      "+test=extreme",
+      "+test=registers",
+      "+test=r3",
       "+test=r4",
       "+test=allocation",
-      "+test=rx_reset:4,resets:5",
-      "+test=clear_lane,clear_two_lanes",
-      "+test=clear_all_lanes",
-      "+test=clear_runs",
-      "+test=clear_resets",
-      "+test=result_reads,status_phase"
+      "+test=ring_reset +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=rx_reset +seed=4",
+      "+test=resets +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 Functional ECO 1: lane group clear
 ==================================
 
-This plan describes how release 1.1 was built, and holds for the ECO stage at commit 953339a, where ``eco/eco.mk`` is part of the build. Since release 1.2 the group clear is part of the RTL, bench, model and cases, and the block is laid out anew, so the patches no longer apply and neither the stage nor ``eco/medora_prp_eco1.toml`` is run.
+This plan describes how release 1.1 was built, and holds for the ECO stage at commit 953339a, where ``eco/eco.mk`` is part of the build. Release 1.2 applies the same patches, and its own from ``release/patches``, to a copy that the flow lays out anew (``release/release.mk``), so neither the stage nor ``eco/medora_prp_eco1.toml`` is run.
 
 Release 1.1 adds the lane group clear (specification, section Group clear) to release 1.0 by an ECO on release 1.0's signed-off routed database. The frozen RTL, bench, model and constraints of release 1.0 stay as they are, so that ``make`` rebuilds release 1.0 exactly. The change is kept as patches in ``eco/patches`` (RTL, model, cases, bench), which ``make eco-source`` applies to a copy under ``build/eco1/src``. ``eco/design.json`` describes the patched copy, and ``signoff/medora_prp_eco1.toml`` signs it off with the same locked limits.
 

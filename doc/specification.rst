@@ -5,7 +5,7 @@ medora-prp measures the pulse response of one receive lane at a time. It capture
 
 We harden the block in ASAP7 as one flat level, ``medora_prp``, with the core clock at 1.125 GHz. It holds 16 macros and about 70,000 placed cells as built (70,243 on run r11), against the first estimate of 50,000. The size is the measured one at 6 lag columns: nothing was cut or padded to meet the estimate. A partition would add abstracts, flat timing and a split IR budget for no gain in run time, so every level in the flow and in sign-off is this one.
 
-Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. This is release 1.2. It holds the lane group clear of release 1.1 (section Group clear), whose register fields are ``CONTROL`` bits [15:8] and ``STATUS`` bits [25:18], and the result registers read a copy of the detector's results (section Detection and allocation). Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
+Ports, registers, protocols and the function as seen from outside are defined in the interface specification (medora-prp interface) and are not repeated here. This is release 1.2. It holds the lane group clear of release 1.1 (section Group clear), whose register fields are ``CONTROL`` bits [15:8] and ``STATUS`` bits [25:18], and the result registers read a copy of the detector's results (section Detection and allocation). Release 1.0's RTL, testbench and constraints are frozen, so both changes are patches (``eco/patches`` for the group clear, ``release/patches`` for release 1.2's own) that make applies to a copy, which the flow lays out anew. Every size and delay below is an estimate until trial synthesis. Every figure through a macro stays an estimate, because the kit's SRAM models are typical-only (0.7 V) and are timed with a 10% derate each way.
 
 Units
 -----
@@ -249,7 +249,7 @@ The detector sweeps the banks twice for the lane of the run. The first sweep sum
 Group clear
 -----------
 
-When a lane retrains, its groups no longer describe its channel, and the hysteresis keeps the old taps for several evaluations. The group clear lets firmware restart one lane's allocation from no groups, without a core reset and without touching the other lanes (interface specification, section Group clear).
+When a lane retrains, its groups no longer describe its channel, and the hysteresis keeps the old taps for several evaluations. The group clear lets firmware restart one lane's allocation from no groups, without a core reset and without touching the other lanes (interface specification, section Group clear). Release 1.1 added it by a functional ECO on release 1.0's routed database, and release 1.2 lays it out with the rest of the block.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # This file is not part of the build: the Makefile includes it only at commit 953339a, where it built release 1.1
-# as functional ECO 1 on release 1.0's routed database. Since release 1.2 the patches are part of rtl/, tb/, model/
-# and tests/, so they no longer apply. The ECO's scripts in eco/scripts, its patches and its configuration
-# (eco/medora_prp_eco1.toml) stay as they ran there.
+# as functional ECO 1 on release 1.0's routed database. Release 1.2 applies the same patches, and its own from
+# release/patches, to a copy that the flow lays out anew (release/release.mk), so the ECO stage is not run. Its
+# scripts in eco/scripts and its configuration (eco/medora_prp_eco1.toml) stay as they ran there.
 # FUNCTIONAL ECO 1: LANE GROUP CLEAR
 # Release 1.0's RTL, bench, model and cases are copied to build/eco1/src, and the patches of eco/patches are applied
 # there in name order. The copy is made again whenever a patch or a copied file changes.

@@ -1,6 +1,6 @@
 # Sign-off configuration of release 1.1, functional ECO 1 on release 1.0's routed database. It runs at commit
-# 953339a, where it lies at signoff/medora_prp_eco1.toml and eco/eco.mk is part of the build. Since release 1.2 the
-# group clear is in rtl/, tb/, model/ and tests/, the patches no longer apply, and neither file is run.
+# 953339a, where it lies at signoff/medora_prp_eco1.toml and eco/eco.mk is part of the build. Release 1.2 is laid
+# out anew from a patched copy (release/release.mk), so neither file is run.
 include = "signoff/medora_prp.limits.toml"
 design = "eco/design.json"
 

@@ -96,16 +96,27 @@ $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/final.$(FINAL_KEY) $(STAMPS)/gds.$(GDS_K
 	touch $@
 
 # SIGN-OFF
-# From a clean checkout this builds every stage to GDS and the views, then runs every check of the command and
-# the project's own checks side by side, so that a failure of one does not hide the other.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# From a clean checkout this builds every stage of release 1.0 to GDS and its views, then release 1.2 from its
+# patched copy in its own work area (release/release.mk), and runs every check of the command and the project's
+# own checks on both. Release 1.2 is built while release 1.0 is judged, and each database's own checks run beside
+# its sign-off, so that a failure of one does not hide the other.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT  := build/signoff/full
 SIGNOFF_ARGS ?=
 
 signoff: gds views
 	status=0; \
+	$(MAKE) --no-print-directory release-views > build/release_build.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(WORK_HOME) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
-	echo "=== own checks"; cat build/own_checks.log; \
+	if wait $$release; then \
+	  $(REL_CHECKS) > $(REL_DIR)/own_checks.log 2>&1 & checks=$$!; \
+	  signoff run $(REL_SIGNOFF_CONFIG) --out $(REL_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  wait $$checks || status=1; \
+	else \
+	  status=1; echo "FAILED: release 1.2 did not build, see build/release_build.log"; tail -20 build/release_build.log; \
+	fi; \
+	echo "=== own checks of release 1.0"; cat build/own_checks.log; \
+	echo "=== own checks of release 1.2"; cat $(REL_DIR)/own_checks.log 2>/dev/null; \
 	exit $$status

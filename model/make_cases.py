@@ -293,124 +293,6 @@ def make_margins(root):
     return results
 
 
-# GROUP CLEAR CASES
-
-def clear_word(written, result, during, after):
-    return written | int(result.cleared) << 8 | during << 16 | after << 24
-
-
-def run_clear_case(directory, lane_enable, runs, writes, multiple, hysteresis=DEFAULT_HYSTERESIS):
-    """Runs round the lanes of lane_enable from core reset, one window a run. writes maps a run number to the
-    group_clear bits of a CONTROL write made after the previous run starts and before that run starts.
-    The same runs without any clear go to uncleared.hex."""
-    lanes = model.run_lanes(lane_enable, len(runs))
-    cache = {}
-    for window in runs:
-        if id(window) not in cache:
-            cache[id(window)] = model.correlate(window, 8)
-
-    profiler = model.Profiler(columns=8)
-    plain = model.Profiler(columns=8)
-    results = []
-    plain_results = []
-    clears = []
-    for index, (lane, window) in enumerate(zip(lanes, runs)):
-        correlations = [cache[id(window)]]
-        written = writes.get(index, 0)
-        profiler.write_control(written << 8 | 1)
-        profiler.start_run(lane)
-        during = profiler.clears_pending()
-        results.append(profiler.finish_run(correlations, multiple, hysteresis))
-        clears.append(clear_word(written, results[-1], during, profiler.clears_pending()))
-        plain_results.append(plain.run_correlated(lane, correlations, multiple, hysteresis))
-
-    os.makedirs(directory, exist_ok=True)
-    words = [word for window in runs for word in model.pack_window(window)]
-    write_hex(directory, "windows.hex", "capture words in delivery order, 128 per window, cap_data[511:0]", words, 128)
-
-    totals = [total for result in results for total in result.totals]
-    write_hex(directory, "banks.hex", "bank totals after each run, lags 0 to 2047, 32-bit two's complement", signed_words(totals, model.BANK_BITS), 8)
-
-    header = [len(runs), len(runs), lanes[0], 0, multiple, hysteresis, lane_enable, 0]
-    expect = header + [word for result in results for word in expect_block(result)]
-    write_hex(directory, "expect.hex", "case settings, then one block of 32 words per run", expect, 16)
-    uncleared = header + [word for result in plain_results for word in expect_block(result)]
-    write_hex(directory, "uncleared.hex", "the same runs without any group clear, as in expect.hex", uncleared, 16)
-    write_hex(directory, "clears.hex", "per run: clear bits written before the run, cleared, STATUS[25:18] during and after the run", clears, 8)
-    return results, plain_results
-
-
-def make_clear_lane(root):
-    """Lane 3 places two groups, then two more. A clear written during run 1 takes effect in run 2, whose
-    echoes have moved, and run 3 starts a move by hysteresis from the new groups."""
-    windows = [
-        echo_window(random.Random(21), {100: 24, 400: 18}),
-        echo_window(random.Random(22), {100: 24, 400: 18, 900: 16, 1300: 12}),
-        echo_window(random.Random(23), {250: 24, 1600: 18}),
-        echo_window(random.Random(24), {260: 24, 1600: 18}),
-    ]
-    results, plain = run_clear_case(os.path.join(root, "clear_lane"), 0x08, windows, {2: 0x08}, 0x80)
-    assert [sorted(lag for lag, _ in result.detection.peaks) for result in results] == [[100, 400], [100, 400, 900, 1300], [250, 1600], [260, 1600]]
-    assert [result.cleared for result in results] == [False, False, True, False]
-    assert results[0].tap_assignment() == tap(0x3, [97, 397, 0, 0])
-    assert results[1].tap_assignment() == tap(0xF, [97, 397, 897, 1297])
-
-    # Groups 2 and 3 keep their starts while disabled
-    assert results[2].tap_assignment() == tap(0x3, [247, 1597, 897, 1297])
-    assert results[2].strengths == [0, 0, 0, 0]
-    assert results[3].trace[0] == (260, "pending 0")
-    assert results[3].tap_assignment() == tap(0x3, [247, 1597, 897, 1297])
-    assert results[3].state.group_state_register() == 0x13
-
-    # Without the clear the old groups hold
-    assert plain[2].tap_assignment() == tap(0xF, [97, 397, 897, 1297])
-    assert plain[2].state.group_state_register() & 0xF == 0xF
-    for run in (2, 3):
-        assert plain[run].tap_assignment() != results[run].tap_assignment()
-    return results
-
-
-def make_clear_two_lanes(root):
-    """Lanes 1 and 6 each place groups over two runs. A write during run 3 (lane 6) clears lane 1 and lane 3,
-    which is not enabled. Both lanes then see moved echoes: lane 1 places from nothing, lane 6 holds."""
-    windows = [
-        echo_window(random.Random(31), {150: 24, 700: 18}),
-        echo_window(random.Random(32), {60: 24, 600: 18, 1200: 14}),
-        echo_window(random.Random(33), {150: 24, 700: 18, 1100: 16, 1800: 12}),
-        echo_window(random.Random(34), {60: 24, 600: 18, 1200: 14, 1700: 12}),
-        echo_window(random.Random(35), {500: 24, 1000: 18}),
-        echo_window(random.Random(36), {350: 24, 1400: 18}),
-    ]
-    results, plain = run_clear_case(os.path.join(root, "clear_two_lanes"), 0x42, windows, {4: 0x0A}, 0x80)
-    assert [result.lane for result in results] == [1, 6, 1, 6, 1, 6]
-    assert [result.cleared for result in results] == [False] * 4 + [True, False]
-    assert results[2].tap_assignment() == tap(0xF, [147, 697, 1097, 1797])
-    assert results[3].tap_assignment() == tap(0xF, [57, 597, 1197, 1697])
-    assert results[4].tap_assignment() == tap(0x3, [497, 997, 1097, 1797])
-    assert results[5].tap_assignment() == tap(0xF, [57, 597, 1197, 1697])
-    assert results[5].state.group_state_register() >> 4 != 0
-    assert plain[4].tap_assignment() == tap(0xF, [147, 697, 1097, 1797])
-    assert plain[5].tap_assignment() == results[5].tap_assignment()
-    return results
-
-
-def make_clear_all_lanes(root):
-    """Every lane places four groups in round one. A write of all eight clear bits during run 7 (lane 7) takes
-    effect in every run of round two, which all see the same two echoes."""
-    first = [echo_window(random.Random(40 + lane), {60 + 20 * lane: 24, 450 + 30 * lane: 18, 900 + 40 * lane: 16, 1400 + 25 * lane: 12}) for lane in range(model.LANES)]
-    moved = echo_window(random.Random(48), {300: 24, 1800: 18})
-    windows = first + [moved] * model.LANES
-    results, plain = run_clear_case(os.path.join(root, "clear_all_lanes"), 0xFF, windows, {8: 0xFF}, 0x80)
-    assert [result.lane for result in results] == list(range(8)) * 2
-    assert [result.cleared for result in results] == [False] * 8 + [True] * 8
-    for lane in range(model.LANES):
-        starts = [57 + 20 * lane, 447 + 30 * lane, 897 + 40 * lane, 1397 + 25 * lane]
-        assert results[lane].tap_assignment() == tap(0xF, starts)
-        assert results[8 + lane].tap_assignment() == tap(0x3, [297, 1797] + starts[2:])
-        assert plain[8 + lane].tap_assignment() == tap(0xF, starts)
-    return results
-
-
 # UNIT CASES FOR THE ALIGNER AND CORRELATOR
 
 def selected_passes(columns):
@@ -499,9 +381,6 @@ def make_all(root):
         "extreme": make_extreme(root),
         "conflicts": make_conflicts(root),
         "margins": make_margins(root),
-        "clear_lane": make_clear_lane(root),
-        "clear_two_lanes": make_clear_two_lanes(root),
-        "clear_all_lanes": make_clear_all_lanes(root),
     }
     window = random_window(random.Random(8))
     for columns in (6, 7, 8):

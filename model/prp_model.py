@@ -248,10 +248,6 @@ class LaneState:
     def copy(self):
         return LaneState([Group(g.enable, g.start, g.pending_start, g.pending_count) for g in self.groups])
 
-    def cleared(self):
-        # Start and pending start stay as stored, because no rule reads them while enable and count are 0
-        return LaneState([Group(False, g.start, g.pending_start, 0) for g in self.groups])
-
     def enables(self):
         return sum(int(g.enable) << index for index, g in enumerate(self.groups))
 
@@ -298,10 +294,9 @@ def beats(magnitude, strength, margin):
     return 16 * magnitude > margin * strength
 
 
-def allocate(state, peaks, strengths, margin, count, trace=None, clear=False):
-    """Runs one evaluation on a copy of the lane state and returns the copy. With clear set, every group
-    starts disabled with a pending count of 0."""
-    state = state.cleared() if clear else state.copy()
+def allocate(state, peaks, strengths, margin, count, trace=None):
+    """Runs one evaluation on a copy of the lane state and returns the copy."""
+    state = state.copy()
     groups = state.groups
     required = max(count, 1)
     touched = [False] * GROUPS
@@ -376,22 +371,6 @@ def allocate(state, peaks, strengths, margin, count, trace=None, clear=False):
     return state
 
 
-# SEQUENCING
-
-def run_lanes(lane_enable, count):
-    """Lanes of the first count runs after a core reset: round the enabled lanes in increasing order."""
-    if not lane_enable & 0xFF:
-        raise ValueError("no lane is enabled")
-    lanes = []
-    lane = 0
-    for _ in range(count):
-        while not (lane_enable >> lane) & 1:
-            lane = (lane + 1) % LANES
-        lanes.append(lane)
-        lane = (lane + 1) % LANES
-    return lanes
-
-
 # WHOLE BLOCK
 
 @dataclass
@@ -403,7 +382,6 @@ class RunResult:
     state: LaneState
     saturated: bool
     trace: list
-    cleared: bool = False
 
     def tap_assignment(self):
         return self.state.tap_assignment()
@@ -417,65 +395,21 @@ class RunResult:
 
 
 class Profiler:
-    """Runs one at a time. A run starts with start_run, which takes the lane's group clear request, and ends
-    with finish_run, which stores the evaluation. run_correlated does both."""
-
     def __init__(self, columns=8):
         self.columns = columns
-        self.core_reset()
-
-    def core_reset(self):
         self.lanes = [LaneState() for _ in range(LANES)]
-        self.run_enable = False
-        self.clear_requests = 0
-        self.run_lane = 0
-        self.run_clear = False
-
-    # Registers
-    def write_control(self, value):
-        self.run_enable = bool(value & 1)
-        self.clear_requests |= (value >> 8) & 0xFF
-
-    def read_control(self):
-        return int(self.run_enable)
-
-    def clears_pending(self):
-        """STATUS bits 25:18."""
-        pending = self.clear_requests
-        if self.run_clear:
-            pending |= 1 << self.run_lane
-        return pending
-
-    def start_run(self, lane, control=None):
-        """control is a CONTROL write in the start cycle. It lands after the copy, so its clear waits for the
-        next run of the lane."""
-        self.run_lane = lane
-        self.run_clear = bool((self.clear_requests >> lane) & 1)
-        self.clear_requests &= ~(1 << lane)
-        if control is not None:
-            self.write_control(control)
-
-    def finish_run(self, correlations, multiple=0x40, hysteresis=0x218):
-        lane = self.run_lane
-        clear = self.run_clear
-        totals = bank_totals(correlations)
-        detection = detect(totals, multiple)
-        loaded = self.lanes[lane].cleared() if clear else self.lanes[lane]
-        strengths = group_strengths(detection.magnitudes, loaded)
-        trace = []
-        margin = hysteresis & 0xFF
-        count = (hysteresis >> 8) & 0xF
-        self.lanes[lane] = allocate(self.lanes[lane], detection.peaks, strengths, margin, count, trace, clear)
-
-        # Store: the run copy falls with the new groups
-        self.run_clear = False
-        saturated = any(c.saturated for c in correlations)
-        return RunResult(lane, totals, detection, strengths, self.lanes[lane].copy(), saturated, trace, clear)
 
     def run(self, lane, windows, multiple=0x40, hysteresis=0x218):
         correlations = [correlate(window, self.columns) for window in windows]
         return self.run_correlated(lane, correlations, multiple, hysteresis)
 
     def run_correlated(self, lane, correlations, multiple=0x40, hysteresis=0x218):
-        self.start_run(lane)
-        return self.finish_run(correlations, multiple, hysteresis)
+        totals = bank_totals(correlations)
+        detection = detect(totals, multiple)
+        strengths = group_strengths(detection.magnitudes, self.lanes[lane])
+        trace = []
+        margin = hysteresis & 0xFF
+        count = (hysteresis >> 8) & 0xF
+        self.lanes[lane] = allocate(self.lanes[lane], detection.peaks, strengths, margin, count, trace)
+        saturated = any(c.saturated for c in correlations)
+        return RunResult(lane, totals, detection, strengths, self.lanes[lane].copy(), saturated, trace)

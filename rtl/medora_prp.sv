@@ -91,8 +91,6 @@ module medora_prp #(
   logic [7:0]   run_floor_multiple;
   logic [7:0]   run_margin;
   logic [3:0]   run_count_limit;
-  logic         run_clear;
-  logic [7:0]   group_clear_taken;
   logic         arm;
   logic         capture_request;
   logic [2:0]   capture_lane;
@@ -172,7 +170,6 @@ module medora_prp #(
   logic [15:0][31:0] peak_magnitude;
   logic [3:0][31:0]  group_strength;
   logic         allocate_busy;
-  logic         allocate_store;
   logic [3:0]   lane_group_enable;
   logic [3:0][10:0] lane_group_start;
   logic [2:0]   group_select;
@@ -186,7 +183,6 @@ module medora_prp #(
   logic [7:0]   windows;
   logic [7:0]   floor_multiple;
   logic [11:0]  hysteresis;
-  logic [7:0]   group_clear;
 
   // Register bridge
   logic         bridge_request_ring;
@@ -639,13 +635,10 @@ module medora_prp #(
     .windows                 (windows),
     .floor_multiple          (floor_multiple),
     .hysteresis              (hysteresis),
-    .group_clear             (group_clear),
     .run_lane                (run_lane),
     .run_floor_multiple      (run_floor_multiple),
     .run_margin              (run_margin),
     .run_count_limit         (run_count_limit),
-    .run_clear               (run_clear),
-    .group_clear_taken       (group_clear_taken),
     .arm                     (arm),
     .armed                   (armed),
     .capture_done            (capture_done),
@@ -663,7 +656,6 @@ module medora_prp #(
     .detect_busy             (detect_busy),
     .allocate_start          (allocate_start),
     .allocate_busy           (allocate_busy),
-    .allocate_store          (allocate_store),
     .offer                   (offer),
     .assignment_pending      (tap_valid),
     .bank_request            (bank_request),
@@ -725,11 +717,9 @@ module medora_prp #(
     .core_reset        (core_reset),
     .start             (allocate_start),
     .busy              (allocate_busy),
-    .store             (allocate_store),
     .lane              (run_lane),
     .margin            (run_margin),
     .count_limit       (run_count_limit),
-    .clear             (run_clear),
     .peak_count        (peak_count),
     .peak_lag          (peak_lag),
     .peak_magnitude    (peak_magnitude),
@@ -767,18 +757,15 @@ module medora_prp #(
     .floor_multiple     (floor_multiple),
     .hysteresis         (hysteresis),
     .group_select       (group_select),
-    .group_clear        (group_clear),
     .run_active         (run_active),
     .assignment_pending (tap_valid),
     .run_lane           (run_lane),
-    .run_clear          (run_clear),
     .phase              (phase),
     .windows_done       (windows_done),
     .rx_ready           (rx_ready),
     .run_done           (run_done),
     .capture_failed     (capture_failed),
     .saturated          (pass_saturated),
-    .group_clear_taken  (group_clear_taken),
     .floor_sum          (floor_sum),
     .peak_count         (peak_count),
     .peak_lane          (peak_lane),

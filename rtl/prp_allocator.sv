@@ -7,11 +7,9 @@ module prp_allocator (
   // Evaluation request
   input  logic              start,
   output logic              busy,
-  output logic              store,
   input  logic [2:0]        lane,
   input  logic [7:0]        margin,
   input  logic [3:0]        count_limit,
-  input  logic              clear,
 
   // Detector results
   input  logic [4:0]        peak_count,
@@ -267,10 +265,10 @@ module prp_allocator (
         end
 
         STATE_LOAD: begin
-          work_enable_q <= clear ? 4'd0 : state_enable_q[lane];
+          work_enable_q <= state_enable_q[lane];
           work_start_q <= state_start_q[lane];
           work_pending_start_q <= state_pending_start_q[lane];
-          work_pending_count_q <= clear ? '0 : state_pending_count_q[lane];
+          work_pending_count_q <= state_pending_count_q[lane];
           touched_q <= 4'd0;
           peak_index_q <= 5'd0;
           required_count_q <= (count_limit == 4'd0) ? 4'd1 : count_limit;
@@ -346,7 +344,6 @@ module prp_allocator (
   end
 
   assign busy = (state_q != STATE_IDLE);
-  assign store = (state_q == STATE_STORE);
 
   // Write back, with the pending count of every untouched group cleared
   logic [3:0][3:0] kept_count;

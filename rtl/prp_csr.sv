@@ -22,22 +22,19 @@ module prp_csr #(
   output logic [7:0]         floor_multiple,
   output logic [11:0]        hysteresis,
   output logic [2:0]         group_select,
-  output logic [7:0]         group_clear,
 
   // Sequencer status and events
   input  logic               run_active,
   input  logic               assignment_pending,
   input  logic [2:0]         run_lane,
-  input  logic               run_clear,
   input  logic [2:0]         phase,
   input  logic [8:0]         windows_done,
   input  logic               rx_ready,
   input  logic               run_done,
   input  logic               capture_failed,
   input  logic               saturated,
-  input  logic [7:0]         group_clear_taken,
 
-  // Detector working results, copied at run_done
+  // Detector results
   input  logic [41:0]        floor_sum,
   input  logic [4:0]         peak_count,
   input  logic [2:0]         peak_lane,
@@ -276,61 +273,17 @@ module prp_csr #(
     end
   end
 
-  // Group clear requests
-  // A request set by a write in the cycle that its lane's run starts stays
-  // set, so it waits for the next run of that lane.
-  logic [7:0] group_clear_q;
-  logic [7:0] group_clear_set;
-
-  assign group_clear_set = (register_write && access_address_q == ADDRESS_CONTROL) ? access_data_q[15:8] : 8'h00;
-
-  always_ff @(posedge clock) begin
-    if (core_reset) begin
-      group_clear_q <= 8'h00;
-    end else begin
-      group_clear_q <= (group_clear_q & ~group_clear_taken) | group_clear_set;
-    end
-  end
-
   assign run_enable = control_q;
   assign lane_enable = lane_enable_q;
   assign windows = windows_q;
   assign floor_multiple = floor_multiple_q;
   assign hysteresis = hysteresis_q;
   assign group_select = group_select_q;
-  assign group_clear = group_clear_q;
   assign bank_read_lag = bank_address_q;
-
-  // RESULTS OF THE LAST EVALUATION
-  // The detector clears and refills its working results during detection, and
-  // the allocator reads them there. The registers read a copy, loaded in the
-  // cycle in which RUN_COUNT counts, so that every read returns one evaluation
-  // and a read of RUN_COUNT after the others shows whether they changed.
-  logic [41:0]       result_floor_q;
-  logic [4:0]        result_count_q;
-  logic [2:0]        result_lane_q;
-  logic [15:0][10:0] result_lag_q;
-  logic [15:0][31:0] result_magnitude_q;
-
-  always_ff @(posedge clock) begin
-    if (core_reset) begin
-      result_floor_q <= 42'h0;
-      result_count_q <= 5'd0;
-      result_lane_q <= 3'd0;
-      result_lag_q <= '0;
-      result_magnitude_q <= '0;
-    end else if (run_done) begin
-      result_floor_q <= floor_sum;
-      result_count_q <= peak_count;
-      result_lane_q <= peak_lane;
-      result_lag_q <= peak_lag;
-      result_magnitude_q <= peak_magnitude;
-    end
-  end
 
   // READ SELECT
   // The peak and group views are taken one cycle ahead of the read mux, so
-  // the wide selects from the result copy and the allocator end in a register.
+  // the wide selects from the detector and the allocator end in a register.
   logic [10:0] selected_lag_q;
   logic [31:0] selected_magnitude_q;
   logic [3:0]  selected_enable_q;
@@ -339,20 +292,18 @@ module prp_csr #(
   logic [41:0] selected_floor_q;
   logic [7:0]  selected_peak_count_q;
   logic        peak_present;
-  logic [7:0]  clear_pending;
 
-  assign peak_present = {1'b0, peak_select_q} < result_count_q;
-  assign clear_pending = group_clear_q | ({7'h00, run_clear} << run_lane);
+  assign peak_present = {1'b0, peak_select_q} < peak_count;
 
   always_ff @(posedge clock) begin
     if (access_state_q == ACCESS_DECODE) begin
-      selected_lag_q <= peak_present ? result_lag_q[peak_select_q] : 11'h000;
-      selected_magnitude_q <= peak_present ? result_magnitude_q[peak_select_q] : 32'h0;
+      selected_lag_q <= peak_present ? peak_lag[peak_select_q] : 11'h000;
+      selected_magnitude_q <= peak_present ? peak_magnitude[peak_select_q] : 32'h0;
       selected_enable_q <= view_enable;
       selected_start_q <= view_start;
       selected_count_q <= view_count;
-      selected_floor_q <= result_floor_q;
-      selected_peak_count_q <= {result_lane_q, result_count_q};
+      selected_floor_q <= floor_sum;
+      selected_peak_count_q <= {peak_lane, peak_count};
     end
   end
 
@@ -365,7 +316,7 @@ module prp_csr #(
       ADDRESS_WINDOWS: read_value = {24'h0, windows_q};
       ADDRESS_FLOOR_MULTIPLE: read_value = {24'h0, floor_multiple_q};
       ADDRESS_HYSTERESIS: read_value = {20'h0, hysteresis_q};
-      ADDRESS_STATUS: read_value = {6'h0, clear_pending, rx_ready, windows_done, phase, run_lane, assignment_pending, run_active};
+      ADDRESS_STATUS: read_value = {14'h0, rx_ready, windows_done, phase, run_lane, assignment_pending, run_active};
       ADDRESS_RUN_COUNT: read_value = run_count_q;
       ADDRESS_CAPTURE_FAILS: read_value = capture_fails_q;
       ADDRESS_EVENTS: read_value = {30'h0, events_q};

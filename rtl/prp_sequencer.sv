@@ -11,15 +11,12 @@ module prp_sequencer #(
   input  logic [7:0]  windows,
   input  logic [7:0]  floor_multiple,
   input  logic [11:0] hysteresis,
-  input  logic [7:0]  group_clear,
 
   // Copies taken at run start
   output logic [2:0]  run_lane,
   output logic [7:0]  run_floor_multiple,
   output logic [7:0]  run_margin,
   output logic [3:0]  run_count_limit,
-  output logic        run_clear,
-  output logic [7:0]  group_clear_taken,
 
   // Capture handshake
   output logic        arm,
@@ -43,7 +40,6 @@ module prp_sequencer #(
   input  logic        detect_busy,
   output logic        allocate_start,
   input  logic        allocate_busy,
-  input  logic        allocate_store,
   output logic        offer,
   input  logic        assignment_pending,
 
@@ -121,7 +117,6 @@ module prp_sequencer #(
   logic [7:0]  run_floor_multiple_q;
   logic [7:0]  run_margin_q;
   logic [3:0]  run_count_limit_q;
-  logic        run_clear_q;
   logic        arm_q;
   logic        capture_request_q;
   logic        detect_start_q;
@@ -140,7 +135,6 @@ module prp_sequencer #(
   logic [15:0] lane_enable_twice;
   logic [7:0]  lane_enable_rotated;
   logic [2:0]  lane_offset;
-  logic [2:0]  start_lane;
 
   assign lane_enable_twice = {lane_enable, lane_enable};
   assign lane_enable_rotated = lane_enable_twice[{1'b0, next_lane_q} +: 8];
@@ -153,11 +147,6 @@ module prp_sequencer #(
       end
     end
   end
-
-  assign start_lane = next_lane_q + lane_offset;
-
-  // The run start takes its lane's group clear request into the run copy
-  assign group_clear_taken = (state_q == STATE_START) ? (8'h01 << start_lane) : 8'h00;
 
   // CAPTURE CONDITIONS
   logic rx_idle;
@@ -183,7 +172,6 @@ module prp_sequencer #(
       run_floor_multiple_q <= 8'd0;
       run_margin_q <= 8'd0;
       run_count_limit_q <= 4'd0;
-      run_clear_q <= 1'b0;
       arm_q <= 1'b0;
       capture_request_q <= 1'b0;
       detect_start_q <= 1'b0;
@@ -202,11 +190,6 @@ module prp_sequencer #(
       offer_q <= 1'b0;
       capture_failed_q <= 1'b0;
       wait_count_q <= wait_count_q + 3'd1;
-
-      // The run copy falls with the allocator's store of the cleared groups
-      if (allocate_store) begin
-        run_clear_q <= 1'b0;
-      end
 
       case (state_q)
         STATE_IDLE: begin
@@ -241,7 +224,6 @@ module prp_sequencer #(
           run_floor_multiple_q <= floor_multiple;
           run_margin_q <= hysteresis[7:0];
           run_count_limit_q <= hysteresis[11:8];
-          run_clear_q <= group_clear[start_lane];
           windows_done_q <= 9'd0;
           first_window_q <= 1'b1;
           state_q <= STATE_DRAIN;
@@ -404,8 +386,6 @@ module prp_sequencer #(
   end
 
   // STATUS
-  // Phase 5 shows only while an assignment waits for tap_ready. Without one,
-  // STATE_DETECT_WAIT lasts one cycle and shows detection.
   always_comb begin
     case (state_q)
       STATE_IDLE: phase = PHASE_IDLE;
@@ -419,7 +399,7 @@ module prp_sequencer #(
       STATE_CORRELATE: phase = PHASE_CORRELATE;
       STATE_CORRELATE_END: phase = PHASE_CORRELATE;
       STATE_ACCUMULATE_WAIT: phase = PHASE_CORRELATE;
-      STATE_DETECT_WAIT: phase = assignment_pending ? PHASE_WAIT : PHASE_DETECT;
+      STATE_DETECT_WAIT: phase = PHASE_WAIT;
       STATE_DETECT_OPEN: phase = PHASE_DETECT;
       STATE_DETECT: phase = PHASE_DETECT;
       default: phase = PHASE_ALLOCATE;
@@ -432,7 +412,6 @@ module prp_sequencer #(
   assign run_floor_multiple = run_floor_multiple_q;
   assign run_margin = run_margin_q;
   assign run_count_limit = run_count_limit_q;
-  assign run_clear = run_clear_q;
   assign arm = arm_q;
   assign capture_request = capture_request_q;
   assign capture_lane = capture_request_q ? run_lane_q : 3'd0;

@@ -161,13 +161,3 @@ scheme = "qualified"
 from = ["u_csr.bridge_read_data", "u_csr.bridge_read_error"]
 to = ["u_ring_node.response_data_q", "u_ring_node.response_error_q"]
 reason = "held by the core while the acknowledge is high, and taken by the ring side only after the synchronized acknowledge"
-
-# FAULTS
-# Each undoes one mend of release 1.2 in a copy, and the bench must fail on it.
-[[fault]]
-patch = "tests/faults/result_registers_during_detection.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/phase_five_without_assignment.patch"
-fails = "bench"

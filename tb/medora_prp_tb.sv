@@ -110,26 +110,8 @@ module medora_prp_tb;
   always @(posedge clk_rx)
     rx_cycle++;
 
-  // CLOCK PHASES
-  // Times of the last rising edges, so that the bench can tell where a future
-  // ring edge falls between two core edges.
-  realtime core_edge_time   = 0;
-  realtime core_edge_period = 1.0;
-  realtime ring_edge_time   = 0;
-
-  always @(posedge clk_core) begin
-    if (core_edge_time > 0)
-      core_edge_period = $realtime - core_edge_time;
-    core_edge_time = $realtime;
-  end
-
-  always @(posedge clk_ring)
-    ring_edge_time = $realtime;
-
   // TEST STATE
-  string  test_list = "workload";
-  string  test_names[$];
-  int     test_seeds[$];
+  string  test_name = "workload";
   int     seed      = 1;
   int     columns   = 8;
   int     bank_lags[$];
@@ -163,38 +145,6 @@ module medora_prp_tb;
     if (rx_cycle != edge_number)
       fail($sformatf("rx edge %0d has passed", edge_number));
   endtask
-
-  // Time of a coming ring edge, the number of core edges up to it, and its
-  // place between two core edges as a fraction of the core period.
-  function automatic realtime ring_edge_at(input longint edge_number);
-    return ring_edge_time + real'(edge_number - ring.cycle) * RING_PERIOD_NS;
-  endfunction
-
-  function automatic longint core_edges_by(input realtime when);
-    return core.cycle + longint'($floor((when - core_edge_time) / core_edge_period));
-  endfunction
-
-  function automatic real core_phase(input realtime when);
-    real edges;
-    edges = (when - core_edge_time) / core_edge_period;
-    return edges - $floor(edges);
-  endfunction
-
-  // First ring edge from `earliest` on that falls between 0.1 and 0.4 of a core
-  // period after a core edge. For every such edge the node's levels, which
-  // change on later ring edges, are taken by the core the same number of core
-  // edges after it, so a packet placed so lands at a fixed core edge.
-  function automatic longint settled_ring_edge(input longint earliest);
-    longint edge_number;
-    real phase;
-    edge_number = earliest;
-    forever begin
-      phase = core_phase(ring_edge_at(edge_number));
-      if (phase >= 0.1 && phase <= 0.4)
-        return edge_number;
-      edge_number++;
-    end
-  endfunction
 
   // RESETS
   // A reset pin changes just after a falling edge of its own clock, so the
@@ -233,52 +183,6 @@ module medora_prp_tb;
     join
     ring_cycles(20);
     dsp.live = 1;
-  endtask
-
-  // Takes the bench back to its state at time 0 between two tests of one run.
-  // Every domain is held in reset while the models forget the last test, and
-  // the next test starts with power_up().
-  task automatic restart_bench();
-    dsp.strict       = 0;
-    tap.mode         = READY_HIGH;
-    tap.release_edge = 0;
-    rst_core_n = 0;
-    rst_rx_n   = 0;
-    rst_ring_n = 0;
-    while (dsp.state != dsp.IDLE)
-      @(negedge clk_rx);
-    ring_cycles(4);
-
-    dsp.live        = 0;
-    dsp.answer      = 1;
-    dsp.strict      = 1;
-    dsp.window      = 0;
-    dsp.start_delay = 3;
-    dsp.stop_delay  = 14;
-    dsp.idle_random = 1;
-    dsp.plans.delete();
-    dsp.junk_edge   = 0;
-    dsp.junk_count  = 0;
-    dsp.requests    = 0;
-    dsp.complete    = 0;
-    core.lane_mask  = 8'h00;
-    core.rises      = 0;
-    core.falls      = 0;
-    core.rise_edges.delete();
-    core.rise_lanes.delete();
-    core.fall_edges.delete();
-    core.rise_times.delete();
-    core.fall_times.delete();
-    tap.transfers.delete();
-    tap.offers      = 0;
-    tap.offer_edges.delete();
-    tap.pulse_gap   = 5;
-    ring.node        = 0;
-    ring.numbered    = 0;
-    ring.gap         = 9;
-    ring.idle_random = 0;
-    columns = 8;
-    clear_groups();
   endtask
 
   // REGISTER ACCESS
@@ -445,51 +349,14 @@ module medora_prp_tb;
 
   `include "medora_prp_tests.svh"
 
-  // TEST LIST
-  // +test takes one name or a comma-separated list, each name with an optional
-  // seed after a colon. A name without one takes +seed.
-  task automatic parse_tests();
-    string text;
-    string item;
-    int colon;
-    int item_seed;
-    text = {test_list, ","};
-    item = "";
-    for (int i = 0; i < text.len(); i++) begin
-      if (text[i] != ",") begin
-        item = {item, text.substr(i, i)};
-        continue;
-      end
-      if (item.len() == 0)
-        continue;
-      colon = -1;
-      for (int j = 0; j < item.len(); j++)
-        if (item[j] == ":")
-          colon = j;
-      item_seed = seed;
-      if (colon > 0) begin
-        item_seed = item.substr(colon + 1, item.len() - 1).atoi();
-        item = item.substr(0, colon - 1);
-      end
-      test_names.push_back(item);
-      test_seeds.push_back(item_seed);
-      item = "";
-    end
-  endtask
-
   // MAIN
   initial begin
-    realtime limit;
     if ($value$plusargs("period_ns=%f", core_period_ns))
       check(core_period_ns > 0.1 && core_period_ns < 100.0, "period_ns is out of range");
-    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
-    parse_tests();
-    void'($urandom(test_seeds.size() > 0 ? test_seeds[0] : seed));
-    limit = 0;
-    foreach (test_names[i])
-      limit += watchdog_limit(test_names[i]);
+    void'($urandom(seed));
 
     fork
       forever #(core_period_ns / 2.0) clk_core = !clk_core;
@@ -499,17 +366,7 @@ module medora_prp_tb;
 
     fork
       begin
-        if (test_names.size() == 0)
-          fail("no test named");
-        foreach (test_names[i]) begin
-          if (i > 0) begin
-            restart_bench();
-            void'($urandom(test_seeds[i]));
-          end
-          if (test_names.size() > 1)
-            $display("NOTE test %s, seed %0d", test_names[i], test_seeds[i]);
-          run_test(test_names[i]);
-        end
+        run_test(test_name);
         if (errors == 0)
           $display("BENCH PASS");
         else
@@ -517,8 +374,8 @@ module medora_prp_tb;
         $finish;
       end
       begin
-        #(limit);
-        fail($sformatf("watchdog: tests %s still running", test_list));
+        #(watchdog_limit(test_name));
+        fail($sformatf("watchdog: test %s still running", test_name));
         $finish;
       end
     join_none

@@ -22,12 +22,10 @@ module prp_tap_controller
   // SETTINGS
   ready_t mode     = READY_HIGH;
   int    pulse_gap = 5;          // most low cycles between pulses
-  longint release_edge = 0;      // a rising edge with tap_ready high whatever the mode
 
   // RECORD
   transfer_t transfers[$];
   int        offers      = 0;    // rises of tap_valid
-  longint    offer_edges[$];     // rising edge that raised tap_valid
   longint    cycle       = 0;
 
   bit          valid_before = 0;
@@ -38,8 +36,6 @@ module prp_tap_controller
   initial tap_ready = 0;
 
   function automatic bit next_ready();
-    if (release_edge == cycle + 1)
-      return 1;
     case (mode)
       READY_LOW:       return 0;
       READY_HIGH:      return 1;
@@ -82,10 +78,8 @@ module prp_tap_controller
           fail($sformatf("tap_assign or tap_lane changed while waiting: 0x%0h/%0d became 0x%0h/%0d",
                          data_before[50:3], data_before[2:0], tap_assign, tap_lane));
       end
-      if (tap_valid === 1'b1 && !valid_before) begin
+      if (tap_valid === 1'b1 && !valid_before)
         offers++;
-        offer_edges.push_back(cycle);
-      end
       valid_before = tap_valid === 1'b1;
     end
     data_before   = data_now;

@@ -64,11 +64,9 @@ package prp_tb_pkg;
 
   // REFERENCE MODEL CASES
   // A case of tests/cases holds the capture words, the bank totals after each
-  // run, and a header of eight words followed by 32 words for each run. The
-  // bench runs from the project root.
-  localparam string CASE_ROOT = "tests/cases/";
-  localparam int MAX_WINDOWS = 16;
-  localparam int MAX_RUNS    = 16;
+  // run, and a header of eight words followed by 32 words for each run.
+  localparam int MAX_WINDOWS = 8;
+  localparam int MAX_RUNS    = 8;
   localparam int LAGS        = 2048;
   localparam int HEADER_WORDS = 8;
   localparam int BLOCK_WORDS  = 32;
@@ -79,7 +77,6 @@ package prp_tb_pkg;
   localparam int HEAD_WINDOW_REG = 3;
   localparam int HEAD_MULTIPLE   = 4;
   localparam int HEAD_HYSTERESIS = 5;
-  localparam int HEAD_LANES      = 6;
 
   localparam int RESULT_FLOOR       = 0;
   localparam int RESULT_PEAKS       = 1;
@@ -97,12 +94,6 @@ package prp_tb_pkg;
   logic [63:0]  case_expect [HEADER_WORDS + BLOCK_WORDS * MAX_RUNS];
   logic [63:0]  case_keys   [16];
   int           case_key_count = 0;
-
-  // Group clear cases add, for each run, the clear bits written before it,
-  // whether it starts cleared and the pending bits during and after it, and
-  // the blocks that the same runs give without any clear.
-  logic [31:0]  case_clears    [MAX_RUNS];
-  logic [63:0]  case_uncleared [HEADER_WORDS + BLOCK_WORDS * MAX_RUNS];
 
   // Counts the value lines of a hex file, or returns -1 when it can't be read.
   function automatic int value_lines(string path);
@@ -124,7 +115,7 @@ package prp_tb_pkg;
     string folder;
     int runs;
     int windows;
-    folder = {CASE_ROOT, name, "/"};
+    folder = {"tests/cases/", name, "/"};
     case_key_count = 0;
     if (value_lines({folder, "expect.hex"}) < HEADER_WORDS) begin
       fail({"case ", name, " has no readable expect.hex"});
@@ -154,24 +145,11 @@ package prp_tb_pkg;
       case_key_count = 0;
   endfunction
 
-  function automatic void load_clear_case(string name);
-    string folder;
-    load_case(name);
-    folder = {CASE_ROOT, name, "/"};
-    if (value_lines({folder, "clears.hex"}) != case_runs
-        || value_lines({folder, "uncleared.hex"}) != HEADER_WORDS + BLOCK_WORDS * case_runs) begin
-      fail({"case ", name, " has no readable clears.hex or uncleared.hex"});
-      return;
-    end
-    $readmemh({folder, "clears.hex"}, case_clears, 0, case_runs - 1);
-    $readmemh({folder, "uncleared.hex"}, case_uncleared, 0, HEADER_WORDS + BLOCK_WORDS * case_runs - 1);
-  endfunction
-
   // Adds the window and bank totals of a case of one single-window run behind
   // those already loaded, and returns the index that the window and run get.
   function automatic int append_case(string name);
     string folder;
-    folder = {CASE_ROOT, name, "/"};
+    folder = {"tests/cases/", name, "/"};
     if (case_windows >= MAX_WINDOWS || case_runs >= MAX_RUNS
         || value_lines({folder, "windows.hex"}) != 128 || value_lines({folder, "banks.hex"}) != LAGS) begin
       fail({"case ", name, " cannot be added"});
@@ -239,39 +217,6 @@ package prp_tb_pkg;
         group_pending[lane][g] = 0;
         group_count[lane][g]   = 0;
       end
-  endfunction
-
-  // A clear starts the lane's next evaluation with every group disabled and
-  // every pending count at 0. Starts and pending starts stay as they were.
-  function automatic void clear_lane(input int lane);
-    for (int g = 0; g < 4; g++) begin
-      group_enable[lane][g] = 0;
-      group_count[lane][g]  = 0;
-    end
-  endfunction
-
-  // One saved copy of a lane, so that a run can be predicted with and without a clear
-  bit saved_enable  [4];
-  int saved_start   [4];
-  int saved_pending [4];
-  int saved_count   [4];
-
-  function automatic void save_lane(input int lane);
-    for (int g = 0; g < 4; g++) begin
-      saved_enable[g]  = group_enable[lane][g];
-      saved_start[g]   = group_start[lane][g];
-      saved_pending[g] = group_pending[lane][g];
-      saved_count[g]   = group_count[lane][g];
-    end
-  endfunction
-
-  function automatic void restore_lane(input int lane);
-    for (int g = 0; g < 4; g++) begin
-      group_enable[lane][g]  = saved_enable[g];
-      group_start[lane][g]   = saved_start[g];
-      group_pending[lane][g] = saved_pending[g];
-      group_count[lane][g]   = saved_count[g];
-    end
   endfunction
 
   function automatic bit beats(input logic [31:0] magnitude, input logic [31:0] strength, input logic [7:0] margin);
@@ -388,24 +333,12 @@ package prp_tb_pkg;
     return value;
   endfunction
 
-  function automatic logic [31:0] group_lags_lo_value(input int lane);
-    return {5'd0, 11'(group_start[lane][1]), 5'd0, 11'(group_start[lane][0])};
-  endfunction
-
-  function automatic logic [31:0] group_lags_hi_value(input int lane);
-    return {5'd0, 11'(group_start[lane][3]), 5'd0, 11'(group_start[lane][2])};
-  endfunction
-
   function automatic logic [63:0] case_header(int index);
     return case_expect[index];
   endfunction
 
   function automatic logic [63:0] case_result(int run, int index);
     return case_expect[HEADER_WORDS + BLOCK_WORDS * run + index];
-  endfunction
-
-  function automatic logic [63:0] case_uncleared_result(int run, int index);
-    return case_uncleared[HEADER_WORDS + BLOCK_WORDS * run + index];
   endfunction
 
   function automatic logic [31:0] case_bank(int run, int lag);
