@@ -3,7 +3,7 @@ medora-prp integration notes
 
 ``medora_prp`` is one hard block, placed once for every octal SerDes macro, 64 times on the chip. Its die is 257.96 x 130.14 um (core 255.80 x 127.98 um in a 1.08 um margin), with the long edge south against the SerDes, and the outline is fixed at RTL freeze. The views that the chip takes, and the make target and run that build them, are listed in the README (section Hand-off views). The port protocols are in the interface specification (medora-prp interface), and the clocking and floorplan in the specification.
 
-Figures below name the run that measured them. Every figure of the layout comes from run r11, the run of record at the fixed outline (commit fbd80fb, built from a clean checkout and signed off).
+Figures below name the run that measured them. Every figure of the layout comes from run r11, release 1.0's run of record at the fixed outline (commit fbd80fb, built from a clean checkout and signed off). Release 1.2 is laid out anew with the same pin order, outline, floorplan and macro sites, and its placement, clock tree, scan order and views differ (section Releases 1.1 and 1.2). Its layout is not signed off yet, so no figure of it stands here except its scan chain lengths.
 
 Pin order
 ---------
@@ -289,14 +289,16 @@ Shift mode:
 - In functional mode ``scan_mode``, ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` then stays low.
 - Every scan pin, ``clk_scan`` included, has a BUFx4 (RVT) at the pin, so the tester sees one buffer input or output at each.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 adds the lane group clear by functional ECO 1 on release 1.0's routed database (ECO plan, medora-prp functional ECO 1). Ports, pins, pin order, outline, placement of every cell of release 1.0 and the clock tree stay as they were, so the chip's floorplan, pin assignment and clock balancing of release 1.0 stand. The views of release 1.1 come from the ECO's database (``build/eco1/views``) and replace those of release 1.0.
+Release 1.1 added the lane group clear by functional ECO 1 on release 1.0's routed database (ECO plan, medora-prp functional ECO 1). Ports, pins, pin order, outline, placement of every cell of release 1.0 and the clock tree stayed as they were, and its views came from the ECO's database. Its nine new flops joined chain 11 after ``u_csr.run_enable``, which then held 452 flops and passed its data uninverted.
 
-Registers. ``CONTROL`` bits [15:8] are ``group_clear``, write-only and read 0, and ``STATUS`` bits [25:18] show each lane's clear as pending (interface specification, section Group clear). No register index is added, so the block keeps its 24 registers. Software written for release 1.0 that writes 1 to ``CONTROL`` bits [15:8], which release 1.0 ignored, now requests clears, so drivers must write those bits as 0 unless they mean a clear.
+Release 1.2 is release 1.0's RTL with the group clear and its own mends applied as patches, laid out anew from synthesis with release 1.0's pin order, outline, floorplan and macro sites. The chip takes every view of release 1.2 anew, because placement, the clock tree and its insertion, the scan order and the port timing all change.
 
-Scan. The nine new flops (``u_csr.group_clear[7:0]`` and ``u_sequencer.run_clear``) join chain 11 right after ``u_csr.run_enable``, in that order, so chain 11 holds 452 flops and the other core chains 443. A load of chain 11 takes 452 shifts, and the longest chain is still chain 16 (530). The chain's length is now even, so it passes its data uninverted, where release 1.0's chain 11 inverted it. The test program takes the new order and parity from the netlist view of release 1.1. The other 17 chains are unchanged.
+Registers. ``CONTROL`` bits [15:8] are ``group_clear``, write-only and read 0, and ``STATUS`` bits [25:18] show each lane's clear as pending (interface specification, section Group clear). No register index is added, so the block keeps its 24 registers. Software written for release 1.0 that writes 1 to ``CONTROL`` bits [15:8], which release 1.0 ignored, now requests clears, so drivers must write those bits as 0 unless they mean a clear. Since release 1.2 the result registers change when the assignment is offered, together with ``RUN_COUNT``, and ``STATUS`` shows phase 5 only while an assignment is pending (interface specification, section Registers).
+
+Scan. Release 1.2 adds 738 flops for the copy of the results and the nine of the group clear. Its tree stage on run r18 stitched 16 core chains of 489 or 490 flops (even chains 489, odd 490), the rx chain at 530 and the ring chain at 324, 8,686 flops in all, so the longest chain is still chain 16 (530). The order and parity come from the netlist view of the signed-off release 1.2 database.
 
 Supply
 ------
@@ -338,7 +340,7 @@ Not checked at block level
 These fall to the chip:
 
 - The DSP's own synchronizer of ``cap_req`` into clk_rx, and every other synchronizer outside the block. The block's crossing check covers only its own synchronizers.
-- Flat timing of the block with its neighbours. The block's hold is repaired 10 ps beyond zero, because hold inside a block can read 4 to 6 ps worse in flat timing. The chip's clock skew to the block's clock pins, and the balancing of clk_scan across instances.
+- Flat timing of the block with its neighbours. Hold inside a block can read 4 to 6 ps worse in flat timing, so the block is meant to keep 10 ps of hold in both modes. Release 1.0 (run r11) misses it: functional mode has +9.5 ps at FF and +34.5 ps at SS (the flow's timing), shift mode +3.7 ps at SS, its worst corner, on the crossing from ``u_csr.core_ready`` into ``u_bridge_acknowledge_sync``, so flat timing of that path can read below zero in every instance. Release 1.1 (run r17) has +8.8 ps in functional mode at FF and +3.6 ps in shift mode at SS. Release 1.2's flow repairs hold in both modes to 13 ps on the routed database, and its figures come with its signed-off run. The chip's clock skew to the block's clock pins, and the balancing of clk_scan across instances, also fall to the chip.
 - The wire, buffering and timing of each ring hop between distant blocks, and of the tap port to the lane adaptation controller.
 - Antenna rules on nets that cross the block's edge. The abstract carries no antenna figures, so the chip's router cannot see the block's side of a pin.
 - The drop in the bumps and the package, and the bump assignment of mirrored instances.

@@ -231,6 +231,17 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0 (1.0), 0 (ECO: routing check and deck)
      - 70,243 placed (1.0), 70,430 (ECO)
      - 9,688 (1.0), 9,706.7 (ECO)
+   * - `r18 <r18_release_1_2/record.rst>`_
+     - a519e25, from a clean clone with an empty build folder; route repair again at 98093ea
+     - 6
+     - release 1.2's RTL from ``rtl/``, to the routed-database repair (re-route not ended); not signed off, and its database is not release 1.2's, which is built from the patched copy
+     - +5.2 before repair (detailed route, extracted)
+     - 0
+     - +1.9 at FF before repair
+     - 0
+     - 0 (detailed route)
+     - 69,205 after synthesis
+     - not read
 
 The trials of functional ECO 1's stage, e01 to e17, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
 

@@ -129,3 +129,12 @@ Hand-off view read-back
    * - ``eco/scripts/eco_timing.py``, the timing step's footprint comparison of a cell and its threshold-voltage twin
      - a copy of the kit's SL cell views in which pin A's first rectangle of ``NAND2x1_ASAP7_75t_SL`` is moved right by 36 nm (``eco/scripts/bad_footprint.py``, ``make eco-checks-faults``), read beside the kit's R views; the kit's own ``NAND2x2_ASAP7_75t_SL`` in the same copy is the control, and must still be taken. Run by hand on trial e17's build folder with the commands of that make target, then by ``make eco-checks-faults`` on run r17's ECO database
      - twins of NAND2x2_ASAP7_75t_R: ['NAND2x2_ASAP7_75t_SL']; twins of NAND2x1_ASAP7_75t_R: []; not a twin: NAND2x1_ASAP7_75t_SL, footprint differs from NAND2x1_ASAP7_75t_R (exit 1)
+   * - bench run ``result_reads`` (release 1.2's bench patch)
+     - release 1.2's RTL without its result copy: ``prp_csr.sv`` of commit d7a7e1d, where the result registers read the detector's working results, in a scratch copy built with sign-off's bench command line
+     - result reads run 1: RUN_COUNT reads 1 before and after, but FLOOR_SUM_LO between them, 4128 core cycles ahead of the offer, is 0x0000f0af where evaluation 1 has 0x00350027 (and 76 more BENCH FAIL lines of the run)
+   * - bench run ``status_phase`` (release 1.2's bench patch)
+     - release 1.2's RTL with ``prp_sequencer.sv`` of commit d7a7e1d, where the detection wait shows phase 5 with no assignment pending
+     - status phase run 1: STATUS 0x000201b5 with the transfer 8 core cycles after its address byte shows phase 5 and no assignment pending, expected phase 3
+   * - sign-off's faults check with ``tests/faults``
+     - the two patches, each undoing one mend, run by ``signoff run --only faults`` at commit 884f852, where the mends stood in ``rtl/``; the patches now name the patched copy under ``build/release/src`` and were not run again there
+     - PASS faults 2 of 2 items passed (each patch failed the bench)

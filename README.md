@@ -2,18 +2,44 @@
 
 medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation engine. It captures a window of 8,192 symbols (decision and slicer error) from the SerDes DSP, correlates error against delayed decision over 2,048 lags, averages up to 256 windows in eight accumulator banks, finds the noise floor and the 16 largest peaks, and places four groups of eight equalizer taps for each of eight lanes. It is hardened in ASAP7 as one flat level, `medora_prp`, with the core clock at 1.125 GHz, 16 SRAM macros, and a clock trunk with regional gates.
 
-![Routed layout, run r11](runs/r11_signed_off/routed.png)
+![Routed layout of release 1.0, run r11](runs/r11_signed_off/routed.png)
 
-Release 1.0 and release 1.1 (functional ECO 1, the lane group clear) are **signed off**. Run r17 (commit aaf4218) built both from a clean checkout with an empty build folder in one command, `make signoff`, and sign-off read **SIGNOFF PASS** on both routed databases, with an empty pending list, and every own check passed on both (section Release 1.1). Run r11 (commit fbd80fb) built release 1.0 at the fixed outline from a clean checkout with `make signoff` in one command, and sign-off read **SIGNOFF PASS** on its routed database, with an empty pending list. Sign-off's release bars (`--release`) pass on the same database, and so do the project's own checks. The figures are in `runs/signoff.csv`, written by `signoff run --record`, and the run record is [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst).
+Release 1.2 is **not signed off yet**: no sign-off has read a release 1.2 database (section Release 1.2). `make signoff` at this commit builds and signs off release 1.0 and release 1.2. The releases signed off are 1.0 (run r11, commit fbd80fb) and 1.1, functional ECO 1 on release 1.0's routed database (run r17, commit aaf4218, rebuilt by `make signoff` at commit 953339a). Each read **SIGNOFF PASS** with an empty pending list, and every own check passed on both; sign-off's release bars (`--release`) pass on release 1.0's database. Their figures are in `runs/signoff.csv`, written by `signoff run --record` on run r17, and their records are [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst) and [runs/r17_release_1_1/record.rst](runs/r17_release_1_1/record.rst).
+
+## Release 1.2
+
+Release 1.0's RTL, bench and `design.json` are locked, so release 1.2 is a patched copy, as release 1.1 was. `make release-source` copies release 1.0's RTL, bench, model and cases to `build/release/src` and applies `eco/patches` (the lane group clear of release 1.1) and `release/patches` (release 1.2's own) in that order. `release/release.mk` lays the copy out anew with the flow's own stages in `build/release/flow` (`make release-views`), `release/design.json` describes the copy, and `signoff/medora_prp_release.toml` signs it off under the same locked limits. Release 1.2 has three changes of its own:
+
+- The result registers (`FLOOR_SUM_LO`, `FLOOR_SUM_HI`, `PEAK_COUNT`, `PEAK_LAG` and `PEAK_MAG`) read a copy of the detector's results in `prp_csr`, loaded in the cycle in which the assignment is offered and `RUN_COUNT` counts (738 flip-flops). Every read returns one evaluation, and equal reads of `RUN_COUNT` before and after a set of reads at the packet spacing mean that the set holds one evaluation (interface specification, section Registers).
+- `STATUS` shows phase 5 only while an assignment waits for `tap_ready`.
+- The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps, after the setup and slew repair, where it repaired functional hold only, to 10 ps and before the slew repair. Shift mode is repaired under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`).
+
+The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. Both were first written with the changes in `rtl/` and `tb/` (commits d7a7e1d to 98093ea), where sign-off's design, bench, coverage, mutants (2 of 2) and faults (2 of 2) passed on the same RTL and bench. Sign-off's lock check failed there, on 9 of the 32 locked files, so the changes moved into `release/patches` (commit 0d84b6e); the copy's RTL equals that RTL file for file. In the patched copy, the release configuration's lock, design and bench were run again and pass (18 of 18 bench items), and so do release 1.2's model tests, its placement with the CI and floorplan checks, and its early check on the placed database (`make release-early`, 5 passed); coverage, mutants and faults were not run again there.
+
+The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. Run r18 laid out the same RTL from `rtl/`, from a clean clone of a519e25 with an empty build folder, with the flow of this commit apart from the order of the hold repair (below). Its stage keys name `rtl/`, so `make release-views` does not take its database and builds release 1.2 again. What r18 measured:
+
+| Stage | Figure on run r18 |
+|---|---|
+| Synthesis | 69,205 cells (release 1.0: 65,667) |
+| Placement | 46% utilization (floorplan report) |
+| Scan chains | 16 core chains of 489 or 490 flops, rx chain 530, ring chain 324 (8,686 flops) |
+| Clock tree stage | setup +30.4 ps at SS, hold +10.0 ps; 6,155 shift-mode hold buffers |
+| Global route | overflow 0, setup +30.0 ps, hold +10.1 ps (estimated parasitics) |
+| Detailed route | 0 violations after 1 h 43 min (21,185 after the first pass); on extracted parasitics, setup +5.2 ps at SS, hold +1.9 ps at FF before repair |
+
+The routed-database repair of r18 first ran with hold repaired ahead of the slew repair. The shift-mode repair took the probe's worst hold from -29.1 to +13.0 ps with 15 buffers, but the slew repair after it took fast-corner hold from 13.0 to 5.7 ps on estimated parasitics, so that repair was stopped before its re-route, and the repair was started again with hold repaired last (commit 98093ea). The second repair took fast-corner hold to 13.0 ps and the probe's shift-mode hold to 13.0 ps on estimated parasitics, with no pin over the slew limit, and then started its re-route of every signal net, which had not ended when this commit landed. The run record is [runs/r18_release_1_2/record.rst](runs/r18_release_1_2/record.rst).
+
+Open for release 1.2: its layout from the patched copy to GDS and views, sign-off in full and the own checks (`make signoff`); the figures of the targets, of the integration notes and of this README from that run; and the hold margin that the integration notes state (10 ps in both modes), which release 1.0 and release 1.1 miss in shift mode (below).
 
 ## Targets
 
-Figures come from run r11 (commit fbd80fb), the routed database timed by sign-off, or from the project's own checks on that database where the row says so. Runs are described in [runs/README.rst](runs/README.rst).
+Release 1.2 has no signed-off figures yet. The figures below are release 1.0's, from run r11 (commit fbd80fb), the routed database timed by sign-off, or from the project's own checks on that database where the row says so. Release 1.1's are in section Earlier releases. Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured on r11 | Status |
 |---|---|---|---|
 | Setup, both modes, SS with 5% OCV | met | func +16.0 ps, shift +6.21 ns | met |
 | Hold, both modes, SS and FF | met | func +9.5 ps at FF, shift +3.7 ps at SS (worst corners) | met |
+| Hold margin stated in the integration notes | 10 ps in both modes | func +9.5 ps at FF, shift +3.7 ps at SS | missed by 0.5 and 6.3 ps |
 | Clock insertion, clk_core and clk_rx | at most 350 ps | 312.9 ps and 191.1 ps (clock script, SS, derated) | met |
 | Clock skew, clk_core and clk_rx | at most 80 ps | 72.3 ps and 52.1 ps (clock script) | met |
 | Regional gate output spread | at most 25 ps | 23.9 ps (clock script) | met |
@@ -32,65 +58,27 @@ The lag column count was set to 6 at the first synthesis, because 6 comes neares
 ## Status
 
 Closed:
-- Specification, interface specification, integration notes, review table and trunk plan (`doc/`), with the final run's figures.
-- Reference model and generated cases (`model/`, `tests/cases/`).
-- Full-size RTL with unit tests, and the top-level testbench. Sign-off's design, bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings pass.
-- Constraints for both modes, the flow from synthesis to GDS and the hand-off views, with the floorplan, power grid, scan, clock, repair and view scripts. `make signoff` rebuilds everything from a clean checkout in one command (runs r06, r09, r11).
-- Closure at the fixed outline: the clock scripts build two-level clk_core local trees below the trunk and gates (clock trials c16 to c21), which brought clk_core from 380.1 ps of insertion and 96.2 ps of skew on r09 to 312.9 ps and 72.3 ps, and the routed-database repair puts a repeater on a short net that sizing leaves over the slew limit, which mended the last data pins (r10).
-- The project's own checks on r11's database: scan shift simulation, four-state simulation, SLVT share, utilization, clock script, idle ratio, floorplan check and the read-back of the views pass.
+- Specification, interface specification, integration notes, review table and trunk plan (`doc/`). The interface specification states release 1.2's register behaviour, the bounds a testbench needs to tell a hang from a slow answer, and the rules that it left open before.
+- Reference model and generated cases (`model/`, `tests/cases/`) of release 1.0, and the group clear's in `eco/patches`.
+- Full-size RTL with unit tests, and the top-level testbench, for release 1.0, and the patches of releases 1.1 and 1.2 with their bench tests.
+- Constraints for both modes, the flow from synthesis to GDS and the hand-off views. `make signoff` rebuilds everything from a clean checkout in one command (runs r06, r09, r11, and for release 1.0 and 1.1 r17).
+- Releases 1.0 and 1.1, signed off on runs r11 and r17.
 
-Closed for release 1.1: the specification, interface specification and model with the group clear, the RTL, model, cases and bench patches in `eco/patches`, the ECO plan and its review, the ECO stage with its sign-off configuration, and its setup: the timing step sizes 11 start cells in place to a faster threshold voltage, which took the ECO's setup from -55.9 ps (runs r12 to r15) to +12.5 ps. Every check of the ECO's sign-off passes on run r17.
+Open:
+- Release 1.2's layout, sign-off and own checks (section Release 1.2). signoff/pending is empty, because no sign-off has run on a release 1.2 database.
+- The hold margin of the integration notes on the signed-off databases: release 1.0 has +9.5 ps in func at FF and +3.7 ps in shift at SS, release 1.1 +8.8 and +3.6 ps, against the 10 ps stated. The routed-database repair of those releases loaded the functional constraints only, and the only shift-mode repair ran at the tree stage on placement parasitics. Release 1.2's flow repairs both modes on the routed database.
+- Sign-off's release bars (`--release`) were run on release 1.0's database (r11), not on release 1.1's.
+- Weaknesses that stay are listed in the run records of r11, r17 and r18. Among them: the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see, and `status_phase` checks phase 5 in the cycle after a transfer, not at the end of a correlation with `tap_ready` held high, where a read can land on only some core-cycle offsets.
 
-Open: nothing; the pending list is empty. Sign-off's release bars (`--release`) were run on release 1.0's database (r11), not on release 1.1's. Weaknesses that stay, with their causes, are listed in the run records of r11 and r17 (release 1.1: section Release 1.1). Those of r11: shift-mode hold passes by 3.7 ps at SS on a crossing into a synchronizer, and the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see.
+## Earlier releases
 
-## Release
+Release 1.0 is the hand-off of run r11. Its commit of record is fbd80fb, and `make signoff` from a clean checkout of it rebuilds it (1 h 55 min on 8 threads on r11, 29.6 GB at most; the build machine of this session is about three times slower). Sign-off and its release bars both read SIGNOFF PASS on its database. At this commit `make signoff` builds release 1.0's RTL with release 1.2's flow, whose routed-database repair differs, so that database is not r11's.
 
-Release 1.0 is the hand-off of run r11, and it is signed off: sign-off and its release bars both read SIGNOFF PASS on its database. Its commit of record is fbd80fb, from which r11 was built. The commits after it, up to this release, change only documents and run records (the run's record, its figures in `runs/signoff.csv` and this README), so the flow at any of them builds the same database. To rebuild it, run `make signoff` from a clean checkout (1 h 55 min on 8 threads with sign-off and the own checks, and 29.6 GB of memory at most in one process). The views are then in `build/views/` (section Hand-off views).
-
-## Release 1.1: lane group clear (functional ECO 1)
-
-Release 1.1 adds the lane group clear: `CONTROL` bits [15:8] request a clear of a lane's groups, bound to that lane's next run, and `STATUS` bits [25:18] show each clear as pending until the store that applies it (specification and interface specification, sections Group clear). It is made as an ECO on release 1.0's routed database: the RTL, bench, model and cases changes are patches in `eco/patches`, applied by `make eco-source` to a copy under `build/eco1/src`, and `eco/design.json` describes the patched copy. Nothing under `rtl/`, `tb/` or `sdc/` changes, so release 1.0 rebuilds exactly. The ECO plan is `doc/eco1.rst`, its review E4 to E10 is in `doc/design_review.rst`, and the changed register map and scan chain are in the integration notes (section Release 1.1).
-
-`make eco-stage` synthesizes the patched RTL with release 1.0's settings, patches release 1.0's final database (cones copied from the ECO netlist by functional matching, or one gate on an old cone where that mends a register), sweeps dead gates, places the new cells with every start cell locked, stitches the nine new scan flops after the `CONTROL` flop in chain 11, hangs them on its free-branch leaf, routes only the changed nets around the held wires of release 1.0, repairs only the new cells, gives start cells on the paths that still fail a faster threshold voltage in the same footprint, draws new line ends past the held ones that they face where the router's own check finds corner spacing, fills, and checks that no other wire changed. `make eco-views` writes release 1.1's views into `build/eco1/views`. Sign-off of the ECO is `signoff run signoff/medora_prp_eco1.toml`, with the same locked limits, a [frozen] table against release 1.0's final database and the ECO's goals (at most 400 cells added, no start cell moved, at most 11 start cells resized). The trials that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
-
-Release 1.1 is **signed off**. Its run of record is r17 (record: [runs/r17_release_1_1/record.rst](runs/r17_release_1_1/record.rst)): a clean clone of aaf4218 with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in 3 h 24 min, 29.5 GB at most in one process. Verdicts on r17: release 1.0 **SIGNOFF PASS** (28 passed) with run r11's figures, and release 1.1 **SIGNOFF PASS** (29 passed), and every own check passes on both databases. The figures are in `runs/signoff.csv`, written by that run. Sign-off's release bars (`--release`) were not run on release 1.1's database.
-
-Setup, the item that stayed open on runs r12 to r15 (-55.9 ps at SS on 12 endpoints), is closed by the timing step (`eco/scripts/eco_timing.py`, step 9 of the ECO plan). The four attempts before it (trials e08, e09 and e11, run r12) kept every start cell don't-touch, and what failed lay on start cells: the old INVx1 `_077275_` that loads the new last gate of `work_pending_count_q[12]` at 174 ps of slew, and the start lane's adder and decode before the request fall into `group_clear`. The step reads the failing paths at SS from the ECO's own timing on freshly extracted parasitics (which read -55.9 ps, as sign-off did) and gives cells on them a faster threshold voltage in the same footprint, one swap at a time for the worst endpoint, with the fast corner's hold guarded. Eleven start cells (`_077275_` and ten others, all from RVT to SLVT) and one new cell were swapped; the kit's R, L and SL views of a cell share outline and pins, so no wire changed and no cell moved, as the stage's wire check and sign-off's frozen check confirm. Setup is +12.5 ps on r17. A stronger drive or a tap buffer, the next means in the plan's order, were not needed. An RTL change for the request fall (taking the start lane from a register) was not made, because sizing closed that path (+15.8 ps); the specification, interface specification and integration notes stay as they were, since no port or register changed.
-
-Routing and DRC, open on runs r12 to r14, pass since r15. The routing sessions hold every other net as special wires, and the router keeps no corner-to-corner spacing against special shapes, which left 354 corner markers in sign-off's routing check and 135 hits of the deck's corner rules on run r13. The corner step (`eco/scripts/eco_corner.py`) runs the router's own check over the ECO's metal in 20 um tiles, where every net is regular, and draws each ECO line end that faces a held one diagonally past it, so that the two run side by side; each round is checked again in a session of its own, and an extension beside a new marker is taken back, except for end-of-line keep-out markers of the router's check, a rule that the check reads on about 300 of release 1.0's own line ends where sign-off finds nothing. The attempts before it are in the trials e11 to e15 ([runs/eco1_trials/record.rst](runs/eco1_trials/record.rst)).
-
-What passes on r17's ECO database: lock, design, bench, coverage, mutants (93.3%, control 90%), gatesim, equiv, rtl, structure, crossings, frozen, goals (252 cells added, 65 removed, none moved, 11 resized), placement, size, macros, grid, routing, DRC, LVS, parasitics, corners, clocks, electrical, slack, power, IR, sdc, constrained and exceptions. Its own checks pass: scan shift through all 18 chains (chain 11 at 452 flops), four-state, clock script (clk_core 312.2 ps insertion), idle ratio 14.24%, SLVT share 6.92%, utilization 45.10%, floorplan check with chains within nine flops, and the views' read-back.
-
-Targets of the ECO's database on run r17, from sign-off and the own checks on it:
-
-| Target | Specification or goal | Measured on r17's ECO database | Status |
-|---|---|---|---|
-| Setup, both modes, SS with 5% OCV | met | func +12.5 ps (r15: -55.9 ps on 12 endpoints), shift +6.21 ns | met |
-| Hold, both modes, SS and FF | met | func +8.8 ps at FF, shift +3.6 ps at SS (as on r15) | met |
-| Clock insertion, skew, gate spread, pin slew | 350 ps, 80 ps, 25 ps, 60 ps | clk_core 312.2 ps, 71.7 ps, 23.1 ps (clock script), pin slew 30.1 ps at TT (sign-off) | met |
-| Data slew, capacitance and fanout | Liberty limits | no pin over at any corner | met |
-| Idle power over full load, TT | at most 18% | 14.24% (own check; r15: 14.24%) | met |
-| SLVT share | at most 32% | 6.92% (4,871 of 70,430 cells) (own check; r15: 6.90%) | met |
-| Utilization | about 46% | 45.10% (own check) | met |
-| Routing and DRC | clean | routing check and deck pass | met |
-| LVS | clean | passes | met |
-| Static IR drop at SS | at most 3% per rail | 2.43% (sign-off's worst rail) | met |
-| Power at TT | reported | 105.4 mW, leakage 2.990 mW (r15: 2.989 mW) | reported |
-| Cells added (ECO goal) | at most 400 | 252 (246 by the patch, 6 by the repair), 65 removed | met |
-| Start cells moved (ECO goal) | 0 | 0 | met |
-| Start cells resized (ECO goal) | at most 11, the timing step's plan | 11 | met |
-| Ports, pins, pin order, outline, placement, clock tree | unchanged | frozen check passes, with the nine new flops and the swept gates excepted | met |
-| Bench, coverage, mutants, gatesim, equiv, rtl | pass | pass (mutants 93.3%, control 90%) | met |
-
-What stays, and is listed in the run record of r17: the ECO's setup margin is 12.5 ps, where release 1.0's is 16.0 ps; the timing step reads func mode only, so shift-mode hold is left to sign-off (+3.6 ps at SS, as before the step); the router's own check still reads six corner markers on ECO nets where both nets' metal already runs side by side, and about 50 end-of-line keep-out markers on ECO nets, which sign-off's routing check and deck do not find; sign-off's DRC runs on 73 of the die's 364 windows, as it draws them.
-
-Runs r12 to r15 built the ECO before these fixes (records: [runs/r12_release_1_1/record.rst](runs/r12_release_1_1/record.rst), [runs/r13_release_1_1/record.rst](runs/r13_release_1_1/record.rst), [runs/r14_release_1_1/record.rst](runs/r14_release_1_1/record.rst), [runs/r15_release_1_1/record.rst](runs/r15_release_1_1/record.rst)); the trials e01 to e17 that built the stage are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
-
-Release 1.0 is rebuilt by `make signoff` at any commit, and its figures stay those of r11. A clean `make signoff` of both releases took 3 h 24 min on run r17 (release 1.0's stages 1 h 39 min, sign-off, the ECO and the own checks 1 h 45 min) and 29.5 GB at most; it took 2 h 55 min on run r13, r11 took 1 h 55 min for release 1.0 alone, and another machine took 3 h 37 min for it.
+Release 1.1 adds the lane group clear as functional ECO 1 on release 1.0's routed database. `eco/` holds the patches, the stage's scripts, `eco/eco.mk` and the ECO's sign-off configuration (`eco/medora_prp_eco1.toml`), as they ran, and the ECO plan is `doc/eco1.rst`. Release 1.2 applies the patches, and the rest is not part of the build at this commit: the stage runs at commit 953339a, where `make signoff` builds release 1.0, then the ECO, and signs off both (run r17 from a clean clone of aaf4218, 3 h 24 min, 29.5 GB; the commits after it up to 953339a change only documents and run records). On r17 release 1.1 read SIGNOFF PASS with 29 checks passed: setup +12.5 ps at SS after the ECO's timing step sized 11 start cells in place, hold +8.8 ps in func at FF and +3.6 ps in shift at SS, 252 cells added, none moved, idle ratio 14.24%, SLVT share 6.92%, utilization 45.10%. Its trials are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), Yosys with `read_slang`, Verilator, Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), GNU make and Python 3. Only SIGNOFF PASS from `signoff run signoff/medora_prp.toml` counts as signed off.
+The project needs the machine's `signoff` command (its sign-off), Yosys with `read_slang`, Verilator, Icarus Verilog, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), GNU make, `patch` and Python 3. Only SIGNOFF PASS counts as signed off: from `signoff run signoff/medora_prp.toml` for release 1.0 and from `signoff run signoff/medora_prp_release.toml` for release 1.2.
 
 ## Building and testing
 
@@ -98,15 +86,17 @@ The test command is:
 
     make ci
 
-It runs the model's tests, the unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the patched model's tests and `signoff run signoff/medora_prp_eco1.toml --only lock,design,bench` on the ECO's patched copy, the flow through detailed placement with its CI and floorplan checks, and `signoff run --early` on the placed database. The ECO's coverage and mutants took 26 minutes on their own, past CI's 20, so they run in `make signoff` with the rest of the ECO's sign-off. `.ci/run` installs what is missing and calls it.
+It runs the model's tests, the unit tests, `signoff run --only lock,design,bench,coverage,mutants` on release 1.0, the patched model's tests and `signoff run signoff/medora_prp_release.toml --only lock,design,bench` on release 1.2's copy, release 1.2's flow through detailed placement with its CI and floorplan checks, and `signoff run --early` on that placed database. Release 1.2's coverage, mutants and faults run in `make signoff` with the rest of its sign-off. `.ci/run` installs what is missing and calls it.
 
 Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs slew, setup and hold at both corners, legalizes what changed and routes the signal nets again.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side, while it builds the ECO (`make eco-views`); it then runs `signoff run signoff/medora_prp_eco1.toml` and the own checks on the ECO's database. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. From a clean checkout it took 3 h 24 min on 8 threads on run r17 (release 1.0's stages 1 h 39 min, the rest 1 h 45 min), and runs outside CI. Detailed routing and the repair need about 29.5 GB of memory.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side, while it builds release 1.2 (`make release-views`); it then runs `signoff run signoff/medora_prp_release.toml` and the own checks on release 1.2's database. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. From a clean checkout it took 1 h 55 min on 8 threads on run r11 (release 1.0), and runs outside CI. On the machine of run r18, about three times slower, the stages from synthesis to the end of detailed routing took 2 h 42 min. Detailed routing and the repair need about 29.5 GB of memory (28.7 GB in r18's detailed routing).
+
+`eco/` holds functional ECO 1, which built release 1.1 on release 1.0's routed database. Its patches are also release 1.2's first four. Its stage scripts, `eco/eco.mk` and its sign-off configuration `eco/medora_prp_eco1.toml` are not part of the build or CI, since release 1.2 is laid out anew. They run at commit 953339a, where `make signoff` builds and signs off release 1.0 and release 1.1 (run r17).
 
 ## Hand-off views
 
-`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below come from run r11.
+`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below are those of release 1.0, from run r11. Release 1.2's views are written by the same targets into `build/release/views`.
 
 | View | Files in `build/views/` | Built by | Run |
 |---|---|---|---|
@@ -134,4 +124,6 @@ Stages can be run on their own: `make synth`, `make floorplan`, `make global-pla
 | `flow/` | flow configuration, pin order and hook scripts |
 | `scripts/` | the project's own checks (scan shift, four-state, clock, idle ratio, SLVT share, utilization), the floorplan check and the layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | functional ECO 1 (release 1.1): its patches, which release 1.2 applies too, and its stage, kept as it ran at commit 953339a and not part of the build |
+| `release/` | release 1.2: its own patches, its `design.json` and `release.mk`, which makes the patched copy and lays it out |
 | `runs/` | run table and run records |
