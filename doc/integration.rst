@@ -340,7 +340,7 @@ Not checked at block level
 These fall to the chip:
 
 - The DSP's own synchronizer of ``cap_req`` into clk_rx, and every other synchronizer outside the block. The block's crossing check covers only its own synchronizers.
-- Flat timing of the block with its neighbours. Hold inside a block can read 4 to 6 ps worse in flat timing, so the block is meant to keep 10 ps of hold in both modes. Release 1.0 (run r11) misses it: functional mode has +9.5 ps at FF and +34.5 ps at SS (the flow's timing), shift mode +3.7 ps at SS, its worst corner, on the crossing from ``u_csr.core_ready`` into ``u_bridge_acknowledge_sync``, so flat timing of that path can read below zero in every instance. Release 1.1 (run r17) has +8.8 ps in functional mode at FF and +3.6 ps in shift mode at SS. Release 1.2's flow repairs hold in both modes to 13 ps on the routed database, and its figures come with its signed-off run. The chip's clock skew to the block's clock pins, and the balancing of clk_scan across instances, also fall to the chip.
+- Flat timing of the block with its neighbours. Hold inside a block can read 4 to 6 ps worse in flat timing, so the block is meant to keep 10 ps of hold in both modes. Release 1.0 (run r11) misses it: functional mode has +9.5 ps at FF and +34.5 ps at SS (the flow's timing), shift mode +3.7 ps at SS, its worst corner, on the crossing from ``u_csr.core_ready`` into ``u_bridge_acknowledge_sync``, so flat timing of that path can read below zero in every instance. Release 1.1 (run r17) has +8.8 ps in functional mode at FF and +3.6 ps in shift mode at SS. Release 1.2's flow repairs hold in both modes to 13 ps on the routed database before routing every signal net again. On run r18, with the same RTL, that re-route left 4.6 ps in both modes at FF on the flow's own timing, so the margin is not met there either. Release 1.2's figures come with its signed-off run. The chip's clock skew to the block's clock pins, and the balancing of clk_scan across instances, also fall to the chip.
 - The wire, buffering and timing of each ring hop between distant blocks, and of the tap port to the lane adaptation controller.
 - Antenna rules on nets that cross the block's edge. The abstract carries no antenna figures, so the chip's router cannot see the block's side of a pin.
 - The drop in the bumps and the package, and the bump assignment of mirrored instances.

@@ -234,7 +234,7 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
    * - `r18 <r18_release_1_2/record.rst>`_
      - a519e25, from a clean clone with an empty build folder; route repair again at 98093ea
      - 6
-     - release 1.2's RTL from ``rtl/``, to the routed-database repair (re-route not ended); not signed off, and its database is not release 1.2's, which is built from the patched copy
+     - release 1.2's RTL from ``rtl/``, through the routed-database repair (after it: setup +2.5 ps, hold +4.6 ps at FF on the repair's own timing); not signed off, and its database is not release 1.2's, which is built from the patched copy
      - +5.2 before repair (detailed route, extracted)
      - 0
      - +1.9 at FF before repair

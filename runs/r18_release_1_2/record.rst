@@ -38,7 +38,7 @@ Stages
      - stopped at 16:48
      - see below
    * - route repair, hold last
-     - not ended when this record was written (its re-route from 17:50)
+     - 19:26 (re-route 1 h 36 min, 0 violations)
      - see below
 
 The route repair
@@ -75,10 +75,19 @@ The shift-mode repair under the probe clock found -29.1 ps, which the routed-dat
    Pins over the slew limit 0, over the capacitance limit 0
    Instances added: 310, changed or moved: 890, removed: 0
 
-The re-route of every signal net started at about 17:50. Its first pass had 11,338 violations at 80% at 18:15, and it had not ended when this record was written, so the figures after routing, on fresh parasitics, are not known.
+The re-route of every signal net ran from about 17:50 to 19:26 and left 0 violations. On fresh parasitics (the repair's own timing, not sign-off's):
+
+.. code-block:: text
+
+   after repair and routing, slow: setup 2.5 ps, hold 35.3 ps
+   after repair and routing, fast: setup 323.4 ps, hold 4.6 ps
+   shift mode probe, slow: hold 8.1 ps
+   shift mode probe, fast: hold 4.6 ps
+
+The re-route took 48 ps of setup (50.7 to 2.5 ps) and 8.4 ps of fast-corner hold (13.0 to 4.6 ps). On r11 it took 34 ps and 0.5 ps. So the 13 ps hold margin does not leave 10 ps after routing on this database, and neither does the 50 ps setup margin leave r11's 16 ps. Both misses come from the re-route of every signal net, not from the repair. Routing only the changed nets (``runs/repair_changed_nets/record.rst``) or a hold repair after the re-route is the next step, and it was not tried.
 
 What was not run
 ----------------
 
 - No sign-off and no own check ran on any r18 database, and r18 wrote no views.
-- The hold margin after the re-route, in either mode, is therefore not known from sign-off.
+- The hold margin after the re-route is known only from the repair's own timing (above), not from sign-off.

@@ -27,9 +27,9 @@ The block is laid out anew, so the placement, clock tree, scan order and every v
 | Global route | overflow 0, setup +30.0 ps, hold +10.1 ps (estimated parasitics) |
 | Detailed route | 0 violations after 1 h 43 min (21,185 after the first pass); on extracted parasitics, setup +5.2 ps at SS, hold +1.9 ps at FF before repair |
 
-The routed-database repair of r18 first ran with hold repaired ahead of the slew repair. The shift-mode repair took the probe's worst hold from -29.1 to +13.0 ps with 15 buffers, but the slew repair after it took fast-corner hold from 13.0 to 5.7 ps on estimated parasitics, so that repair was stopped before its re-route, and the repair was started again with hold repaired last (commit 98093ea). The second repair took fast-corner hold to 13.0 ps and the probe's shift-mode hold to 13.0 ps on estimated parasitics, with no pin over the slew limit, and then started its re-route of every signal net, which had not ended when this commit landed. The run record is [runs/r18_release_1_2/record.rst](runs/r18_release_1_2/record.rst).
+The routed-database repair of r18 first ran with hold repaired ahead of the slew repair. The shift-mode repair took the probe's worst hold from -29.1 to +13.0 ps with 15 buffers, but the slew repair after it took fast-corner hold from 13.0 to 5.7 ps on estimated parasitics, so that repair was stopped before its re-route, and the repair was started again with hold repaired last (commit 98093ea). The second repair took fast-corner hold to 13.0 ps and the probe's shift-mode hold to 13.0 ps on estimated parasitics, with no pin over the slew limit. Its re-route of every signal net (1 h 36 min, 0 violations) then took them to 4.6 ps in func at FF and 8.1 and 4.6 ps in shift at SS and FF, and setup from 50.7 to 2.5 ps, on the repair's own timing with fresh parasitics. The flow therefore still misses the stated 10 ps of hold on this database, by 5.4 ps, and the re-route of every net is what loses it (8.4 ps here, 0.5 ps on r11). No sign-off ran on it. The run record is [runs/r18_release_1_2/record.rst](runs/r18_release_1_2/record.rst).
 
-Open for release 1.2: its layout from the patched copy to GDS and views, sign-off in full and the own checks (`make signoff`); the figures of the targets, of the integration notes and of this README from that run; and the hold margin that the integration notes state (10 ps in both modes), which release 1.0 and release 1.1 miss in shift mode (below).
+Open for release 1.2: its layout from the patched copy to GDS and views, sign-off in full and the own checks (`make signoff`); the figures of the targets, of the integration notes and of this README from that run; and the hold margin that the integration notes state (10 ps in both modes), which release 1.0 and release 1.1 miss in shift mode (below) and r18's flow timing misses in both modes (4.6 ps after the re-route).
 
 ## Targets
 
