@@ -5,20 +5,22 @@ CTS_KEY    := $(call key,$(PLACE_KEY),$(wildcard flow/scripts/clock_*.tcl) flow/
 GROUTE_KEY := $(call key,$(CTS_KEY),/dev/null)
 ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
 REPAIR_KEY := $(call key,$(ROUTE_KEY),$(wildcard flow/scripts/route_*.tcl))
-FINAL_KEY  := $(call key,$(REPAIR_KEY),flow/scripts/power_layer_rc.tcl)
+HOLD_KEY   := $(call key,$(REPAIR_KEY),flow/scripts/hold_eco.tcl)
+FINAL_KEY  := $(call key,$(HOLD_KEY),flow/scripts/power_layer_rc.tcl)
 GDS_KEY    := $(call key,$(FINAL_KEY),/dev/null)
 VIEWS_KEY  := $(call key,$(FINAL_KEY),$(wildcard flow/scripts/write_views.tcl flow/scripts/port_timing.tcl \
               flow/scripts/merge_liberty.py) $(SDC_FILES))
 
-LATER_STAMPS = $(STAMPS)/cts.* $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* \
-               $(STAMPS)/gds.* $(STAMPS)/views.*
+LATER_STAMPS = $(STAMPS)/cts.* $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/hold-eco.* \
+               $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 
-.PHONY: cts global-route route route-repair final gds views signoff
+.PHONY: cts global-route route route-repair hold-eco final gds views signoff
 
 cts: $(STAMPS)/cts.$(CTS_KEY)
 global-route: $(STAMPS)/global-route.$(GROUTE_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
 route-repair: $(STAMPS)/route-repair.$(REPAIR_KEY)
+hold-eco: $(STAMPS)/hold-eco.$(HOLD_KEY)
 final: $(STAMPS)/final.$(FINAL_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 views: $(STAMPS)/views.$(VIEWS_KEY)
@@ -29,26 +31,35 @@ $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	touch $@
 
 $(STAMPS)/global-route.$(GROUTE_KEY): $(STAMPS)/cts.$(CTS_KEY)
-	rm -f $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* \
-	  $(STAMPS)/views.*
+	rm -f $(STAMPS)/global-route.* $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/hold-eco.* $(STAMPS)/final.* \
+	  $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) do-5_1_grt
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/global-route.$(GROUTE_KEY)
-	rm -f $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/route-repair.* $(STAMPS)/hold-eco.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unrepaired.odb
 	touch $@
 
 # TIMING REPAIR ON THE ROUTED DATABASE
-# The route stage keeps its database as 5_route_unrepaired.odb. The repair reads that copy and writes 5_route.odb
-# for the final stage, so that a repeated repair always starts from the routed database.
+# The route stage keeps its database as 5_route_unrepaired.odb. The repair reads that copy, and its result is kept
+# as 5_route_repaired.odb for the hold ECO, so that a repeated repair or ECO always starts from its own input.
 $(STAMPS)/route-repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
-	rm -f $(STAMPS)/route-repair.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/route-repair.* $(STAMPS)/hold-eco.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) run RUN_SCRIPT=flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	mv $(RESULTS)/5_route.odb $(RESULTS)/5_route_repaired.odb
 	touch $@
 
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route-repair.$(REPAIR_KEY)
+# HOLD ECO
+# The repair's re-route moves hold. This stage repairs hold again on the extracted parasitics of
+# 5_route_repaired.odb, routes only the nets that its buffers change, and writes 5_route.odb.
+$(STAMPS)/hold-eco.$(HOLD_KEY): $(STAMPS)/route-repair.$(REPAIR_KEY)
+	rm -f $(STAMPS)/hold-eco.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	$(ORFS) run RUN_SCRIPT=flow/scripts/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_eco
+	touch $@
+
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/hold-eco.$(HOLD_KEY)
 	rm -f $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
