@@ -89,8 +89,11 @@ proc slower_cells {ref} {
 # dollar signs that name patterns and the database spell differently. A swap keeps the instance and rebuilds its
 # timing arcs, so pins are found again from the instance after each swap.
 
-# A cell may be swapped unless it drives a clock net (tree buffers, clock gates, clock muxes) or is a macro
+# A cell may be swapped unless it drives a clock net (tree buffers, clock gates, clock muxes), is a macro, or is
+# a register of a synchronizer (the instances of prp_sync and prp_reset_sync are all named u_*_sync), whose
+# flavour sets how fast it resolves metastability
 proc swappable {inst} {
+  if {[string match "u_*_sync.*" [get_full_name $inst]]} { return 0 }
   set db_inst [sta::sta_to_db_inst $inst]
   if {[[$db_inst getMaster] isBlock]} { return 0 }
   foreach iterm [$db_inst getITerms] {
