@@ -74,15 +74,54 @@ proc report_probe {label} {
 }
 
 # SWAPS
-# The slower flavours of a cell, slowest first
+# Outline, pin shapes and routing-layer obstructions of a master. Implant layers, where the flavours differ, are
+# left out.
+proc master_geometry {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { return "" }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box isVia]} { lappend shapes [$mterm getName] via [[$box getTechVia] getName] [$box xMin] [$box yMin]; continue }
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box isVia]} { lappend shapes obs via [[$box getTechVia] getName] [$box xMin] [$box yMin]; continue }
+    set layer [$box getTechLayer]
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes obs [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
+}
+
+# The slower flavours of a cell, slowest first, that are twins of it: the same outline, pins and obstructions
 proc slower_cells {ref} {
   if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $ref -> base flavour]} { return {} }
-  set cells {}
-  foreach slower [dict get {SL {R L} L {R} R {}} $flavour] {
-    set lib_cells [get_lib_cells -quiet */${base}_ASAP7_75t_$slower]
-    if {[llength $lib_cells]} { lappend cells [get_name [lindex $lib_cells 0]] }
+  if {![dict exists $::twins $ref]} {
+    set cells {}
+    foreach slower [dict get {SL {R L} L {R} R {}} $flavour] {
+      set name ${base}_ASAP7_75t_$slower
+      if {![llength [get_lib_cells -quiet */$name]]} continue
+      if {[master_geometry $name] ne [master_geometry $ref]} {
+        puts "Hold ECO: $name is not a twin of $ref, not used"
+        continue
+      }
+      lappend cells $name
+    }
+    dict set ::twins $ref $cells
   }
-  return $cells
+  return [dict get $::twins $ref]
+}
+set ::twins [dict create]
+
+# The comparison must tell footprints apart: it is run on a pair that differs (BUFx2 and BUFx3, another width and
+# other pin shapes) and on a pair of twins, and the stage stops if either answer is wrong.
+if {[master_geometry BUFx2_ASAP7_75t_R] eq [master_geometry BUFx3_ASAP7_75t_R] ||
+    [master_geometry BUFx2_ASAP7_75t_R] ne [master_geometry BUFx2_ASAP7_75t_L]} {
+  error "Hold ECO: the twin comparison does not tell BUFx2 from BUFx3, or BUFx2 from its LVT twin"
 }
 
 # Cells are held as timing objects and looked up by their own methods, since their names hold brackets and
