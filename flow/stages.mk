@@ -7,7 +7,7 @@ ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
 REPAIR_KEY := $(call key,$(ROUTE_KEY),$(wildcard flow/scripts/route_*.tcl))
 HOLD_KEY   := $(call key,$(REPAIR_KEY),flow/scripts/hold_eco.tcl)
 FINAL_KEY  := $(call key,$(HOLD_KEY),flow/scripts/power_layer_rc.tcl)
-GDS_KEY    := $(call key,$(FINAL_KEY),/dev/null)
+GDS_KEY    := $(call key,$(FINAL_KEY),flow/scripts/def_path_ends.py)
 VIEWS_KEY  := $(call key,$(FINAL_KEY),$(wildcard flow/scripts/write_views.tcl flow/scripts/port_timing.tcl \
               flow/scripts/merge_liberty.py) $(SDC_FILES))
 
@@ -60,12 +60,17 @@ $(STAMPS)/hold-eco.$(HOLD_KEY): $(STAMPS)/route-repair.$(REPAIR_KEY)
 	touch $@
 
 $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/hold-eco.$(HOLD_KEY)
-	rm -f $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.* $(RESULTS)/6_final.def.unaligned
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
 
+# The final DEF's path ends are aligned with the database's wire shapes first (flow/scripts/def_path_ends.py),
+# since the GDS stream reads a short first or last step of a wire differently from the database. The final
+# stage's own DEF is kept as 6_final.def.unaligned, and a repeated GDS stage starts from it.
 $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/final.$(FINAL_KEY)
 	rm -f $(STAMPS)/gds.*
+	if [ -f $(RESULTS)/6_final.def.unaligned ]; then cp $(RESULTS)/6_final.def.unaligned $(RESULTS)/6_final.def; fi
+	python3 flow/scripts/def_path_ends.py $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 	touch $@
 
