@@ -88,6 +88,7 @@ test-model:
 test-unit:
 	$(MAKE) -C tests/unit all THREADS=4
 	tests/unit_control/run.sh
+	python3 -m unittest discover -s tests/flow -p 'test_*.py'
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
