@@ -283,6 +283,61 @@ report_probe "before hold ECO"
 close_probe
 set setup_before [ps [sta::worst_slack_scene slow max]]
 
+# CLOCK GATE BALANCE
+# The specification limits the spread of the core clock's regional gate outputs to 25 ps at SS, which the
+# project's clock check measures (scripts/clock_report.tcl). On run r19 the tree stage left 29.9 ps. The
+# earliest gate takes the nearest slower flavour of its own cell, one swap at a time, until the spread is within
+# gate_spread_target; a swap that widens the spread is undone and that gate is left. A later gate output delays
+# every register below it, so this runs before the hold rounds, and the setup check at the end covers it.
+set gate_spread_target 22.0
+
+# The core clock's regional gates; g_capture is on clk_rx and g_ring on clk_ring
+proc gate_arrivals {} {
+  set arrivals {}
+  foreach inst [get_cells -quiet g_*] {
+    set name [get_full_name $inst]
+    if {![regexp {^g_\w+\.u_icg(_\d+)?$} $name] || [string match g_capture.* $name] || [string match g_ring.* $name]} continue
+    set pin [get_pins -of_objects $inst -filter "lib_pin_name==GCLK"]
+    lappend arrivals [list $inst [get_property $pin arrival_max_rise]]
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+
+proc gate_spread {arrivals} { expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]} }
+
+set arrivals [gate_arrivals]
+puts [format "Clock gates: %d clk_core gate outputs, spread %.1f ps at SS" [llength $arrivals] [gate_spread $arrivals]]
+set left {}
+set gate_swaps 0
+while {[gate_spread $arrivals] > $gate_spread_target} {
+  set swapped 0
+  foreach entry $arrivals {
+    set inst [lindex $entry 0]
+    if {[lsearch -exact $left $inst] >= 0} continue
+    set original [get_property $inst ref_name]
+    set slower [slower_cells $original]
+    if {$slower eq ""} { lappend left $inst; continue }
+    set spread_before [gate_spread $arrivals]
+    replace_cell $inst [lindex [get_lib_cells */[lindex $slower end]] 0]
+    set new_arrivals [gate_arrivals]
+    if {[gate_spread $new_arrivals] >= $spread_before} {
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
+      lappend left $inst
+      continue
+    }
+    puts [format "Clock gates: %s %s -> %s, spread %.1f -> %.1f ps" [get_full_name $inst] $original \
+      [lindex $slower end] $spread_before [gate_spread $new_arrivals]]
+    set arrivals $new_arrivals
+    set swapped 1
+    incr gate_swaps
+    break
+  }
+  if {!$swapped} break
+}
+puts [format "Clock gates: %d swaps, spread %.1f ps at SS (target %.1f ps)" $gate_swaps [gate_spread $arrivals] \
+  $gate_spread_target]
+report_corners "after the clock gate balance"
+
 for {set round 1} {$round <= 4} {incr round} {
   set kept [swap_round func {}]
   set allowed [shift_candidates]
@@ -307,9 +362,13 @@ report_corners "after hold ECO"
 open_probe
 report_probe "after hold ECO"
 close_probe
-if {[ps [sta::worst_slack_scene slow max]] < min($setup_before, $setup_floor)} {
-  error "Hold ECO took functional setup below [format %.1f [expr {min($setup_before, $setup_floor)}]] ps"
+# Functional setup may not fall below its value before the stage (or setup_floor, if that is lower), with 0.1 ps
+# for the rounding of arrival sums, nor below zero
+set setup_after [ps [sta::worst_slack_scene slow max]]
+if {$setup_after < min($setup_before, $setup_floor) - 0.1 || $setup_after < 0} {
+  error [format "Hold ECO took functional setup from %.2f to %.2f ps" $setup_before $setup_after]
 }
+puts [format "Hold ECO: functional setup at SS %.2f ps before, %.2f ps after" $setup_before $setup_after]
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
