@@ -5,7 +5,7 @@ CTS_KEY    := $(call key,$(PLACE_KEY),$(wildcard flow/scripts/clock_*.tcl) flow/
 GROUTE_KEY := $(call key,$(CTS_KEY),/dev/null)
 ROUTE_KEY  := $(call key,$(GROUTE_KEY),/dev/null)
 REPAIR_KEY := $(call key,$(ROUTE_KEY),$(wildcard flow/scripts/route_*.tcl))
-HOLD_KEY   := $(call key,$(REPAIR_KEY),flow/scripts/hold_eco.tcl)
+HOLD_KEY   := $(call key,$(REPAIR_KEY),flow/scripts/hold_eco.tcl flow/scripts/hold_eco_apply.tcl)
 FINAL_KEY  := $(call key,$(HOLD_KEY),flow/scripts/power_layer_rc.tcl)
 GDS_KEY    := $(call key,$(FINAL_KEY),flow/scripts/def_path_ends.py)
 VIEWS_KEY  := $(call key,$(FINAL_KEY),$(wildcard flow/scripts/write_views.tcl flow/scripts/port_timing.tcl \
@@ -52,11 +52,13 @@ $(STAMPS)/route-repair.$(REPAIR_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	touch $@
 
 # HOLD ECO
-# The repair's re-route moves hold. This stage repairs hold again on the extracted parasitics of
-# 5_route_repaired.odb, routes only the nets that its buffers change, and writes 5_route.odb.
+# The repair's re-route moves hold. This stage balances the core clock's gate outputs and repairs hold again on
+# the extracted parasitics of 5_route_repaired.odb by threshold-voltage swaps, and a second session with no
+# extraction sets the swaps on the database and writes 5_route.odb.
 $(STAMPS)/hold-eco.$(HOLD_KEY): $(STAMPS)/route-repair.$(REPAIR_KEY)
 	rm -f $(STAMPS)/hold-eco.* $(STAMPS)/final.* $(STAMPS)/gds.* $(STAMPS)/views.*
 	$(ORFS) run RUN_SCRIPT=flow/scripts/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_eco
+	$(ORFS) run RUN_SCRIPT=flow/scripts/hold_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_hold_eco_apply
 	touch $@
 
 $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/hold-eco.$(HOLD_KEY)

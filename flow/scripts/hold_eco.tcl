@@ -7,14 +7,16 @@
 # flavours of a cell differ only in their implant layer, so no cell moves and no wire changes, and the routed
 # database needs no new routing. A hold buffer would need a new route, and the router's incremental pass holds
 # the state of every tile that a net to route crosses: on run r18 a route of 23 hold buffers spread over the die
-# passed 27 GB at a fifth of its first pass and was stopped. It reads 5_route_repaired.odb and writes
-# 5_route.odb.
+# passed 27 GB at a fifth of its first pass and was stopped. It reads 5_route_repaired.odb and writes the list
+# of changed masters, which hold_eco_apply.tcl sets on the database.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_shift.tcl]
 load_design 5_route_repaired.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set start_seconds [clock seconds]
+set original_masters [dict create]
+foreach inst [$block getInsts] { dict set original_masters [$inst getName] [[$inst getMaster] getName] }
 set margin $::env(ROUTE_HOLD_MARGIN)
 
 # A swap must leave at least this much setup slack at SS on every pin of the cell, in ps
@@ -373,12 +375,28 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 
-# Cells, wires and fill are as they were, so the database stays routed
-if {![design_is_routed]} {
-  error "Design has unrouted nets after hold ECO."
+# SWAP LIST
+# extract_parasitics drops the router's patches from the database in memory, so this session does not write the
+# database. It writes the masters that changed, and hold_eco_apply.tcl sets them on a fresh copy of
+# 5_route_repaired.odb and writes 5_route.odb.
+set swap_file $::env(RESULTS_DIR)/5_hold_eco_swaps.txt
+set stream [open $swap_file w]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original_masters $name]} {
+    error "Hold ECO: $name is new; the stage may only change masters"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master eq [dict get $original_masters $name]} continue
+  puts $stream [list $name [dict get $original_masters $name] $master]
+  incr changed
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-report_design_area
+close $stream
+if {[llength [$block getInsts]] != [dict size $original_masters]} {
+  error "Hold ECO: the number of instances changed"
+}
+puts "Hold ECO: $changed masters changed, listed in $swap_file"
 
 set stream [open /proc/self/status]
 regexp -line {^VmHWM:\s*(\d+)} [read $stream] -> peak_kb
