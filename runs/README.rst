@@ -242,6 +242,28 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
      - 0 (detailed route)
      - 69,205 after synthesis
      - not read
+   * - `r19 <r19_release_1_2/record.rst>`_
+     - 3a9cdd9 to e1d4cf1, release 1.2's work area; detailed route and repair taken from r18
+     - 6
+     - release 1.2 to GDS and views with the hold ECO; full sign-off failed on routing and drc (the hold ECO's lost router patches), all else passed
+     - +2.5
+     - 0
+     - +12.2
+     - 0
+     - routing 5 of 19, drc 3 of 7 (sign-off)
+     - 74,087 (final)
+     - not read
+   * - `r20 and r21 <r19_release_1_2/record.rst>`_
+     - 6b233a5 (r20) and 737af63 (r21), on r19's repaired database
+     - 6
+     - hold ECO with the gate balance, final and GDS; r21 also with the two-session ECO; sign-off's layout and timing checks on r21 passed (10 groups), the rest of a full sign-off not run
+     - +2.5 (flow)
+     - 0
+     - +12.2 (flow)
+     - 0
+     - 0: routing 6 of 6, drc 3 of 3 (r21, sign-off)
+     - as r19
+     - not read
 
 The trials of functional ECO 1's stage, e01 to e17, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
 

@@ -136,5 +136,14 @@ Hand-off view read-back
      - release 1.2's RTL with ``prp_sequencer.sv`` of commit d7a7e1d, where the detection wait shows phase 5 with no assignment pending
      - status phase run 1: STATUS 0x000201b5 with the transfer 8 core cycles after its address byte shows phase 5 and no assignment pending, expected phase 3
    * - sign-off's faults check with ``tests/faults``
-     - the two patches, each undoing one mend, run by ``signoff run --only faults`` at commit 884f852, where the mends stood in ``rtl/``; the patches now name the patched copy under ``build/release/src`` and were not run again there
-     - PASS faults 2 of 2 items passed (each patch failed the bench)
+     - the two patches, each undoing one mend, run by ``signoff run --only faults`` at commit 884f852, where the mends stood in ``rtl/``, and again on the patched copy under ``build/release/src`` at commit 3a9cdd9 (``signoff run signoff/medora_prp_release.toml --only coverage,mutants,faults``)
+     - PASS faults 2 of 2 items passed (each patch failed the bench), both times
+   * - ``flow/scripts/hold_eco.tcl``, the twin comparison of a cell and a slower flavour
+     - built in: every run of the stage compares BUFx2 with BUFx3 (another width and other pin shapes), which must differ, and BUFx2's RVT and LVT flavours, which must not; the stage stops if either answer is wrong. Seen on every run of the stage at b190731 (run r19), which went on past it; the stop itself was not provoked
+     - nothing on a correct answer; the message of a wrong one is ``the twin comparison does not tell BUFx2 from BUFx3, or BUFx2 from its LVT twin``
+   * - ``tests/flow/test_def_path_ends.py`` (``make test-unit``)
+     - a copy of ``flow/scripts/def_path_ends.py`` without the condition that the point before a short last step has no extension of its own, run with the tests in a scratch folder
+     - FAIL: test_left_alone, the statement ``( 152760 * 0 ) ( 152757 * 0 )`` lost its last point (FAILED (failures=1))
+   * - ``flow/scripts/hold_eco_apply.tcl``, the checks of each listed swap
+     - run r21's repaired database with a swap list of one line each, in a scratch work area: a name the database does not hold (brackets written without the list's escapes), and ``place8273 BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L``
+     - ``Hold ECO apply: no instance u_capture.write_word[0]$_DFF_P_``; ``Hold ECO apply: BUFx3_ASAP7_75t_L is not a twin of BUFx2_ASAP7_75t_L`` (each stopped the stage)

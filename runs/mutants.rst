@@ -50,3 +50,8 @@ Each survivor below was read against the RTL and the interface specification, an
      - The sequencer reads ``accumulator_idle`` at least five cycles after the last ``pass_done``, when ``update_read_q`` is always 0.
 
 Not targeted yet: the carries out of segments 0 and 1 of the margin products, which were not drawn. The 22-bit saturation of the lag accumulators cannot be reached from legal input (a pass is at most 786,432 in magnitude), so a mutant there can only be shown equivalent. The unit test of the correlator column drives it with passes longer than 256 words.
+
+Release 1.2
+-----------
+
+``signoff run signoff/medora_prp_release.toml --only coverage,mutants,faults`` on release 1.2's patched copy at commit 3a9cdd9 (the RTL and bench are those of every later commit): 28 of 30 caught over all modules and 18 of 22 in control logic, where the tool proved 2 equivalent (95 and 104, in the ring node's request and reply logic). The four survivors are the changes of the table above, under other numbers of this draw: 23 (the detector's list cleared on ``start`` in any state), 26 (``g_alloc_enable_q`` stuck at 1), 98 (the ring node's output position not held at 7, 97 above) and 99 (``g_accum3_enable_q`` forced open through ``accumulate_enable_ahead``, 98 above). They were read again against release 1.2's RTL. The patches change ``medora_prp.sv``, ``prp_allocator.sv``, ``prp_csr.sv`` and ``prp_sequencer.sv``, and not the detector, the ring node or the accumulator; in ``medora_prp.sv`` they add the group clear's wiring and leave the gate enables as they were. In the allocator the group clear is read only in its load state, while the gate is open, so in idle the step counter is still the only flop that moves. Each reason above stands, and they stay survivors.

@@ -1,13 +1,15 @@
 """Align the path ends of the final DEF with the database's wire shapes before the GDS is streamed.
 
-The detailed router can end a wire with a last step shorter than half the wire's width, in line with the step
-before it, and with an extension of 0 at the last point, such as '( 46740 * ) ( 46737 * 0 )', or start one so,
-as '( 128817 125775 0 ) ( 128820 * ) ( 129501 * )'. The database gives the longer step its default extension
-of half the width, so the metal reaches past the short step's outer point. The DEF reader of the GDS stream
-reads the path as one wire that ends at that point with no extension, so the GDS lacks that piece of metal
-(6 nm on run r19, at 6 places, found by sign-off's check of the GDS against the database). This script drops
-such a point, so that the path ends at the point next to it with the default extension, as the database has
-it. Nothing else in the file changes.
+A database can hold wires that end with a last step shorter than half the wire's width, in line with the step
+before it, and with an extension of 0 at the last point, such as '( 46740 * ) ( 46737 * 0 )', or start so, as
+'( 128817 125775 0 ) ( 128820 * ) ( 129501 * )'. Run r19's database, which had lost the router's patches (it
+was written after extract_parasitics), held 6 of them on M2; run r21's, written with its patches, held none.
+The database gives the longer step its default extension of half the width, so the metal reaches past the
+short step's outer point, while the DEF reader of the GDS stream reads the path as one wire that ends at that
+point with no extension, so the GDS lacks that piece of metal (6 nm each on r19, found by sign-off's check of
+the GDS against the database). This script drops such a point, so that the path ends at the point next to it
+with the default extension, as the database has it. Nothing else in the file changes, and a DEF without such
+ends is left as it is.
 
 Usage: python3 def_path_ends.py FINAL.def   (rewritten in place; the original is kept as FINAL.def.unaligned)
 """

@@ -2,9 +2,9 @@
 
 medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation engine. It captures a window of 8,192 symbols (decision and slicer error) from the SerDes DSP, correlates error against delayed decision over 2,048 lags, averages up to 256 windows in eight accumulator banks, finds the noise floor and the 16 largest peaks, and places four groups of eight equalizer taps for each of eight lanes. It is hardened in ASAP7 as one flat level, `medora_prp`, with the core clock at 1.125 GHz, 16 SRAM macros, and a clock trunk with regional gates.
 
-![Routed layout of release 1.0, run r11](runs/r11_signed_off/routed.png)
+![Routed layout of release 1.2, run r19](runs/r19_release_1_2/routed.png)
 
-Release 1.2 is **not signed off yet**: no sign-off has read a release 1.2 database (section Release 1.2). `make signoff` at this commit builds and signs off release 1.0 and release 1.2. The releases signed off are 1.0 (run r11, commit fbd80fb) and 1.1, functional ECO 1 on release 1.0's routed database (run r17, commit aaf4218, rebuilt by `make signoff` at commit 953339a). Each read **SIGNOFF PASS** with an empty pending list, and every own check passed on both; sign-off's release bars (`--release`) pass on release 1.0's database. Their figures are in `runs/signoff.csv`, written by `signoff run --record` on run r17, and their records are [runs/r11_signed_off/record.rst](runs/r11_signed_off/record.rst) and [runs/r17_release_1_1/record.rst](runs/r17_release_1_1/record.rst).
+Release 1.2 is **not signed off**. Its first full sign-off, on run r19's database, failed two checks of the routed layout (`routing` and `drc`), because the hold ECO stage wrote the database from a session that had extracted parasitics, which drops the router's patches; every other check of that run passed. The stage now writes the database from a session of its own (commit 737af63). Run r21 repeats the stage and the GDS that way on r19's repaired database, and sign-off's layout and timing checks were run on it (placement, structure, electrical, parasitics, slack, corners, lvs, routing, drc and clocks: all 10 passed), not the full sign-off. Two of the specification's targets are also missed on release 1.2 by the project's own checks: the spread of the core clock's regional gate outputs (29.9 ps on r19 against 25 ps; the hold ECO now balances them, 20.4 ps on r20 and r21) and the idle power ratio (20.59% against 18%, because the 738 flip-flops of the result copy sit on the free clock branch). Section Release 1.2 has the figures and what is open, and the records are [runs/r19_release_1_2/record.rst](runs/r19_release_1_2/record.rst) (r19 to r21). Releases 1.0 (run r11, commit fbd80fb) and 1.1 (run r17, commit aaf4218, rebuilt at commit 953339a) are signed off (section Earlier releases); `runs/signoff.csv` holds their figures, from run r17.
 
 ## Release 1.2
 
@@ -12,46 +12,58 @@ Release 1.0's RTL, bench and `design.json` are locked, so release 1.2 is a patch
 
 - The result registers (`FLOOR_SUM_LO`, `FLOOR_SUM_HI`, `PEAK_COUNT`, `PEAK_LAG` and `PEAK_MAG`) read a copy of the detector's results in `prp_csr`, loaded in the cycle in which the assignment is offered and `RUN_COUNT` counts (738 flip-flops). Every read returns one evaluation, and equal reads of `RUN_COUNT` before and after a set of reads at the packet spacing mean that the set holds one evaluation (interface specification, section Registers).
 - `STATUS` shows phase 5 only while an assignment waits for `tap_ready`.
-- The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps, after the setup and slew repair, where it repaired functional hold only, to 10 ps and before the slew repair. Shift mode is repaired under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`).
+- Hold in both modes keeps 10 ps beyond zero, as the integration notes state. The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps after the setup and slew repair, and shift mode under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`). Its re-route of every signal net takes hold back down (to 4.6 ps at FF in both modes on r18), so a new stage after it, the hold ECO (`flow/scripts/hold_eco.tcl`), times the re-routed database on extracted parasitics and swaps cells on the paths under 13 ps to a slower flavour of the same footprint (23 cells on r19: 20 scan flops and 3 buffers, LVT to RVT; 27 on r21). Since commit 6b233a5 it first swaps the earliest regional clock gates of clk_core to a slower flavour until their outputs lie within 22 ps (15 gates on r21). A second session (`flow/scripts/hold_eco_apply.tcl`) sets the chosen masters on the repaired database with no extraction. No cell moves and no wire changes.
 
-The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. Both were first written with the changes in `rtl/` and `tb/` (commits d7a7e1d to 98093ea), where sign-off's design, bench, coverage, mutants (2 of 2) and faults (2 of 2) passed on the same RTL and bench. Sign-off's lock check failed there, on 9 of the 32 locked files, so the changes moved into `release/patches` (commit 0d84b6e); the copy's RTL equals that RTL file for file. In the patched copy, the release configuration's lock, design and bench were run again and pass (18 of 18 bench items), and so do release 1.2's model tests, its placement with the CI and floorplan checks, and its early check on the placed database (`make release-early`, 5 passed); coverage, mutants and faults were not run again there.
+The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. On the patched copy, sign-off's lock, design, bench (18 of 18), coverage, mutants (28 of 30 and 18 of 22 caught, the four survivors of `runs/mutants.rst`) and faults (2 of 2) pass, within the full sign-off of r19 and in a run of coverage, mutants and faults alone before it.
 
-The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. Run r18 laid out the same RTL from `rtl/`, from a clean clone of a519e25 with an empty build folder, with the flow of this commit apart from the order of the hold repair (below). Its stage keys name `rtl/`, so `make release-views` does not take its database and builds release 1.2 again. What r18 measured:
+The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. What r19 to r21 measured (r20 and r21 start from r19's repaired database):
 
-| Stage | Figure on run r18 |
+| Stage | Figure |
 |---|---|
 | Synthesis | 69,205 cells (release 1.0: 65,667) |
 | Placement | 46% utilization (floorplan report) |
 | Scan chains | 16 core chains of 489 or 490 flops, rx chain 530, ring chain 324 (8,686 flops) |
 | Clock tree stage | setup +30.4 ps at SS, hold +10.0 ps; 6,155 shift-mode hold buffers |
 | Global route | overflow 0, setup +30.0 ps, hold +10.1 ps (estimated parasitics) |
-| Detailed route | 0 violations after 1 h 43 min (21,185 after the first pass); on extracted parasitics, setup +5.2 ps at SS, hold +1.9 ps at FF before repair |
+| Detailed route (from r18) | 0 violations after 1 h 43 min; setup +5.2 ps at SS, hold +1.9 ps at FF before repair (extracted) |
+| Routed-database repair (from r18) | 310 cells added, 890 changed; after its re-route setup +2.5 ps at SS, hold +4.6 ps at FF in both modes (the flow's timing) |
+| Hold ECO, r19 | 23 swaps in 7 min; hold +12.2 ps at FF in func, shift probe +12.2 ps at FF and +8.1 ps at SS (the flow's timing); setup +2.5 ps |
+| Sign-off, r19 | SIGNOFF FAIL: `routing` 5 of 19 (Min_Area on M2 to M4, corner spacing on M2 to M7 and more, the router's patches lost) and `drc` 3 of 7 (M2 and M3 corner spacing, V1 enclosure by M2); every other check passed, among them slack 36 of 36 (setup +2.54 ps at SS in func, hold +12.2 ps at FF in func and +12.2 ps at FF and +20.1 ps at SS in shift), lvs 7 of 7 after the GDS stage's path-end alignment, ir, power, crossings, equiv, bench, coverage, mutants and faults |
+| Own checks, r19 | 6 of 8 pass; clock-report fails (gate output spread 29.9 ps) and idle-ratio fails (20.59%) |
+| Hold ECO with gate balance, r20 and r21 | 15 gate swaps (spread 20.4 ps, skew 70.6 ps on the clock check) and 27 hold swaps; hold +12.2 ps at FF in func, shift probe +12.2 ps at FF and +8.3 ps at SS; setup +2.53 ps |
+| Sign-off checks, r21 | sign-off's placement, structure, electrical, parasitics, slack (36 of 36), corners, lvs (7 of 7), routing (6 of 6), drc (3 of 3) and clocks (16 of 16) pass: setup +2.53 ps at SS in func and +6.20 ns in shift, hold +12.2 ps at FF in both modes and +20.0 ps at SS in shift. The GDS stage found no path end to align. The other checks of a full sign-off were not run on r21 |
 
-The routed-database repair of r18 first ran with hold repaired ahead of the slew repair. The shift-mode repair took the probe's worst hold from -29.1 to +13.0 ps with 15 buffers, but the slew repair after it took fast-corner hold from 13.0 to 5.7 ps on estimated parasitics, so that repair was stopped before its re-route, and the repair was started again with hold repaired last (commit 98093ea). The second repair took fast-corner hold to 13.0 ps and the probe's shift-mode hold to 13.0 ps on estimated parasitics, with no pin over the slew limit. Its re-route of every signal net (1 h 36 min, 0 violations) then took them to 4.6 ps in func at FF and 8.1 and 4.6 ps in shift at SS and FF, and setup from 50.7 to 2.5 ps, on the repair's own timing with fresh parasitics. The flow therefore still misses the stated 10 ps of hold on this database, by 5.4 ps, and the re-route of every net is what loses it (8.4 ps here, 0.5 ps on r11). No sign-off ran on it. The run record is [runs/r18_release_1_2/record.rst](runs/r18_release_1_2/record.rst).
+Detailed routing and the routed-database repair were not run in release 1.2's work area. Run r18 ran them on the same RTL from `rtl/` (clone of a519e25, repair at 98093ea), and its stage keys name `rtl/`. Before its two stages were taken, the work area's own `3_place.odb` and `4_cts.odb` were found byte for byte equal to r18's, and its `5_1_grt.odb` equal by DEF and guides, with the same scripts; the stamps of the two stages were made by hand, and `build/release/flow/SEEDED.txt` says so. The run record has the details.
 
-Open for release 1.2: its layout from the patched copy to GDS and views, sign-off in full and the own checks (`make signoff`); the figures of the targets, of the integration notes and of this README from that run; and the hold margin that the integration notes state (10 ps in both modes), which release 1.0 and release 1.1 miss in shift mode (below) and r18's flow timing misses in both modes (4.6 ps after the re-route).
+Open for release 1.2:
+- The full sign-off of r21's database, its views and own checks. r21 ran the hold ECO, final and GDS stages only, in a copy of the work area (`build/release2/flow`).
+- The idle power ratio: 20.59% on r19 against 18% (own check `idle-ratio`; release 1.0 had 14.19%). The result copy's 738 flip-flops load only when an assignment is offered, but sit on the free branch of clk_core in `prp_csr`, so their clock runs in idle. A clock gate enabled by that load, or a move to a gated region, would take them out of idle power. It is an RTL change, and it needs a new layout, which was not started.
+- Setup at SS has +2.5 ps left after the repair's re-route of every signal net (r11 had +16.0 ps).
+- `make signoff` from a clean checkout at this commit, which would build the detailed route and repair again (about nine hours for both releases on this machine), was not run.
 
 ## Targets
 
-Release 1.2 has no signed-off figures yet. The figures below are release 1.0's, from run r11 (commit fbd80fb), the routed database timed by sign-off, or from the project's own checks on that database where the row says so. Release 1.1's are in section Earlier releases. Runs are described in [runs/README.rst](runs/README.rst).
+Release 1.2 is not signed off, so its column gives what r19's full sign-off and the own checks on r19's database measured (r21 where the row says so); release 1.0's column is its signed-off run r11 (commit fbd80fb). Release 1.1's figures are in section Earlier releases. Runs are described in [runs/README.rst](runs/README.rst).
 
-| Target | Specification | Measured on r11 | Status |
-|---|---|---|---|
-| Setup, both modes, SS with 5% OCV | met | func +16.0 ps, shift +6.21 ns | met |
-| Hold, both modes, SS and FF | met | func +9.5 ps at FF, shift +3.7 ps at SS (worst corners) | met |
-| Hold margin stated in the integration notes | 10 ps in both modes | func +9.5 ps at FF, shift +3.7 ps at SS | missed by 0.5 and 6.3 ps |
-| Clock insertion, clk_core and clk_rx | at most 350 ps | 312.9 ps and 191.1 ps (clock script, SS, derated) | met |
-| Clock skew, clk_core and clk_rx | at most 80 ps | 72.3 ps and 52.1 ps (clock script) | met |
-| Regional gate output spread | at most 25 ps | 23.9 ps (clock script) | met |
-| Clock pin slew | at most 60 ps | 30.1 ps at TT (sign-off), 33.8 ps at SS (clock script) | met |
-| Data slew, capacitance and fanout | Liberty limits | no pin over at any corner, worst 273.8 ps at SS against 320 ps | met |
-| Idle standard-cell power over full load, TT | at most 18% | 14.19% (own check) | met |
-| SLVT share of cells | at most 32% | 6.81% (own check) | met |
-| Outline and utilization | about 2:1, 46% | die 257.96 x 130.14 um (fixed), 45.7% (sign-off and floorplan check), 45.04% (own check) | met |
-| Signal layers | M1 to M7 | no signal above M7 (sign-off routing) | met |
-| Static IR drop at SS | at most 3% per rail | VDD 2.43%, VSS 2.31% at the bump sites | met |
-| Window time x lag columns | at most 272,000 | 45,164 x 6 = 270,984 (bench) | met |
-| Size | about 50,000 placed cells (first estimate) | 65,667 cells after synthesis, 70,243 placed | over, nothing cut or padded |
+| Target | Specification | Release 1.2, run r19 | Status on r19 | Release 1.0, run r11 |
+|---|---|---|---|---|
+| Setup, both modes, SS with 5% OCV | met | func +2.5 ps at SS, shift +6.20 ns | met | func +16.0 ps, shift +6.21 ns |
+| Hold, both modes, SS and FF | met | func +12.2 ps at FF, shift +12.2 ps at FF (+20.1 ps at SS) (worst corners) | met | func +9.5 ps at FF, shift +3.7 ps at SS |
+| Hold margin stated in the integration notes | 10 ps in both modes | as above | met | missed by 0.5 and 6.3 ps |
+| Clock insertion, clk_core and clk_rx | at most 350 ps | 324.0 ps and 196.9 ps (clock script, SS, derated) | met | 312.9 ps and 191.1 ps |
+| Clock skew, clk_core and clk_rx | at most 80 ps | 76.9 ps and 52.3 ps (clock script; 70.6 ps for clk_core on r21) | met | 72.3 ps and 52.1 ps |
+| Regional gate output spread | at most 25 ps | 29.9 ps (clock script); 20.4 ps on r21 | missed on r19 by 4.9 ps; met on r21, which is not signed off | 23.9 ps |
+| Clock pin slew | at most 60 ps | 43.4 ps at TT (sign-off), 34.0 ps at SS (clock script) | met | 30.1 ps at TT, 33.8 ps at SS |
+| Data slew, capacitance and fanout | Liberty limits | no pin over at any corner, worst 302.9 ps at FF against 320 ps | met | no pin over, worst 273.8 ps at SS |
+| Idle standard-cell power over full load, TT | at most 18% | 20.59% (own check) | missed by 2.59 points | 14.19% |
+| SLVT share of cells | at most 32% | 5.29% (own check) | met | 6.81% |
+| Outline and utilization | about 2:1, 46% | die 257.96 x 130.14 um (fixed), 47.4% (floorplan check), 46.78% (own check) | met | 45.7%, 45.04% (own check) |
+| Signal layers | M1 to M7 | no signal above M7 (sign-off routing) | met | met |
+| Static IR drop at SS | at most 3% per rail | VDD 2.79%, VSS 2.74% at the bump sites | met | VDD 2.43%, VSS 2.31% |
+| Window time x lag columns | at most 272,000 | 45,164 x 6 = 270,984 (bench) | met | the same |
+| Size | about 50,000 placed cells (first estimate) | 69,205 cells after synthesis, 74,087 standard cells in the final database (own check) placed | over, nothing cut or padded | 65,667 and 70,243 |
+
+Sign-off's routing and drc checks fail on r19 (section Release 1.2), so no layout figure of it is signed off.
 
 The lag column count was set to 6 at the first synthesis, because 6 comes nearest the planned 50,000 placed cells (63,937 at 6, 68,089 at 7, 67,595 at 8; run r02). Utilization fell from 46.4% on r09 to 45.7% as the scan order and the two-level clock trees removed hold buffers, and the outline stays as fixed.
 
@@ -60,19 +72,21 @@ The lag column count was set to 6 at the first synthesis, because 6 comes neares
 Closed:
 - Specification, interface specification, integration notes, review table and trunk plan (`doc/`). The interface specification states release 1.2's register behaviour, the bounds a testbench needs to tell a hang from a slow answer, and the rules that it left open before.
 - Reference model and generated cases (`model/`, `tests/cases/`) of release 1.0, and the group clear's in `eco/patches`.
-- Full-size RTL with unit tests, and the top-level testbench, for release 1.0, and the patches of releases 1.1 and 1.2 with their bench tests.
-- Constraints for both modes, the flow from synthesis to GDS and the hand-off views. `make signoff` rebuilds everything from a clean checkout in one command (runs r06, r09, r11, and for release 1.0 and 1.1 r17).
+- Full-size RTL with unit tests, and the top-level testbench, for release 1.0, and the patches of releases 1.1 and 1.2 with their bench tests. On release 1.2's copy sign-off's design, bench, coverage, mutants and faults pass (run r19).
+- Constraints for both modes, the flow from synthesis to GDS and the hand-off views. `make signoff` rebuilt everything from a clean checkout in one command on runs r06, r09, r11 and, for releases 1.0 and 1.1, r17; it was not run at this commit.
 - Releases 1.0 and 1.1, signed off on runs r11 and r17.
+- The hold margin of the integration notes on release 1.2: +12.2 ps in func and +12.2 ps at FF (+20.1 ps at SS) in shift on r19 by sign-off.
 
 Open:
-- Release 1.2's layout, sign-off and own checks (section Release 1.2). signoff/pending is empty, because no sign-off has run on a release 1.2 database.
-- The hold margin of the integration notes on the signed-off databases: release 1.0 has +9.5 ps in func at FF and +3.7 ps in shift at SS, release 1.1 +8.8 and +3.6 ps, against the 10 ps stated. The routed-database repair of those releases loaded the functional constraints only, and the only shift-mode repair ran at the tree stage on placement parasitics. Release 1.2's flow repairs both modes on the routed database.
-- Sign-off's release bars (`--release`) were run on release 1.0's database (r11), not on release 1.1's.
-- Weaknesses that stay are listed in the run records of r11, r17 and r18. Among them: the flow's shift-mode hold repair adds buffers for port arrivals that sign-off does not see, and `status_phase` checks phase 5 in the cycle after a transfer, not at the end of a correlation with `tap_ready` held high, where a read can land on only some core-cycle offsets.
+- Release 1.2's sign-off: r19 fails sign-off's routing and drc checks (the hold ECO's lost router patches, mended at commit 737af63), and r21, built with the mend, has had only the checks named in section Release 1.2. Its views and own checks were not run. signoff/pending is empty: the failures are the design's, not the tool's.
+- Release 1.2's idle power ratio, 20.59% against 18% (section Release 1.2), which needs an RTL change and a new layout.
+- Release 1.2's setup margin at SS, +2.5 ps after the repair's re-route.
+- Sign-off's release bars (`--release`) were run on release 1.0's database (r11) only.
+- Weaknesses that stay are listed in the run records of r11, r17, r18 and r19. Among them: the flow's shift-mode probe gives both corners the fast corner's mean early arrival, so its shift-mode hold repair adds buffers for port arrivals that sign-off does not see (and it read 8.1 ps at SS on r19 where sign-off reads +12.2 ps at FF (+20.1 ps at SS)); `status_phase` checks phase 5 in the cycle after a transfer, not at the end of a correlation with `tap_ready` held high, where a read can land on only some core-cycle offsets; the hold ECO swaps scan flops that start hold paths to RVT, which slows their clock-to-output for every path they start (setup is checked, 20 ps kept on each swapped cell).
 
 ## Earlier releases
 
-Release 1.0 is the hand-off of run r11. Its commit of record is fbd80fb, and `make signoff` from a clean checkout of it rebuilds it (1 h 55 min on 8 threads on r11, 29.6 GB at most; the build machine of this session is about three times slower). Sign-off and its release bars both read SIGNOFF PASS on its database. At this commit `make signoff` builds release 1.0's RTL with release 1.2's flow, whose routed-database repair differs, so that database is not r11's.
+Release 1.0 is the hand-off of run r11. Its commit of record is fbd80fb, and `make signoff` from a clean checkout of it rebuilds it (1 h 55 min on 8 threads on r11, 29.6 GB at most; the build machine of this session is about three times slower). Sign-off and its release bars both read SIGNOFF PASS on its database; its figures are in the Targets table. At this commit `make signoff` builds release 1.0's RTL with release 1.2's flow, whose routed-database repair, hold ECO and GDS stage differ, so that database is not r11's.
 
 Release 1.1 adds the lane group clear as functional ECO 1 on release 1.0's routed database. `eco/` holds the patches, the stage's scripts, `eco/eco.mk` and the ECO's sign-off configuration (`eco/medora_prp_eco1.toml`), as they ran, and the ECO plan is `doc/eco1.rst`. Release 1.2 applies the patches, and the rest is not part of the build at this commit: the stage runs at commit 953339a, where `make signoff` builds release 1.0, then the ECO, and signs off both (run r17 from a clean clone of aaf4218, 3 h 24 min, 29.5 GB; the commits after it up to 953339a change only documents and run records). On r17 release 1.1 read SIGNOFF PASS with 29 checks passed: setup +12.5 ps at SS after the ECO's timing step sized 11 start cells in place, hold +8.8 ps in func at FF and +3.6 ps in shift at SS, 252 cells added, none moved, idle ratio 14.24%, SLVT share 6.92%, utilization 45.10%. Its trials are in [runs/eco1_trials/record.rst](runs/eco1_trials/record.rst).
 
@@ -88,7 +102,7 @@ The test command is:
 
 It runs the model's tests, the unit tests, `signoff run --only lock,design,bench,coverage,mutants` on release 1.0, the patched model's tests and `signoff run signoff/medora_prp_release.toml --only lock,design,bench` on release 1.2's copy, release 1.2's flow through detailed placement with its CI and floorplan checks, and `signoff run --early` on that placed database. Release 1.2's coverage, mutants and faults run in `make signoff` with the rest of its sign-off. `.ci/run` installs what is missing and calls it.
 
-Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs setup and slew at both corners, then hold at both corners in both modes, legalizes what changed and routes the signal nets again. These targets build release 1.0; `make release-source`, `make release-flow-place` and `make release-views` build release 1.2 from its patched copy with the same stages.
+Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make hold-eco`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs setup and slew at both corners, then hold at both corners in both modes, legalizes what changed and routes the signal nets again. `hold-eco` then times the re-routed database on extracted parasitics, balances the core clock's regional gate outputs to within 22 ps and brings hold in both modes back to 13 ps, all by swapping cells to another flavour of the same footprint, so that no cell moves and no wire changes (`flow/scripts/hold_eco.tcl`); a second session with no extraction sets the swaps on the database (`flow/scripts/hold_eco_apply.tcl`). `gds` first aligns any short wire end of the final DEF that the GDS stream would read differently from the database (`flow/scripts/def_path_ends.py`; it found 6 on r19, whose database had lost the router's patches, and none on r21). These targets build release 1.0; `make release-source`, `make release-flow-place` and `make release-views` build release 1.2 from its patched copy with the same stages.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side, while it builds release 1.2 (`make release-views`); it then runs `signoff run signoff/medora_prp_release.toml` and the own checks on release 1.2's database. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. From a clean checkout it took 1 h 55 min on 8 threads on run r11 (release 1.0), and runs outside CI. On the machine of run r18, about three times slower, the stages from synthesis to the end of detailed routing took 2 h 42 min. Detailed routing and the repair need about 29.5 GB of memory (28.7 GB in r18's detailed routing).
 
@@ -96,7 +110,7 @@ Stages can be run on their own: `make synth`, `make floorplan`, `make global-pla
 
 ## Hand-off views
 
-`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below are those of release 1.0, from run r11. Release 1.2's views are written by the same targets into `build/release/views`.
+`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below are those of release 1.0, from run r11. Release 1.2's views are written by the same targets into `build/release/views`; they were written on r19, whose routing fails sign-off, and read back by `make views-readback` there (VIEWS PASS), and not on r21.
 
 | View | Files in `build/views/` | Built by | Run |
 |---|---|---|---|
@@ -119,7 +133,7 @@ Stages can be run on their own: `make synth`, `make floorplan`, `make global-pla
 | `rtl/` | RTL, one module per file; `rtl/models/` holds the behavioural macro models |
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
-| `tests/` | generated cases and unit tests |
+| `tests/` | generated cases, unit tests, the tests of the GDS stage's path-end alignment (`tests/flow`) and the faults of release 1.2's mends (`tests/faults`) |
 | `sdc/` | constraints for the functional and shift modes |
 | `flow/` | flow configuration, pin order and hook scripts |
 | `scripts/` | the project's own checks (scan shift, four-state, clock, idle ratio, SLVT share, utilization), the floorplan check and the layout picture |
