@@ -120,9 +120,11 @@ Sign-off of r19
    PASS  gatesim      24 of 24 items passed, 5225 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
-   (faults: still running when this record was written; see below)
+   PASS  faults       2 of 2 items passed, 2839 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL medora_prp_release (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, record
 
-The faults check, the last to run, had not ended when this record was written; on the same RTL and bench it passed 2 of 2 in the run of coverage, mutants and faults alone at 3a9cdd9 (``runs/mutants.rst``). With drc and routing failed, the run's verdict is SIGNOFF FAIL whatever faults gives.
+The run's figures went to ``runs/signoff.csv``; that change was not committed, since the file holds the figures of signed-off runs (r17). Its figures: 69,189 cells after synthesis (sign-off's count), cell area 10,259 um2, wire length 548,490 um, power 107.47 mW, setup slack 2.541 ps, hold slack 12.226 ps, window throughput 270,980.
 
 The two failures are the hold ECO's. Sign-off's layout help says that extract_parasitics drops the router's patches from the database in memory, and the stage wrote ``5_route.odb`` from the session in which it had extracted. The patches carry the minimum-area fills and via end caps, so the routed database and its GDS lost them everywhere: 21,342 Min_Area markers on M2 alone, corner spacing on M2 to M7, 18,277 V1 enclosures. The routed-database repair writes its database before it extracts again, and r11 and r17 passed both checks. The stage now runs in two sessions (commit 737af63): the first times and chooses the swaps and writes the list of changed masters, the second sets them on a fresh copy of ``5_route_repaired.odb`` with no extraction.
 

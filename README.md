@@ -14,7 +14,7 @@ Release 1.0's RTL, bench and `design.json` are locked, so release 1.2 is a patch
 - `STATUS` shows phase 5 only while an assignment waits for `tap_ready`.
 - Hold in both modes keeps 10 ps beyond zero, as the integration notes state. The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps after the setup and slew repair, and shift mode under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`). Its re-route of every signal net takes hold back down (to 4.6 ps at FF in both modes on r18), so a new stage after it, the hold ECO (`flow/scripts/hold_eco.tcl`), times the re-routed database on extracted parasitics and swaps cells on the paths under 13 ps to a slower flavour of the same footprint (23 cells on r19: 20 scan flops and 3 buffers, LVT to RVT; 27 on r21). Since commit 6b233a5 it first swaps the earliest regional clock gates of clk_core to a slower flavour until their outputs lie within 22 ps (15 gates on r21). A second session (`flow/scripts/hold_eco_apply.tcl`) sets the chosen masters on the repaired database with no extraction. No cell moves and no wire changes.
 
-The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. On the patched copy, sign-off's lock, design, bench (18 of 18), coverage and mutants (28 of 30 and 18 of 22 caught, the four survivors of `runs/mutants.rst`) pass within the full sign-off of r19, and coverage, mutants and faults (2 of 2) in a run of those three alone before it.
+The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. On the patched copy, sign-off's lock, design, bench (18 of 18), coverage, mutants (28 of 30 and 18 of 22 caught, the four survivors of `runs/mutants.rst`) and faults (2 of 2) pass, within the full sign-off of r19 and in a run of coverage, mutants and faults alone before it.
 
 The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. What r19 to r21 measured (r20 and r21 start from r19's repaired database):
 
@@ -28,7 +28,7 @@ The block is laid out anew, so the placement, clock tree, scan order and every v
 | Detailed route (from r18) | 0 violations after 1 h 43 min; setup +5.2 ps at SS, hold +1.9 ps at FF before repair (extracted) |
 | Routed-database repair (from r18) | 310 cells added, 890 changed; after its re-route setup +2.5 ps at SS, hold +4.6 ps at FF in both modes (the flow's timing) |
 | Hold ECO, r19 | 23 swaps in 7 min; hold +12.2 ps at FF in func, shift probe +12.2 ps at FF and +8.1 ps at SS (the flow's timing); setup +2.5 ps |
-| Sign-off, r19 | SIGNOFF FAIL: `routing` 5 of 19 (Min_Area on M2 to M4, corner spacing on M2 to M7 and more, the router's patches lost) and `drc` 3 of 7 (M2 and M3 corner spacing, V1 enclosure by M2); every other check passed, among them slack 36 of 36 (setup +2.5 ps at SS in func, hold +12.2 ps at FF in func and +12.2 ps at FF and +20.1 ps at SS in shift), lvs 7 of 7 after the GDS stage's path-end alignment, ir, power, crossings, equiv, gatesim, bench, coverage and mutants; faults had not ended when this was written |
+| Sign-off, r19 | SIGNOFF FAIL: `routing` 5 of 19 (Min_Area on M2 to M4, corner spacing on M2 to M7 and more, the router's patches lost) and `drc` 3 of 7 (M2 and M3 corner spacing, V1 enclosure by M2); every other check passed, among them slack 36 of 36 (setup +2.5 ps at SS in func, hold +12.2 ps at FF in func and +12.2 ps at FF and +20.1 ps at SS in shift), lvs 7 of 7 after the GDS stage's path-end alignment, ir, power, crossings, equiv, gatesim, bench, coverage, mutants and faults (27 passed) |
 | Own checks, r19 | 6 of 8 pass; clock-report fails (gate output spread 29.9 ps) and idle-ratio fails (20.59%) |
 | Hold ECO with gate balance, r20 and r21 | 15 gate swaps (spread 20.4 ps, skew 70.6 ps on the clock check) and 27 hold swaps; hold +12.2 ps at FF in func, shift probe +12.2 ps at FF and +8.3 ps at SS; setup +2.53 ps |
 | Sign-off checks, r21 | sign-off's placement, structure, electrical, parasitics, slack (36 of 36), corners, lvs (7 of 7), routing (6 of 6), drc (3 of 3) and clocks (16 of 16) pass: setup +2.53 ps at SS in func and +6.20 ns in shift, hold +12.2 ps at FF in both modes and +20.0 ps at SS in shift. The GDS stage found no path end to align. The other checks of a full sign-off were not run on r21 |
