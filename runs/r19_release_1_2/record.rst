@@ -184,7 +184,7 @@ r21 ran the hold ECO of commit 737af63 on r19's repaired database, in ``build/re
 
 Slack by mode (sign-off): setup +2.53 ps at SS in func (``u_aligner.read_base_q[1]`` to ``u_aligner.g_element[23].select_triple_q``) and +6.20 ns in shift; hold +12.2 ps at FF in func and in shift (``u_capture_status_sync.sync_stage1_q[1]`` to ``data_out[3]``, the scan input that the stage leaves alone) and +20.0 ps at SS in shift (``u_csr.core_ready`` into ``u_bridge_acknowledge_sync``). Clock pin slew 43.4 ps at TT; data slew worst 302.9 ps at FF against 320 ps.
 
-Own checks on r21's final database, run one by one with the work area's paths (no views were written for r21, so the views read-back was not run): clock-report passes (clk_core gate output spread 20.4 ps, skew 70.6 ps, insertion 323.9 ps; clk_rx as on r19), SLVT share 5.27%, utilization 46.78% and the floorplan check pass; idle ratio, scan shift and four-state: @R21REST@
+Own checks on r21's final database, run one by one with the work area's paths (no views were written for r21, so the views read-back was not run): clock-report passes (clk_core gate output spread 20.4 ps, skew 70.6 ps, insertion 323.9 ps; clk_rx as on r19), SLVT share 5.27%, utilization 46.78% and the floorplan check pass; the idle ratio fails as on r19 (20.58% against 18%). The scan shift and four-state simulations were stopped unfinished at the end of the session and have no result on r21 (both passed on r19, whose netlist differs from r21's only in masters).
 
 What was not run
 ----------------

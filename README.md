@@ -36,7 +36,7 @@ The block is laid out anew, so the placement, clock tree, scan order and every v
 Detailed routing and the routed-database repair were not run in release 1.2's work area. Run r18 ran them on the same RTL from `rtl/` (clone of a519e25, repair at 98093ea), and its stage keys name `rtl/`. Before its two stages were taken, the work area's own `3_place.odb` and `4_cts.odb` were found byte for byte equal to r18's, and its `5_1_grt.odb` equal by DEF and guides, with the same scripts; the stamps of the two stages were made by hand, and `build/release/flow/SEEDED.txt` says so. The run record has the details.
 
 Open for release 1.2:
-- The full sign-off of r21's database, its views and own checks. r21 ran the hold ECO, final and GDS stages only, in a copy of the work area (`build/release2/flow`).
+- The full sign-off of r21's database, its views, and its scan shift, four-state and views read-back checks. r21 ran the hold ECO, final and GDS stages only, in a copy of the work area (`build/release2/flow`). Of the own checks, its clock check, SLVT share, utilization and floorplan check pass, and its idle ratio fails (20.58%).
 - The idle power ratio: 20.59% on r19 against 18% (own check `idle-ratio`; release 1.0 had 14.19%). The result copy's 738 flip-flops load only when an assignment is offered, but sit on the free branch of clk_core in `prp_csr`, so their clock runs in idle. A clock gate enabled by that load, or a move to a gated region, would take them out of idle power. It is an RTL change, and it needs a new layout, which was not started.
 - Setup at SS has +2.5 ps left after the repair's re-route of every signal net (r11 had +16.0 ps).
 - `make signoff` from a clean checkout at this commit, which would build the detailed route and repair again (about nine hours for both releases on this machine), was not run.
