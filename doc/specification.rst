@@ -244,7 +244,7 @@ The detector sweeps the banks twice for the lane of the run. The first sweep sum
 - Group strength is the current evaluation's largest a[k] over the group's eight lags. The detector collects it in its second sweep, with one 32-bit maximum for each of the lane's four groups, cleared at the start of the sweep. The group starts do not change during detection, because the allocator runs after it. A group that is placed or moved in an evaluation is marked touched, and the move rule never asks for a touched group's strength, so no strength is needed after a move.
 - The allocator follows the interface specification (section Allocation). A candidate that conflicts with more than one group must beat every group in conflict. The weakest of them moves, and the others are disabled and placed again later (steps 5 and 8). Two weak groups on either side of a strong echo therefore cannot keep it out.
 - The allocator state of eight lanes is kept in flip-flops (about 1,000).
-- The detector clears its floor sum and peak list at the start of detection and refills them during its sweeps, and the allocator reads them there. The result registers read a copy in ``prp_csr`` instead (738 flip-flops: the floor sum, the count and lane, and 16 lags and magnitudes), loaded in the cycle in which the assignment is offered and ``RUN_COUNT`` counts. Every read then returns one evaluation, and a read of ``RUN_COUNT`` after the others shows whether an offer fell between them (interface specification, section Registers).
+- The detector clears its floor sum and peak list at the start of detection and refills them during its sweeps, and the allocator reads them there. The result registers read a copy in ``prp_csr`` instead (738 flip-flops: the floor sum, the count and lane, and 16 lags and magnitudes), loaded in the cycle in which the assignment is offered and ``RUN_COUNT`` counts. Every read then returns one evaluation, and a read of ``RUN_COUNT`` after the others shows whether an offer fell between them (interface specification, section Registers). The copy is clocked through g_alloc, whose enable flop is high from the allocation's open cycles to one cycle after the offer and throughout the core reset, so the copy's clock stops with the allocator's and adds nothing to idle power.
 
 Group clear
 -----------
@@ -463,7 +463,7 @@ Every gate is open while its domain is in reset and while ``scan_en`` is high. A
      - frame activity (input frame register, bytes in the delay line, bridge busy)
      - (35, 110)
 
-The sequencer, the synchronizers, the register file and the port registers stay on the free branch. The tap output registers are port registers, so ``tap_ready`` reaches them while every gate is closed.
+The sequencer, the synchronizers, the register file and the port registers stay on the free branch. The copy of the results that the result registers read is the one part of ``prp_csr`` behind a gate (g_alloc), since it loads only at the offer. The tap output registers are port registers, so ``tap_ready`` reaches them while every gate is closed.
 
 A gate sees the trunk clock about 135 ps before the free-branch flops, so its enable is captured early. The sequencer therefore decides each core enable two cycles ahead and registers it once more in a flop beside the gate, on the free branch. The long path, up to the block's diagonal, is then flop to flop in a full cycle. The last hop to the gate is a few microns, launched at about 326 ps and captured at about 1,064 ps by the next early edge, so it has about 500 ps of slack.
 
