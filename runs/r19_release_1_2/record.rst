@@ -186,9 +186,47 @@ Slack by mode (sign-off): setup +2.53 ps at SS in func (``u_aligner.read_base_q[
 
 Own checks on r21's final database, run one by one with the work area's paths (no views were written for r21, so the views read-back was not run): clock-report passes (clk_core gate output spread 20.4 ps, skew 70.6 ps, insertion 323.9 ps; clk_rx as on r19), SLVT share 5.27%, utilization 46.78% and the floorplan check pass; the idle ratio fails as on r19 (20.58% against 18%). The scan shift and four-state simulations were stopped unfinished at the end of the session and have no result on r21 (both passed on r19, whose netlist differs from r21's only in masters).
 
+r21: full sign-off
+------------------
+
+In the next session r21's database (copied to a work area of its own) got its GDS again with the GDS stage of commit 5d2f78a (``no path end to align``) and its views (``make release-views``, 1 h 16 min at 4 threads), and ``signoff run signoff/medora_prp_release.toml -D flow=<r21's work area> -j 6 --record`` ran from a worktree at commit 5d2f78a, whose patched copy is r21's. It ran beside the detailed route of run r22 (8 threads) and two other sign-off runs, so the machine was loaded past its 15 cores for most of it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  structure    6 of 6 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 121 s
+   PASS  design       14 of 14 items passed, 155 s
+   PASS  crossings    8 of 8 items passed, 187 s
+   PASS  lvs          7 of 7 items passed, 1803 s
+   PASS  electrical   13 of 13 items passed, 1946 s
+   PASS  parasitics   3 of 3 items passed, 1952 s
+   PASS  slack        36 of 36 items passed, 1955 s
+   PASS  corners      11 of 11 items passed, 1955 s
+   PASS  constrained  19 of 19 items passed, 4545 s
+   PASS  clocks       16 of 16 items passed, 4546 s
+   PASS  exceptions   3 of 3 items passed, 4546 s
+   PASS  sdc          23 of 23 items passed, 4546 s
+   PASS  macros       11 of 11 items passed, 5693 s
+   PASS  coverage     3 of 3 items passed, 5775 s
+   PASS  power        5 of 5 items passed, 5907 s
+   PASS  bench        18 of 18 items passed, 5998 s
+   PASS  ir           2 of 2 items passed, 6628 s
+   PASS  routing      6 of 6 items passed, 8525 s
+   PASS  drc          3 of 3 items passed, 8670 s
+   PASS  gatesim      24 of 24 items passed, 8731 s
+   ERROR equiv        5 of 6 items passed, 8759 s
+           error registers: 6 of 8775 registers' next states are undecided: u_accumulator.g_bank[0].g_total_select.column_q[0], u_aligner.address_base_q[0], u_aligner.read_base_q[0], u_aligner.word_pass_base[0], u_correlator.closing_base_q[0] and 1 more
+   PASS  mutants      2 of 2 items passed, 9102 s
+   PASS  rtl          7 of 7 items passed, 9123 s
+
+The run was stopped while only its faults check was left, once the ERROR had decided its verdict, to give the memory to r22's detailed route. So r21 is not signed off: 28 checks passed, equiv ended undecided, faults was not run on r21's copy (it passed 2 of 2 on r19's, which has the same patches). ``signoff run ... --only equiv -j 2`` on the same database, with only r22's detailed route beside it, passed 6 of 6 in 79 s. In the loaded run and in r19's, ABC's conflict-limited steps left a rest of about 17.5 kB for a later step of the check to decide (the run's ``equiv/abc.rest.aig``); in r19's full run and in the run of equiv alone that step decided it, in the loaded run it did not. The ERROR is therefore read as the load's, not the netlist's; which limit of the later step ran out was not found in the check's logs. A full sign-off therefore runs with nothing else on the machine. The run's --record output in the worktree was not committed.
+
 What was not run
 ----------------
 
-- The full sign-off, views and own checks of r21's database.
+- A full sign-off of r21's database that ends, and its own checks after the views (scan shift, four-state and views read-back).
 - ``make signoff`` from a clean checkout of this commit, which would build release 1.0 and release 1.2 from nothing (about 9 hours on this machine). Release 1.0 at this commit is built with release 1.2's flow, hold ECO included, and was not built this session.
 - The detailed route and the repair of release 1.2 in its own work area (taken from r18, above).
