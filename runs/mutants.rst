@@ -55,3 +55,5 @@ Release 1.2
 -----------
 
 ``signoff run signoff/medora_prp_release.toml --only coverage,mutants,faults`` on release 1.2's patched copy at commit 3a9cdd9 (the RTL and bench are those of every later commit): 28 of 30 caught over all modules and 18 of 22 in control logic, where the tool proved 2 equivalent (95 and 104, in the ring node's request and reply logic). The four survivors are the changes of the table above, under other numbers of this draw: 23 (the detector's list cleared on ``start`` in any state), 26 (``g_alloc_enable_q`` stuck at 1), 98 (the ring node's output position not held at 7, 97 above) and 99 (``g_accum3_enable_q`` forced open through ``accumulate_enable_ahead``, 98 above). They were read again against release 1.2's RTL. The patches change ``medora_prp.sv``, ``prp_allocator.sv``, ``prp_csr.sv`` and ``prp_sequencer.sv``, and not the detector, the ring node or the accumulator; in ``medora_prp.sv`` they add the group clear's wiring and leave the gate enables as they were. In the allocator the group clear is read only in its load state, while the gate is open, so in idle the step counter is still the only flop that moves. Each reason above stands, and they stay survivors.
+
+``signoff run signoff/medora_prp_release.toml --only coverage,mutants,faults,rtl`` at commit 1f851a2, where the result copy in ``prp_csr`` is clocked through g_alloc (its rtl check had no final database yet and its faults check was stopped; faults passed 2 of 2 in a run of its own), gave the same verdicts: 28 of 30 caught over all modules, 18 of 22 in control logic with 2 proved equivalent (95 and 104), and the same four survivors under the same numbers, 26, 99, 23 and 98 (``g_alloc_enable_q`` stuck at 1; ``g_accum3_enable_q`` forced open through ``accumulate_enable_ahead``; the detector's list cleared on ``start`` in any state; the ring node's output position not held at 7). The survivor with g_alloc stuck open was read again, since the copy now sits behind that gate: the copy loads only while ``run_done`` is high, and ``run_done`` is high only in a cycle in which the gate is open anyway, so extra edges through an open gate leave it as it was, and its reason stands.

@@ -4,17 +4,17 @@ medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation e
 
 ![Routed layout of release 1.2, run r19](runs/r19_release_1_2/routed.png)
 
-Release 1.2 is **not signed off**. Its first full sign-off, on run r19's database, failed two checks of the routed layout (`routing` and `drc`), because the hold ECO stage wrote the database from a session that had extracted parasitics, which drops the router's patches; every other check of that run passed. The stage now writes the database from a session of its own (commit 737af63). Run r21 repeats the stage and the GDS that way on r19's repaired database, and sign-off's layout and timing checks were run on it (placement, structure, electrical, parasitics, slack, corners, lvs, routing, drc and clocks: all 10 passed), not the full sign-off. Two of the specification's targets are also missed on release 1.2 by the project's own checks: the spread of the core clock's regional gate outputs (29.9 ps on r19 against 25 ps; the hold ECO now balances them, 20.4 ps on r20 and r21) and the idle power ratio (20.59% against 18%, because the 738 flip-flops of the result copy sit on the free clock branch). Section Release 1.2 has the figures and what is open, and the records are [runs/r19_release_1_2/record.rst](runs/r19_release_1_2/record.rst) (r19 to r21). Releases 1.0 (run r11, commit fbd80fb) and 1.1 (run r17, commit aaf4218, rebuilt at commit 953339a) are signed off (section Earlier releases); `runs/signoff.csv` holds their figures, from run r17.
+Release 1.2 is **not signed off**. Its first full sign-off, on run r19's database, failed the checks of the routed layout (`routing` and `drc`) because the hold ECO stage wrote the database from a session that had extracted parasitics; the stage now writes it from a session of its own (commit 737af63). Run r21 repeats that stage on r19's repaired database. Its full sign-off, run on a machine loaded past its cores by run r22's detailed route, passed 28 checks and ended with `equiv` undecided on 6 registers (ERROR) before its faults check ran; `equiv` alone on the same database then passed 6 of 6. r19 and r21 also miss the specification's idle power ratio (20.59% and 20.58% against 18%), because the 738 flip-flops of the result copy sat on the free clock branch. Since commit 1f851a2 the copy is clocked through g_alloc, and run r22 lays release 1.2 out anew from synthesis with that change (on its global-routed database the idle ratio estimate reads 15.71%). r22 was still in its later stages at this commit, so neither its sign-off nor its own checks have run (section Release 1.2). The records are [runs/r19_release_1_2/record.rst](runs/r19_release_1_2/record.rst) (r19 to r21) and [runs/r22_release_1_2/record.rst](runs/r22_release_1_2/record.rst). Releases 1.0 (run r11, commit fbd80fb) and 1.1 (run r17, commit aaf4218, rebuilt at commit 953339a) are signed off (section Earlier releases); `runs/signoff.csv` holds their figures, from run r17.
 
 ## Release 1.2
 
 Release 1.0's RTL, bench and `design.json` are locked, so release 1.2 is a patched copy, as release 1.1 was. `make release-source` copies release 1.0's RTL, bench, model and cases to `build/release/src` and applies `eco/patches` (the lane group clear of release 1.1) and `release/patches` (release 1.2's own) in that order. `release/release.mk` lays the copy out anew with the flow's own stages in `build/release/flow` (`make release-views`), `release/design.json` describes the copy, and `signoff/medora_prp_release.toml` signs it off under the same locked limits. Release 1.2 has three changes of its own:
 
-- The result registers (`FLOOR_SUM_LO`, `FLOOR_SUM_HI`, `PEAK_COUNT`, `PEAK_LAG` and `PEAK_MAG`) read a copy of the detector's results in `prp_csr`, loaded in the cycle in which the assignment is offered and `RUN_COUNT` counts (738 flip-flops). Every read returns one evaluation, and equal reads of `RUN_COUNT` before and after a set of reads at the packet spacing mean that the set holds one evaluation (interface specification, section Registers).
+- The result registers (`FLOOR_SUM_LO`, `FLOOR_SUM_HI`, `PEAK_COUNT`, `PEAK_LAG` and `PEAK_MAG`) read a copy of the detector's results in `prp_csr`, loaded in the cycle in which the assignment is offered and `RUN_COUNT` counts (738 flip-flops). The copy is clocked through g_alloc, whose enable flop is high from the allocation's open cycles to the cycle after the offer and throughout the core reset, so its clock stops in idle (commit 1f851a2; on r19 to r21 it was on the free branch). Every read returns one evaluation, and equal reads of `RUN_COUNT` before and after a set of reads at the packet spacing mean that the set holds one evaluation (interface specification, section Registers).
 - `STATUS` shows phase 5 only while an assignment waits for `tap_ready`.
 - Hold in both modes keeps 10 ps beyond zero, as the integration notes state. The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps after the setup and slew repair, and shift mode under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`). Its re-route of every signal net takes hold back down (to 4.6 ps at FF in both modes on r18), so a new stage after it, the hold ECO (`flow/scripts/hold_eco.tcl`), times the re-routed database on extracted parasitics and swaps cells on the paths under 13 ps to a slower flavour of the same footprint (23 cells on r19: 20 scan flops and 3 buffers, LVT to RVT; 27 on r21). Since commit 6b233a5 it first swaps the earliest regional clock gates of clk_core to a slower flavour until their outputs lie within 22 ps (15 gates on r21). A second session (`flow/scripts/hold_eco_apply.tcl`) sets the chosen masters on the repaired database with no extraction. No cell moves and no wire changes.
 
-The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. On the patched copy, sign-off's lock, design, bench (18 of 18), coverage, mutants (28 of 30 and 18 of 22 caught, the four survivors of `runs/mutants.rst`) and faults (2 of 2) pass, within the full sign-off of r19 and in a run of coverage, mutants and faults alone before it.
+The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. On the patched copy at commit 1f851a2 (the copy behind g_alloc), sign-off's lock, design, bench (18 of 18), coverage, mutants (28 of 30 and 18 of 22 caught, the four survivors of `runs/mutants.rst`) and faults (2 of 2) pass in runs of those groups alone; on r19's copy they passed within its full sign-off.
 
 The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. What r19 to r21 measured (r20 and r21 start from r19's repaired database):
 
