@@ -256,13 +256,24 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
    * - `r20 and r21 <r19_release_1_2/record.rst>`_
      - 6b233a5 (r20) and 737af63 (r21), on r19's repaired database
      - 6
-     - hold ECO with the gate balance, final and GDS; r21 also with the two-session ECO; sign-off's layout and timing checks on r21 passed (10 groups), the rest of a full sign-off not run
+     - hold ECO with the gate balance, final and GDS; r21 also with the two-session ECO; sign-off's layout and timing checks on r21 passed (10 groups); r21's full sign-off at 5d2f78a, run under load, passed 28 checks and ended with equiv undecided (equiv alone passed), faults not run
      - +2.5 (flow)
      - 0
      - +12.2 (flow)
      - 0
      - 0: routing 6 of 6, drc 3 of 3 (r21, sign-off)
      - as r19
+     - not read
+   * - `r22 <r22_release_1_2/record.rst>`_
+     - 1f851a2, release 1.2's work area, from synthesis (result copy behind g_alloc)
+     - 6
+     - release 1.2 laid out anew to the final database and GDS; views, sign-off and own checks not run at the commit that records it
+     - +14.2 after repair and hold ECO (flow)
+     - 0
+     - +13.0 at FF (flow)
+     - 0
+     - 0 (detailed route and repair)
+     - 73,990 (final)
      - not read
 
 The trials of functional ECO 1's stage, e01 to e17, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.

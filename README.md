@@ -2,9 +2,9 @@
 
 medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation engine. It captures a window of 8,192 symbols (decision and slicer error) from the SerDes DSP, correlates error against delayed decision over 2,048 lags, averages up to 256 windows in eight accumulator banks, finds the noise floor and the 16 largest peaks, and places four groups of eight equalizer taps for each of eight lanes. It is hardened in ASAP7 as one flat level, `medora_prp`, with the core clock at 1.125 GHz, 16 SRAM macros, and a clock trunk with regional gates.
 
-![Routed layout of release 1.2, run r19](runs/r19_release_1_2/routed.png)
+![Routed layout of release 1.2, run r22 (final database, not signed off)](runs/r22_release_1_2/routed.png)
 
-Release 1.2 is **not signed off**. Its first full sign-off, on run r19's database, failed the checks of the routed layout (`routing` and `drc`) because the hold ECO stage wrote the database from a session that had extracted parasitics; the stage now writes it from a session of its own (commit 737af63). Run r21 repeats that stage on r19's repaired database. Its full sign-off, run on a machine loaded past its cores by run r22's detailed route, passed 28 checks and ended with `equiv` undecided on 6 registers (ERROR) before its faults check ran; `equiv` alone on the same database then passed 6 of 6. r19 and r21 also miss the specification's idle power ratio (20.59% and 20.58% against 18%), because the 738 flip-flops of the result copy sat on the free clock branch. Since commit 1f851a2 the copy is clocked through g_alloc, and run r22 lays release 1.2 out anew from synthesis with that change (on its global-routed database the idle ratio estimate reads 15.71%). r22 was still in its later stages at this commit, so neither its sign-off nor its own checks have run (section Release 1.2). The records are [runs/r19_release_1_2/record.rst](runs/r19_release_1_2/record.rst) (r19 to r21) and [runs/r22_release_1_2/record.rst](runs/r22_release_1_2/record.rst). Releases 1.0 (run r11, commit fbd80fb) and 1.1 (run r17, commit aaf4218, rebuilt at commit 953339a) are signed off (section Earlier releases); `runs/signoff.csv` holds their figures, from run r17.
+Release 1.2 is **not signed off**. Its first full sign-off, on run r19's database, failed the checks of the routed layout (`routing` and `drc`) because the hold ECO stage wrote the database from a session that had extracted parasitics; the stage now writes it from a session of its own (commit 737af63). Run r21 repeats that stage on r19's repaired database. Its full sign-off, run on a machine loaded past its cores by run r22's detailed route, passed 28 checks and ended with `equiv` undecided on 6 registers (ERROR) before its faults check ran; `equiv` alone on the same database then passed 6 of 6. r19 and r21 also miss the specification's idle power ratio (20.59% and 20.58% against 18%), because the 738 flip-flops of the result copy sat on the free clock branch. Since commit 1f851a2 the copy is clocked through g_alloc, and run r22 lays release 1.2 out anew from synthesis with that change (on its global-routed database the idle ratio estimate reads 15.71%). r22 reached its final database and GDS (setup +14.2 ps at SS and hold +13.0 ps at FF on the flow's own timing), and its views were being written at this commit; neither its sign-off nor its own checks have run (section Release 1.2). The records are [runs/r19_release_1_2/record.rst](runs/r19_release_1_2/record.rst) (r19 to r21) and [runs/r22_release_1_2/record.rst](runs/r22_release_1_2/record.rst). Releases 1.0 (run r11, commit fbd80fb) and 1.1 (run r17, commit aaf4218, rebuilt at commit 953339a) are signed off (section Earlier releases); `runs/signoff.csv` holds their figures, from run r17.
 
 ## Release 1.2
 
@@ -32,13 +32,15 @@ The block is laid out anew, so the placement, clock tree, scan order and every v
 | Own checks, r19 | 6 of 8 pass; clock-report fails (gate output spread 29.9 ps) and idle-ratio fails (20.59%) |
 | Hold ECO with gate balance, r20 and r21 | 15 gate swaps (spread 20.4 ps, skew 70.6 ps on the clock check) and 27 hold swaps; hold +12.2 ps at FF in func, shift probe +12.2 ps at FF and +8.3 ps at SS; setup +2.53 ps |
 | Sign-off checks, r21 | sign-off's placement, structure, electrical, parasitics, slack (36 of 36), corners, lvs (7 of 7), routing (6 of 6), drc (3 of 3) and clocks (16 of 16) pass: setup +2.53 ps at SS in func and +6.20 ns in shift, hold +12.2 ps at FF in both modes and +20.0 ps at SS in shift. The GDS stage found no path end to align. The other checks of a full sign-off were not run on r21 |
+| Full sign-off, r21 (views first, 1 h 16 min) | on a machine loaded past its 15 cores by r22's detailed route: 28 checks passed (among them routing, drc, lvs, slack, gatesim 24 of 24, bench, coverage, mutants, ir, power, crossings), `equiv` ERROR with 6 of 8,775 registers undecided, stopped before faults; `equiv` alone on the same database passed 6 of 6 in 79 s |
+| r22 (commit 1f851a2, copy behind g_alloc, from synthesis) | 69,205 cells; tree stage setup +30.4 ps at SS, 6,500 shift-mode hold buffers, the same chain lengths; global route overflow 0, setup +30.0 ps, hold +10.1 ps; detailed route 0 violations in 1 h 41 min (28.9 GB), setup +17.4 ps at SS and hold +4.7 ps at FF before repair; after the repair setup +14.2 ps at SS; hold ECO 3 gate and 23 hold swaps, hold +13.0 ps at FF in func and on the shift probe; 73,990 cells in the final database, GDS written (the flow's own timing); idle ratio estimate 15.71% on the global-routed database (estimated parasitics, not the own check) |
 
 Detailed routing and the routed-database repair were not run in release 1.2's work area. Run r18 ran them on the same RTL from `rtl/` (clone of a519e25, repair at 98093ea), and its stage keys name `rtl/`. Before its two stages were taken, the work area's own `3_place.odb` and `4_cts.odb` were found byte for byte equal to r18's, and its `5_1_grt.odb` equal by DEF and guides, with the same scripts; the stamps of the two stages were made by hand, and `build/release/flow/SEEDED.txt` says so. The run record has the details.
 
 Open for release 1.2:
-- The full sign-off of r21's database, its views, and its scan shift, four-state and views read-back checks. r21 ran the hold ECO, final and GDS stages only, in a copy of the work area (`build/release2/flow`). Of the own checks, its clock check, SLVT share, utilization and floorplan check pass, and its idle ratio fails (20.58%).
-- The idle power ratio: 20.59% on r19 against 18% (own check `idle-ratio`; release 1.0 had 14.19%). The result copy's 738 flip-flops load only when an assignment is offered, but sit on the free branch of clk_core in `prp_csr`, so their clock runs in idle. A clock gate enabled by that load, or a move to a gated region, would take them out of idle power. It is an RTL change, and it needs a new layout, which was not started.
-- Setup at SS has +2.5 ps left after the repair's re-route of every signal net (r11 had +16.0 ps).
+- Run r22 had its final database and GDS at this commit, and its views stage was running (`make release-views` in `build/release/flow`). Its full sign-off, to run with nothing else on the machine, and its own checks (`make release-own-checks`, with the idle ratio on the final database) are still to run; until then release 1.2 has no signed-off database.
+- r21's full sign-off did not end in a verdict that counts: `equiv` was undecided under load and passed alone, and its faults check was not run. r21 keeps the idle-ratio miss (20.58%), so it is not the database to sign off.
+- Setup at SS had +2.5 ps left on r19 to r21 after the repair's re-route of every signal net (r11 had +16.0 ps); r22 has +14.2 ps after its repair on the flow's timing, not yet read by sign-off.
 - `make signoff` from a clean checkout at this commit, which would build the detailed route and repair again (about nine hours for both releases on this machine), was not run.
 
 ## Targets
@@ -55,7 +57,7 @@ Release 1.2 is not signed off, so its column gives what r19's full sign-off and 
 | Regional gate output spread | at most 25 ps | 29.9 ps (clock script); 20.4 ps on r21 | missed on r19 by 4.9 ps; met on r21, which is not signed off | 23.9 ps |
 | Clock pin slew | at most 60 ps | 43.4 ps at TT (sign-off), 34.0 ps at SS (clock script) | met | 30.1 ps at TT, 33.8 ps at SS |
 | Data slew, capacitance and fanout | Liberty limits | no pin over at any corner, worst 302.9 ps at FF against 320 ps | met | no pin over, worst 273.8 ps at SS |
-| Idle standard-cell power over full load, TT | at most 18% | 20.59% (own check) | missed by 2.59 points | 14.19% |
+| Idle standard-cell power over full load, TT | at most 18% | 20.59% (own check; 20.58% on r21); 15.71% estimated on r22's global-routed database, with the copy behind g_alloc | missed on r19 and r21 by 2.6 points; r22's own check not run | 14.19% |
 | SLVT share of cells | at most 32% | 5.29% (own check) | met | 6.81% |
 | Outline and utilization | about 2:1, 46% | die 257.96 x 130.14 um (fixed), 47.4% (floorplan check), 46.78% (own check) | met | 45.7%, 45.04% (own check) |
 | Signal layers | M1 to M7 | no signal above M7 (sign-off routing) | met | met |
@@ -78,9 +80,9 @@ Closed:
 - The hold margin of the integration notes on release 1.2: +12.2 ps in func and +12.2 ps at FF (+20.1 ps at SS) in shift on r19 by sign-off.
 
 Open:
-- Release 1.2's sign-off: r19 fails sign-off's routing and drc checks (the hold ECO's lost router patches, mended at commit 737af63), and r21, built with the mend, has had only the checks named in section Release 1.2. Its views and own checks were not run. signoff/pending is empty: the failures are the design's, not the tool's.
-- Release 1.2's idle power ratio, 20.59% against 18% (section Release 1.2), which needs an RTL change and a new layout.
-- Release 1.2's setup margin at SS, +2.5 ps after the repair's re-route.
+- Release 1.2's sign-off: r19 fails sign-off's routing and drc checks (the hold ECO's lost router patches, mended at commit 737af63); r21, built with the mend, passed 28 checks of a loaded full sign-off with `equiv` undecided, and misses the idle ratio; r22, with the result copy behind g_alloc, is not finished (section Release 1.2). signoff/pending is empty: the failures are the design's or the run's, not the tool's.
+- Release 1.2's idle power ratio: 20.58% on r21 by the own check; r22's estimate on its global-routed database reads 15.71%, and the own check on its final database is still to run.
+- Release 1.2's setup margin at SS, +2.5 ps on r21 after the repair's re-route.
 - Sign-off's release bars (`--release`) were run on release 1.0's database (r11) only.
 - Weaknesses that stay are listed in the run records of r11, r17, r18 and r19. Among them: the flow's shift-mode probe gives both corners the fast corner's mean early arrival, so its shift-mode hold repair adds buffers for port arrivals that sign-off does not see (and it read 8.1 ps at SS on r19 where sign-off reads +12.2 ps at FF (+20.1 ps at SS)); `status_phase` checks phase 5 in the cycle after a transfer, not at the end of a correlation with `tap_ready` held high, where a read can land on only some core-cycle offsets; the hold ECO swaps scan flops that start hold paths to RVT, which slows their clock-to-output for every path they start (setup is checked, 20 ps kept on each swapped cell).
 
