@@ -3,7 +3,7 @@ medora-prp integration notes
 
 ``medora_prp`` is one hard block, placed once for every octal SerDes macro, 64 times on the chip. Its die is 257.96 x 130.14 um (core 255.80 x 127.98 um in a 1.08 um margin), with the long edge south against the SerDes, and the outline is fixed at RTL freeze. The views that the chip takes, and the make target and run that build them, are listed in the README (section Hand-off views). The port protocols are in the interface specification (medora-prp interface), and the clocking and floorplan in the specification.
 
-Figures below name the run that measured them. Figures of the layout come from run r11, release 1.0's run of record at the fixed outline (commit fbd80fb, built from a clean checkout and signed off), unless they name run r19. Release 1.2 is laid out anew with the same pin order, outline, floorplan and macro sites, and its placement, clock tree, scan order and views differ (section Releases 1.1 and 1.2). Its layout is not signed off yet: its first full sign-off, on run r19 (commit e1d4cf1), failed the checks of the routed layout, and the README says what is open. Section Releases 1.1 and 1.2 gives the figures of r19 that the chip will need, and they stand until a release 1.2 database is signed off.
+Figures below name the run that measured them. Figures of the layout come from run r11, release 1.0's run of record at the fixed outline (commit fbd80fb, built from a clean checkout and signed off), unless they name run r22. Release 1.2 is laid out anew with the same pin order, outline, floorplan and macro sites, and its placement, clock tree, scan order and views differ (section Releases 1.1 and 1.2). Its run of record is r22 (commit 1f851a2, signed off), and section Releases 1.1 and 1.2 gives the figures of r22 that the chip will need.
 
 Pin order
 ---------
@@ -298,9 +298,9 @@ Release 1.2 is release 1.0's RTL with the group clear and its own mends applied 
 
 Registers. ``CONTROL`` bits [15:8] are ``group_clear``, write-only and read 0, and ``STATUS`` bits [25:18] show each lane's clear as pending (interface specification, section Group clear). No register index is added, so the block keeps its 24 registers. Software written for release 1.0 that writes 1 to ``CONTROL`` bits [15:8], which release 1.0 ignored, now requests clears, so drivers must write those bits as 0 unless they mean a clear. Since release 1.2 the result registers change when the assignment is offered, together with ``RUN_COUNT``, and ``STATUS`` shows phase 5 only while an assignment is pending (interface specification, section Registers).
 
-Scan. Release 1.2 adds 738 flops for the copy of the results and the nine of the group clear. Its tree stage on run r19 (as on r18, with the same database) stitched 16 core chains of 489 or 490 flops (even chains 489, odd 490), the rx chain at 530 and the ring chain at 324, 8,686 flops in all, so the longest chain is still chain 16 (530). The order and parity come from the netlist view of release 1.2's database, once one is signed off.
+Scan. Release 1.2 adds 738 flops for the copy of the results and the nine of the group clear. On run r22 its tree stage stitched 16 core chains of 489 or 490 flops (even chains 489, odd 490), the rx chain at 530 and the ring chain at 324, 8,686 flops in all, so the longest chain is still chain 16 (530). By r22's scan shift simulation the even core chains pass their data inverted and the odd core chains, the rx chain and the ring chain pass it uninverted. The order and parity come from the netlist view of r22's database, as for release 1.0.
 
-Timing. On run r19, by sign-off's timing checks (which passed; its routing checks did not): setup +2.5 ps in functional mode at SS and +6.20 ns in shift mode; hold +12.2 ps in functional mode at FF and +12.2 ps at FF (+20.1 ps at SS) in shift mode. The clock arrives at the registers of clk_core between 228.4 and 324.0 ps at SS (derated) and at those of clk_rx between 132.4 and 196.9 ps (the project's clock check), against 312.9 and 191.1 ps at most on r11, so the chip's balance of the block's clock pins changes with release 1.2.
+Timing. On run r22, by sign-off: setup +14.2 ps in functional mode at SS and +6.205 ns in shift mode; hold +13.0 ps at FF in both modes (+37.1 ps in functional and +24.8 ps in shift mode at SS). The clock arrives at the registers of clk_core between 230.7 and 328.0 ps at SS (derated) and at those of clk_rx between 143.7 and 210.1 ps (the project's clock check), against 312.9 and 191.1 ps at most on r11, so the chip's balance of the block's clock pins changes with release 1.2. Release 1.2's port arcs at each corner are those of its Liberty views, built from r22's database; the tables of port timing above give release 1.0's, from r11.
 
 Supply
 ------
@@ -342,7 +342,7 @@ Not checked at block level
 These fall to the chip:
 
 - The DSP's own synchronizer of ``cap_req`` into clk_rx, and every other synchronizer outside the block. The block's crossing check covers only its own synchronizers.
-- Flat timing of the block with its neighbours. Hold inside a block can read 4 to 6 ps worse in flat timing, so the block keeps 10 ps of hold in both modes. Release 1.2 (run r19, not signed off) has +12.2 ps in functional mode at FF and +12.2 ps at FF (+20.1 ps at SS) in shift mode on sign-off's timing, after the hold ECO on the routed database. Releases 1.0 (run r11: +9.5 ps in functional mode at FF, +3.7 ps in shift mode at SS, on the crossing from ``u_csr.core_ready`` into ``u_bridge_acknowledge_sync``) and 1.1 (run r17: +8.8 and +3.6 ps) did not keep it, so flat timing of that path can read below zero in their instances. The chip's clock skew to the block's clock pins, and the balancing of clk_scan across instances, also fall to the chip.
+- Flat timing of the block with its neighbours. Hold inside a block can read 4 to 6 ps worse in flat timing, so the block keeps 10 ps of hold in both modes. Release 1.2 (run r22) has +13.0 ps at FF in both modes on sign-off's timing, after the hold ECO on the routed database. Releases 1.0 (run r11: +9.5 ps in functional mode at FF, +3.7 ps in shift mode at SS, on the crossing from ``u_csr.core_ready`` into ``u_bridge_acknowledge_sync``) and 1.1 (run r17: +8.8 and +3.6 ps) did not keep it, so flat timing of that path can read below zero in their instances. The chip's clock skew to the block's clock pins, and the balancing of clk_scan across instances, also fall to the chip.
 - The wire, buffering and timing of each ring hop between distant blocks, and of the tap port to the lane adaptation controller.
 - Antenna rules on nets that cross the block's edge. The abstract carries no antenna figures, so the chip's router cannot see the block's side of a pin.
 - The drop in the bumps and the package, and the bump assignment of mirrored instances.

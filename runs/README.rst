@@ -267,14 +267,14 @@ Each row is one flow run that decided something. Setup slack is at SS with the f
    * - `r22 <r22_release_1_2/record.rst>`_
      - 1f851a2, release 1.2's work area, from synthesis (result copy behind g_alloc)
      - 6
-     - release 1.2 laid out anew to the final database and GDS; views, sign-off and own checks not run at the commit that records it
-     - +14.2 after repair and hold ECO (flow)
+     - release 1.2 laid out anew to the final database, GDS and views; full sign-off SIGNOFF PASS (29 checks); own checks 8 of 8 pass
+     - +14.2 at SS (sign-off)
      - 0
-     - +13.0 at FF (flow)
+     - +13.0 at FF, func and shift (sign-off)
      - 0
-     - 0 (detailed route and repair)
+     - 0: routing 6 of 6, drc 3 of 3 (sign-off)
      - 73,990 (final)
-     - not read
+     - 10,295 (sign-off)
 
 The trials of functional ECO 1's stage, e01 to e17, on release 1.0's final database, are recorded in `eco1_trials <eco1_trials/record.rst>`_.
 

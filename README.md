@@ -2,70 +2,62 @@
 
 medora-prp is the pulse-response profiler of a 100G PAM4 receiver's adaptation engine. It captures a window of 8,192 symbols (decision and slicer error) from the SerDes DSP, correlates error against delayed decision over 2,048 lags, averages up to 256 windows in eight accumulator banks, finds the noise floor and the 16 largest peaks, and places four groups of eight equalizer taps for each of eight lanes. It is hardened in ASAP7 as one flat level, `medora_prp`, with the core clock at 1.125 GHz, 16 SRAM macros, and a clock trunk with regional gates.
 
-![Routed layout of release 1.2, run r22 (final database, not signed off)](runs/r22_release_1_2/routed.png)
+![Routed layout of release 1.2, run r22 (final database, signed off)](runs/r22_release_1_2/routed.png)
 
-Release 1.2 is **not signed off**. Its first full sign-off, on run r19's database, failed the checks of the routed layout (`routing` and `drc`) because the hold ECO stage wrote the database from a session that had extracted parasitics; the stage now writes it from a session of its own (commit 737af63). Run r21 repeats that stage on r19's repaired database. Its full sign-off, run on a machine loaded past its cores by run r22's detailed route, passed 28 checks and ended with `equiv` undecided on 6 registers (ERROR) before its faults check ran; `equiv` alone on the same database then passed 6 of 6. r19 and r21 also miss the specification's idle power ratio (20.59% and 20.58% against 18%), because the 738 flip-flops of the result copy sat on the free clock branch. Since commit 1f851a2 the copy is clocked through g_alloc, and run r22 lays release 1.2 out anew from synthesis with that change (on its global-routed database the idle ratio estimate reads 15.71%). r22 reached its final database and GDS (setup +14.2 ps at SS and hold +13.0 ps at FF on the flow's own timing), and its views were being written at this commit; neither its sign-off nor its own checks have run (section Release 1.2). The records are [runs/r19_release_1_2/record.rst](runs/r19_release_1_2/record.rst) (r19 to r21) and [runs/r22_release_1_2/record.rst](runs/r22_release_1_2/record.rst). Releases 1.0 (run r11, commit fbd80fb) and 1.1 (run r17, commit aaf4218, rebuilt at commit 953339a) are signed off (section Earlier releases); `runs/signoff.csv` holds their figures, from run r17.
+Release 1.2 is **signed off** on run r22 (commit 1f851a2, laid out from synthesis in release 1.2's work area): `signoff run signoff/medora_prp_release.toml` read SIGNOFF PASS with 29 checks passed, and the project's own checks pass 8 of 8 on its final database, among them the idle ratio at 15.05% against the specification's 18% and the clk_core gate output spread at 21.5 ps against 25 ps. Its record is [runs/r22_release_1_2/record.rst](runs/r22_release_1_2/record.rst); earlier layouts of release 1.2 (r19 to r21), which missed the idle ratio and did not pass a full sign-off, are recorded in [runs/r19_release_1_2/record.rst](runs/r19_release_1_2/record.rst). Releases 1.0 (run r11, commit fbd80fb) and 1.1 (run r17, commit aaf4218, rebuilt at commit 953339a) are signed off too (section Earlier releases). `runs/signoff.csv` holds the recorded figures of r17 (releases 1.0 and 1.1) and of r22 (rows `medora_prp_release`).
 
 ## Release 1.2
 
 Release 1.0's RTL, bench and `design.json` are locked, so release 1.2 is a patched copy, as release 1.1 was. `make release-source` copies release 1.0's RTL, bench, model and cases to `build/release/src` and applies `eco/patches` (the lane group clear of release 1.1) and `release/patches` (release 1.2's own) in that order. `release/release.mk` lays the copy out anew with the flow's own stages in `build/release/flow` (`make release-views`), `release/design.json` describes the copy, and `signoff/medora_prp_release.toml` signs it off under the same locked limits. Release 1.2 has three changes of its own:
 
-- The result registers (`FLOOR_SUM_LO`, `FLOOR_SUM_HI`, `PEAK_COUNT`, `PEAK_LAG` and `PEAK_MAG`) read a copy of the detector's results in `prp_csr`, loaded in the cycle in which the assignment is offered and `RUN_COUNT` counts (738 flip-flops). The copy is clocked through g_alloc, whose enable flop is high from the allocation's open cycles to the cycle after the offer and throughout the core reset, so its clock stops in idle (commit 1f851a2; on r19 to r21 it was on the free branch). Every read returns one evaluation, and equal reads of `RUN_COUNT` before and after a set of reads at the packet spacing mean that the set holds one evaluation (interface specification, section Registers).
+- The result registers (`FLOOR_SUM_LO`, `FLOOR_SUM_HI`, `PEAK_COUNT`, `PEAK_LAG` and `PEAK_MAG`) read a copy of the detector's results in `prp_csr`, loaded in the cycle in which the assignment is offered and `RUN_COUNT` counts (738 flip-flops). The copy is clocked through g_alloc, whose enable flop is high from the allocation's open cycles to the cycle after the offer and throughout the core reset, so its clock stops in idle. Every read returns one evaluation, and equal reads of `RUN_COUNT` before and after a set of reads at the packet spacing mean that the set holds one evaluation (interface specification, section Registers).
 - `STATUS` shows phase 5 only while an assignment waits for `tap_ready`.
-- Hold in both modes keeps 10 ps beyond zero, as the integration notes state. The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps after the setup and slew repair, and shift mode under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`). Its re-route of every signal net takes hold back down (to 4.6 ps at FF in both modes on r18), so a new stage after it, the hold ECO (`flow/scripts/hold_eco.tcl`), times the re-routed database on extracted parasitics and swaps cells on the paths under 13 ps to a slower flavour of the same footprint (23 cells on r19: 20 scan flops and 3 buffers, LVT to RVT; 27 on r21). Since commit 6b233a5 it first swaps the earliest regional clock gates of clk_core to a slower flavour until their outputs lie within 22 ps (15 gates on r21). A second session (`flow/scripts/hold_eco_apply.tcl`) sets the chosen masters on the repaired database with no extraction. No cell moves and no wire changes.
+- Hold in both modes keeps 10 ps beyond zero, as the integration notes state. The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps after the setup and slew repair, and shift mode under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`). Its re-route of every signal net takes hold back down (to 7.8 ps at FF on r22), so the hold ECO after it (`flow/scripts/hold_eco.tcl`) times the re-routed database on extracted parasitics, first swaps the earliest regional clock gates of clk_core to a slower flavour until their outputs lie within 22 ps, and then swaps cells on the paths under 13 ps to a slower flavour of the same footprint. A second session (`flow/scripts/hold_eco_apply.tcl`) sets the chosen masters on the repaired database with no extraction. No cell moves and no wire changes. On r22 it set 25 masters: 2 regional gates, 5 buffers and 18 scan flops, LVT or SLVT to a slower flavour.
 
-The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. On the patched copy at commit 1f851a2 (the copy behind g_alloc), sign-off's lock, design, bench (18 of 18), coverage, mutants (28 of 30 and 18 of 22 caught, the four survivors of `runs/mutants.rst`) and faults (2 of 2) pass in runs of those groups alone; on r19's copy they passed within its full sign-off.
+The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. The project's idle-ratio check is the test of the copy's clock: it read 20.59% with the copy on the free branch of clk_core (run r19) and 15.05% behind g_alloc (r22).
 
-The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. What r19 to r21 measured (r20 and r21 start from r19's repaired database):
+The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. Run r22 built every stage from synthesis in `build/release/flow` at 8 threads (`NUM_CORES=8`), at commit 1f851a2; the commits after it change only documents, run records and `runs/signoff.csv`. What it measured:
 
-| Stage | Figure |
+| Stage | Figure (run r22) |
 |---|---|
-| Synthesis | 69,205 cells (release 1.0: 65,667) |
-| Placement | 46% utilization (floorplan report) |
+| Synthesis | 69,205 cells (release 1.0: 65,667); sign-off counts 69,189 |
+| Placement | 46% utilization (placement log) |
 | Scan chains | 16 core chains of 489 or 490 flops, rx chain 530, ring chain 324 (8,686 flops) |
-| Clock tree stage | setup +30.4 ps at SS, hold +10.0 ps; 6,155 shift-mode hold buffers |
+| Clock tree stage | setup +30.4 ps at SS; 6,500 shift-mode hold buffers |
 | Global route | overflow 0, setup +30.0 ps, hold +10.1 ps (estimated parasitics) |
-| Detailed route (from r18) | 0 violations after 1 h 43 min; setup +5.2 ps at SS, hold +1.9 ps at FF before repair (extracted) |
-| Routed-database repair (from r18) | 310 cells added, 890 changed; after its re-route setup +2.5 ps at SS, hold +4.6 ps at FF in both modes (the flow's timing) |
-| Hold ECO, r19 | 23 swaps in 7 min; hold +12.2 ps at FF in func, shift probe +12.2 ps at FF and +8.1 ps at SS (the flow's timing); setup +2.5 ps |
-| Sign-off, r19 | SIGNOFF FAIL: `routing` 5 of 19 (Min_Area on M2 to M4, corner spacing on M2 to M7 and more, the router's patches lost) and `drc` 3 of 7 (M2 and M3 corner spacing, V1 enclosure by M2); every other check passed, among them slack 36 of 36 (setup +2.5 ps at SS in func, hold +12.2 ps at FF in func and +12.2 ps at FF and +20.1 ps at SS in shift), lvs 7 of 7 after the GDS stage's path-end alignment, ir, power, crossings, equiv, gatesim, bench, coverage, mutants and faults (27 passed) |
-| Own checks, r19 | 6 of 8 pass; clock-report fails (gate output spread 29.9 ps) and idle-ratio fails (20.59%) |
-| Hold ECO with gate balance, r20 and r21 | 15 gate swaps (spread 20.4 ps, skew 70.6 ps on the clock check) and 27 hold swaps; hold +12.2 ps at FF in func, shift probe +12.2 ps at FF and +8.3 ps at SS; setup +2.53 ps |
-| Sign-off checks, r21 | sign-off's placement, structure, electrical, parasitics, slack (36 of 36), corners, lvs (7 of 7), routing (6 of 6), drc (3 of 3) and clocks (16 of 16) pass: setup +2.53 ps at SS in func and +6.20 ns in shift, hold +12.2 ps at FF in both modes and +20.0 ps at SS in shift. The GDS stage found no path end to align. The other checks of a full sign-off were not run on r21 |
-| Full sign-off, r21 (views first, 1 h 16 min) | on a machine loaded past its 15 cores by r22's detailed route: 28 checks passed (among them routing, drc, lvs, slack, gatesim 24 of 24, bench, coverage, mutants, ir, power, crossings), `equiv` ERROR with 6 of 8,775 registers undecided, stopped before faults; `equiv` alone on the same database passed 6 of 6 in 79 s |
-| r22 (commit 1f851a2, copy behind g_alloc, from synthesis) | 69,205 cells; tree stage setup +30.4 ps at SS, 6,500 shift-mode hold buffers, the same chain lengths; global route overflow 0, setup +30.0 ps, hold +10.1 ps; detailed route 0 violations in 1 h 41 min (28.9 GB), setup +17.4 ps at SS and hold +4.7 ps at FF before repair; after the repair setup +14.2 ps at SS; hold ECO 3 gate and 23 hold swaps, hold +13.0 ps at FF in func and on the shift probe; 73,990 cells in the final database, GDS written (the flow's own timing); idle ratio estimate 15.71% on the global-routed database (estimated parasitics, not the own check) |
-
-Detailed routing and the routed-database repair were not run in release 1.2's work area. Run r18 ran them on the same RTL from `rtl/` (clone of a519e25, repair at 98093ea), and its stage keys name `rtl/`. Before its two stages were taken, the work area's own `3_place.odb` and `4_cts.odb` were found byte for byte equal to r18's, and its `5_1_grt.odb` equal by DEF and guides, with the same scripts; the stamps of the two stages were made by hand, and `build/release/flow/SEEDED.txt` says so. The run record has the details.
+| Detailed route | 0 violations after 1 h 41 min, 28.9 GB; setup +17.4 ps at SS, hold +4.7 ps at FF before repair (extracted) |
+| Routed-database repair | 1 h 43 min; after its re-route setup +14.2 ps at SS, hold +7.8 ps at FF (the flow's timing) |
+| Hold ECO | 3 gate swaps (gate output spread 21.5 ps) and 23 hold swaps; hold +13.0 ps at FF in func and on the shift probe; setup +14.22 ps (the flow's timing) |
+| Final and GDS | 73,990 cells; the GDS stage found no path end to align |
+| Views | `make release-views`, 54 min, one session for each corner and mode |
+| Sign-off | SIGNOFF PASS, 29 checks passed, in 2 h 13 min with nothing else on the machine: setup +14.2 ps at SS in func and +6.205 ns in shift; hold +13.0 ps at FF in both modes (+37.1 ps and +24.8 ps at SS); routing 6 of 6, drc 3 of 3, lvs 7 of 7, equiv 6 of 6, gatesim 24 of 24, bench 18 of 18, coverage, mutants (the four survivors of `runs/mutants.rst`) and faults 2 of 2 |
+| Own checks | 8 of 8 pass: idle ratio 15.05%, clock (clk_core skew 78.7 ps, gate output spread 21.5 ps), scan shift, four-state, SLVT share 5.19%, utilization 46.89%, floorplan, views read-back |
 
 Open for release 1.2:
-- Run r22 had its final database and GDS at this commit, and its views stage was running (`make release-views` in `build/release/flow`). Its full sign-off, to run with nothing else on the machine, and its own checks (`make release-own-checks`, with the idle ratio on the final database) are still to run; until then release 1.2 has no signed-off database.
-- r21's full sign-off did not end in a verdict that counts: `equiv` was undecided under load and passed alone, and its faults check was not run. r21 keeps the idle-ratio miss (20.58%), so it is not the database to sign off.
-- Setup at SS had +2.5 ps left on r19 to r21 after the repair's re-route of every signal net (r11 had +16.0 ps); r22 has +14.2 ps after its repair on the flow's timing, not yet read by sign-off.
-- `make signoff` from a clean checkout at this commit, which would build the detailed route and repair again (about nine hours for both releases on this machine), was not run.
+- `make signoff` from a clean checkout, which builds releases 1.0 and 1.2 from nothing (about nine hours on this machine), was not run at this commit; r22 ran its stages with `make release-views`, then the sign-off and own checks named above.
+- Sign-off's release bars (`--release`) were not run on release 1.2.
 
 ## Targets
 
-Release 1.2 is not signed off, so its column gives what r19's full sign-off and the own checks on r19's database measured (r21 where the row says so); release 1.0's column is its signed-off run r11 (commit fbd80fb). Release 1.1's figures are in section Earlier releases. Runs are described in [runs/README.rst](runs/README.rst).
+Release 1.2's column is its signed-off run r22 (commit 1f851a2; sign-off and own checks on its final database); release 1.0's column is its signed-off run r11 (commit fbd80fb). Release 1.1's figures are in section Earlier releases. Runs are described in [runs/README.rst](runs/README.rst).
 
-| Target | Specification | Release 1.2, run r19 | Status on r19 | Release 1.0, run r11 |
+| Target | Specification | Release 1.2, run r22 | Status | Release 1.0, run r11 |
 |---|---|---|---|---|
-| Setup, both modes, SS with 5% OCV | met | func +2.5 ps at SS, shift +6.20 ns | met | func +16.0 ps, shift +6.21 ns |
-| Hold, both modes, SS and FF | met | func +12.2 ps at FF, shift +12.2 ps at FF (+20.1 ps at SS) (worst corners) | met | func +9.5 ps at FF, shift +3.7 ps at SS |
+| Setup, both modes, SS with 5% OCV | met | func +14.2 ps at SS, shift +6.205 ns (sign-off) | met | func +16.0 ps, shift +6.21 ns |
+| Hold, both modes, SS and FF | met | func +13.0 ps at FF (+37.1 ps at SS), shift +13.0 ps at FF (+24.8 ps at SS) (sign-off) | met | func +9.5 ps at FF, shift +3.7 ps at SS |
 | Hold margin stated in the integration notes | 10 ps in both modes | as above | met | missed by 0.5 and 6.3 ps |
-| Clock insertion, clk_core and clk_rx | at most 350 ps | 324.0 ps and 196.9 ps (clock script, SS, derated) | met | 312.9 ps and 191.1 ps |
-| Clock skew, clk_core and clk_rx | at most 80 ps | 76.9 ps and 52.3 ps (clock script; 70.6 ps for clk_core on r21) | met | 72.3 ps and 52.1 ps |
-| Regional gate output spread | at most 25 ps | 29.9 ps (clock script); 20.4 ps on r21 | missed on r19 by 4.9 ps; met on r21, which is not signed off | 23.9 ps |
-| Clock pin slew | at most 60 ps | 43.4 ps at TT (sign-off), 34.0 ps at SS (clock script) | met | 30.1 ps at TT, 33.8 ps at SS |
-| Data slew, capacitance and fanout | Liberty limits | no pin over at any corner, worst 302.9 ps at FF against 320 ps | met | no pin over, worst 273.8 ps at SS |
-| Idle standard-cell power over full load, TT | at most 18% | 20.59% (own check; 20.58% on r21); 15.71% estimated on r22's global-routed database, with the copy behind g_alloc | missed on r19 and r21 by 2.6 points; r22's own check not run | 14.19% |
-| SLVT share of cells | at most 32% | 5.29% (own check) | met | 6.81% |
-| Outline and utilization | about 2:1, 46% | die 257.96 x 130.14 um (fixed), 47.4% (floorplan check), 46.78% (own check) | met | 45.7%, 45.04% (own check) |
+| Clock insertion, clk_core and clk_rx | at most 350 ps | 328.0 ps and 210.1 ps (clock script, SS, derated) | met | 312.9 ps and 191.1 ps |
+| Clock skew, clk_core and clk_rx | at most 80 ps | 78.7 ps and 54.4 ps (clock script) | met, 1.3 ps to spare on clk_core | 72.3 ps and 52.1 ps |
+| Regional gate output spread | at most 25 ps | 21.5 ps (clock script) | met | 23.9 ps |
+| Clock pin slew | at most 60 ps | 28.6 ps at TT (sign-off) | met | 30.1 ps at TT, 33.8 ps at SS |
+| Data slew, capacitance and fanout | Liberty limits | no pin over at any corner, worst slew 312.2 ps at FF against 320 ps (sign-off) | met | no pin over, worst 273.8 ps at SS |
+| Idle standard-cell power over full load, TT | at most 18% | 15.05% (own check: workload 33.72 mW, idle 5.08 mW of standard cells) | met | 14.19% |
+| SLVT share of cells | at most 32% | 5.19% (own check) | met | 6.81% |
+| Outline and utilization | about 2:1, 46% | die 257.96 x 130.14 um (fixed), 47.5% (sign-off and floorplan check), 46.89% (own check) | met | 45.7%, 45.04% (own check) |
 | Signal layers | M1 to M7 | no signal above M7 (sign-off routing) | met | met |
-| Static IR drop at SS | at most 3% per rail | VDD 2.79%, VSS 2.74% at the bump sites | met | VDD 2.43%, VSS 2.31% |
+| Static IR drop at SS | at most 3% per rail | VDD 2.58%, VSS 2.48% at the bump sites (sign-off) | met | VDD 2.43%, VSS 2.31% |
 | Window time x lag columns | at most 272,000 | 45,164 x 6 = 270,984 (bench) | met | the same |
-| Size | about 50,000 placed cells (first estimate) | 69,205 cells after synthesis, 74,087 standard cells in the final database (own check) placed | over, nothing cut or padded | 65,667 and 70,243 |
-
-Sign-off's routing and drc checks fail on r19 (section Release 1.2), so no layout figure of it is signed off.
+| Size | about 50,000 placed cells (first estimate) | 69,189 cells after synthesis and 74,502 placed (sign-off), 73,990 in the final database by the flow's count | over, nothing cut or padded | 65,667 and 70,243 |
 
 The lag column count was set to 6 at the first synthesis, because 6 comes nearest the planned 50,000 placed cells (63,937 at 6, 68,089 at 7, 67,595 at 8; run r02). Utilization fell from 46.4% on r09 to 45.7% as the scan order and the two-level clock trees removed hold buffers, and the outline stays as fixed.
 
@@ -74,17 +66,15 @@ The lag column count was set to 6 at the first synthesis, because 6 comes neares
 Closed:
 - Specification, interface specification, integration notes, review table and trunk plan (`doc/`). The interface specification states release 1.2's register behaviour, the bounds a testbench needs to tell a hang from a slow answer, and the rules that it left open before.
 - Reference model and generated cases (`model/`, `tests/cases/`) of release 1.0, and the group clear's in `eco/patches`.
-- Full-size RTL with unit tests, and the top-level testbench, for release 1.0, and the patches of releases 1.1 and 1.2 with their bench tests. On release 1.2's copy sign-off's design, bench, coverage, mutants and faults pass (run r19).
+- Full-size RTL with unit tests, and the top-level testbench, for release 1.0, and the patches of releases 1.1 and 1.2 with their bench tests.
 - Constraints for both modes, the flow from synthesis to GDS and the hand-off views. `make signoff` rebuilt everything from a clean checkout in one command on runs r06, r09, r11 and, for releases 1.0 and 1.1, r17; it was not run at this commit.
-- Releases 1.0 and 1.1, signed off on runs r11 and r17.
-- The hold margin of the integration notes on release 1.2: +12.2 ps in func and +12.2 ps at FF (+20.1 ps at SS) in shift on r19 by sign-off.
+- Releases 1.0, 1.1 and 1.2, signed off on runs r11, r17 and r22, with the own checks passing on each.
+- The hold margin of the integration notes on release 1.2: +13.0 ps at FF in both modes on r22 by sign-off.
 
 Open:
-- Release 1.2's sign-off: r19 fails sign-off's routing and drc checks (the hold ECO's lost router patches, mended at commit 737af63); r21, built with the mend, passed 28 checks of a loaded full sign-off with `equiv` undecided, and misses the idle ratio; r22, with the result copy behind g_alloc, is not finished (section Release 1.2). signoff/pending is empty: the failures are the design's or the run's, not the tool's.
-- Release 1.2's idle power ratio: 20.58% on r21 by the own check; r22's estimate on its global-routed database reads 15.71%, and the own check on its final database is still to run.
-- Release 1.2's setup margin at SS, +2.5 ps on r21 after the repair's re-route.
-- Sign-off's release bars (`--release`) were run on release 1.0's database (r11) only.
-- Weaknesses that stay are listed in the run records of r11, r17, r18 and r19. Among them: the flow's shift-mode probe gives both corners the fast corner's mean early arrival, so its shift-mode hold repair adds buffers for port arrivals that sign-off does not see (and it read 8.1 ps at SS on r19 where sign-off reads +12.2 ps at FF (+20.1 ps at SS)); `status_phase` checks phase 5 in the cycle after a transfer, not at the end of a correlation with `tap_ready` held high, where a read can land on only some core-cycle offsets; the hold ECO swaps scan flops that start hold paths to RVT, which slows their clock-to-output for every path they start (setup is checked, 20 ps kept on each swapped cell).
+- `make signoff` from a clean checkout at this commit was not run (section Release 1.2), and sign-off's release bars (`--release`) were run on release 1.0's database (r11) only.
+- clk_core's skew on r22, 78.7 ps against 80 ps, leaves 1.3 ps.
+- Weaknesses that stay are listed in the run records of r11, r17, r18, r19 and r22. Among them: the flow's shift-mode probe gives both corners the fast corner's mean early arrival, so its shift-mode hold repair adds buffers for port arrivals that sign-off does not see; `status_phase` checks phase 5 in the cycle after a transfer, not at the end of a correlation with `tap_ready` held high, where a read can land on only some core-cycle offsets; the hold ECO swaps scan flops that start hold paths to a slower flavour, which slows their clock-to-output for every path they start (setup is checked, 20 ps kept on each swapped cell); sign-off's rtl check rests 6 of 28,260 compare points on 20,000 random cycles instead of a proof (r22). signoff/pending is empty.
 
 ## Earlier releases
 
@@ -104,7 +94,7 @@ The test command is:
 
 It runs the model's tests, the unit tests, `signoff run --only lock,design,bench,coverage,mutants` on release 1.0, the patched model's tests and `signoff run signoff/medora_prp_release.toml --only lock,design,bench` on release 1.2's copy, release 1.2's flow through detailed placement with its CI and floorplan checks, and `signoff run --early` on that placed database. Release 1.2's coverage, mutants and faults run in `make signoff` with the rest of its sign-off. `.ci/run` installs what is missing and calls it.
 
-Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make hold-eco`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs setup and slew at both corners, then hold at both corners in both modes, legalizes what changed and routes the signal nets again. `hold-eco` then times the re-routed database on extracted parasitics, balances the core clock's regional gate outputs to within 22 ps and brings hold in both modes back to 13 ps, all by swapping cells to another flavour of the same footprint, so that no cell moves and no wire changes (`flow/scripts/hold_eco.tcl`); a second session with no extraction sets the swaps on the database (`flow/scripts/hold_eco_apply.tcl`). `gds` first aligns any short wire end of the final DEF that the GDS stream would read differently from the database (`flow/scripts/def_path_ends.py`; it found 6 on r19, whose database had lost the router's patches, and none on r21). These targets build release 1.0; `make release-source`, `make release-flow-place` and `make release-views` build release 1.2 from its patched copy with the same stages.
+Stages can be run on their own: `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make route-repair`, `make hold-eco`, `make final`, `make gds`, `make views`, `make report-stage`, `make picture`. Each stage reruns when the content of its inputs changes. Builds go to `build/`. `route-repair` is the scripted timing repair on the routed database: it extracts the routed design, repairs setup and slew at both corners, then hold at both corners in both modes, legalizes what changed and routes the signal nets again. `hold-eco` then times the re-routed database on extracted parasitics, balances the core clock's regional gate outputs to within 22 ps and brings hold in both modes back to 13 ps, all by swapping cells to another flavour of the same footprint, so that no cell moves and no wire changes (`flow/scripts/hold_eco.tcl`); a second session with no extraction sets the swaps on the database (`flow/scripts/hold_eco_apply.tcl`). `gds` first aligns any short wire end of the final DEF that the GDS stream would read differently from the database (`flow/scripts/def_path_ends.py`; it found none on r22). These targets build release 1.0; `make release-source`, `make release-flow-place` and `make release-views` build release 1.2 from its patched copy with the same stages.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS and the views, then runs `signoff run signoff/medora_prp.toml` in full and the project's own checks (`make own-checks`) side by side, while it builds release 1.2 (`make release-views`); it then runs `signoff run signoff/medora_prp_release.toml` and the own checks on release 1.2's database. `make signoff SIGNOFF_ARGS=--record` also writes sign-off's figures to `runs/signoff.csv`. From a clean checkout it took 1 h 55 min on 8 threads on run r11 (release 1.0), and runs outside CI. On the machine of run r18, about three times slower, the stages from synthesis to the end of detailed routing took 2 h 42 min. Detailed routing and the repair need about 29.5 GB of memory (28.7 GB in r18's detailed routing).
 
@@ -112,7 +102,7 @@ Stages can be run on their own: `make synth`, `make floorplan`, `make global-pla
 
 ## Hand-off views
 
-`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below are those of release 1.0, from run r11. Release 1.2's views are written by the same targets into `build/release/views`; they were written on r19, whose routing fails sign-off, and read back by `make views-readback` there (VIEWS PASS), and not on r21.
+`make views` writes the hand-off views into `build/views/` from the final routed database, and `make signoff` builds them with everything else. None is committed. Each corner's timing views come from sessions with that corner alone, one for each mode, and the Liberty figures are the block's own timing at the corner with its 5% derate, as the integration notes describe (section Port timing and loads). The views below are those of release 1.0, from run r11. Release 1.2's views are written by `make release-views` into `build/release/views` in the same way; on r22 they were written from the signed-off database and read back by the own checks (VIEWS PASS at SS, TT and FF in both modes, 0 errors).
 
 | View | Files in `build/views/` | Built by | Run |
 |---|---|---|---|
