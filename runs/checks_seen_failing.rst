@@ -111,6 +111,16 @@ Hand-off view read-back
      - 2240 of 2240 functional arcs apart, worst 209.80 ps (clk_core max_clock_tree_path 382.31 ps in the view, 280.80 ps at FF) (exit 1)
    * - SS Liberty cut after 100,000 bytes
      - cannot read 'timing_type :' (exit 2)
+
+Checks of functional ECO 1 and release 1.2
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
    * - ``eco/scripts/eco_netlist.py``, the check of every register against the ECO netlist after the patch
      - the patch with functional matching on one set of patterns, before a second set confirmed each match
      - 2 registers differ from the ECO netlist after the patch: work_pending_count_q[13] and [14]
@@ -147,3 +157,6 @@ Hand-off view read-back
    * - ``flow/scripts/hold_eco_apply.tcl``, the checks of each listed swap
      - run r21's repaired database with a swap list of one line each, in a scratch work area: a name the database does not hold (brackets written without the list's escapes), and ``place8273 BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L``
      - ``Hold ECO apply: no instance u_capture.write_word[0]$_DFF_P_``; ``Hold ECO apply: BUFx3_ASAP7_75t_L is not a twin of BUFx2_ASAP7_75t_L`` (each stopped the stage)
+   * - sign-off goal ``hold_slack_ns`` at least 0.010 (``signoff/medora_prp_release.toml``, the hold margin of the integration notes)
+     - run r22's routed-database repair output before the hold ECO (``5_route_repaired.odb``) taken as the final database, by ``signoff run signoff/medora_prp_release.toml -D flow=<scratch area> --only size,bench,slack,goals`` at commit 252016d with the goal added; r22's final database in a run of the same groups beside it
+     - ``fail hold_slack_ns: 0.007802 (at least 0.01)`` on the database before the hold ECO; ``0.013016 (at least 0.01)``, pass, on r22's final database. In both runs the goals check also read ERROR for ``die_area_um2``, a figure of a group that was not run

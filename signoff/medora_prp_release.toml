@@ -165,6 +165,14 @@ to = ["u_ring_node.response_data_q", "u_ring_node.response_error_q"]
 reason = "held by the core while the acknowledge is high, and taken by the ring side only after the synchronized acknowledge"
 
 
+# HOLD MARGIN
+# The block keeps 10 ps of hold beyond zero in both modes at every corner, because hold inside a block can read 4
+# to 6 ps worse in flat timing (medora-prp integration notes, section Not checked at block level). hold_slack_ns is
+# the worst hold slack of the slack check over both modes and all three corners.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # FAULTS
 # Each undoes one of release 1.2's mends in the copy, and the bench must fail on it.
 [[fault]]

@@ -1,5 +1,5 @@
 Run r22: release 1.2 with the result copy behind g_alloc, laid out from synthesis and signed off
-==============================================================================================
+================================================================================================
 
 .. image:: routed.png
 
@@ -90,6 +90,18 @@ Full sign-off
             setup_slack_ns=0.01422 hold_slack_ns=0.013016 clock_latency_ns=0.3127 (clk_scan, SS) clock_skew_ns=0.0527
 
 The rtl check's note stands as the tool wrote it: 6 compare points of 28,260 (among them ``u_accumulator.g_bank[0].g_total_select.column_q[0]`` and ``u_aligner.address_base_q[0]``) were compared over 20,000 random cycles, not proved. The equiv check, which compares the synthesized and the final netlists, passed 6 of 6.
+
+Hold margin goal
+----------------
+
+After the full sign-off, a goal was added to ``signoff/medora_prp_release.toml``: ``hold_slack_ns`` (the slack check's worst hold slack over both modes and all three corners) at least 0.010 ns, the margin of the integration notes. Two runs of ``--only size,bench,slack,goals`` at 4 threads, side by side (18:50 to 19:22), one on r22's final database and one on a scratch work area whose final database is r22's ``5_route_repaired.odb``, the repair's output before the hold ECO:
+
+.. code-block:: text
+
+   final database:        hold_slack_ns  pass  0.013016 (at least 0.01)
+   before the hold ECO:   hold_slack_ns  fail  0.007802 (at least 0.01)
+
+Both runs read ERROR on the goal ``die_area_um2`` of the locked limits, whose figure comes from a group that was not run, so each ended SIGNOFF FAIL; the goal itself is judged by the lines above. The full sign-off above ran before the goal was added and has not been run again with it.
 
 Own checks on the final database
 --------------------------------

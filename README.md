@@ -14,7 +14,7 @@ Release 1.0's RTL, bench and `design.json` are locked, so release 1.2 is a patch
 - `STATUS` shows phase 5 only while an assignment waits for `tap_ready`.
 - Hold in both modes keeps 10 ps beyond zero, as the integration notes state. The routed-database repair (`flow/scripts/route_repair.tcl`) repairs hold in both modes to 13 ps after the setup and slew repair, and shift mode under the tree stage's probe clock (`flow/scripts/clock_shift.tcl`). Its re-route of every signal net takes hold back down (to 7.8 ps at FF on r22), so the hold ECO after it (`flow/scripts/hold_eco.tcl`) times the re-routed database on extracted parasitics, first swaps the earliest regional clock gates of clk_core to a slower flavour until their outputs lie within 22 ps, and then swaps cells on the paths under 13 ps to a slower flavour of the same footprint. A second session (`flow/scripts/hold_eco_apply.tcl`) sets the chosen masters on the repaired database with no extraction. No cell moves and no wire changes. On r22 it set 25 masters: 2 regional gates, 5 buffers and 18 scan flops, LVT or SLVT to a slower flavour.
 
-The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. The project's idle-ratio check is the test of the copy's clock: it read 20.59% with the copy on the free branch of clk_core (run r19) and 15.05% behind g_alloc (r22).
+The bench runs `result_reads` and `status_phase` check the first two, and each fails on the RTL without its mend. Sign-off's faults check plants each mend undone (`tests/faults`) and requires the bench to fail. A goal in `signoff/medora_prp_release.toml` requires the worst hold slack over both modes and all corners (`hold_slack_ns`) to be at least 10 ps: in runs of sign-off's size, bench, slack and goals groups it failed on r22's database before the hold ECO (7.8 ps) and passed on its final database (13.0 ps). The goal was added after r22's full sign-off, so that run did not include it. The project's idle-ratio check is the test of the copy's clock: it read 20.59% with the copy on the free branch of clk_core (run r19) and 15.05% behind g_alloc (r22).
 
 The block is laid out anew, so the placement, clock tree, scan order and every view differ from release 1.0's, while ports, pin order, outline, floorplan and macro sites are the same. Run r22 built every stage from synthesis in `build/release/flow` at 8 threads (`NUM_CORES=8`), at commit 1f851a2; the commits after it change only documents, run records and `runs/signoff.csv`. What it measured:
 
