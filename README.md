@@ -74,6 +74,7 @@ Closed:
 Open:
 - `make signoff` from a clean checkout at this commit was not run (section Release 1.2), and sign-off's release bars (`--release`) were run on release 1.0's database (r11) only.
 - clk_core's skew on r22, 78.7 ps against 80 ps, leaves 1.3 ps.
+- The hold margin goal of `signoff/medora_prp_release.toml` was added after r22's full sign-off and has been judged on r22 only in a run of the size, bench, slack and goals groups (pass, 13.0 ps); a full sign-off with it was not run.
 - Weaknesses that stay are listed in the run records of r11, r17, r18, r19 and r22. Among them: the flow's shift-mode probe gives both corners the fast corner's mean early arrival, so its shift-mode hold repair adds buffers for port arrivals that sign-off does not see; `status_phase` checks phase 5 in the cycle after a transfer, not at the end of a correlation with `tap_ready` held high, where a read can land on only some core-cycle offsets; the hold ECO swaps scan flops that start hold paths to a slower flavour, which slows their clock-to-output for every path they start (setup is checked, 20 ps kept on each swapped cell); sign-off's rtl check rests 6 of 28,260 compare points on 20,000 random cycles instead of a proof (r22). signoff/pending is empty.
 
 ## Earlier releases
